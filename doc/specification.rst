@@ -1,0 +1,934 @@
+=========================================
+Window-decoder cluster: specification
+=========================================
+
+The window-decoder cluster decodes a continuous stream of spatially coupled
+LDPC (SC-LDPC) code positions in four identical decoder engines, each of which
+runs one layered offset-min-sum iteration on every position that passes
+through it. Test instruments for coherent-optical transport use it to measure
+the error floors and the error propagation of such codes, so besides the
+decisions it reports which positions failed, how failures cluster into bursts
+and which checks stayed unsatisfied. The chip carries two clusters.
+
+The cluster is built in ASAP7 at 1.0 GHz as two levels. The engine partition
+``ldpc_engine`` is hardened once and placed four times (``u_engine0`` to
+``u_engine3``). The top ``ldpc_cluster`` holds the spine stations, the input
+buffer and feeder, the decision path and checker, the burst record and the
+AXI4-Lite registers. Ports, handshakes and the register map are given in the
+Window-decoder cluster interface document. This document gives the function,
+the schedule, the physical plan and the budgets.
+
+Code
+====
+
+A position is 512 coded bits in eight circulant columns of Z = 64 variables.
+It carries 256 check rows in four layers of 64 rows. The code is
+(4,8)-regular with coupling memory 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Columns per position, circulant size
+     - 8, Z = 64
+   * - Rows per position, layers
+     - 256, 4 of 64 rows
+   * - Column degree, row degree
+     - 4, 8
+   * - Edges per position
+     - 2,048
+   * - Coupling memory
+     - 2 (rows of t reach columns of t, t-1 and t-2)
+
+The rows of position t are defined by three base matrices of 4 x 8, one row
+per layer and one column per circulant column:
+
+- B0 connects to the columns of t. It has two ones in every column and four
+  in every row.
+- B1 connects to the columns of t-1. It has one one in every column and two
+  in every row.
+- B2 connects to the columns of t-2, with the same weights as B1.
+
+Each variable of position t therefore has two edges in its own rows, one in
+the rows of t+1 and one in the rows of t+2. A layer holds eight circulants,
+four in t, two in t-1 and two in t-2, and we call each of them a slot.
+
+For an edge of shift s in layer l and column j, lane r (row 64l + r) connects
+to variable (r + s) mod 64 of column j.
+
+Every B2 edge has shift 0. This is a relabelling of the variables in each
+column and loses no generality, because each column has exactly one B2 edge,
+and rotating a column's variables by that edge's shift changes every shift of
+the column by the same amount and leaves the lifted graph isomorphic. We gain
+three things from it. A group leaves an engine on its B2 slot, so it leaves in
+natural order. The feeder sends natural order, and the decision path needs no
+un-rotation. The B2 row of layer l holds columns 2l and 2l+1, in that slot
+order, so posterior beats on the link, and therefore decision beats, come in
+column order 0 to 7.
+
+The reference model (model/) chooses B0, B1, the remaining shifts and the
+slot order of every layer. It avoids 4-cycles in the lifted graph where the
+schedule rules below allow, checks every rule statically and writes the slot
+tables into the generated package ``ldpc_schedule_pkg``.
+
+Arithmetic
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+   * - Channel LLR
+     - 5-bit two's complement, positive means bit 0. The feeder clips -16 to
+       -15 and sign-extends to 7 bits.
+   * - Posterior P, variable-to-check Q
+     - 7-bit two's complement
+   * - Magnitude of Q
+     - 6 bits. The sign of Q is bit 6, and Q = 0 counts as positive.
+   * - Check message R'
+     - sign and 4-bit magnitude, clipped to 12
+   * - Offset
+     - 4 bits from the OFFSET register, reset value 1
+
+A row update takes Q = P - R for its eight slots, where R is the row's old
+message, finds the two smallest magnitudes m1 and m2 and the slot of m1, and
+forms the new messages:
+
+- \|R'\| = min(max(m - offset, 0), 12), with m = m2 for the slot of m1 and m1
+  for every other slot.
+- The sign of R' in slot k is the sign of Q in slot k XOR the parity of all
+  eight Q signs.
+- P' = Q + R' is written back.
+
+Ties keep the earliest slot, because only a strictly smaller magnitude
+replaces m1.
+
+We clip R' to 12 so that no saturation logic is needed anywhere. P always
+equals the channel LLR plus the current message on each of the variable's four
+edges, since every update replaces one message by another. Then:
+
+- \|P\| <= 15 + 4 x 12 = 63, which fits 7 bits exactly.
+- \|Q\| = \|P - R\| <= 15 + 3 x 12 = 51.
+- \|P'\| = \|Q + R'\| <= 51 + 12 = 63.
+
+The bound holds for every input and every offset, so the RTL has no saturating
+adder and the testbench asserts \|P\| <= 63 on every write-back. Saturating P
+at +/-63 instead would break the invariant: a saturated posterior minus a full
+message is no longer the sum of the other messages, and a bit can flip.
+
+The record of a row holds m1 and m2 as R' magnitudes (4 bits each), the slot
+of m1 (3 bits) and the eight signs of R' (8 bits), 19 bits in all. The message
+of slot k is rebuilt as m2 when k is the stored slot and m1 otherwise,
+negated when sign bit k is set.
+
+Known-zero positions are flagged in the hand-off header. Every read of a
+group of a flagged position gives Q = +63 and every write-back of it writes
+P' = +63, so their posteriors stay at +63 and their rows act as termination
+checks on the real positions beside them.
+
+Lanes
+=====
+
+The engine has LANES = 64 check-node lanes, one for each row of a layer. One
+circulant group of 64 posteriors is read and one written back per cycle, so a
+layer takes 8 cycles and a position 2,048 / 64 = 32 cycles, which is
+512 bits per 32 ns or 16 Gb/s coded.
+
+The accepted range is 48 to 80 lanes (43 to 26 cycles per position). We chose
+64 because it is the only value in that range that divides a position into
+whole circulants, so every cycle handles exactly one group with one shifter,
+and it fills the 64-bit word of the posterior macro. Any other value would
+need groups split across cycles and a second rotation stage. The RTL keeps
+``LANES`` as a parameter with an elaboration check that it is 64.
+
+Engine
+======
+
+Window and chain
+----------------
+
+Engines work on disjoint windows. A position enters an engine as its newest
+and is processed in one 32-cycle step. It stays two more steps while the rows
+of the next two positions update its variables, and then leaves as the
+oldest, with its final posteriors, to become the next engine's newest. Every
+variable therefore sees each of its edges once per engine, and no posterior
+exists in two engines at once.
+
+During a step an engine holds its newest position x (age 0), x-1 (age 1) and
+x-2 (age 2), and it receives x+1 from the engine before it. The engine behind
+it processes x-3 as its newest in the same step. Engine k's newest is
+therefore three positions behind engine k-1's.
+
+Each step of a sender makes exactly one hand-off, and the receiver starts its
+own step a fixed lag after that hand-off's start pulse. No ready runs on the
+512-bit link. When the input buffer holds no position, the feeder makes no
+hand-off and every engine waits at its step boundary after its last
+write-backs have drained.
+
+Step and pipeline
+-----------------
+
+A step starts at edge E0, which loads the read-address register for layer 0,
+slot 0. Slot k of layer l is read in cycle n = 8l + k. Steps are at least 32
+cycles apart, and exactly 32 at full rate. The table gives the edge at which
+each stage of slot n is loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E(n)
+     - read-address register
+   * - E(n+1)
+     - posterior macros latch the read address
+   * - E(n+2)
+     - read-data register (7 bit planes of 64 lanes)
+   * - E(n+3)
+     - shifter output register, rotated by the slot's constant
+   * - E(n+4)
+     - Q register, Q = P - R with R decoded from the current record, or +63
+       for a flagged group
+   * - E(n+5)
+     - running min1, min2, index and sign parity, one group per cycle
+   * - E(8l+12)
+     - running minimum final after slot 7, copied to the final register at
+       E(8l+13)
+   * - E(n+13)
+     - write register, P' = Q + R' (Q from the delay line), or +63 for a
+       flagged group, or the incoming group in a B2 slot
+   * - E(n+14)
+     - posterior macros latch the write
+
+The running minimum for slot 0 of layer l+1 is loaded at E(8l+13), the same
+edge that copies layer l's result to the final register. The write register
+for slot 0 takes its R' from the running register before that edge, and later
+slots take it from the final register. Each lane's min1/min2 update is one
+cycle, as the budget requires.
+
+A group that is written at E(w) can be read in any cycle m >= w, since the
+macro then latches the read address at E(m+1), one edge after the write.
+Reading in the same edge as a write is never relied on. Slot k of layer l is
+therefore readable again from cycle 8l + 14 + k:
+
+- The first group of a layer is readable 7 cycles after the layer's last read
+  (cycle 8l + 7), and each later slot one cycle after the one before.
+- A group that the next layer reads again must move from slot k to a slot
+  k' >= k + 6, so it sits in slot 0 or 1 and is read in slot 6 or 7. It is
+  readable at most 8 cycles after the layer's last read, which is the
+  requirement's limit.
+
+Q waits from E(n+4) to E(n+13). Each group is written back in the slot order
+in which it was read, so the wait is a fixed 9 cycles, and Q is kept in a
+delay line of 9 stages per lane with no read multiplexer.
+
+The stored rotation of each group is a schedule constant. The write-back
+stores lane order, which is rotation s of the edge just processed, and the
+next read of that group rotates by the difference to the next edge's shift
+(``SLOT_ROTATE``, lane r takes stored bit (r + SLOT_ROTATE) mod 64). A group's
+first touch in an engine reads natural order, so one shifter on the read path
+serves.
+
+Posterior memory
+----------------
+
+Seven two-port 64x64 macros each hold one bit plane of 64 lanes. They share
+one read address and one write address, and the write mask is all ones. Both
+ports are busy every cycle of a step. The address is {0, bank[1:0],
+column[2:0]}, so 32 of the 64 words are used.
+
+Four banks rotate with the step number s. The position of age a is in bank
+(s - a) mod 4, and the incoming position is written to bank (s + 1) mod 4,
+which is the bank of the position that left in the step before. Nothing is
+copied when the ages move on.
+
+A B2 slot is a group's last touch in the engine. Its P' goes out on the link
+as a posterior beat instead of to memory, and in that write slot the write
+register takes the incoming group of the same column and writes it to bank
+s + 1. Every first touch then reads memory, and no bypass is needed. The
+incoming group must be written before its first read in the next step, that
+is 32 + 8l0 + k0 >= 8l2 + k2 + 14 for every column, where (l2, k2) is its B2
+slot and (l0, k0) its first slot as newest. The model checks this rule and
+the readable-after rule for every consecutive pair of touches of every group,
+across step boundaries, with back-to-back steps.
+
+Check messages
+--------------
+
+An engine writes the record of each row of its newest position into its
+check-message memory and reads it three steps later for the hand-off, when the
+same rows are the next engine's newest. The receiver never stores records.
+Two single-port 64x256 macros side by side form one 512-bit word, and a
+layer's 64 records take three words (signs, magnitudes, indices).
+
+- Writes of layer l's words are latched at E(8l+14), E(8l+15) and E(8l+16).
+- Reads for the hand-off are latched at E(8l+1), E(8l+2) and E(8l+3).
+
+Writes use cycles 6, 7 and 0 of each layer and reads 1, 2 and 3, so 24 of 32
+cycles are busy (75%) and they never meet. Records are kept in a ring of five
+slots of 12 words (60 of the 64 words), written to slot s mod 5. At most four
+slots are live at once, so the spare one keeps every slot out of use for a
+whole step between its last read and its next write.
+
+Unsatisfied checks
+------------------
+
+For every lane the engine takes the parity of the P' signs over the layer's
+eight write-back slots, and an odd parity marks the row unsatisfied. The count
+over the four layers (0 to 256, 9 bits) belongs to the newest position. At the
+end of the step's last write-back the engine writes one entry per real newest
+position into its single-port 256x32 record macro, at address position
+index[7:0]. Flagged positions and a frozen ring are not written. A ring read
+from the top is served in a cycle with no write. The entry format is in the
+interface document.
+
+Hand-off
+========
+
+Every link runs from a sender's output register through one spine station to
+the receiver's input register, so a beat loaded into ``hout_*`` at E(c) is in
+the station at E(c+1) and in ``hin_*`` at E(c+2). The hop is 2 cycles against
+the 4-cycle limit, and the same on every link.
+
+The receiver's step starts L = 4 cycles after the sender's. Four is the
+smallest lag that meets both deadlines:
+
+- Records. The sender reads layer l's record words at E(8l+1..3) and loads
+  them into ``hout_data`` at E(8l+2..4), so the last one is in the receiver's
+  input register at sender E(8l+6). The receiver stages the first two beats
+  and loads its current record register from the three at its own E(8l+3),
+  which must follow sender E(8l+6): 8l + 3 + L > 8l + 6 gives L >= 4.
+- Posteriors. The sender's write register for B2 slot (l,k) is loaded at
+  E(8l+13+k), goes out at E(8l+14+k) and reaches ``hin_data`` at E(8l+16+k).
+  The receiver's write register takes it in the same slot of its own
+  schedule, at sender E(8l+13+k+L), which must follow: L >= 4.
+
+With L = 4 a posterior beat waits exactly one cycle in the input register
+and the last record beat of a layer is used in the cycle after it arrives.
+The hand-off carries the posteriors of the sender's oldest position x and the
+records of the rows of x-1, which are the receiver's newest in the same step.
+Its 12 record beats and 8 posterior beats follow a timetable fixed from the
+sender's step start, and the hand-off completes whether or not the sender's
+next step begins, because the last write slot is at E45 and the pipeline
+drains. The layer-0 index beat carries a header for x (position index, known
+zero, last of stream). The beat formats, the header and the timetable are
+given in the interface document, section Hand-off link.
+
+B2 slots are limited to k in {0, 1, 2, 3, 7}. A posterior beat leaves at
+E(8l+14+k), that is at cycle 6, 7, 0, 1 or 5 of a layer, and the record beats
+use cycles 2, 3 and 4. Slots 4 to 6 would collide with record beats.
+
+The feeder sends to engine 0 exactly as an engine would, with record beats of
+zeros (header aside) and the channel LLRs as posterior beats. Records from an
+engine are used by the next one three steps after they were written, and
+engine 0 starts every row from zero messages.
+
+Top
+===
+
+Packer and input buffer
+-----------------------
+
+LLR beats of 160 bits (32 LLRs) are packed into 256-bit words of the input
+buffer, a single-port 64x256 macro. A position is 16 beats and 10 words
+(2,560 bits), and the buffer holds 6 positions (60 words). Per 32-cycle step
+the buffer sees 10 writes and 10 reads, so its port is 63% busy. The feeder's
+reads have priority. The packer keeps a staging register for a word that loses
+its cycle to a read, and ``llr_ready`` is low while the staging is full, the
+buffer holds no free position, or the core is in reset. A position's words
+are read only after all ten are written, and a position is rewritten only
+after its last read, so a read and a write never meet on one address.
+
+At full input rate a position arrives in 16 cycles and leaves in 32, so the
+buffer fills and ``llr_ready`` holds the source to an average of one beat
+every two cycles.
+
+Feeder
+------
+
+The feeder starts a step when a whole position, or a flagged one, is ready
+and at least 32 cycles have passed since its last step. It reads the ten
+words on a fixed timetable ahead of the posterior beats, clips and
+sign-extends the LLRs, and sends them in natural order at the B2 slot times.
+A flagged position is sent as posteriors of +63 in every lane.
+
+Stream start, termination and flush
+-----------------------------------
+
+``llr_first`` marks the first beat of a stream and ``llr_last`` its last.
+Positions are numbered from 0 at each ``llr_first`` (16 bits, wrapping).
+
+Two known-zero positions terminate a stream and start the next, because the
+rows of t reach back to t-1 and t-2. The rows of the first two flagged
+positions after a stream are termination checks on its last two positions,
+and the first position of the next stream sees only flagged positions before
+it.
+
+After ``llr_last`` the feeder keeps inserting flagged positions until the last
+real position has left engine 3. A position sent by the feeder in its step f
+is engine 0's newest in step f+1 and leaves engine 0 in step f+3. Each engine
+adds three steps, so it leaves engine 3 in step f+12, and every one of these
+steps needs a hand-off from the feeder. The flush is therefore 12 flagged
+positions. It stops early, after at least 2, when the first position of a new
+stream is ready. The rules for malformed stream ends (``llr_first`` mid-run
+or on a mid-position beat, ``llr_last`` on a mid-position beat) are in the
+interface document.
+
+After a core reset every engine's resident positions count as flagged, so the
+chain starts full of known-zero positions and nothing undecided reaches the
+decision port.
+
+Spine stations
+--------------
+
+Every link (feeder to engine 0, engine to engine, engine 3 to the decision
+path) has one register station at mid-span: valid, start and the 512 data
+bits, with the data register clock-gated on valid. The configuration signals
+of each engine, its ring-read request and response, and its ``rst_n`` are
+registered at the same stations, one stage each way. All five hops are
+2 cycles.
+
+Decision path
+-------------
+
+The decision path takes the sign plane (bits 447:384) of each posterior beat
+of engine 3's hand-off and sends it on ``dec_data`` for real positions, eight
+beats per position in column order, with no ready because the pipeline runs
+at a fixed rate. ``dec_last`` comes from the header's last-of-stream bit.
+
+Decision checker
+----------------
+
+The checker compares the decisions with the all-zero codeword. A position's
+bit errors are the ones in its eight decision beats, and it fails when there
+is at least one. A position fails on bit errors only, because an unsatisfied
+row of t also covers bits of t-1 and t-2 and would smear one bad position
+over three. The counters (positions, failed positions, bit errors, bursts)
+are 32 bits, saturating, in the clk domain.
+
+Burst record
+------------
+
+A run of consecutive failed real positions is a burst. Its 64-bit entry is
+written at the burst's first position with the open flag set, rewritten when
+the burst ends, and rewritten when a field first saturates, so that a burst
+that never ends is still seen. The first flagged position after a real one
+ends any open burst, so a burst never spans two streams. The ring has 256
+entries in a single-port 256x64 macro, and its write pointer is the low byte
+of the bursts counter. At most one write falls in any position time, and a
+register read waits at most one cycle for the port.
+
+Freeze
+------
+
+The four engine rings freeze together, so software can read the window
+around a failure at leisure (256 positions wrap every 8.2 us). The freeze is
+set by the first failed real position while ``freeze_on_failure`` is set, or
+by a command, and cleared by a re-arm command. It reaches the engines as the
+level ``cfg_freeze`` through the stations, and an engine writes no ring entry
+while it is high. The burst ring does not freeze.
+
+Registers and crossings
+-----------------------
+
+The AXI4-Lite slave and the local registers (CONTROL, OFFSET) are in the
+axi_clk domain. Counters, the freeze state and the rings stay in the clk
+domain, and the AXI side reads held copies, so no clk-domain strobe is ever
+sampled on alternate edges. An AXI request to a core address crosses as a
+toggle with its address, write data and a 2-bit tag, so it acts exactly once.
+One core request is outstanding at a time. The core answers with a response
+toggle, the tag and the data, held stable until the AXI side has taken them.
+OFFSET and CONTROL are read by the core as static values over timed paths.
+
+Crossings between clk and axi_clk are synchronous and timed. There are no
+false paths between them.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Level
+     - Wrapper
+     - Port use
+   * - Posterior, 7 bit planes
+     - fakeregfile_64x64 (two-port)
+     - 7 per engine
+     - engine
+     - posterior_ram
+     - one read and one write every cycle of a step
+   * - Check messages
+     - fakeram7_64x256
+     - 2 per engine
+     - engine
+     - check_ram
+     - 24 of 32 cycles (75%)
+   * - Unsatisfied-check ring
+     - fakeram7_256x32
+     - 1 per engine
+     - engine
+     - record_ram
+     - one write per step, reads between
+   * - Input buffer
+     - fakeram7_64x256
+     - 1
+     - top
+     - input_ram
+     - 20 of 32 cycles (63%)
+   * - Burst record
+     - fakeram_256x64
+     - 1
+     - top
+     - burst_ram
+     - at most one write per position, reads between
+
+That is 40 macros in the engines and 2 at the top, 42 as placed. Read data
+appears after the clock edge that latches the address. The shipped behavioural
+models are stubs or have the wrong ports, so the project has its own model of
+each macro, named as the macro. Their Liberty is typical-only, so timing
+through them carries a 10% derate (the posterior read of 218 ps becomes
+240 ps), and every figure that rests on them is an estimate.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - clk
+     - port ``clk`` at the northwest corner
+     - 1.000 ns
+     - func
+   * - clk
+     - port ``clk``
+     - 10.000 ns
+     - shift
+   * - axi_clk
+     - divide-by-2 of clk in the top (clock_divider)
+     - 2.000 ns
+     - func
+   * - axi_clk_out
+     - axi_clk forwarded on port ``axi_clk_out``
+     - 2.000 ns
+     - func
+
+The core clock is specified at SS, 0.63 V and 100 C. clk and axi_clk share a
+source and a fixed phase, so their crossings are timed. The AXI master runs
+on ``axi_clk_out`` and the AXI port delays count from that pin, which gives
+the divided clock at the boundary. In shift mode a clock mux (clock_mux)
+feeds the axi_clk domain from clk. Clock gates are the clock_gate wrapper
+around the kit's ICG, with the enable ORed with the domain's reset and the
+test enable on ``scan_en``.
+
+The LLR and decision port delays (400 and 450 ps) count from the mean clock
+arrival at their port registers, not from the pin. Otherwise the 550 ps
+insertion delay would leave no time at all for clock-to-output and wire, and
+the neighbours' clocks are balanced to that arrival instead (see the
+integration notes).
+
+Resets
+======
+
+Each of ``rst_n`` (core) and ``axi_rst_n`` (AXI domain) passes a 2-stage
+synchronizer (reset_sync) and is asserted and released synchronously, because
+an asynchronous assertion into a running domain can catch a flop mid-update.
+Every flop has a synchronous reset, since the kit's scan flop has none. The
+synchronizers and the divider are not scanned, and test_mode bypasses them.
+
+Core reset alone
+----------------
+
+The core reset clears the decoder chain, the engine step state (every
+resident position becomes flagged), the input buffer pointers, the packer,
+the checker, the counters, the burst pointer and the freeze state. Macro
+contents are kept, and ring entries are then undefined for software. The
+partition gets the reset from a station register on its own ``rst_n`` port.
+While it is asserted ``llr_ready`` and ``dec_valid`` are low and core
+addresses answer SLVERR at once. The AXI domain and axi_clk keep running, and
+OFFSET and CONTROL keep their values.
+
+AXI reset alone
+---------------
+
+The AXI reset clears the AXI slave, OFFSET and CONTROL (to their reset
+values), the snapshot of a burst entry and any outstanding request, and holds
+every ready and valid output of the slave low. The decoder keeps running,
+and it sees OFFSET and CONTROL return to their reset values.
+
+The divider is cleared for one clk cycle at the start of an AXI reset and
+then runs again, so axi_clk keeps its edges through the reset and the AXI
+domain's synchronous reset acts. The clear stretches at most one low phase of
+``axi_clk_out`` to two clk periods. A start detector cannot see a reset that
+is asserted from power-up in a four-state simulation, so the detector's
+previous-value flop is also cleared while the core reset is asserted. While
+both resets are asserted, the divider is therefore held cleared and
+``axi_clk_out`` stays low, and it runs again when either reset ends. The AXI
+domain's reset is the synchronized AXI reset stretched by four clk cycles,
+which keeps the AXI domain in reset for two axi_clk edges after the divider
+restarts.
+
+Toggles across resets
+---------------------
+
+While either domain is in reset, the receiving copy of each toggle (the
+core's copy of the request toggle, the AXI side's copy of the response
+toggle) follows the sending toggle without acting. Requests act only when
+both domains are out of reset, so a reset of one side never issues a false
+request or response. A response is taken only when a request is outstanding
+and its tag matches, and the AXI side sends no new core request while the
+core still serves an earlier one.
+
+Minimum lengths
+---------------
+
+Each minimum counts every stage between the pin and the last flop that must
+see the reset, plus the handshakes that must settle while it is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rst_n (clk cycles)
+     - axi_rst_n (clk cycles)
+   * - Input sampling and 2-stage synchronizer
+     - 3
+     - 3
+   * - Station register to the engines
+     - 1
+     -
+   * - Divider clear, with one stretched low phase
+     -
+     - 2
+   * - AXI-domain reset register, one axi_clk edge
+     -
+     - 2
+   * - Clock gate opened by the reset, flops behind it cleared
+     - 1
+     - 2
+   * - Remaining AXI-domain flops cleared at one axi_clk edge
+     -
+     - 2
+   * - Other domain sees the reset (two axi_clk edges on the AXI side, one
+       clk edge on the core side)
+     - 4
+     - 1
+   * - Sum
+     - 9
+     - 12
+
+We specify 16 clk cycles for each reset, the larger sum rounded up, so one
+figure serves both resets and leaves four cycles in hand. The testbench
+applies each reset at exactly 16 cycles.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk at 1.0 GHz, axi_clk at 500 MHz
+   * - shift
+     - 1
+     - 1
+     - clk at 100 MHz, axi_clk domain fed from clk
+
+Floorplan
+=========
+
+.. code-block:: text
+
+      clk, rst_n (NW corner)
+    +-----------------------------------------------------+
+    | u_engine1 (R0)     |  spine   |    u_engine2 (MY)   |
+    | ports on east edge | station  | ports on west edge  |
+    |                    |  e1->e2  |                     |
+    |--- channel 12 um --| station  |--- channel 12 um ---|
+    | u_engine0 (R0)     |  e0->e1  |    u_engine3 (MY)   |
+    |                    |  e2->e3  |                     |
+    +-----------------------------------------------------+
+    | south strip: input buffer, feeder, checker, burst   |
+    | record, registers, reset synchronizers              |
+    +-----------------------------------------------------+
+      south pins: LLR, decisions, AXI4-Lite, scan
+
+The chain runs up the west column and down the east one: feeder, u_engine0
+(SW), u_engine1 (NW), u_engine2 (NE), u_engine3 (SE), decision path. The east
+engines are mirrored about the spine (MY), so every engine's ports face the
+spine. Every link runs in the spine or the south strip. The engines abut the
+spine, the two engines of a column are 12 um apart (a plain channel at the
+limit), and the lower pair sits on the south strip. The spine holds the
+stations and is not a channel.
+
+Partition
+---------
+
+The partition is a tall rectangle at 54% utilization, as sign-off measures
+it on the routed partition (cells, taps and macros over the core). Hold
+buffers at the macro inputs (about 50 ps each), shift-mode hold, the tree and
+repair add about 15% of cell area after synthesis, so the outline is sized
+for the grown design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 7 x fakeregfile_64x64 (8.36 x 28.0 um)
+     - 1,639
+   * - 2 x fakeram7_64x256 (33.25 x 46.8 um)
+     - 3,112
+   * - 1 x fakeram7_256x32 (8.36 x 42.0 um)
+     - 351
+   * - 26,000 cells at an assumed 0.2 um2 each, plus 15%
+     - 5,980
+   * - Sum
+     - 11,082
+   * - Core at 54%
+     - 20,520
+
+The height is set by the posterior column on the outer edge: 7 x 28.0 um,
+six gaps of 4 um for pin access and hold buffers and 9 um at each end give
+238 um. The width is then 20,520 / 238 = 86 um, which we round to 90 um.
+The first outline is 90 x 238 um.
+
+Inside, the posterior macros form a column on the outer edge with their pins
+facing the lanes. The check-message and record macros sit beside the link
+registers at the spine side, and the lanes and shifter fill the middle.
+Every port is on the spine-facing edge (east for R0). ``hin_data[i]`` and
+``hout_data[i]`` sit side by side along the whole edge on M4 and M6, so each
+link bit travels exactly one engine pitch north (west column) or south (east
+column), and all 512 bits of a hop have the same length, mirrored or not.
+``clk`` is at the middle of the edge. The edge carries about 1,090 pins
+(two links of 514, 48 configuration and ring signals, reset, clock and 10 of
+scan), one every 0.22 um over 238 um.
+
+Spine
+-----
+
+The pin rule gives the spine a constant load. In the west half, at any
+height, the bits of the link entering an engine that have not yet reached
+their pin plus the bits of the link leaving it that have already started
+add up to exactly one link, 514 wires, and the east half is the same. Each
+half also carries the configuration, reset and scan signals of its two
+engines (about 58 each, 116 in all), and the clock trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Vertical signals at the busiest height
+     - 2 x (514 + 116) = 1,260
+   * - Vertical tracks on M5 (48 nm) and M7 (64 nm)
+     - 20.8 + 15.6 = 36.5 per um
+   * - Share usable for long signals (power on M7, vias, station pin access)
+     - one half, 18 per um
+   * - Width for signals
+     - 1,260 / 18 = 70 um
+   * - Width planned, with the clock trunk and hold buffers
+     - 80 um
+
+M3 is left to the stations' own wiring.
+
+Top
+---
+
+The top is a rectangle of 90 + 80 + 90 = 260 um core width. Its height is two
+engines and the channel (238 + 12 + 238 um) plus a south strip of 55 um,
+which holds the 46.8 um input buffer macro, the burst macro and the top's own
+logic, 543 um in all. With a 5 um margin the first die is 270 x 553 um. The
+top is bound by tracks in the spine, not by area.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - top, north near the NW corner
+     - ``clk``, ``rst_n``
+   * - top, south, west part
+     - LLR stream (164), next to the input buffer
+   * - top, south, middle
+     - AXI4-Lite with ``axi_rst_n`` and ``axi_clk_out`` (116), scan (34)
+   * - top, south, east part
+     - decisions (66), next to the decision path
+   * - partition, spine-facing edge
+     - every port
+
+The south edge carries 380 pins on M5 and M7.
+
+Routing layers
+--------------
+
+Partition signals use M1 to M6. Top signals use M1 to M7. M8 and M9 carry
+power.
+
+Clock tree
+==========
+
+The trunk runs from the NW pin along the north edge to the top of the spine
+and down the spine to its midpoint. From there a balanced H reaches the four
+engine clock pins, the stations and the south strip, so the near engine is
+not early. The divider and the shift-mode mux sit at the spine midpoint, fed
+from a tap near the H root (about 200 ps), on a branch of their own, and the
+axi_clk leaves are balanced to the same total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Limit
+   * - Pin to engine clock pins
+     - 330 ps
+     -
+   * - Inside the partition
+     - 220 ps
+     -
+   * - Insertion delay, every flop of either clock
+     - 550 ps
+     - 600 ps
+   * - Skew, flat across both levels
+     - 60 ps
+     - 100 ps
+   * - Skew between a station and the port registers it talks to
+     - 20 ps
+     -
+
+Hold on the long hops is closed by the wire of the half hop. The e1 to e2
+hop crosses only the spine, and the feeder and decision ends are short, so
+about 1,500 bits there need delay cells. The top's estimate allows about
+3,000 hold cells.
+
+Power
+=====
+
+The partition grid uses the stock rails with M5 vertical and M6 horizontal
+straps, which are its supply pins. The top adds M7, M8 and M9 straps and joins
+the partition pins from M7. Static IR drop is shared out because the levels'
+drops add: 0.75% of the supply inside the partition and 2.25% at the top, 3%
+per rail in all.
+
+The macro powers below are added to each instance on top of what Liberty
+states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power
+     - Per engine
+     - Top
+   * - fakeregfile_64x64
+     - 1.5 mW
+     - 10.5 mW
+     -
+   * - fakeram7_64x256
+     - 3 mW
+     - 6 mW
+     - 3 mW
+   * - fakeram7_256x32
+     - 1 mW
+     - 1 mW
+     -
+   * - fakeram_256x64
+     - 2 mW
+     -
+     - 2 mW
+   * - Sum
+     -
+     - 17.5 mW
+     - 5 mW
+
+The four engines' macros draw 70 mW and the cluster's 75 mW. The top's drop
+is judged from an assumed flip-chip bump array at 100 um pitch over the whole
+cluster, with VDD and VSS alternating in both directions, feeding M9 at each
+bump. The partition is fed at its M6 pins.
+
+Scan
+====
+
+Each engine has 4 chains. Top chain k runs from ``scan_in[k]`` through a share
+of the top's flops, then through chain (k mod 4) of engine (k div 4), to
+``scan_out[k]``. The 16 chains hold about 2,600 flops each. Chains are
+stitched by location after global placement, and the project shifts a
+pattern through every chain in simulation. All flops are scanned except the
+synchronizer stages and the divider.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Limit
+   * - Partition cells
+     - 26,000
+     - 52,000 locked (twice the plan), size bar 1.5 times that
+   * - Top cells of its own
+     - 14,000
+     - 28,000 locked, size bar 1.5 times that
+   * - Hand-off hop
+     - 2 cycles
+     - 4 cycles
+   * - Posterior loop, last read to readable
+     - 7 cycles, 8 for slot 1
+     - 8 cycles
+   * - Min1/min2 update
+     - 1 cycle
+     - 1 cycle
+   * - Insertion delay
+     - 550 ps
+     - 600 ps
+   * - Skew, flat
+     - 60 ps
+     - 100 ps
+   * - SLVT share
+     - LVT first, SLVT only in repair
+     - 28% at each level
+   * - Static IR drop
+     - 0.75% + 2.25%
+     - 3% per rail
+   * - Throughput
+     - 32 cycles per position
+     - 32 cycles per position
+
+The cell counts are the plan's estimates. The first synthesis is compared
+with them, and a large difference is corrected here with its cause.
+
+Risks
+=====
+
+- The posterior loop fits a 240 ps derated macro read, the shifter, the
+  subtract and the minimum update into fixed stages. Long paths are fixed in
+  the RTL before the first full pass.
+- Hold across the spine between stations and engines with different clock
+  arrivals, under 5% OCV, in all four placements.
+- One partition netlist must meet its budgets unmirrored and mirrored, near
+  and far from the clock entry. A table of flat slack at every partition port
+  for each instance shows it.
+- The schedule has no slack. A hazard in the base matrices, the slot order or
+  the hand-off timetable costs function, so the model checks the rules before
+  the RTL and the testbench asserts them at run time.
