@@ -1,0 +1,10 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include flow/common/asap7.mk
+include flow/engine/engine.mk
+include flow/cluster.mk

@@ -1,0 +1,153 @@
+source flow/common/load.tcl
+source flow/engine/settings.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FUNC)
+
+# OUTLINE
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $::env(TRACKS_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
+proc snap {value grid} {
+  expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# POSTERIOR MACROS
+# The seven bit planes form one column on the west edge, mirrored so that their
+# pins face the lanes.
+set posterior [instances_of fakeregfile_64x64]
+lassign [macro_size [lindex $posterior 0]] width height
+set pitch [expr {ceil($height / $macro_grid_y) * $macro_grid_y}]
+set column [expr {[llength $posterior] * $pitch}]
+set y [snap [expr {($die_height - $column) / 2}] $macro_grid_y]
+foreach name $posterior {
+  place_macro -macro_name $name -location [list $core_margin $y] -orientation MY -exact
+  set y [expr {$y + $pitch}]
+}
+
+# CHECK-MESSAGE AND RECORD MACROS
+# They stand beside the link strip on the spine side, pins facing the lanes:
+# check memory 0 (bits 255:0) below the middle, the record in the middle and
+# check memory 1 (bits 511:256) above it, in the order of the hand-off pins.
+set check [instances_of fakeram7_64x256]
+set record [instances_of fakeram7_256x32]
+set east [expr {$core_right - $link_strip}]
+set stack [concat [lindex $check 0] $record [lindex $check 1]]
+set stack_height 0.0
+foreach name $stack {
+  lassign [macro_size $name] width height
+  set stack_height [expr {$stack_height + ceil($height / $macro_grid_y) * $macro_grid_y}]
+}
+set y [snap [expr {($die_height - $stack_height) / 2}] $macro_grid_y]
+foreach name $stack {
+  lassign [macro_size $name] width height
+  place_macro -macro_name $name -location [list [snap [expr {$east - $width}] $macro_grid_x] $y] -orientation R0 -exact
+  set y [expr {$y + ceil($height / $macro_grid_y) * $macro_grid_y}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# TAPS
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Every port is on the east edge. Bit i of hin_data and hout_data stand side by
+# side, in the same order for all 512 bits from south to north, and pairs
+# alternate between M4 and M6. The middle of the edge holds clk and the ports
+# that are not data.
+proc track_y {layer y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tracks [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY]
+  set first [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $first}]
+  expr {($first + round(($y * $dbu - $first) / $step) * $step) / double($dbu)}
+}
+
+proc pin_at {port layer y} {
+  place_pin -pin_name $port -layer $layer -location [list $::die_width [track_y $layer $y]] -force_to_die_boundary
+}
+
+set middle [expr {$die_height / 2}]
+set bits [llength [get_ports hin_data*]]
+set half [expr {$bits / 2}]
+set low_end [expr {$middle - $control_window / 2}]
+set high_start [expr {$middle + $control_window / 2}]
+set edge_start [expr {$core_margin + 1.0}]
+set pair_pitch [expr {($low_end - $edge_start) / $half}]
+for {set bit 0} {$bit < $bits} {incr bit} {
+  if {$bit < $half} {
+    set y [expr {$edge_start + $bit * $pair_pitch}]
+  } else {
+    set y [expr {$high_start + ($bit - $half) * $pair_pitch}]
+  }
+  set layer [expr {$bit % 2 ? "M6" : "M4"}]
+  pin_at "hin_data\[$bit\]" $layer $y
+  pin_at "hout_data\[$bit\]" $layer [expr {$y + $pair_pitch / 2}]
+}
+
+set controls {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![regexp {^h(in|out)_data} $name] && $name ne "clk"} {
+    lappend controls $name
+  }
+}
+set controls [lsort -dictionary $controls]
+set step [expr {$control_window / ([llength $controls] + 2)}]
+set y [expr {$low_end + $step}]
+foreach name $controls {
+  if {abs($y - $middle) < $step / 2} {
+    set y [expr {$y + $step}]
+  }
+  pin_at $name M4 $y
+  set y [expr {$y + $step}]
+}
+pin_at clk M4 $middle
+
+# UTILISATION
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($core_right - $core_margin) * ($core_top - $core_margin)}]
+puts [format "Floorplan: core %.1f um2, macros %.1f um2, cells and taps %.1f um2, utilisation %.1f%%" \
+  $core_area $macro_area $cell_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+write_db $::env(OUT)/floorplan.odb
+write_def $::env(OUT)/floorplan.def

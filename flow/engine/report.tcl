@@ -1,0 +1,42 @@
+source flow/common/load.tcl
+read_db $::env(IN)
+set reports $::env(OUT)
+set failures {}
+
+# CONSTRAINTS
+# Every object that the constraints name must exist.
+with_output_to_variable read_log { read_sdc $::env(SDC) }
+puts $read_log
+set unmatched [regexp -all -inline -line {^.*not found.*$} $read_log]
+if {[llength $unmatched]} {
+  lappend failures "[llength $unmatched] constraints match nothing"
+}
+source $::env(RC_TCL)
+estimate_parasitics -placement
+
+# UNCONSTRAINED ENDPOINTS
+with_output_to_variable setup_log { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
+set file [open $reports/check_setup.rpt w]
+puts $file $setup_log
+close $file
+if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_log -> count]} {
+  lappend failures "$count unconstrained endpoints"
+}
+
+# TIMING
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_wns $setup_tns $hold_wns]
+puts "Timing ($::env(MODE)): $summary"
+set file [open $reports/summary.txt w]
+puts $file $summary
+close $file
+
+if {[llength $failures]} {
+  puts "Checks failed ($::env(MODE)): [join $failures {; }]"
+  exit 1
+}

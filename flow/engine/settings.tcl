@@ -1,0 +1,38 @@
+# FLOORPLAN
+# The outline is a whole number of sites (0.054 um) and rows (0.27 um).
+set die_width 90.072
+set die_height 238.14
+set core_margin 1.08
+
+# Macros sit on a 2.16 um grid in y and a 0.432 um grid in x, so that their M4 pins
+# fall on routing tracks and their edges on row boundaries.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_halo 2.16
+
+# Strip along the spine edge that holds the hand-off registers; a row piece under
+# 14 um beside a macro gets no tap, so the strip stays wider than that.
+set link_strip 15.12
+
+# Middle of the spine edge kept for clk, valid, start, configuration, reset and scan.
+set control_window 12.0
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
