@@ -649,6 +649,10 @@ Modes
      - 1
      - clk at 100 MHz, axi_clk domain fed from clk
 
+The scan ports carry 4.0 ns input and output delays in shift, counted from
+the mean clock arrival at their registers. In func they keep the 400 ps of
+the other south-edge ports on clk.
+
 Floorplan
 =========
 

@@ -1,0 +1,209 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part in
+it. Each finding below came with a concrete failing case, and the plan was
+fixed before the RTL. Findings R1 to R15 are from the review of the plan, S1 to
+S6 from the second review of the refined design, and A1 to A5 were found while
+the specification was written. Bench runs are named by their test, model
+tests are under model/tests, and timing checks are named by the sign-off
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Q parity is not the syndrome. A row with every P at +10 and an old
+       message of +12 gives Q = -2 and an odd row with no bit wrong, and one
+       leftover wrong bit makes three positions fail.
+     - serious
+     - A position fails on bit errors only. The unsatisfied count comes from
+       the signs of the updated posteriors.
+     - leftover (one error, one closed burst of length 1); model/tests
+   * - R2
+     - With a FIFO write order, incoming posterior groups had nowhere to wait
+       before their first touch, and records timed from the sender's next
+       step arrived late when the input paused.
+     - serious
+     - Each B2 write slot writes the incoming group of its column. The
+       hand-off runs on a fixed timetable from the releasing step.
+     - model/tests (arrival against first touch); gaps; link assertions in
+       every run
+   * - R3
+     - Q can reach -64 in 7 bits, so the record needed 25 bits, and the
+       -64/+63 asymmetry breaks all-zero testing.
+     - minor
+     - Superseded by S1. With R' clipped to 12 no value leaves +/-63 and the
+       record is 19 bits.
+     - model/tests (inputs at the negative limit); clean
+   * - R4
+     - A burst that never ended was never recorded, since entries were
+       written at the end only.
+     - minor
+     - The entry is written at the first position and rewritten at the end
+       or when a field saturates.
+     - burst_end
+   * - R5
+     - 256 positions wrap every 8.2 us, faster than software can read the
+       rings.
+     - minor
+     - The four rings freeze together on the first failure or on a command,
+       with the frozen index.
+     - freeze
+   * - R6
+     - The divided clock had no pin, so a master on the other phase met the
+       1.0 ns budget with 0 ps left, and the unreset divider stayed unknown.
+     - serious
+     - axi_clk is forwarded on ``axi_clk_out`` and the AXI delays count from
+       it. The AXI reset clears the divider.
+     - axi_reset; four-state simulation; flat timing
+   * - R7
+     - A counter gated by the LLR handshake sees no edge while ``llr_ready``
+       is held low in reset and keeps its power-up value.
+     - serious
+     - Every clock-gate enable is ORed with its domain's reset, and the reset
+       lengths count the gate cycle.
+     - core_reset, axi_reset; gate-level runs from all ones
+   * - R8
+     - AXI-domain counters sampled clk strobes on alternate edges and
+       counted every failure or none, by divider phase. A one-cycle AXI
+       request lasted two clk cycles and acted twice.
+     - serious
+     - Counters stay in the clk domain and AXI reads held copies. Requests
+       cross as toggles.
+     - axi_reset (release on odd and even cycles); registers
+   * - R9
+     - ``llr_first`` stranded the positions resident in the chain, or passed
+       them on half decoded as a false burst.
+     - serious
+     - Known-zero positions terminate one stream and start the next, and a
+       flush follows ``llr_last``.
+     - restart
+   * - R10
+     - A core reset in mid-read cleared the stations and RVALID never rose.
+       After an AXI reset a late response answered the next read.
+     - serious
+     - One outstanding core request with a tag, SLVERR during the core reset,
+       mismatched responses dropped.
+     - core_reset, axi_reset, both_resets
+   * - R11
+     - A divider at the end of the south branch put axi_clk flops near
+       750 ps, over the 600 ps limit and 200 ps late on timed crossings.
+     - serious
+     - Divider and shift mux on a tap near the H root, axi_clk leaves
+       balanced to 550 ps.
+     - flat timing; slack; clocks
+   * - R12
+     - The budget table gave 52,000 as the partition ceiling, but the size
+       bar is 1.5 times the locked setting, and the plan's own inventory came
+       to about 32,000 cells.
+     - serious
+     - The table gives the locked setting (twice the plan) and the bar
+       apart. Q waits in a fixed 9-stage delay line with no read mux.
+     - first synthesis; design and size checks
+   * - R13
+     - The e1 to e2 hop and the feeder and decision ends are short, so about
+       1,500 bits missed hold by 24 to 44 ps at 60 ps skew.
+     - minor
+     - Station-to-port-register skew within 20 ps, and about 3,000 hold
+       cells in the top's estimate.
+     - flat timing (hold at SS and FF, table per instance)
+   * - R14
+     - Hold buffers, shift-mode hold, taps, tree and repair add about
+       650 um2, so an outline set at 54% from synthesis ends near 58%.
+     - minor
+     - 54% is the routed utilisation and the outline is sized for the
+       growth (90 x 238 um first).
+     - floorplan check in CI; utilisation of the routed partition
+   * - R15
+     - A shift mux on a late branch left AXI flops about 120 ps late against
+       chain neighbours stitched by location.
+     - minor
+     - The mux shares the divider's early tap.
+     - slack (shift-mode hold at FF)
+   * - S1
+     - A posterior saturated at +63 minus a full-size message is no longer
+       the sum of the other messages, so a correct bit can flip.
+     - serious
+     - R' is clipped to 12, which bounds \|P\| at 63 exactly. No saturation
+       logic remains.
+     - model/tests; assertion on every write-back in every run
+   * - S2
+     - With delays counted from the pin, the 450 ps decision budget and the
+       400 ps ``llr_ready`` budget meet a 550 ps clock tree with nothing left
+       for clock-to-output.
+     - serious
+     - LLR and decision delays count from the mean clock arrival at the port
+       registers. The neighbours' clocks are balanced to that arrival.
+     - slack; clocks (port registers); integration notes
+   * - S3
+     - With axi_clk stopped for the whole AXI reset, the domain's
+       synchronous reset saw no edge and stale ready and valid outputs
+       could take a transfer as the clock came back.
+     - serious
+     - The divider is cleared only at the start of the reset, and every
+       ready and valid is held low during it.
+     - axi_reset, both_resets
+   * - S4
+     - A reset of one side cleared its toggle while the other side's copy
+       held the old value, and the mismatch issued a false request.
+     - serious
+     - While either domain is in reset, each receiving copy follows its
+       toggle without acting.
+     - both_resets (each reset in each cycle of a command write)
+   * - S5
+     - The checker skips flagged positions, so a burst open at a stream's end
+       ran on into the next stream's first failure.
+     - minor
+     - The first flagged position after a real one ends any open burst.
+     - burst_end
+   * - S6
+     - A reset asserted asynchronously into a running domain reached its
+       synchronous-reset flops in different cycles, so a handshake could be
+       half cleared.
+     - serious
+     - Both resets are asserted and released through the synchronizers.
+     - core_reset, axi_reset, both_resets (reset start in every cycle)
+   * - A1
+     - A flush of 8 known-zero positions leaves the last four positions of a
+       stream in the chain when the input runs dry. A position sent in
+       feeder step f leaves engine 3 in step f + 12.
+     - serious
+     - The flush is 12 positions, or stops after at least 2 when a new stream
+       is ready.
+     - every run waits for all decisions of its case; leftover, clean
+   * - A2
+     - A stream cut short by ``llr_first`` had its last position already sent
+       without the last flag, or not, depending on buffer fill, so
+       ``dec_last`` was not predictable.
+     - minor
+     - ``dec_last`` marks only a position whose 16th beat carries
+       ``llr_last``.
+     - restart
+   * - A3
+     - In a four-state simulation with ``axi_rst_n`` asserted from power-up,
+       the start detector has no known previous value, so the divider's
+       clear and axi_clk stay unknown.
+     - serious
+     - The detector's previous value is cleared by the core reset, the AXI
+       reset is stretched by four cycles after the divider restarts, and both
+       resets are asserted at power-up.
+     - four-state simulation; both_resets
+   * - A4
+     - With a B2 slot at k = 2 in layer 2, a posterior beat leaves in cycle
+       32, the same cycle as the next start pulse at full rate.
+     - minor
+     - Start and valid are independent signals, and a receiver acts on both.
+     - link assertions in workload and gaps
+   * - A5
+     - BURSTS saturating at 0xFFFFFFFF would stop the ring pointer at 255.
+     - minor
+     - The pointer wraps on its own.
+     - not simulated (2^32 bursts take at least 275 s of traffic)
