@@ -339,7 +339,8 @@ Counters
 --------
 
 The four counters are 32 bits and stop at 0xFFFFFFFF. They count only real
-positions, when a position's 8th decision beat has been checked. A position
+positions, when a position's 8th decision beat has been checked. Counters and
+burst entries include a position within 16 clk cycles of that beat. A position
 fails when any of its 512 decisions is a one. The clear command sets all four
 to 0 and the burst ring's write pointer to 0. A count that falls in the same
 clk cycle as the clear is lost.
@@ -506,8 +507,9 @@ asserted together.
        ``axi_rst_n`` falls; the decoder runs with the reset values of OFFSET
        and CONTROL
    * - After release
-     - ``llr_ready`` high within 8 cycles of ``rst_n`` rising, so a beat
-       offered from the first cycle is taken then; core addresses may answer
+     - ``llr_ready`` stays low for at least 2 cycles after ``rst_n`` rises
+       and is high within 8, so a beat offered from the first cycle is taken
+       then; core addresses may answer
        SLVERR for 4 axi_clk cycles after ``rst_n`` rises, and answer
        normally after
      - requests are taken within 8 axi_clk cycles of ``axi_rst_n`` rising;
