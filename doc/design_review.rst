@@ -184,8 +184,9 @@ check.
        without the last flag, or not, depending on buffer fill, so
        ``dec_last`` was not predictable.
      - minor
-     - ``dec_last`` marks only a position whose 16th beat carries
-       ``llr_last``.
+     - The input buffer releases a position only once the next one of its
+       stream is complete or the stream has ended, so the last complete
+       position always carries the flag.
      - restart
    * - A3
      - In a four-state simulation with ``axi_rst_n`` asserted from power-up,

@@ -202,13 +202,18 @@ Malformed ends are handled as follows, and each is a valid use of the port:
   with ``llr_first`` is beat 0 of the new stream.
 - ``llr_last`` on a beat that is not the 16th of its position discards that
   incomplete position, and the stream ends with its last complete position.
-- A stream that ends without ``llr_last`` on a 16th beat has no ``dec_last``.
+- Every stream with a complete position ends with ``dec_last`` on the last
+  beat of its last complete position, however it ended.
 - A beat with both flags ends any open stream and starts and ends a stream
   of no complete position, which gives no decisions.
 
 Between streams the cluster inserts known-zero positions, which give no
 decision beats. Every complete position of every stream appears on the
 decision port exactly once, in order.
+
+A complete position is decoded only once the next position of its stream is
+complete or its stream has ended, so a stream that pauses without
+``llr_last`` keeps its newest complete position until more input arrives.
 
 Decision stream
 ===============
@@ -217,7 +222,7 @@ Decision stream
 must take the beat in every such cycle. Beat j of a position is column j,
 and bit i of ``dec_data`` is 1 when variable i of that column is decided as a
 one (its posterior is negative). ``dec_last`` is high with the 8th beat of a
-stream's last position as defined above. While ``dec_valid`` is low,
+stream's last complete position. While ``dec_valid`` is low,
 ``dec_data`` and ``dec_last`` are 0.
 
 The beats of one position are not in consecutive cycles. They follow the
@@ -630,8 +635,9 @@ Timetable
 ---------
 
 Cycle c of the sender's frame is the cycle after edge E(c), and the pulse is
-in cycle 0. Layers are l = 0 to 3. Consecutive pulses are at least 32 cycles
-apart, and the timetable runs to its end even if no further pulse follows.
+in cycle 0. Layers are l = 0 to 3. Consecutive pulses are exactly 32 cycles
+apart or at least 46, and the timetable runs to its end even if no further
+pulse follows.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +709,7 @@ The header describes the position whose posteriors the hand-off carries.
    * - 208
      - known zero
    * - 209
-     - last position of its stream, ending with ``llr_last``
+     - last complete position of its stream
    * - 223 : 210
      - zero
 

@@ -171,9 +171,12 @@ Step and pipeline
 -----------------
 
 A step starts at edge E0, which loads the read-address register for layer 0,
-slot 0. Slot k of layer l is read in cycle n = 8l + k. Steps are at least 32
-cycles apart, and exactly 32 at full rate. The table gives the edge at which
-each stage of slot n is loaded.
+slot 0. Slot k of layer l is read in cycle n = 8l + k. A step starts either
+exactly 32 cycles after the one before (full rate) or at least 46 cycles after
+it, once the previous hand-off has ended. A spacing of 33 to 45 cycles could
+put a posterior beat of the old hand-off on a record beat of the new one, or a
+record read on a record write in the check-message memory. The table gives
+the edge at which each stage of slot n is loaded.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +344,12 @@ buffer holds no free position, or the core is in reset. A position's words
 are read only after all ten are written, and a position is rewritten only
 after its last read, so a read and a write never meet on one address.
 
+The buffer releases a complete position to the feeder once the next position
+of its stream is complete, or once the stream has ended. The feeder then
+knows, when it sends a position, whether it is the last of its stream, even
+when the stream ends with ``llr_first`` or with ``llr_last`` on a
+mid-position beat, so the last-of-stream flag is never late.
+
 At full input rate a position arrives in 16 cycles and leaves in 32, so the
 buffer fills and ``llr_ready`` holds the source to an average of one beat
 every two cycles.
@@ -348,8 +357,8 @@ every two cycles.
 Feeder
 ------
 
-The feeder starts a step when a whole position, or a flagged one, is ready
-and at least 32 cycles have passed since its last step. It reads the ten
+The feeder starts a step when a whole position, or a flagged one, is ready,
+exactly 32 or at least 46 cycles after its last step. It reads the ten
 words on a fixed timetable ahead of the posterior beats, clips and
 sign-extends the LLRs, and sends them in natural order at the B2 slot times.
 A flagged position is sent as posteriors of +63 in every lane.
