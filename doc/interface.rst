@@ -253,8 +253,10 @@ of ``axi_clk_out``.
   strobe set answers OKAY and changes nothing.
 - A write to a read-only or unmapped address answers SLVERR and changes
   nothing. A read of an unmapped address answers SLVERR with data 0.
-- A local register answers within 4 axi_clk cycles of the request being
-  taken, and a core address within 16.
+- Requests are served one at a time. A local register, and every SLVERR,
+  answers within 4 axi_clk cycles of the start of service, and a core
+  address within 16. Every request is therefore answered within 20 axi_clk
+  cycles of being taken.
 
 Registers
 =========
@@ -398,7 +400,9 @@ A read of BURST_RING_LO i reads the whole 64-bit entry in one access, returns
 bits 31:0 and keeps bits 63:32 as the snapshot of entry i. A read of
 BURST_RING_HI i returns the snapshot when it holds entry i, and otherwise
 reads bits 63:32 of the entry as it is. The snapshot is kept until the next
-LO read of any entry, and either reset discards it. An entry read while it is
+LO read that answers OKAY, and an AXI reset discards it. A HI read that finds
+its entry in the snapshot is answered from it with OKAY, during a core reset
+too. An entry read while it is
 being rewritten is returned whole, either as before or as after the rewrite.
 Entries not written since power-up return undefined data with OKAY.
 
@@ -506,8 +510,9 @@ asserted together.
      - the decoder, counters and rings
    * - During the reset
      - ``llr_ready`` low from at most 3 cycles after ``rst_n`` falls;
-       ``dec_valid`` and ``dec_last`` low; core addresses answer SLVERR and
-       local registers answer normally
+       ``dec_valid`` and ``dec_last`` low; core addresses answer SLVERR
+       (a HI read found in the snapshot aside) and local registers answer
+       normally
      - every s_axi ready and valid output low from at most 8 clk cycles after
        ``axi_rst_n`` falls; the decoder runs with the reset values of OFFSET
        and CONTROL

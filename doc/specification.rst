@@ -594,8 +594,9 @@ core's copy of the request toggle, the AXI side's copy of the response
 toggle) follows the sending toggle without acting. Requests act only when
 both domains are out of reset, so a reset of one side never issues a false
 request or response. A response is taken only when a request is outstanding
-and its tag matches, and the AXI side sends no new core request while the
-core still serves an earlier one.
+and its tag matches. An AXI reset also makes the core abandon the request it
+is serving, and a ring response that comes back after that is ignored, so no
+answer to an old request can reach a new one.
 
 Minimum lengths
 ---------------
