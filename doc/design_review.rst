@@ -26,7 +26,7 @@ check.
      - serious
      - A position fails on bit errors only. The unsatisfied count comes from
        the signs of the updated posteriors.
-     - leftover (one error, one closed burst of length 1); model/tests
+     - leftover (one error, one closed burst of length 1), model/tests
    * - R2
      - With a FIFO write order, incoming posterior groups had nowhere to wait
        before their first touch, and records timed from the sender's next
@@ -34,7 +34,7 @@ check.
      - serious
      - Each B2 write slot writes the incoming group of its column. The
        hand-off runs on a fixed timetable from the releasing step.
-     - model/tests (arrival against first touch); gaps; link assertions in
+     - model/tests (arrival against first touch), gaps, link assertions in
        every run
    * - R3
      - Q can reach -64 in 7 bits, so the record needed 25 bits, and the
@@ -42,7 +42,7 @@ check.
      - minor
      - Superseded by S1. With R' clipped to 12 no value leaves +/-63 and the
        record is 19 bits.
-     - model/tests (inputs at the negative limit); clean
+     - model/tests (inputs at the negative limit), clean
    * - R4
      - A burst that never ended was never recorded, since entries were
        written at the end only.
@@ -63,14 +63,14 @@ check.
      - serious
      - axi_clk is forwarded on ``axi_clk_out`` and the AXI delays count from
        it. The AXI reset clears the divider.
-     - axi_reset; four-state simulation; flat timing
+     - axi_reset, four-state simulation, flat timing
    * - R7
      - A counter gated by the LLR handshake sees no edge while ``llr_ready``
        is held low in reset and keeps its power-up value.
      - serious
      - Every clock-gate enable is ORed with its domain's reset, and the reset
        lengths count the gate cycle.
-     - core_reset, axi_reset; gate-level runs from all ones
+     - core_reset, axi_reset, gate-level runs from all ones
    * - R8
      - AXI-domain counters sampled clk strobes on alternate edges and
        counted every failure or none, by divider phase. A one-cycle AXI
@@ -78,7 +78,7 @@ check.
      - serious
      - Counters stay in the clk domain and AXI reads held copies. Requests
        cross as toggles.
-     - axi_reset (release on odd and even cycles); registers
+     - axi_reset (release on odd and even cycles), registers
    * - R9
      - ``llr_first`` stranded the positions resident in the chain, or passed
        them on half decoded as a false burst.
@@ -99,7 +99,7 @@ check.
      - serious
      - Divider and shift mux on a tap near the H root, axi_clk leaves
        balanced to 550 ps.
-     - flat timing; slack; clocks
+     - flat timing, slack, clocks
    * - R12
      - The budget table gave 52,000 as the partition ceiling, but the size
        bar is 1.5 times the locked setting, and the plan's own inventory came
@@ -107,7 +107,7 @@ check.
      - serious
      - The table gives the locked setting (twice the plan) and the bar
        apart. Q waits in a fixed 9-stage delay line with no read mux.
-     - first synthesis; design and size checks
+     - first synthesis, design and size checks
    * - R13
      - The e1 to e2 hop and the feeder and decision ends are short, so about
        1,500 bits missed hold by 24 to 44 ps at 60 ps skew.
@@ -121,7 +121,7 @@ check.
      - minor
      - 54% is the routed utilisation and the outline is sized for the
        growth (90 x 238 um first).
-     - floorplan check in CI; utilisation of the routed partition
+     - floorplan check in CI, utilisation of the routed partition
    * - R15
      - A shift mux on a late branch left AXI flops about 120 ps late against
        chain neighbours stitched by location.
@@ -134,7 +134,7 @@ check.
      - serious
      - R' is clipped to 12, which bounds \|P\| at 63 exactly. No saturation
        logic remains.
-     - model/tests; assertion on every write-back in every run
+     - model/tests, assertion on every write-back in every run
    * - S2
      - With delays counted from the pin, the 450 ps decision budget and the
        400 ps ``llr_ready`` budget meet a 550 ps clock tree with nothing left
@@ -142,7 +142,7 @@ check.
      - serious
      - LLR and decision delays count from the mean clock arrival at the port
        registers. The neighbours' clocks are balanced to that arrival.
-     - slack; clocks (port registers); integration notes
+     - slack, clocks (port registers), integration notes
    * - S3
      - With axi_clk stopped for the whole AXI reset, the domain's
        synchronous reset saw no edge and stale ready and valid outputs
@@ -178,7 +178,7 @@ check.
      - serious
      - The flush is 12 positions, or stops after at least 2 when a new stream
        is ready.
-     - every run waits for all decisions of its case; leftover, clean
+     - every run waits for all decisions of its case, leftover, clean
    * - A2
      - A stream cut short by ``llr_first`` had its last position already sent
        without the last flag, or not, depending on buffer fill, so
@@ -196,7 +196,7 @@ check.
      - The detector's previous value is cleared by the core reset, the AXI
        reset is stretched by four cycles after the divider restarts, and both
        resets are asserted at power-up.
-     - four-state simulation; both_resets
+     - four-state simulation, both_resets
    * - A4
      - With a B2 slot at k = 2 in layer 2, a posterior beat leaves in cycle
        32, the same cycle as the next start pulse at full rate.

@@ -292,7 +292,7 @@ addresses are served by the clk domain through one request at a time.
      - COMMAND
      - WO, core
      -
-     - [0] freeze, [1] re-arm, [2] clear counters; reads 0
+     - [0] freeze, [1] re-arm, [2] clear counters, reading 0
    * - 0x0010
      - STATUS
      - RO, core
@@ -471,14 +471,15 @@ Requests that meet
    * - LO and HI reads of one entry with a rewrite between them
      - both halves from the snapshot taken by the LO read
    * - Input buffer read and write in the same cycle
-     - the read first, the write waits in the packer's staging; they never
-       share an address
+     - the read first, and the write waits in the packer's staging. They
+       never share an address.
    * - Core request outstanding when the core reset starts
-     - SLVERR; whether it acted is order free, and the reset clears its effect
+     - SLVERR. Whether it acted is order free, and the reset clears its
+       effect.
    * - Access to a core address during a core reset, COMMAND writes included
      - SLVERR at once, no effect, and it never acts later
    * - Core request outstanding when the AXI reset starts
-     - no response; a write that had reached the core acts
+     - no response, but a write that had reached the core acts
    * - Freeze command and a failure in the same clk cycle
      - one freeze, at the failed position
    * - Clear command and a counter update in the same clk cycle
@@ -502,28 +503,30 @@ asserted together.
      - rst_n
      - axi_rst_n
    * - Clears
-     - decoder chain, input buffer and packer, feeder, checker, counters,
-       burst pointer, freeze state; chain refills with known-zero positions
-     - AXI slave, CONTROL, OFFSET, burst snapshot, outstanding request
+     - The decoder chain, input buffer, packer, feeder, checker, counters,
+       burst pointer and freeze state. The chain refills with known-zero
+       positions.
+     - The AXI slave, CONTROL, OFFSET, the burst snapshot and the
+       outstanding request.
    * - Keeps
-     - macro contents, CONTROL, OFFSET; the AXI slave and axi_clk_out run
-     - the decoder, counters and rings
+     - Macro contents, CONTROL and OFFSET. The AXI slave and
+       ``axi_clk_out`` run on.
+     - The decoder, counters and rings.
    * - During the reset
-     - ``llr_ready`` low from at most 3 cycles after ``rst_n`` falls;
-       ``dec_valid`` and ``dec_last`` low; core addresses answer SLVERR
-       (a HI read found in the snapshot aside) and local registers answer
-       normally
-     - every s_axi ready and valid output low from at most 8 clk cycles after
-       ``axi_rst_n`` falls; the decoder runs with the reset values of OFFSET
-       and CONTROL
+     - ``llr_ready`` is low from at most 3 cycles after ``rst_n`` falls, and
+       ``dec_valid`` and ``dec_last`` are low. Core addresses answer SLVERR
+       (a HI read found in the snapshot aside), and local registers answer
+       normally.
+     - Every s_axi ready and valid output is low from at most 8 clk cycles
+       after ``axi_rst_n`` falls. The decoder runs with the reset values of
+       OFFSET and CONTROL.
    * - After release
      - ``llr_ready`` stays low for at least 2 cycles after ``rst_n`` rises
        and is high within 8, so a beat offered from the first cycle is taken
-       then; core addresses may answer
-       SLVERR for 4 axi_clk cycles after ``rst_n`` rises, and answer
-       normally after
-     - requests are taken within 8 axi_clk cycles of ``axi_rst_n`` rising;
-       one offered earlier waits with its valid high
+       then. Core addresses may answer SLVERR for 4 axi_clk cycles after
+       ``rst_n`` rises, and answer normally after that.
+     - Requests are taken within 8 axi_clk cycles of ``axi_rst_n`` rising.
+       One offered earlier waits with its valid high.
 
 Beats taken in the cycles between ``rst_n`` falling and ``llr_ready`` going
 low are discarded with the rest of the stream. A request taken in the cycles
