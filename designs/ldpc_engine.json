@@ -1,0 +1,92 @@
+{
+  "top": "ldpc_engine",
+  "files": [
+    "rtl/ldpc_schedule_pkg.sv",
+    "rtl/handoff_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/posterior_ram.sv",
+    "rtl/check_ram.sv",
+    "rtl/record_ram.sv",
+    "rtl/engine_control.sv",
+    "rtl/circulant_shifter.sv",
+    "rtl/record_buffer.sv",
+    "rtl/check_lane.sv",
+    "rtl/lane_array.sv",
+    "rtl/message_store.sv",
+    "rtl/handoff_output.sv",
+    "rtl/unsatisfied_ring.sv",
+    "rtl/ldpc_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ldpc_cluster_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/clock_divider.sv",
+      "rtl/clock_mux.sv",
+      "rtl/input_ram.sv",
+      "rtl/burst_ram.sv",
+      "rtl/llr_packer.sv",
+      "rtl/feeder.sv",
+      "rtl/spine_station.sv",
+      "rtl/config_station.sv",
+      "rtl/decision_path.sv",
+      "rtl/decision_checker.sv",
+      "rtl/ldpc_cluster.sv",
+      "tb/llr_driver.sv",
+      "tb/axi_lite_master.sv",
+      "tb/decision_monitor.sv",
+      "tb/protocol_checker.sv",
+      "tb/ldpc_cluster_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=restart",
+      "+test=leftover",
+      "+test=burst_end",
+      "+test=freeze",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=clean",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/engine.mk",
+    "sdc": [
+      "constraints/ldpc_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
