@@ -93,11 +93,11 @@ Arithmetic
      - 4 bits from the OFFSET register, reset value 1
 
 A row update takes Q = P - R for its eight slots, where R is the row's old
-message, finds the two smallest magnitudes m1 and m2 and the slot of m1, and
-forms the new messages:
+message, finds the two smallest magnitudes min1 and min2 and the slot of min1,
+and forms the new messages:
 
-- \|R'\| = min(max(m - offset, 0), 12), with m = m2 for the slot of m1 and m1
-  for every other slot.
+- \|R'\| = min(max(min2 - offset, 0), 12) in the slot of min1, and
+  min(max(min1 - offset, 0), 12) in every other slot.
 - The sign of R' in slot k is the sign of Q in slot k XOR the parity of all
   eight Q signs.
 - P' = Q + R' is written back.
@@ -115,13 +115,14 @@ edges, since every update replaces one message by another. Then:
 
 The bound holds for every input and every offset, so the RTL has no saturating
 adder and the testbench asserts \|P\| <= 63 on every write-back. Saturating P
-at +/-63 instead would break the invariant: a saturated posterior minus a full
-message is no longer the sum of the other messages, and a bit can flip.
+at +/-63 instead would break the invariant, because a saturated posterior
+minus a full message is no longer the sum of the other messages, and a bit
+can flip.
 
-The record of a row holds m1 and m2 as R' magnitudes (4 bits each), the slot
-of m1 (3 bits) and the eight signs of R' (8 bits), 19 bits in all. The message
-of slot k is rebuilt as m2 when k is the stored slot and m1 otherwise,
-negated when sign bit k is set.
+The record of a row holds the two R' magnitudes m1 and m2 made from min1 and
+min2 (4 bits each), the slot of min1 (3 bits) and the eight signs of R'
+(8 bits), 19 bits in all. The message of slot k is rebuilt as m2 when k is
+the stored slot and m1 otherwise, negated when sign bit k is set.
 
 Known-zero positions are flagged in the hand-off header. Every read of a
 group of a flagged position gives Q = +63 and every write-back of it writes
@@ -157,8 +158,8 @@ variable therefore sees each of its edges once per engine, and no posterior
 exists in two engines at once.
 
 During a step an engine holds its newest position x (age 0), x-1 (age 1) and
-x-2 (age 2), and it receives x+1 from the engine before it. The engine behind
-it processes x-3 as its newest in the same step. Engine k's newest is
+x-2 (age 2), and it receives x+1 from the engine before it. The next engine
+along the chain processes x-3 as its newest in the same step. Engine k's newest is
 therefore three positions behind engine k-1's.
 
 Each step of a sender makes exactly one hand-off, and the receiver starts its
@@ -197,19 +198,17 @@ the edge at which each stage of slot n is loaded.
    * - E(n+5)
      - running min1, min2, index and sign parity, one group per cycle
    * - E(8l+12)
-     - running minimum final after slot 7, copied to the final register at
-       E(8l+13)
+     - final record register, loaded with the layer's result together with
+       the running update of slot 7
    * - E(n+13)
      - write register, P' = Q + R' (Q from the delay line), or +63 for a
        flagged group, or the incoming group in a B2 slot
    * - E(n+14)
      - posterior macros latch the write
 
-The running minimum for slot 0 of layer l+1 is loaded at E(8l+13), the same
-edge that copies layer l's result to the final register. The write register
-for slot 0 takes its R' from the running register before that edge, and later
-slots take it from the final register. Each lane's min1/min2 update is one
-cycle, as the budget requires.
+Every write register of layer l takes R' from the final record register, and
+the running minimum is free for layer l+1 from E(8l+13). Each lane's
+min1/min2 update is one cycle, as the budget requires.
 
 A group that is written at E(w) can be read in any cycle m >= w, since the
 macro then latches the read address at E(m+1), one edge after the write.
@@ -302,11 +301,11 @@ smallest lag that meets both deadlines:
   them into ``hout_data`` at E(8l+2..4), so the last one is in the receiver's
   input register at sender E(8l+6). The receiver stages the first two beats
   and loads its current record register from the three at its own E(8l+3),
-  which must follow sender E(8l+6): 8l + 3 + L > 8l + 6 gives L >= 4.
+  which must follow sender E(8l+6), so 8l + 3 + L > 8l + 6 and L >= 4.
 - Posteriors. The sender's write register for B2 slot (l,k) is loaded at
   E(8l+13+k), goes out at E(8l+14+k) and reaches ``hin_data`` at E(8l+16+k).
   The receiver's write register takes it in the same slot of its own
-  schedule, at sender E(8l+13+k+L), which must follow: L >= 4.
+  schedule, at sender E(8l+13+k+L), which must come later, so L >= 4.
 
 With L = 4 a posterior beat waits exactly one cycle in the input register
 and the last record beat of a layer is used in the cycle after it arrives.
@@ -425,8 +424,9 @@ written at the burst's first position with the open flag set, rewritten when
 the burst ends, and rewritten when a field first saturates, so that a burst
 that never ends is still seen. The first flagged position after a real one
 ends any open burst, so a burst never spans two streams. The ring has 256
-entries in a single-port 256x64 macro, and its write pointer is the low byte
-of the bursts counter. At most one write falls in any position time, and a
+entries in a single-port 256x64 macro, and its 8-bit write pointer counts
+bursts begun, as the low byte of the bursts counter does until that counter
+saturates. At most one write falls in any position time, and a
 register read waits at most one cycle for the port.
 
 Freeze
@@ -540,10 +540,10 @@ around the kit's ICG, with the enable ORed with the domain's reset and the
 test enable on ``scan_en``.
 
 The LLR and decision port delays (400 and 450 ps) count from the mean clock
-arrival at their port registers, not from the pin. Otherwise the 550 ps
-insertion delay would leave no time at all for clock-to-output and wire, and
-the neighbours' clocks are balanced to that arrival instead (see the
-integration notes).
+arrival at their port registers, not from the pin. Counted from the pin, the
+550 ps insertion delay would leave a decision output 1,000 - 450 - 550 = 0 ps
+for clock-to-output and wire. The neighbours' clocks are balanced to that
+arrival instead, as the integration notes ask.
 
 Resets
 ======
@@ -560,7 +560,8 @@ Core reset alone
 The core reset clears the decoder chain, the engine step state (every
 resident position becomes flagged), the input buffer pointers, the packer,
 the checker, the counters, the burst pointer and the freeze state. Macro
-contents are kept, and ring entries are then undefined for software. The
+contents are kept, so ring entries written before the reset stay readable
+until they are overwritten. The
 partition gets the reset from a station register on its own ``rst_n`` port.
 While it is asserted ``llr_ready`` and ``dec_valid`` are low and core
 addresses answer SLVERR at once. The AXI domain and axi_clk keep running, and
@@ -717,9 +718,9 @@ for the grown design.
    * - Core at 54%
      - 20,520
 
-The height is set by the posterior column on the outer edge: 7 x 28.0 um,
-six gaps of 4 um for pin access and hold buffers and 9 um at each end give
-238 um. The width is then 20,520 / 238 = 86 um, which we round to 90 um.
+The height is set by the posterior column on the outer edge. Seven macros of
+28.0 um, six gaps of 4 um for pin access and hold buffers and 9 um at each
+end give 238 um. The width is then 20,520 / 238 = 86 um, which we round to 90 um.
 The first outline is 90 x 238 um.
 
 Inside, the posterior macros form a column on the outer edge with their pins
@@ -840,7 +841,7 @@ Power
 The partition grid uses the stock rails with M5 vertical and M6 horizontal
 straps, which are its supply pins. The top adds M7, M8 and M9 straps and joins
 the partition pins from M7. Static IR drop is shared out because the levels'
-drops add: 0.75% of the supply inside the partition and 2.25% at the top, 3%
+drops add. The partition may drop 0.75% of the supply and the top 2.25%, 3%
 per rail in all.
 
 The macro powers below are added to each instance on top of what Liberty
