@@ -392,7 +392,7 @@ A burst is a run of consecutive failed positions of one stream. Its entry:
   known-zero position after it, whichever comes first. The entry is then
   rewritten with open = 0.
 - The pointer is 8 bits and wraps. It equals BURSTS[7:0] until BURSTS
-  stops, and it keeps counting after that.
+  saturates, and it keeps counting after that.
 - A core reset leaves an open burst's entry as it was, with open = 1.
 - After a clear, an open burst is still rewritten at its own entry.
 
@@ -402,9 +402,9 @@ BURST_RING_HI i returns the snapshot when it holds entry i, and otherwise
 reads bits 63:32 of the entry as it is. The snapshot is kept until the next
 LO read that answers OKAY, and an AXI reset discards it. A HI read that finds
 its entry in the snapshot is answered from it with OKAY, during a core reset
-too. An entry read while it is
-being rewritten is returned whole, either as before or as after the rewrite.
-Entries not written since power-up return undefined data with OKAY.
+too. An entry read while it is being rewritten is returned whole, either as
+before or as after the rewrite. Entries not written since power-up return
+undefined data with OKAY.
 
 Engine rings
 ------------
