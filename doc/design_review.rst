@@ -136,9 +136,9 @@ check.
        logic remains.
      - model/tests, assertion on every write-back in every run
    * - S2
-     - With delays counted from the pin, the 450 ps decision budget and the
-       400 ps ``llr_ready`` budget meet a 550 ps clock tree with nothing left
-       for clock-to-output.
+     - With delays counted from the pin, a 550 ps clock tree leaves the
+       decision outputs 0 ps and ``llr_ready`` 50 ps of the cycle for
+       clock-to-output and wire.
      - serious
      - LLR and decision delays count from the mean clock arrival at the port
        registers. The neighbours' clocks are balanced to that arrival.
