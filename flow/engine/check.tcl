@@ -73,6 +73,66 @@ foreach name {VDD VSS} {
   }
 }
 
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through buffers and SI pins to its
+# scan_out port, and every scan flop lies on exactly one chain.
+proc next_on_chain {net} {
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      return [list port [$port getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {$pin eq "A" && [string match BUF* $master]} {
+      set found [next_on_chain [[$inst findITerm Y] getNet]]
+      if {$found ne {}} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+set chained 0
+set seen {}
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain]} {
+    continue
+  }
+  set length 0
+  set step [next_on_chain [$port getNet]]
+  while {[lindex $step 0] eq "flop"} {
+    set inst [lindex $step 1]
+    if {[dict exists $seen [$inst getName]]} {
+      lappend failures "chain $chain runs into [$inst getName] again"
+      break
+    }
+    dict set seen [$inst getName] $chain
+    incr length
+    set step [next_on_chain [[$inst findITerm QN] getNet]]
+  }
+  if {$step ne [list port "scan_out\[$chain\]"]} {
+    lappend failures "chain $chain ends at '$step' after $length flops"
+  }
+  puts "Check: chain $chain has $length flops"
+  incr chained $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+if {$chained != $flops} {
+  lappend failures "[expr {$flops - $chained}] of $flops scan flops are on no chain"
+}
+
 if {[llength $failures]} {
   puts "Checks failed: [join $failures {; }]"
   exit 1

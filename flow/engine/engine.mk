@@ -96,10 +96,12 @@ $(ENGINE)/power/power.odb: $(ENGINE)/power/inputs.sha
 
 # GLOBAL PLACEMENT
 $(ENGINE)/place/inputs.sha: $(ENGINE)/power/power.odb FORCE
-	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/place.tcl $(ENGINE_COMMON) $(ENGINE)/power/power.def
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_SCAN_CHAINS)" \
+	  flow/engine/place.tcl flow/common/scan_chains.tcl $(ENGINE_COMMON) $(ENGINE)/power/power.def
 
 $(ENGINE)/place/place.odb: export IN := $(ENGINE)/power/power.odb
 $(ENGINE)/place/place.odb: export OUT := $(ENGINE)/place
+$(ENGINE)/place/place.odb: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
 $(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
 	$(call engine_stage,place,flow/engine/place.tcl)
 

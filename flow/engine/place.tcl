@@ -13,6 +13,11 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# The chains are joined again in the order of the placed flops.
+source flow/common/scan_chains.tcl
+stitch_chains [location_order [scan_flops] $::env(SCAN_CHAINS)] $::env(SCAN_CHAINS)
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
