@@ -65,7 +65,7 @@ module check_lane (
   logic [5:0] min1;
   logic [5:0] min2;
   logic [2:0] min_index;
-  logic [6:0] sign_history;
+  logic [6:0] sign_history;                  // Q signs of slots 0 to 6
   logic [5:0] min1_next;
   logic [5:0] min2_next;
   logic [2:0] min_index_next;
@@ -97,7 +97,7 @@ module check_lane (
   end
 
   // FINAL RECORD
-  // Offset and clip are applied to both minima here, so the record holds the new
+  // Loaded with the update of slot 7, after offset and clip, so it holds the new
   // message magnitudes.
   function automatic logic [3:0] clipped(input logic [5:0] magnitude, input logic [3:0] offset_value);
     logic [5:0] reduced;

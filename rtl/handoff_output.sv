@@ -20,18 +20,26 @@ module handoff_output #(
 
   // BEAT SELECTION
   // Records come straight from the check-message macros, so only an AND-OR stands
-  // between their outputs and this register.
+  // between their outputs and this register. The reset acts on the selects, which
+  // clears the register in the first cycle of a reset.
+  logic         record_select;
+  logic         header_select;
+  logic         posterior_select;
   logic [511:0] beat;
+
+  assign record_select = rst_n && record_beat && record_written;
+  assign header_select = rst_n && record_beat && record_header_beat;
+  assign posterior_select = rst_n && posterior_beat;
 
   always_comb begin
     beat = '0;
-    if (record_beat && record_written) begin
+    if (record_select) begin
       beat = record_data;
     end
-    if (record_beat && record_header_beat) begin
+    if (header_select) begin
       beat[223:192] = 32'(header);
     end
-    if (posterior_beat) begin
+    if (posterior_select) begin
       beat[7*LANES-1:0] = outgoing;
     end
   end
@@ -57,11 +65,7 @@ module handoff_output #(
   end
 
   always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      hout_data <= '0;
-    end else begin
-      hout_data <= beat;
-    end
+    hout_data <= beat;
   end
 
   // CHECKS

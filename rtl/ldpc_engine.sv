@@ -41,6 +41,15 @@ module ldpc_engine #(
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET REGISTER
+  // The reset is registered at the port like every other input, so the partition
+  // follows rst_n one cycle late.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // HAND-OFF INPUT REGISTER
   logic         link_valid;
   logic         link_start;
@@ -49,13 +58,13 @@ module ldpc_engine #(
 
   clock_gate u_link_gate (
     .clk         (clk),
-    .enable      (hin_valid || !rst_n),
+    .enable      (hin_valid || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (link_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       link_valid <= 1'b0;
       link_start <= 1'b0;
     end else begin
@@ -113,7 +122,7 @@ module ldpc_engine #(
 
   engine_control u_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .start           (link_start),
     .incoming_header (link_data[209:192]),
     .read_enable     (read_enable),
@@ -176,7 +185,7 @@ module ldpc_engine #(
     .LANES (LANES)
   ) u_shifter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .read_data_load (read_data_load),
     .shift_load     (shift_load),
@@ -194,7 +203,7 @@ module ldpc_engine #(
     .LANES (LANES)
   ) u_records (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .sign_load         (sign_load),
     .magnitude_load    (magnitude_load),
@@ -216,7 +225,7 @@ module ldpc_engine #(
     .LANES (LANES)
   ) u_lanes (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .offset            (offset),
     .q_load            (q_load),
@@ -253,7 +262,7 @@ module ldpc_engine #(
     .LANES (LANES)
   ) u_messages (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .step_start         (step_start),
     .handoff_read       (handoff_read),
     .handoff_layer      (handoff_layer),
@@ -274,7 +283,7 @@ module ldpc_engine #(
     .LANES (LANES)
   ) u_output (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .start_beat         (start_beat),
     .record_beat        (record_beat),
@@ -294,7 +303,7 @@ module ldpc_engine #(
     .LANES (LANES)
   ) u_ring (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .row_parity   (row_parity),
     .parity_done  (parity_done),
@@ -312,9 +321,9 @@ module ldpc_engine #(
   // CHECKS
   // Every beat that the schedule consumes must have arrived on the cycle before, so
   // none was overwritten or is missing.
-  record_beat_present: assert property (@(posedge clk) disable iff (!rst_n)
+  record_beat_present: assert property (@(posedge clk) disable iff (!reset_n)
     !(sign_load || magnitude_load || record_load) || link_valid);
-  posterior_beat_present: assert property (@(posedge clk) disable iff (!rst_n)
+  posterior_beat_present: assert property (@(posedge clk) disable iff (!reset_n)
     !(write_load && write_incoming) || link_valid);
 
 endmodule

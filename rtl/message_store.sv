@@ -46,6 +46,17 @@ module message_store #(
 
   assign read_slot = ring_slot >= 3'd3 ? ring_slot - 3'd3 : ring_slot + 3'd2;
 
+  function automatic logic written(input logic [4:0] flags, input logic [2:0] slot);
+    case (slot)
+      3'd0:    return flags[0];
+      3'd1:    return flags[1];
+      3'd2:    return flags[2];
+      3'd3:    return flags[3];
+      3'd4:    return flags[4];
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // Slots not written since reset are sent as zero records.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,7 +120,7 @@ module message_store #(
     end
     ram_word <= write_word;
     control_header <= handoff_layer == 2'd0 && handoff_word == 2'd2;
-    control_written <= slot_written[read_slot];
+    control_written <= written(slot_written, read_slot);
   end
 
   // WRITE DATA
