@@ -2,7 +2,6 @@
   "top": "ldpc_engine",
   "files": [
     "rtl/ldpc_schedule_pkg.sv",
-    "rtl/handoff_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/posterior_ram.sv",
     "rtl/check_ram.sv",
@@ -33,6 +32,7 @@
   "bench": {
     "top": "ldpc_cluster_tb",
     "files": [
+      "rtl/handoff_pkg.sv",
       "rtl/reset_sync.sv",
       "rtl/clock_divider.sv",
       "rtl/clock_mux.sv",

@@ -53,10 +53,11 @@ foreach name $posterior {
 # They stand beside the link strip on the spine side, pins facing the lanes:
 # check memory 0 (bits 255:0) below the middle, the record in the middle and
 # check memory 1 (bits 511:256) above it, in the order of the hand-off pins.
-set check [instances_of fakeram7_64x256]
+set check_low [lsearch -all -inline [instances_of fakeram7_64x256] $check_low_pattern]
+set check_high [lsearch -all -inline -not [instances_of fakeram7_64x256] $check_low_pattern]
 set record [instances_of fakeram7_256x32]
 set east [expr {$core_right - $link_strip}]
-set stack [concat [lindex $check 0] $record [lindex $check 1]]
+set stack [concat $check_low $record $check_high]
 set stack_height 0.0
 foreach name $stack {
   lassign [macro_size $name] width height
@@ -134,20 +135,34 @@ foreach name $controls {
 pin_at clk M4 $middle
 
 # UTILISATION
+# The outline is sized for 54% at sign-off: the swapped scan flops, and 15% more
+# cell area for hold buffers, the clock tree and repair, come on top of today's.
 set cell_area 0.0
 set macro_area 0.0
+set tap_area 0.0
+set scan_area 0.0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([LR])$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
 }
 set core_area [expr {($core_right - $core_margin) * ($core_top - $core_margin)}]
-puts [format "Floorplan: core %.1f um2, macros %.1f um2, cells and taps %.1f um2, utilisation %.1f%%" \
-  $core_area $macro_area $cell_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+set expected [expr {($cell_area + $scan_area) * 1.15 + $tap_area + $macro_area}]
+puts [format "Floorplan: %.2f x %.2f um, core %.0f um2, macros %.0f um2, cells %.0f um2, taps %.0f um2" \
+  $die_width $die_height $core_area $macro_area $cell_area $tap_area]
+puts [format "Floorplan: utilisation %.1f%% now, %.1f%% expected at sign-off" \
+  [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100 * $expected / $core_area}]]
 
 write_db $::env(OUT)/floorplan.odb
 write_def $::env(OUT)/floorplan.def

@@ -1,6 +1,6 @@
 # FLOORPLAN
 # The outline is a whole number of sites (0.054 um) and rows (0.27 um).
-set die_width 90.072
+set die_width 106.92
 set die_height 238.14
 set core_margin 1.08
 
@@ -13,6 +13,9 @@ set macro_halo 2.16
 # Strip along the spine edge that holds the hand-off registers; a row piece under
 # 14 um beside a macro gets no tap, so the strip stays wider than that.
 set link_strip 15.12
+
+# The check-message memory of hand-off bits 255:0 goes south of the record.
+set check_low_pattern *u_low*
 
 # Middle of the spine edge kept for clk, valid, start, configuration, reset and scan.
 set control_window 12.0
