@@ -46,23 +46,12 @@ module message_store #(
 
   assign read_slot = ring_slot >= 3'd3 ? ring_slot - 3'd3 : ring_slot + 3'd2;
 
-  function automatic logic written(input logic [4:0] flags, input logic [2:0] slot);
-    case (slot)
-      3'd0:    return flags[0];
-      3'd1:    return flags[1];
-      3'd2:    return flags[2];
-      3'd3:    return flags[3];
-      3'd4:    return flags[4];
-      default: return 1'b0;
-    endcase
-  endfunction
-
   // Slots not written since reset are sent as zero records.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_written <= '0;
     end else if (final_load && final_layer == 2'd0) begin
-      slot_written[ring_slot] <= 1'b1;
+      slot_written <= slot_written | (5'd1 << ring_slot);
     end
   end
 
@@ -73,8 +62,9 @@ module message_store #(
   end
 
   // WRITE QUEUE
-  // The three words of a layer wait for free cycles, because a hand-off read takes
-  // the port first and may fall on them when steps are more than 32 cycles apart.
+  // The three words of a layer go out in the first cycles after the final record
+  // loads that no hand-off read takes. At the allowed step spacings the two never
+  // meet, and the words then land at E(8l+14) to E(8l+16).
   logic       write_pending;
   logic [1:0] write_layer;
   logic [1:0] write_word;
@@ -120,7 +110,7 @@ module message_store #(
     end
     ram_word <= write_word;
     control_header <= handoff_layer == 2'd0 && handoff_word == 2'd2;
-    control_written <= written(slot_written, read_slot);
+    control_written <= |(slot_written & (5'd1 << read_slot));
   end
 
   // WRITE DATA
