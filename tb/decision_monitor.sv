@@ -1,0 +1,217 @@
+module decision_monitor (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        dec_valid,
+  input logic [63:0] dec_data,
+  input logic        dec_last
+);
+
+  localparam int MAX_DECISIONS = 16384;
+  localparam int MAX_POSITIONS = MAX_DECISIONS / 8;
+  localparam int STEP = 32;                 // cycles per position at full rate
+  localparam int PAUSED_STEP = 46;          // shortest spacing after a pause
+
+  // EXPECTED BEATS
+  logic [67:0] expected [0:MAX_DECISIONS-1];   // {3'b0, last, data}
+  int expected_count;
+  int received;                             // beats since the expectation was loaded
+
+  // OBSERVED STREAM
+  int errors;
+  longint cycle;
+  int beat_in_position;
+  longint position_start;
+  int pattern [0:7];                        // offset of each beat from beat 0
+  bit pattern_known;
+  longint starts [0:MAX_POSITIONS-1];       // cycle of beat 0 of each position
+  int position_bits;
+  longint last_start;                       // beat 0 of the previous position, -1 after a reset
+
+  // Accounting by the specification's rules, from the beats alone
+  int positions;
+  int failed_positions;
+  longint bit_errors;
+  int bursts;
+  bit burst_open;
+  int burst_first;                          // ordinal of the open burst's first position
+  int burst_first_errors;
+  int streams;
+
+  initial begin
+    expected_count = 0;
+    received = 0;
+    errors = 0;
+    cycle = 0;
+    beat_in_position = 0;
+    position_start = 0;
+    pattern_known = 1'b0;
+    last_start = -1;
+    for (int j = 0; j < 8; j++)
+      pattern[j] = 0;
+    clear_accounts();
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0t decisions: %s", $time, message);
+  endfunction
+
+  function automatic void clear_accounts();
+    positions = 0;
+    failed_positions = 0;
+    bit_errors = 0;
+    bursts = 0;
+    burst_open = 1'b0;
+    burst_first = 0;
+    burst_first_errors = 0;
+    streams = 0;
+    position_bits = 0;
+  endfunction
+
+  task automatic load(input string directory, input int count);
+    for (int i = 0; i < MAX_DECISIONS; i++)
+      expected[i] = '0;
+    $readmemh({directory, "/decisions.hex"}, expected);
+    expected_count = count;
+    received = 0;
+    clear_accounts();
+  endtask
+
+  // Expects no beat at all until the next load.
+  function automatic void expect_nothing();
+    expected_count = 0;
+    received = 0;
+  endfunction
+
+  // STEADY-STATE RATE
+  // Clk cycles per position over the positions first to first + count.
+  function automatic real rate(input int first, input int count);
+    if (first + count >= positions || count <= 0)
+      return 0.0;
+    return real'(starts[first + count] - starts[first]) / real'(count);
+  endfunction
+
+  // BEAT CHECKS
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (rst_n !== 1'b1) begin
+      beat_in_position <= 0;
+      position_bits <= 0;
+      last_start <= -1;
+    end else begin
+      if (dec_valid === 1'b0 && (dec_last !== 1'b0 || dec_data !== '0))
+        fail($sformatf("dec_last %b dec_data %016h while dec_valid is low", dec_last, dec_data));
+      if ($isunknown(dec_valid))
+        fail("dec_valid unknown");
+
+      // A beat due by the pattern of the first position must come.
+      if (pattern_known && beat_in_position > 0 && dec_valid !== 1'b1
+          && cycle - position_start == longint'(pattern[beat_in_position]))
+        fail($sformatf("beat %0d of position %0d missing at offset %0d", beat_in_position, positions,
+                       pattern[beat_in_position]));
+      if (beat_in_position > 0 && cycle - position_start >= STEP)
+        fail($sformatf("position %0d has %0d beats after %0d cycles", positions, beat_in_position, STEP));
+
+      if (dec_valid === 1'b1)
+        take_beat();
+    end
+  end
+
+  task automatic take_beat();
+    int offset;
+    int ones;
+    offset = 0;
+
+    // Scoreboard
+    if (received < expected_count) begin
+      if ({dec_last, dec_data} !== expected[received][64:0])
+        fail($sformatf("beat %0d is %b %016h, expected %b %016h", received, dec_last, dec_data,
+                       expected[received][64], expected[received][63:0]));
+    end else begin
+      fail($sformatf("beat %0d is %b %016h, none expected", received, dec_last, dec_data));
+    end
+    received <= received + 1;
+
+    // Beat timing
+    if (beat_in_position == 0) begin
+      position_start <= cycle;
+      last_start <= cycle;
+      if (positions < MAX_POSITIONS)
+        starts[positions] <= cycle;
+      if (last_start >= 0 && cycle - last_start != STEP && cycle - last_start < PAUSED_STEP)
+        fail($sformatf("position %0d starts %0d cycles after the one before", positions, cycle - last_start));
+    end else begin
+      offset = int'(cycle - position_start);
+      if (!pattern_known)
+        pattern[beat_in_position] <= offset;
+      else if (offset != pattern[beat_in_position])
+        fail($sformatf("beat %0d of position %0d at offset %0d, the first position had %0d",
+                       beat_in_position, positions, offset, pattern[beat_in_position]));
+    end
+    if (dec_last === 1'b1 && beat_in_position != 7)
+      fail($sformatf("dec_last on beat %0d of a position", beat_in_position));
+
+    // Accounts
+    ones = $countones(dec_data);
+    if (beat_in_position < 7) begin
+      beat_in_position <= beat_in_position + 1;
+      position_bits <= position_bits + ones;
+    end else begin
+      beat_in_position <= 0;
+      position_bits <= 0;
+      if (!pattern_known) begin
+        pattern_known <= 1'b1;
+        $display("NOTE decision beats at offsets %0d %0d %0d %0d %0d %0d %0d %0d", 0, pattern[1], pattern[2],
+                 pattern[3], pattern[4], pattern[5], pattern[6], offset);
+        check_pattern(offset);
+      end
+      close_position(position_bits + ones, dec_last === 1'b1);
+    end
+  endtask
+
+  // Beats 2l and 2l + 1 follow the B2 slots of layer l, at cycle 8l + k of the
+  // engine's step with k in {0, 1, 2, 3, 7}, column 2l first.
+  function automatic void check_pattern(input int last_offset);
+    int offsets [0:7];
+    bit fits;
+    bit any;
+    int slot;
+    int slot_before;
+    for (int j = 0; j < 7; j++)
+      offsets[j] = j == 0 ? 0 : pattern[j];
+    offsets[7] = last_offset;
+    any = 1'b0;
+    for (int first_slot = 0; first_slot < 8; first_slot++) begin
+      fits = 1'b1;
+      slot_before = -1;
+      for (int j = 0; j < 8; j++) begin
+        slot = offsets[j] + first_slot - 8 * (j / 2);
+        if (!(slot inside {0, 1, 2, 3, 7}) || (j % 2 == 1 && slot <= slot_before))
+          fits = 1'b0;
+        slot_before = slot;
+      end
+      if (fits && first_slot inside {0, 1, 2, 3, 7})
+        any = 1'b1;
+    end
+    if (!any)
+      fail("decision beats do not follow the B2 slots of the hand-off timetable");
+  endfunction
+
+  task automatic close_position(input int ones, input bit last);
+    positions <= positions + 1;
+    bit_errors <= bit_errors + ones;
+    if (ones > 0) begin
+      failed_positions <= failed_positions + 1;
+      if (!burst_open) begin
+        bursts <= bursts + 1;
+        burst_first <= positions;
+        burst_first_errors <= ones;
+      end
+    end
+    burst_open <= ones > 0 && !last;
+    if (last)
+      streams <= streams + 1;
+  endtask
+
+endmodule
