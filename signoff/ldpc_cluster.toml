@@ -1,0 +1,62 @@
+include = "signoff/ldpc_cluster.limits.toml"
+design = "designs/ldpc_cluster.json"
+
+# The divided clock is made from clk and keeps a fixed phase to it, so their crossings are timed.
+related_clocks = [["clk", "axi_clk", "axi_clk_out"]]
+
+[vars]
+engine_lef = "build/engine/abstract/ldpc_engine.lef"
+engine_lib = "build/engine/abstract/ldpc_engine_SS.lib"
+engine_lib_typical = "build/engine/abstract/ldpc_engine_TT.lib"
+engine_lib_fast = "build/engine/abstract/ldpc_engine_FF.lib"
+engine_gds = "build/engine/final/ldpc_engine.gds"
+
+[files]
+synth = "build/cluster/synth/synth.v"
+def = "build/cluster/final/final.def"
+gds = "build/cluster/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_cluster_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "ldpc_engine"
+lef = "$engine_lef"
+gds = "$engine_gds"
+lib = { slow = "$engine_lib", typical = "$engine_lib_typical", fast = "$engine_lib_fast" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "Both resets come from outside pins with no clock, and each reaches only its two-stage synchronizer."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement."
