@@ -74,8 +74,8 @@ foreach name {VDD VSS} {
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in port through buffers and SI pins to its
-# scan_out port, and every scan flop lies on exactly one chain.
+# Each chain is traced from its scan_in port through buffers, inverters and SI
+# pins to its scan_out port, and every scan flop lies on exactly one chain.
 proc next_on_chain {net} {
   foreach port [$net getBTerms] {
     if {[string match scan_out* [$port getName]]} {
@@ -89,7 +89,7 @@ proc next_on_chain {net} {
     if {$pin eq "SI" && [string match SDFH* $master]} {
       return [list flop $inst]
     }
-    if {$pin eq "A" && [string match BUF* $master]} {
+    if {$pin eq "A" && [regexp {^(BUF|INV)} $master]} {
       set found [next_on_chain [[$inst findITerm Y] getNet]]
       if {$found ne {}} {
         return $found

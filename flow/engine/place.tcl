@@ -21,6 +21,7 @@ stitch_chains [location_order [scan_flops] $::env(SCAN_CHAINS)] $::env(SCAN_CHAI
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

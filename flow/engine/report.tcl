@@ -25,6 +25,7 @@ if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_log -> cou
 
 # TIMING
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay max -format end -group_path_count 1000 -slack_max 0 -digits 1 > $reports/setup_failing.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 set setup_wns [worst_slack -max]
