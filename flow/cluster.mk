@@ -1,0 +1,151 @@
+# CLUSTER TOP
+CLUSTER := build/cluster
+CLUSTER_TOP := ldpc_cluster
+CLUSTER_DESIGN := designs/ldpc_cluster.json
+CLUSTER_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_DESIGN))
+CLUSTER_SDC_FUNC := constraints/ldpc_cluster_func.sdc
+CLUSTER_SDC_SHIFT := constraints/ldpc_cluster_shift.sdc
+CLUSTER_SDC := $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT)
+CLUSTER_MACROS := fakeram7_64x256 fakeram_256x64
+
+# The engine is a hardened block here, so synthesis reads its ports from Liberty and leaves its RTL out. Packages
+# and the clock-gate wrapper are shared by both levels.
+CLUSTER_SYNTH_RTL := $(filter-out $(filter-out %_pkg.sv rtl/clock_gate.sv,$(ENGINE_RTL)),$(CLUSTER_RTL))
+
+# ENGINE VIEWS
+# box: a stand-in of the first-guess outline with the partition's ports and budgets.
+# abstract: the views that the placed partition writes. They are read as they stand and never made from here,
+# because a rule of the partition run under the top's variables would build it wrongly (make engine-abstract first).
+CLUSTER_ENGINE_VIEW ?= box
+ifeq ($(CLUSTER_ENGINE_VIEW),abstract)
+CLUSTER_ENGINE_LEF := $(ENGINE)/abstract/$(ENGINE_TOP).lef
+CLUSTER_ENGINE_LIB := $(ENGINE)/abstract/$(ENGINE_TOP)_SS.lib
+CLUSTER_ENGINE_BUILT :=
+else
+CLUSTER_ENGINE_LEF := $(CLUSTER)/box/$(ENGINE_TOP).lef
+CLUSTER_ENGINE_LIB := $(CLUSTER)/box/$(ENGINE_TOP).lib
+CLUSTER_ENGINE_BUILT := $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
+endif
+CLUSTER_MACRO_LEFS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lef,$(macro))) $(CLUSTER_ENGINE_LEF)
+CLUSTER_MACRO_LIBS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lib,$(macro))) $(CLUSTER_ENGINE_LIB)
+
+# Every stage of the top sees these in its environment.
+$(CLUSTER)/%: export THREADS := $(THREADS)
+$(CLUSTER)/%: export DESIGN_TOP := $(CLUSTER_TOP)
+$(CLUSTER)/%: export TECH_LEF := $(TECH_LEF)
+$(CLUSTER)/%: export CELL_LEFS := $(CELL_LEFS)
+$(CLUSTER)/%: export TRACKS_TCL := $(TRACKS_TCL)
+$(CLUSTER)/%: export RC_TCL := $(RC_TCL)
+$(CLUSTER)/%: export MACRO_LEFS := $(CLUSTER_MACRO_LEFS)
+$(CLUSTER)/%: export MACRO_LIBS := $(CLUSTER_MACRO_LIBS)
+$(CLUSTER)/%: export LAYOUT_LIBS := $(call corner_libs,SS,$(LAYOUT_VTS))
+$(CLUSTER)/%: export DONT_USE := $(DONT_USE)
+$(CLUSTER)/%: export SDC_FUNC := $(CLUSTER_SDC_FUNC)
+$(CLUSTER)/%: export SDC_SHIFT := $(CLUSTER_SDC_SHIFT)
+
+CLUSTER_COMMON := flow/common/load.tcl flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
+
+# $(call cluster_stage,NAME,SCRIPT): runs one layout script, with its log in the stage's folder.
+define cluster_stage
+	@mkdir -p $(@D)
+	@echo "cluster $(1)"
+	@start=$$(date +%s); \
+	  $(LAYOUT) -log $(@D)/$(1).log $(2) > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }; \
+	  echo "cluster $(1): $$(($$(date +%s) - start)) s"
+endef
+
+.PHONY: cluster-synth cluster-floorplan cluster-power cluster-place cluster-early floorplan-check
+
+# ENGINE STAND-IN
+$(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib &: flow/cluster/engine_box.tcl
+	@mkdir -p $(@D)
+	tclsh flow/cluster/engine_box.tcl $(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib
+
+# SYNTHESIS
+cluster-synth: $(CLUSTER)/synth/synth.v
+
+$(CLUSTER)/synth/inputs.sha: $(CLUSTER_ENGINE_BUILT) FORCE
+	@flow/common/stamp.sh $@ "$(SYNTHESIZE) $(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_VTS)" \
+	  tools/synth.tcl $(CLUSTER_SYNTH_RTL) $(CLUSTER_SDC_FUNC) $(CLUSTER_ENGINE_LIB)
+
+$(CLUSTER)/synth/synth.v: export SYNTH_OUT := $(CLUSTER)/synth
+$(CLUSTER)/synth/synth.v: export RTL_FILES := $(CLUSTER_SYNTH_RTL)
+$(CLUSTER)/synth/synth.v: export SYNTH_SDC := $(CLUSTER_SDC_FUNC)
+$(CLUSTER)/synth/synth.v: export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
+$(CLUSTER)/synth/synth.v: $(CLUSTER)/synth/inputs.sha
+	@rm -rf $(@D)/stages
+	@echo "cluster synthesis"
+	@start=$$(date +%s); \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	  echo "cluster synthesis: $$(($$(date +%s) - start)) s"
+	@grep -h "^cells\|^area" $(@D)/synth_results.txt
+
+# FLOORPLAN
+cluster-floorplan: $(CLUSTER)/floorplan/floorplan.odb
+
+$(CLUSTER)/floorplan/inputs.sha: $(CLUSTER)/synth/synth.v FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/floorplan.tcl $(CLUSTER_COMMON) $<
+
+$(CLUSTER)/floorplan/floorplan.odb: export NETLIST := $(CLUSTER)/synth/synth.v
+$(CLUSTER)/floorplan/floorplan.odb: export OUT := $(CLUSTER)/floorplan
+$(CLUSTER)/floorplan/floorplan.odb: $(CLUSTER)/floorplan/inputs.sha
+	$(call cluster_stage,floorplan,flow/cluster/floorplan.tcl)
+	@grep -h "^Floorplan:" $(@D)/floorplan.log
+
+# POWER GRID
+cluster-power: $(CLUSTER)/power/power.odb
+
+$(CLUSTER)/power/inputs.sha: $(CLUSTER)/floorplan/floorplan.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/power.tcl $(CLUSTER_COMMON) \
+	  $(CLUSTER)/floorplan/floorplan.def
+
+$(CLUSTER)/power/power.odb: export IN := $(CLUSTER)/floorplan/floorplan.odb
+$(CLUSTER)/power/power.odb: export OUT := $(CLUSTER)/power
+$(CLUSTER)/power/power.odb: $(CLUSTER)/power/inputs.sha
+	$(call cluster_stage,power,flow/cluster/power.tcl)
+
+# GLOBAL PLACEMENT
+$(CLUSTER)/place/inputs.sha: $(CLUSTER)/power/power.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/place.tcl $(CLUSTER_COMMON) \
+	  $(CLUSTER)/power/power.def
+
+$(CLUSTER)/place/place.odb: export IN := $(CLUSTER)/power/power.odb
+$(CLUSTER)/place/place.odb: export OUT := $(CLUSTER)/place
+$(CLUSTER)/place/place.odb: $(CLUSTER)/place/inputs.sha
+	$(call cluster_stage,place,flow/cluster/place.tcl)
+
+# REPORTS
+# Each mode is timed at SS in a session of its own.
+$(CLUSTER)/place/report.sha: $(CLUSTER)/place/place.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/report.tcl $(CLUSTER_COMMON) \
+	  $(CLUSTER)/place/place.def
+
+$(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done: export IN := $(CLUSTER)/place/place.odb
+$(CLUSTER)/place/%/report.done: $(CLUSTER)/place/report.sha
+	@rm -f $@
+	$(call cluster_stage,report,flow/cluster/report.tcl)
+	@grep -h "^Timing" $(@D)/report.log
+	@touch $@
+
+$(CLUSTER)/place/func/report.done: export MODE := func
+$(CLUSTER)/place/func/report.done: export OUT := $(CLUSTER)/place/func
+$(CLUSTER)/place/func/report.done: export SDC := $(CLUSTER_SDC_FUNC)
+$(CLUSTER)/place/shift/report.done: export MODE := shift
+$(CLUSTER)/place/shift/report.done: export OUT := $(CLUSTER)/place/shift
+$(CLUSTER)/place/shift/report.done: export SDC := $(CLUSTER_SDC_SHIFT)
+
+cluster-place: $(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done
+
+# FLOORPLAN AND SCAN TARGETS
+# Both placed levels are held to the plan; a level that has not been placed fails the check.
+floorplan-check:
+	python3 scripts/check_floorplan.py \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(ENGINE_MACROS) $(CLUSTER_MACROS),$(call macro_lef,$(macro))) \
+	    $(CLUSTER_ENGINE_LEF) \
+	  --engine $(ENGINE)/place/place.def --top $(CLUSTER)/place/place.def
+
+# EARLY SIGN-OFF
+# The engine's views are those that the top was placed with.
+cluster-early: $(CLUSTER)/place/func/report.done
+	signoff run signoff/ldpc_cluster.toml --early $(CLUSTER)/place/place.def \
+	  -D engine_lef=$(CLUSTER_ENGINE_LEF) -D engine_lib=$(CLUSTER_ENGINE_LIB)

@@ -1,0 +1,24 @@
+source flow/common/load.tcl
+source flow/cluster/settings.tcl
+read_db $::env(IN)
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUT)/place.odb
+write_def $::env(OUT)/place.def
+write_verilog $::env(OUT)/place.v
