@@ -43,3 +43,6 @@ define prove_equal
 	@cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.log; exit $$status
 endef
+
+# PICTURES
+PICTURE_TOOL = openroad -no_splash -exit
