@@ -3,7 +3,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(DEF)
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE)

@@ -36,7 +36,7 @@ define engine_stage
 	  echo "engine $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-eqcheck engine-early
+.PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-eqcheck engine-early engine-picture
 
 # SYNTHESIS
 engine-synth: $(ENGINE)/synth/synth.v
@@ -154,3 +154,13 @@ engine-eqcheck: $(ENGINE)/place/check.done
 # EARLY SIGN-OFF
 engine-early: $(ENGINE)/place/check.done
 	signoff run signoff/ldpc_engine.toml --early $(ENGINE)/place/place.def
+
+# PICTURE
+engine-picture: $(ENGINE)/place/place.png
+
+$(ENGINE)/place/place.png: export DEF := $(ENGINE)/place/place.def
+$(ENGINE)/place/place.png: export PICTURE := $(ENGINE)/place/place.png
+$(ENGINE)/place/place.png: export RESOLUTION := 0.1
+$(ENGINE)/place/place.png: $(ENGINE)/place/check.done flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
