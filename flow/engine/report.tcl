@@ -37,6 +37,20 @@ set file [open $reports/summary.txt w]
 puts $file $summary
 close $file
 
+# CONGESTION
+# A global route of the placement gives the overflow to expect; it does not fail the stage.
+if {$::env(MODE) eq "func"} {
+  source flow/engine/settings.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  with_output_to_variable route_log { global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt }
+  set file [open $reports/global_route.log w]
+  puts $file $route_log
+  close $file
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+ /\s+\d+ /\s+(\d+)} $route_log -> usage overflow]} {
+    puts "Routing (global): usage $usage%, overflow $overflow"
+  }
+}
+
 if {[llength $failures]} {
   puts "Checks failed ($::env(MODE)): [join $failures {; }]"
   exit 1
