@@ -44,6 +44,9 @@
       "rtl/config_station.sv",
       "rtl/decision_path.sv",
       "rtl/decision_checker.sv",
+      "rtl/burst_record.sv",
+      "rtl/core_requests.sv",
+      "rtl/register_block.sv",
       "rtl/ldpc_cluster.sv",
       "tb/llr_driver.sv",
       "tb/axi_lite_master.sv",
@@ -52,6 +55,10 @@
       "tb/ldpc_cluster_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload",
