@@ -24,6 +24,55 @@ sdc = ["constraints/ldpc_cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/ldpc_cluster_shift.sdc"]
 
+# CLOCKS AND PORTS
+# The forwarded AXI clock and the shift mode's ports take the same bounds as their functional counterparts.
+[[timing.clock]]
+name = "axi_clk_out"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "axi_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# The neighbours sit beside the cluster: a mid-size buffer drives each input and each output sees a short wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
