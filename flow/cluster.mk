@@ -134,7 +134,14 @@ $(CLUSTER)/place/shift/report.done: export MODE := shift
 $(CLUSTER)/place/shift/report.done: export OUT := $(CLUSTER)/place/shift
 $(CLUSTER)/place/shift/report.done: export SDC := $(CLUSTER_SDC_SHIFT)
 
-cluster-place: $(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done
+$(CLUSTER)/place/check.done: export IN := $(CLUSTER)/place/place.odb
+$(CLUSTER)/place/check.done: $(CLUSTER)/place/report.sha flow/cluster/check.tcl
+	@rm -f $@
+	$(call cluster_stage,check,flow/cluster/check.tcl)
+	@grep -h "^Check" $(@D)/check.log
+	@touch $@
+
+cluster-place: $(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done $(CLUSTER)/place/check.done
 
 # FLOORPLAN AND SCAN TARGETS
 # Both placed levels are held to the plan; a level that has not been placed fails the check.
@@ -146,6 +153,6 @@ floorplan-check:
 
 # EARLY SIGN-OFF
 # The engine's views are those that the top was placed with.
-cluster-early: $(CLUSTER)/place/func/report.done
+cluster-early: $(CLUSTER)/place/check.done
 	signoff run signoff/ldpc_cluster.toml --early $(CLUSTER)/place/place.def \
 	  -D engine_lef=$(CLUSTER_ENGINE_LEF) -D engine_lib=$(CLUSTER_ENGINE_LIB)
