@@ -465,6 +465,8 @@ module ldpc_cluster_tb;
       llr.play(0, beat_count);
       check_stream_open();
     join
+    if (llr.sent != beat_count)
+      fail($sformatf("case %s: %0d of %0d LLR beats taken", case_name, llr.sent, beat_count));
     wait_for_decisions();
   endtask
 
@@ -723,6 +725,7 @@ module ldpc_cluster_tb;
     for (int i = 0; i < 4; i++)
       axi.expect_read(POSITIONS_ADDRESS + 16'(4 * i), 32'd0, '1, OKAY);
     monitor.load({"tests/cases/", case_name}, decision_count);
+    llr.sent = 0;
     run_stream();
     check_counters();
     check_bursts();

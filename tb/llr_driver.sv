@@ -37,6 +37,7 @@ module llr_driver (
       stimulus[i] = '0;
     $readmemh({directory, "/stimulus.hex"}, stimulus);
     beat_count = count;
+    sent = 0;
   endtask
 
   function automatic int gap_of(input int index);
