@@ -161,7 +161,15 @@ def hout_beats(layout):
 
 
 def step_spacings():
-    return range(timing.STEP, 2 * timing.STEP + 1, timing.STEP_GRID)
+    return [timing.STEP] + list(range(timing.FREE_SPACING, timing.LONGEST_SPACING + 1))
+
+
+def spacing_summary(layout):
+    failing = [spacing for spacing in range(timing.STEP, timing.LONGEST_SPACING + 1)
+               if check_hout(layout, [spacing])[0] or check_check_port([spacing])[0]
+               or check_record_capacity(spacings=[spacing])[0]]
+    return [f"step spacings that collide on the link or the check-message port: {failing}",
+            f"safe: exactly {timing.STEP}, or {timing.FREE_SPACING} and more"]
 
 
 def check_hout(layout, spacings=None):
@@ -181,7 +189,7 @@ def check_hout(layout, spacings=None):
         clash = sorted(set(cycles) & following)
         if clash:
             errors.append(f"step spacing {spacing}: beats collide with the next hand-off at {clash}")
-    lines.append(f"hout, step spacings {spacings}: {'ok' if not errors else 'FAILED'}")
+    lines.append(f"hout, step spacings {spacing_text(spacings)}: {'ok' if not errors else 'FAILED'}")
     return errors, lines + errors
 
 
@@ -194,6 +202,12 @@ def record_accesses(step, start):
         for word, cycle in enumerate(timing.RECORD_WRITE_CYCLES):
             accesses.append((base + cycle, "write", step, 3 * layer + word))
     return accesses
+
+
+def spacing_text(spacings):
+    if len(spacings) > 3:
+        return f"{spacings[0]}, {spacings[1]}..{spacings[-1]}"
+    return ", ".join(str(spacing) for spacing in spacings)
 
 
 def check_check_port(spacings=None, steps=12):
@@ -211,11 +225,12 @@ def check_check_port(spacings=None, steps=12):
         reads = sum(1 for _, kind, *_ in accesses if kind == "read") / steps
         writes = sum(1 for _, kind, *_ in accesses if kind == "write") / steps
         busy = (reads + writes) / spacing
-        lines.append(f"check-message port, step spacing {spacing}: {writes:.0f} writes + {reads:.0f} reads"
-                     f" per step ({busy:.0%} busy), conflicts {len(clash)}")
+        if spacing in (timing.STEP, timing.FREE_SPACING) or clash:
+            lines.append(f"check-message port, step spacing {spacing}: {writes:.0f} writes + {reads:.0f} reads"
+                         f" per step ({busy:.0%} busy), conflicts {len(clash)}")
         if clash:
             errors.append(f"step spacing {spacing}: single-port conflicts at cycles {clash[:6]}")
-    lines.append(f"check-message port: {'ok' if not errors else 'FAILED'}")
+    lines.append(f"check-message port, step spacings {spacing_text(spacings)}: {'ok' if not errors else 'FAILED'}")
     return errors, lines + errors
 
 
@@ -247,8 +262,9 @@ def check_record_capacity(slots=None, spacings=None, steps=16):
                                   f"before its read at cycle {cycle}")
                 live.pop((step, word), None)
             peak = max(peak, len({owner for owner, _ in live}))
-        lines.append(f"record ring, step spacing {spacing}: peak {peak} positions held")
-    lines.append(f"record capacity: {'ok' if not errors else 'FAILED'}")
+        if spacing == timing.STEP:
+            lines.append(f"record ring, step spacing {spacing}: peak {peak} positions held")
+    lines.append(f"record capacity, step spacings {spacing_text(spacings)}: {'ok' if not errors else 'FAILED'}")
     return errors, lines + errors[:8]
 
 
@@ -327,6 +343,7 @@ def run_checks(layout, verbose=True):
         found, text = check()
         errors.extend(found)
         lines.extend(text)
+    lines.extend(spacing_summary(layout))
     if verbose:
         print("\n".join(lines))
     return errors

@@ -13,7 +13,8 @@ RECORD_WORDS = 12
 RECORD_AGE = 3           # steps from writing a record to reading it for the hand-off
 RECORD_MACRO_WORDS = 64
 POSTERIOR_BEAT_OFFSET = 14   # hout edge of a B2 slot's posterior beat, from its read cycle
-STEP_GRID = 8            # step starts must be a multiple of this apart
+FREE_SPACING = 40        # a step start 33 to 39 cycles after the last one collides
+LONGEST_SPACING = 80
 
 
 def read_cycle(layer, slot):
