@@ -1,0 +1,130 @@
+import numpy as np
+import pytest
+
+from model import cluster as cluster_module
+from model.channel import Encoder, awgn_llrs
+from model.cluster import Cluster, Config
+from model.engine import Z
+from model.link import decode_posterior_beat, handoff_beats
+from model.stimulus import stream_beats
+
+
+def run(positions, config=None, **options):
+    return Cluster(config or Config()).run(stream_beats(positions), **options)
+
+
+def decided_bits(result):
+    return np.array([bits for _, _, _, bits in result.positions])
+
+
+def test_negative_limit_is_exact_and_symmetric():
+    negative = run(np.full((6, 8, Z), -16))
+    positive = run(np.full((6, 8, Z), 15))
+    for link in range(5):
+        for low, high in zip(negative.links[link], positive.links[link]):
+            if not low.header.flagged:
+                assert np.array_equal(low.posteriors, -high.posteriors)
+    assert negative.counters["bit_errors"] == 6 * 512
+    assert negative.counters["failed_positions"] == 6
+    assert negative.counters["bursts"] == 1
+
+
+def test_clean_stream_has_no_errors():
+    result = run(np.full((10, 8, Z), 15))
+    assert result.counters["positions"] == 10
+    assert result.counters["bit_errors"] == 0
+    assert result.bursts == []
+    last_link = [handoff for handoff in result.links[4] if not handoff.header.flagged]
+    assert all(np.all(handoff.posteriors > 0) for handoff in last_link)
+
+
+def test_one_leftover_error_gives_one_burst_of_one():
+    rng = np.random.default_rng(3)
+    llrs = awgn_llrs(np.zeros((20, 8, Z)), 0.6, rng)
+    # Every row has an even number of edges in each position, so an inverted
+    # position is a codeword on its own and stays wrong.
+    llrs[9] = -15
+    result = run(llrs)
+    counted = sum(1 for bits in decided_bits(result) if bits.any())
+    assert result.counters["failed_positions"] == 1 == counted
+    assert result.counters["bursts"] == 1
+    entry = result.bursts[0]
+    assert entry & 0xFFFF == 9
+    assert (entry >> 16) & 0xFFFF == 1
+    assert (entry >> 56) & 1 == 0
+
+
+def test_every_real_position_leaves_the_chain():
+    beats = stream_beats(np.full((5, 8, Z), 15))
+    beats += stream_beats(np.full((3, 8, Z), 15))
+    result = Cluster(Config()).run(beats)
+    assert [(stream, index) for stream, index, _, _ in result.positions] == \
+        [(0, i) for i in range(5)] + [(1, i) for i in range(3)]
+    assert sum(last for last, _ in result.decisions) == 2
+
+
+def test_short_flush_strands_positions(monkeypatch):
+    monkeypatch.setattr(cluster_module, "FLUSH_POSITIONS", 8)
+    result = run(np.full((6, 8, Z), 15))
+    assert result.counters["positions"] == 2
+
+
+def test_restart_inside_a_position_drops_it():
+    llrs = np.full((4, 8, Z), 15)
+    beats = stream_beats(llrs, last=False)[:16 * 3 + 5]
+    beats += stream_beats(llrs[:2])
+    result = Cluster(Config()).run(beats)
+    assert [index for _, index, _, _ in result.positions] == [0, 1, 2, 0, 1]
+    assert [last for last, _ in result.decisions].count(True) == 1
+
+
+def test_burst_ends_with_its_stream():
+    first = np.full((6, 8, Z), 15)
+    first[4:] = -15
+    second = np.full((4, 8, Z), 15)
+    second[0] = -15
+    result = Cluster(Config(freeze_on_failure=False)).run(stream_beats(first) + stream_beats(second))
+    assert result.counters["bursts"] == 2
+    assert [(entry & 0xFFFF, (entry >> 16) & 0xFFFF, (entry >> 56) & 1) for entry in result.bursts] == \
+        [(4, 2, 0), (0, 1, 0)]
+
+
+def test_freeze_keeps_entries_up_to_the_failure():
+    llrs = np.full((30, 8, Z), 15)
+    llrs[5] = -15
+    result = run(llrs)
+    assert result.counters["frozen"] == 1 and result.counters["frozen_position"] == 5
+    for ring in result.rings:
+        valid = [address for address, (flag, _) in enumerate(ring) if flag]
+        assert valid[:6] == list(range(6))
+        assert max(valid) < 5 + 12
+
+
+def test_links_carry_decisions_and_headers():
+    result = run(np.full((4, 8, Z), 15))
+    handoffs = result.links[4]
+    real = [handoff for handoff in handoffs if not handoff.header.flagged]
+    beats = handoff_beats(real[0])
+    assert len(beats) == 20
+    posterior = [value for cycle, value in beats if cycle in (14,)]
+    assert np.array_equal(decode_posterior_beat(posterior[0]), real[0].posteriors[0])
+    indexes = [handoff.header.index for handoff in result.links[0] if not handoff.header.flagged]
+    assert indexes == [0, 1, 2, 3]
+    for link in range(4):
+        sent = [h.header.flagged for h in result.links[link]]
+        carried = [h.header.flagged for h in result.links[link + 1]]
+        assert carried[3:] == sent[:-3]
+
+
+def test_random_codewords_match_all_zero():
+    rng = np.random.default_rng(11)
+    positions = 24
+    words = Encoder().encode(positions, rng)
+    assert Encoder().check(words)
+    noise = awgn_llrs(np.zeros((positions, 8, Z)), 0.76, rng)
+    zero = run(noise, Config(freeze_on_failure=False), keep_links=False)
+    coded = run(np.where(words == 1, -noise, noise), Config(freeze_on_failure=False), keep_links=False)
+    zero_errors = decided_bits(zero).sum()
+    coded_errors = (decided_bits(coded) != words.astype(bool)).sum()
+    assert zero_errors > 0
+    assert abs(int(zero_errors) - int(coded_errors)) <= 3 * np.sqrt(zero_errors) + 2
