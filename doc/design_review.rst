@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements by engineers who had no part in
 it. Each finding below came with a concrete failing case, and the plan was
 fixed before the RTL. Findings R1 to R15 are from the review of the plan, S1 to
-S6 from the second review of the refined design, and A1 to A5 were found while
+S6 from the second review of the refined design, and A1 to A4 were found while
 the specification was written. Bench runs are named by their test, model
 tests are under model/tests, and timing checks are named by the sign-off
 check.
@@ -198,12 +198,6 @@ check.
        resets are asserted at power-up.
      - four-state simulation, both_resets
    * - A4
-     - With a B2 slot at k = 2 in layer 2, a posterior beat leaves in cycle
-       32, the same cycle as the next start pulse at full rate.
-     - minor
-     - Start and valid are independent signals, and a receiver acts on both.
-     - link assertions in workload and gaps
-   * - A5
      - BURSTS saturating at 0xFFFFFFFF would stop the ring pointer at 255.
      - minor
      - The pointer wraps on its own.

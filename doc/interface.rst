@@ -226,8 +226,9 @@ stream's last complete position. While ``dec_valid`` is low,
 ``dec_data`` and ``dec_last`` are 0.
 
 The beats of one position are not in consecutive cycles. They follow the
-posterior beats of engine 3's hand-off (two per layer, see Hand-off link),
-each a fixed number of cycles later. Positions never interleave, and
+posterior beats of engine 3's hand-off (see Hand-off link), each a fixed
+number of cycles later, so they come 0, 7, 10, 11, 17, 19, 24 and 25 cycles
+after the position's first beat. Positions never interleave, and
 positions of different streams leave in stream order.
 
 A stream's last position leaves after the cluster has inserted the
@@ -665,8 +666,42 @@ pulse follows.
 
 The B2 slots (``SLOT_AGE`` = 2 in the generated schedule package) are at
 k in {0, 1, 2, 3, 7}, column 2l before column 2l + 1, so posterior beats come
-in column order and the last is at cycle 45 at the latest. In all other
-cycles ``hout_valid`` is low.
+in column order. With the chosen schedule they leave at these sender cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - B2 slot (l, k)
+     - 0, 0
+     - 0, 7
+     - 1, 2
+     - 1, 3
+     - 2, 1
+     - 2, 3
+     - 3, 0
+     - 3, 1
+   * - Sender cycle
+     - 14
+     - 21
+     - 24
+     - 25
+     - 31
+     - 33
+     - 38
+     - 39
+
+A hand-off therefore has beats in cycles 2, 3, 4, 10, 11, 12, 14, 18, 19,
+20, 21, 24, 25, 26, 27, 28, 31, 33, 38 and 39, and ``hout_valid`` is low in
+every other cycle.
 
 Beat formats
 ------------

@@ -68,9 +68,169 @@ order, so posterior beats on the link, and therefore decision beats, come in
 column order 0 to 7.
 
 The reference model (model/) chooses B0, B1, the remaining shifts and the
-slot order of every layer. It avoids 4-cycles in the lifted graph where the
-schedule rules below allow, checks every rule statically and writes the slot
-tables into the generated package ``ldpc_schedule_pkg``.
+slot order of every layer, checks every schedule rule below statically, and
+generates the slot tables of the package ``ldpc_schedule_pkg``. The tables
+here were printed by model/report.py. A dash marks a circulant with no edge.
+
+B0, shifts of the edges to the columns of t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - c0
+     - c1
+     - c2
+     - c3
+     - c4
+     - c5
+     - c6
+     - c7
+   * - 0
+     - \-
+     - \-
+     - 34
+     - 20
+     - 55
+     - 7
+     - \-
+     - \-
+   * - 1
+     - \-
+     - 23
+     - \-
+     - \-
+     - \-
+     - 25
+     - 47
+     - 8
+   * - 2
+     - 33
+     - \-
+     - \-
+     - 4
+     - \-
+     - \-
+     - 8
+     - 47
+   * - 3
+     - 46
+     - 34
+     - 50
+     - \-
+     - 32
+     - \-
+     - \-
+     - \-
+
+B1, shifts of the edges to the columns of t-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - c0
+     - c1
+     - c2
+     - c3
+     - c4
+     - c5
+     - c6
+     - c7
+   * - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45
+     - 41
+   * - 1
+     - 13
+     - \-
+     - \-
+     - \-
+     - 2
+     - \-
+     - \-
+     - \-
+   * - 2
+     - \-
+     - 45
+     - 7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 3
+     - \-
+     - \-
+     - \-
+     - 36
+     - \-
+     - 2
+     - \-
+     - \-
+
+The slot order gives, for each slot, the age of the position read (0 for t,
+1 for t-1, 2 for t-2), its column, the edge's shift and the rotation applied
+on the read path (``SLOT_ROTATE``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - slot 0
+     - slot 1
+     - slot 2
+     - slot 3
+     - slot 4
+     - slot 5
+     - slot 6
+     - slot 7
+   * - 0
+     - 2/0/0/51
+     - 0/5/7/7
+     - 0/3/20/20
+     - 0/4/55/55
+     - 1/6/45/37
+     - 0/2/34/34
+     - 1/7/41/58
+     - 2/1/0/19
+   * - 1
+     - 0/6/47/47
+     - 0/7/8/8
+     - 2/2/0/57
+     - 2/3/0/28
+     - 0/1/23/23
+     - 1/0/13/31
+     - 1/4/2/34
+     - 0/5/25/18
+   * - 2
+     - 0/0/33/33
+     - 2/4/0/62
+     - 0/3/4/48
+     - 2/5/0/62
+     - 1/2/7/21
+     - 1/1/45/11
+     - 0/6/8/25
+     - 0/7/47/39
+   * - 3
+     - 2/6/0/19
+     - 2/7/0/23
+     - 0/1/34/11
+     - 1/5/2/41
+     - 0/4/32/41
+     - 1/3/36/32
+     - 0/2/50/16
+     - 0/0/46/13
+
+Over seven positions the lifted graph has no 4-cycles and no 6-cycles, so its
+girth is at least 8. Seven pairs of consecutive touches sit exactly at the
+readable-after limit of the pipeline below, so the schedule has no slack, as
+planned.
 
 Arithmetic
 ==========
@@ -174,10 +334,12 @@ Step and pipeline
 A step starts at edge E0, which loads the read-address register for layer 0,
 slot 0. Slot k of layer l is read in cycle n = 8l + k. A step starts either
 exactly 32 cycles after the one before (full rate) or at least 46 cycles after
-it, once the previous hand-off has ended. A spacing of 33 to 45 cycles could
-put a posterior beat of the old hand-off on a record beat of the new one, or a
-record read on a record write in the check-message memory. The table gives
-the edge at which each stage of slot n is loaded.
+it. The model finds that spacings of 33 to 39 cycles put a posterior beat of
+the old hand-off on a record beat of the new one, or a record read on a record
+write in the check-message memory, and that 32 and every spacing from 40 are
+safe with the chosen schedule. We keep 46 as the bound because it holds for
+any schedule that keeps the rules, since the last posterior beat can leave at
+cycle 45. The table gives the edge at which each stage of slot n is loaded.
 
 .. list-table::
    :header-rows: 1
