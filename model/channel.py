@@ -19,7 +19,6 @@ def lifted(age, layout=LAYOUT):
 
 
 class Encoder:
-    """Random codewords of the terminated code, one position at a time."""
 
     def __init__(self, layout=LAYOUT):
         self.h = [lifted(age, layout) for age in range(3)]

@@ -4,7 +4,6 @@ from .cluster import BEATS_PER_POSITION, LLRS_PER_BEAT, Beat
 
 
 def stream_beats(positions, gaps=None, last=True, first=True):
-    """Beats of one stream; positions is N x 8 x 64 LLRs, gaps one per beat."""
     flat = np.asarray(positions).reshape(-1, LLRS_PER_BEAT)
     count = flat.shape[0]
     gaps = np.zeros(count, int) if gaps is None else np.asarray(gaps)

@@ -117,14 +117,22 @@ def test_links_carry_decisions_and_headers():
 
 
 def test_random_codewords_match_all_zero():
+    # The same noise mapped onto a random codeword gives the same errors,
+    # apart from posteriors of exactly zero, which decide bit 0 either way.
     rng = np.random.default_rng(11)
     positions = 24
     words = Encoder().encode(positions, rng)
     assert Encoder().check(words)
-    noise = awgn_llrs(np.zeros((positions, 8, Z)), 0.76, rng)
-    zero = run(noise, Config(freeze_on_failure=False), keep_links=False)
-    coded = run(np.where(words == 1, -noise, noise), Config(freeze_on_failure=False), keep_links=False)
-    zero_errors = decided_bits(zero).sum()
-    coded_errors = (decided_bits(coded) != words.astype(bool)).sum()
-    assert zero_errors > 0
-    assert abs(int(zero_errors) - int(coded_errors)) <= 3 * np.sqrt(zero_errors) + 2
+    noise = awgn_llrs(np.zeros((positions, 8, Z)), 0.77, rng)
+    config = Config(freeze_on_failure=False)
+    zero = run(noise, config)
+    coded = run(np.where(words == 1, -noise, noise), config)
+    zero_final = np.array([h.posteriors for h in zero.links[4] if not h.header.flagged])
+    coded_final = np.array([h.posteriors for h in coded.links[4] if not h.header.flagged])
+    flip = np.where(words == 1, -1, 1)
+    assert np.array_equal(coded_final * flip, zero_final)
+    zero_errors = decided_bits(zero)
+    coded_errors = decided_bits(coded) != words.astype(bool)
+    ties = zero_final == 0
+    assert zero_errors.sum() > 0
+    assert np.array_equal(zero_errors & ~ties, coded_errors & ~ties)
