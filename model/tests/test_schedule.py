@@ -2,7 +2,7 @@ import copy
 
 from model import schedule
 from model.code import LAYOUT
-from model.gen_schedule import render
+from model.gen_schedule import PACKAGE, render
 
 
 def swapped(layer, first, second):
@@ -68,5 +68,4 @@ def test_rotation_follows_previous_touch():
 
 
 def test_package_is_current():
-    with open(schedule.__file__.replace("model/schedule.py", "rtl/ldpc_schedule_pkg.sv")) as handle:
-        assert handle.read() == render(LAYOUT)
+    assert PACKAGE.read_text() == render(LAYOUT)
