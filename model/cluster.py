@@ -49,6 +49,12 @@ class Burst:
         return (self.first & 0xFFFF) | (self.length << 16) | (self.errors << 32) | (int(self.open) << 56)
 
 
+def decide(posteriors):
+    # A posterior of exactly zero carries no decision. It decides bit 1, so in
+    # all-zero testing an undecided bit counts as an error.
+    return posteriors <= 0
+
+
 def parse_streams(beats):
     streams = []
     current = None
@@ -156,7 +162,7 @@ class Cluster:
                 continue
             if header.index == 0:
                 stream_number += 1
-            bits = (handoff.posteriors < 0)
+            bits = decide(handoff.posteriors)
             for column in range(COLUMNS):
                 data = int(sum(int(bit) << lane for lane, bit in enumerate(bits[column])))
                 decisions.append((header.last and column == COLUMNS - 1, data))

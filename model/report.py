@@ -5,7 +5,7 @@ import numpy as np
 
 from . import schedule, timing
 from .channel import Encoder, awgn_llrs
-from .cluster import FLUSH_POSITIONS, Cluster, Config
+from .cluster import FLUSH_POSITIONS, Cluster, Config, decide
 from .code import LAYOUT
 from .engine import COLUMNS, R_LIMIT, Z
 from .stimulus import stream_beats
@@ -61,9 +61,9 @@ def error_rates(sigmas, positions, seed, offset):
         zero = Cluster(config).run(stream_beats(noise))
         coded = Cluster(config).run(stream_beats(np.where(words == 1, -noise, noise)))
         final = np.array([handoff.posteriors for handoff in zero.links[4] if not handoff.header.flagged])
-        zero_errors = final < 0
+        zero_errors = decide(final)
         coded_final = np.array([handoff.posteriors for handoff in coded.links[4] if not handoff.header.flagged])
-        coded_errors = (coded_final < 0) != words.astype(bool)
+        coded_errors = decide(coded_final) != words.astype(bool)
         bits = positions * COLUMNS * Z
         lines.append(f"  {sigma:.3f}  {-20 * math.log10(sigma):18.2f}  {np.mean(noise < 0):7.4f}"
                      f"   {zero_errors.any(axis=(1, 2)).sum():14d}  {zero_errors.sum() / bits:.2e}"

@@ -4,7 +4,7 @@ import pytest
 from model import cluster as cluster_module
 from model.channel import Encoder, awgn_llrs
 from model.cluster import Cluster, Config
-from model.engine import Z
+from model.engine import Engine, Z
 from model.link import decode_posterior_beat, handoff_beats
 from model.stimulus import stream_beats
 
@@ -52,6 +52,25 @@ def test_one_leftover_error_gives_one_burst_of_one():
     assert entry & 0xFFFF == 9
     assert (entry >> 16) & 0xFFFF == 1
     assert (entry >> 56) & 1 == 0
+
+
+def test_zero_posterior_counts_as_an_error(monkeypatch):
+    step = Engine.step
+
+    def step_with_zero(engine, handoff, offset, step_number):
+        outgoing = step(engine, handoff, offset, step_number)
+        if engine.number == 3 and not outgoing.header.flagged and outgoing.header.index == 2:
+            outgoing.posteriors[5, 17] = 0
+        return outgoing
+
+    monkeypatch.setattr(Engine, "step", step_with_zero)
+    result = run(np.full((4, 8, Z), 15))
+    final = np.array([h.posteriors for h in result.links[4] if not h.header.flagged])
+    assert np.count_nonzero(final <= 0) == 1 == np.count_nonzero(final == 0)
+    assert result.counters["failed_positions"] == 1
+    assert result.counters["bit_errors"] == 1
+    assert result.bursts == [(1 << 32) | (1 << 16) | 2]
+    assert [data for _, data in result.decisions] == [0] * (8 * 2 + 5) + [1 << 17] + [0] * (8 + 2)
 
 
 def test_every_real_position_leaves_the_chain():
@@ -118,7 +137,7 @@ def test_links_carry_decisions_and_headers():
 
 def test_random_codewords_match_all_zero():
     # The same noise mapped onto a random codeword gives the same errors,
-    # apart from posteriors of exactly zero, which decide bit 0 either way.
+    # apart from posteriors of exactly zero, which decide bit 1 either way.
     rng = np.random.default_rng(11)
     positions = 24
     words = Encoder().encode(positions, rng)
@@ -136,3 +155,4 @@ def test_random_codewords_match_all_zero():
     ties = zero_final == 0
     assert zero_errors.sum() > 0
     assert np.array_equal(zero_errors & ~ties, coded_errors & ~ties)
+    assert np.all(zero_errors[ties])
