@@ -107,7 +107,10 @@ def case_files(config, beats):
 
 
 def estimated_cycles(beats, result):
-    return max(sum(beat.gap + 1 for beat in beats), 32 * result.steps) + 64 * 4
+    # Every register read the bench makes after the stream is given 20 core
+    # cycles, an allowance for the request and response crossings.
+    reads = 6 + 2 * len(result.bursts) + sum(valid for ring in result.rings for valid, _ in ring)
+    return max(sum(beat.gap + 1 for beat in beats), 32 * result.steps) + 64 * 4 + 20 * reads
 
 
 def main():
