@@ -1,0 +1,172 @@
+// Decision checker against the all-zero codeword, with counters and freeze control.
+module decision_checker (
+  input  logic        clk,
+  input  logic        reset,
+
+  // DECISIONS
+  input  logic        dec_valid,
+  input  logic [63:0] dec_data,
+  input  logic        dec_last,
+  input  logic        end_valid,
+  input  logic        end_real,
+  input  logic [15:0] end_index,
+
+  // FINISHED POSITIONS
+  output logic        finish_valid,
+  output logic        finish_failed,
+  output logic [9:0]  finish_errors,
+  output logic [15:0] finish_index,
+
+  // CONTROL
+  input  logic        freeze_on_failure,
+  input  logic        command_freeze,
+  input  logic        command_rearm,
+  input  logic        command_clear,
+  input  logic        stream_open,
+  input  logic        stream_closed,
+
+  // STATUS AND COUNTERS
+  output logic        frozen,
+  output logic [15:0] frozen_position,
+  output logic        stream_active,
+  output logic [31:0] positions,
+  output logic [31:0] failed_positions,
+  output logic [31:0] bit_errors
+);
+
+  logic        finish_real;
+
+  // BYTE COUNTS
+  logic [3:0]  byte_count [8];
+  logic        count_valid;
+  logic        count_end;
+  logic        count_real;
+  logic [15:0] count_index;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++) begin
+      byte_count[part] <= 4'($countones(dec_data[8*part +: 8]));
+    end
+  end
+
+  // BEAT COUNT
+  logic [6:0]  beat_count;
+  logic        sum_valid;
+  logic        sum_end;
+  logic        sum_real;
+  logic [15:0] sum_index;
+
+  always_ff @(posedge clk) begin
+    logic [6:0] total;
+    total = 7'd0;
+    for (int part = 0; part < 8; part++) begin
+      total = total + 7'(byte_count[part]);
+    end
+    beat_count <= total;
+  end
+
+  // POSITION ERRORS
+  // The final beat of a real position and its end event travel together.
+  logic [9:0] position_errors;
+  logic [9:0] errors_with_beat;
+
+  assign errors_with_beat = position_errors + (sum_valid ? 10'(beat_count) : 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_valid <= 1'b0;
+      count_end <= 1'b0;
+      count_real <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_end <= 1'b0;
+      sum_real <= 1'b0;
+      position_errors <= 10'd0;
+      finish_valid <= 1'b0;
+      finish_real <= 1'b0;
+      finish_failed <= 1'b0;
+    end else begin
+      count_valid <= dec_valid;
+      count_end <= end_valid;
+      count_real <= end_real;
+      sum_valid <= count_valid;
+      sum_end <= count_end;
+      sum_real <= count_real;
+      position_errors <= sum_end ? 10'd0 : errors_with_beat;
+      finish_valid <= sum_end;
+      finish_real <= sum_end & sum_real;
+      finish_failed <= sum_end & sum_real & (errors_with_beat != 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_index <= end_index;
+    sum_index <= count_index;
+    if (sum_end) begin
+      finish_errors <= errors_with_beat;
+      finish_index <= sum_index;
+    end
+  end
+
+  // COUNTERS
+  function automatic logic [31:0] saturating_add(logic [31:0] value, logic [9:0] amount);
+    logic [32:0] sum;
+    sum = {1'b0, value} + 33'(amount);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset | command_clear) begin
+      positions <= 32'd0;
+      failed_positions <= 32'd0;
+      bit_errors <= 32'd0;
+    end else if (finish_real) begin
+      positions <= saturating_add(positions, 10'd1);
+      failed_positions <= saturating_add(failed_positions, 10'(finish_failed));
+      bit_errors <= saturating_add(bit_errors, finish_errors);
+    end
+  end
+
+  // FREEZE
+  // A rearm acts before a freeze carried by the same command.
+  logic [15:0] last_decided;
+  logic        frozen_after_rearm;
+
+  assign frozen_after_rearm = frozen & ~command_rearm;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frozen <= 1'b0;
+      frozen_position <= 16'd0;
+      last_decided <= 16'd0;
+    end else begin
+      if (finish_real) begin
+        last_decided <= finish_index;
+      end
+
+      if (command_freeze & ~frozen_after_rearm) begin
+        frozen <= 1'b1;
+        frozen_position <= last_decided;
+      end else if (finish_failed & freeze_on_failure & ~frozen_after_rearm) begin
+        frozen <= 1'b1;
+        frozen_position <= finish_index;
+      end else if (command_rearm) begin
+        frozen <= 1'b0;
+      end
+    end
+  end
+
+  // STREAM STATUS
+  // A stream stays active until the decision beat that carries its dec_last.
+  logic [4:0] streams_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      streams_in_flight <= 5'd0;
+    end else begin
+      streams_in_flight <= streams_in_flight + 5'(stream_closed) - 5'(dec_valid & dec_last);
+    end
+  end
+
+  assign stream_active = stream_open | (streams_in_flight != 5'd0);
+
+endmodule
