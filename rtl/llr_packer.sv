@@ -2,6 +2,7 @@
 module llr_packer (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
   input  logic         scan_en,
 
   // LLR STREAM
@@ -62,8 +63,8 @@ module llr_packer (
   logic [2:0]   head_slot;
   logic [2:0]   ready_count;
   logic [2:0]   busy_slots;
-  logic [SLOTS-1:0] slot_first;
-  logic [SLOTS-1:0] slot_last;
+  logic [7:0]   slot_first;     // entries 6 and 7 are never written
+  logic [7:0]   slot_last;
 
   // MACRO PORT
   logic         ram_enable;
@@ -239,9 +240,11 @@ module llr_packer (
     end
   end
 
-  // The next beat is taken only if a word it completes finds the pending register free.
+  // The next beat is taken only if a word it completes finds the pending
+  // register free. llr_ready falls with the edge that starts a reset, so no
+  // beat is taken while the packer is held in reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       llr_ready <= 1'b0;
     end else begin
       llr_ready <= (beat_fill(beat_next[2:0]) < 3'd3)

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_next
 );
 
   logic stage1;
@@ -15,5 +16,6 @@ module reset_sync (
   end
 
   assign reset = test_mode ? ~reset_n : stage2;
+  assign reset_next = test_mode ? ~reset_n : stage1;
 
 endmodule
