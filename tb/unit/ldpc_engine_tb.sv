@@ -165,22 +165,38 @@ module ldpc_engine_tb;
   probe_t probes [$];
   probe_t issued [$];
 
-  function automatic void plan_probes();
+  // The newest position of step h came with hand-off h - 1. The model's ring holds
+  // the last write of each entry, so only that step's probe is checked.
+  function automatic logic [17:0] newest_header(int handoff);
     logic [511:0] header_beat;
-    logic [17:0]  header;
-    logic [35:0]  ring_word;
-    probe_t       probe;
+    header_beat = links[engine * handoffs * BEATS + (handoff - 1) * BEATS + 2];
+    return header_beat[209:192];
+  endfunction
+
+  function automatic void plan_probes();
+    logic [17:0] header;
+    logic [35:0] ring_word;
+    int          last_write [256];
+    probe_t      probe;
     probes.delete();
+    foreach (last_write[address]) begin
+      last_write[address] = -1;
+    end
     for (int handoff = 1; handoff < handoffs; handoff++) begin
-      header_beat = links[engine * handoffs * BEATS + (handoff - 1) * BEATS + 2];
-      header = header_beat[209:192];
+      header = newest_header(handoff);
+      if (header[16] == 1'b0) begin
+        last_write[header[7:0]] = handoff;
+      end
+    end
+    for (int handoff = 1; handoff < handoffs; handoff++) begin
+      header = newest_header(handoff);
       if (header[16] == 1'b0) begin
         ring_word = rings[256 * engine + header[7:0]];
         probe.offset = handoff % 5 - 2;
         probe.request_edge = start_cycle_of[handoff] + LAG + RING_WRITE_EDGE - 1 + probe.offset;
         probe.address = header[7:0];
         probe.entry = ring_word[31:0];
-        probe.known = ring_word[32] && ring_word[15:0] == header[15:0] && counters[4] == 0;
+        probe.known = ring_word[32] && last_write[header[7:0]] == handoff && counters[4] == 0;
         probes.push_back(probe);
       end
     end
