@@ -221,7 +221,7 @@ Decision stream
 ``dec_valid`` is high for exactly 8 cycles per position, and the receiver
 must take the beat in every such cycle. Beat j of a position is column j,
 and bit i of ``dec_data`` is 1 when variable i of that column is decided as a
-one (its posterior is negative). ``dec_last`` is high with the 8th beat of a
+one, which is when its final posterior is negative or zero. ``dec_last`` is high with the 8th beat of a
 stream's last complete position. While ``dec_valid`` is low,
 ``dec_data`` and ``dec_last`` are 0.
 

@@ -232,6 +232,51 @@ girth is at least 8. Seven pairs of consecutive touches sit exactly at the
 readable-after limit of the pipeline below, so the schedule has no slack, as
 planned.
 
+The same script prints the model's error rates on an AWGN channel, with
+500 positions per point, offset 1 and channel LLRs of round(4y/sigma^2).
+All-zero and random codewords give the same rates within the spread of so few
+positions, which is what all-zero testing on the chip relies on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sigma
+     - Eb/N0 at rate 1/2 (dB)
+     - All-zero: failed positions
+     - All-zero: BER
+     - Random: failed positions
+     - Random: BER
+   * - 0.70
+     - 3.10
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 0.72
+     - 2.85
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 0.74
+     - 2.62
+     - 6
+     - 2.3e-5
+     - 5
+     - 2.0e-5
+   * - 0.76
+     - 2.38
+     - 175
+     - 2.8e-3
+     - 163
+     - 2.5e-3
+   * - 0.78
+     - 2.16
+     - 456
+     - 2.2e-2
+     - 449
+     - 1.9e-2
+
 Arithmetic
 ==========
 
@@ -563,10 +608,14 @@ registered at the same stations, one stage each way. All five hops are
 Decision path
 -------------
 
-The decision path takes the sign plane (bits 447:384) of each posterior beat
-of engine 3's hand-off and sends it on ``dec_data`` for real positions, eight
+The decision path decides every bit of each posterior beat of engine 3's
+hand-off and sends the 64 decisions on ``dec_data`` for real positions, eight
 beats per position in column order, with no ready because the pipeline runs
-at a fixed rate. ``dec_last`` comes from the header's last-of-stream bit.
+at a fixed rate. A bit is decided as one when its posterior is negative or
+zero, that is when the sign plane (bits 447:384) is set or all seven planes
+of its lane are clear. A zero posterior carries no decision, so it counts as
+an error in all-zero testing, and the measured rate is never lower than on
+random codewords. ``dec_last`` comes from the header's last-of-stream bit.
 
 Decision checker
 ----------------
