@@ -426,8 +426,8 @@ are frozen. Known-zero positions are not written.
    * - 31:25
      - zero
 
-A ring read that meets a ring write in the same cycle waits for it, so a read
-of the entry being written returns the new entry. Entries not written since
+A ring read that meets a ring write of the same entry returns the new
+entry. Entries not written since
 power-up return undefined data with OKAY, and entries written before a core
 reset keep their old content. The position index in each entry tells which
 stream and position it belongs to.
@@ -466,7 +466,7 @@ Requests that meet
    * - Two core requests pending (a read and a write)
      - served one at a time, in the order in which they start
    * - Ring read and ring write in the same engine cycle
-     - the write first, the read returns the new entry if the addresses match
+     - the read returns the new entry when both are for the same entry
    * - Burst entry read while it is rewritten
      - the whole entry as before or as after, order free
    * - LO and HI reads of one entry with a rewrite between them
@@ -603,7 +603,7 @@ the partition.
    * - cfg_ring_valid
      - out
      - 1
-     - one-cycle response, 1 to 3 cycles after the request
+     - one-cycle response, 3 cycles after the request
    * - cfg_ring_data
      - out
      - 32

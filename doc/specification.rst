@@ -490,8 +490,9 @@ over the four layers (0 to 256, 9 bits) belongs to the newest position. At the
 end of the step's last write-back the engine writes one entry per real newest
 position into its single-port 256x32 record macro, at address position
 index[7:0]. Flagged positions and a frozen ring are not written. A ring read
-from the top is served in a cycle with no write. The entry format is in the
-interface document.
+from the top takes the port first and delays a write by one cycle, so every
+read is answered in 3 cycles, and a read of the entry being written is
+answered with the new entry. The entry format is in the interface document.
 
 Hand-off
 ========
