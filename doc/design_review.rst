@@ -189,9 +189,9 @@ check.
        position always carries the flag.
      - restart
    * - A3
-     - In a four-state simulation with ``axi_rst_n`` asserted from power-up,
-       the start detector has no known previous value, so the divider's
-       clear and axi_clk stay unknown.
+     - With ``axi_rst_n`` asserted from power-up the start detector has no
+       known previous value. A four-state simulation of the first divider
+       and synchronizer RTL left axi_clk unknown after both resets ended.
      - serious
      - The detector's previous value is cleared by the core reset, the AXI
        reset is stretched by four cycles after the divider restarts, and both
