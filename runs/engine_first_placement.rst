@@ -54,8 +54,9 @@ Outline
 The first guess of 90.07 x 238.14 um gave 53.9% before the scan swap on a
 work-in-progress RTL, so the routed partition would have come out near 63%. We
 kept the height, which sets the hop length on the spine, and widened the
-partition to 106.92 um for 54% at sign-off. The floorplan check (``scripts/check_floorplan.py``) puts the
-placed design at 50.0%, within its band of 48.7% to 50.7%.
+partition to 106.92 um for 54% at sign-off. The floorplan check
+(``scripts/check_floorplan.py``) puts the placed design at 50.0%, within its
+band of 48.7% to 50.7%.
 
 Worst paths
 -----------
