@@ -1142,7 +1142,7 @@ Budgets
      - 32 cycles per position
      - 32 cycles per position
 
-The cell counts are the plan's estimates. The first synthesis is compared
+The cell counts are estimates made before the RTL. The first synthesis is compared
 with them, and a large difference is corrected here with its cause.
 
 Risks
