@@ -1142,8 +1142,8 @@ Budgets
      - 32 cycles per position
      - 32 cycles per position
 
-The cell counts are estimates made before the RTL. The first synthesis is compared
-with them, and a large difference is corrected here with its cause.
+The cell counts are estimates made before the RTL. The first synthesis is
+compared with them, and a large difference is corrected here with its cause.
 
 Risks
 =====
