@@ -12,7 +12,7 @@ module ldpc_engine_tb;
   localparam int LAG = 4;                    // sender start to receiver start
 
   // SETTINGS
-  string case_dir = "tests/cases/basic";
+  string case_dir = "tests/cases/short";
   int    engine = 0;
   int    seed = 1;
   int    gap_limit = 0;
