@@ -241,6 +241,6 @@ module engine_control
   assign ring_position = {header_flagged[ring_bank], header_index[ring_bank]};
 
   // CHECKS
-  step_spacing: assert property (@(posedge clk) disable iff (!rst_n) !start || !read_active || read_count == 5'(LAST_SLOT));
+  step_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || !read_active || read_count == 5'(LAST_SLOT));
 
 endmodule

@@ -69,6 +69,6 @@ module handoff_output #(
   end
 
   // CHECKS
-  single_beat: assert property (@(posedge clk) disable iff (!rst_n) !(record_beat && posterior_beat));
+  single_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(record_beat && posterior_beat));
 
 endmodule

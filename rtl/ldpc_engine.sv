@@ -321,9 +321,9 @@ module ldpc_engine #(
   // CHECKS
   // Every beat that the schedule consumes must have arrived on the cycle before, so
   // none was overwritten or is missing.
-  record_beat_present: assert property (@(posedge clk) disable iff (!reset_n)
+  record_beat_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(sign_load || magnitude_load || record_load) || link_valid);
-  posterior_beat_present: assert property (@(posedge clk) disable iff (!reset_n)
+  posterior_beat_present: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(write_load && write_incoming) || link_valid);
 
 endmodule

@@ -158,6 +158,6 @@ module message_store #(
   end
 
   // CHECKS
-  write_drained: assert property (@(posedge clk) disable iff (!rst_n) !final_load || !write_pending);
+  write_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !final_load || !write_pending);
 
 endmodule

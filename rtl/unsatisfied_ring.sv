@@ -145,6 +145,6 @@ module unsatisfied_ring #(
   end
 
   // CHECKS
-  single_request: assert property (@(posedge clk) disable iff (!rst_n) !(read_held && read_latched));
+  single_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_held && read_latched));
 
 endmodule
