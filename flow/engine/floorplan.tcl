@@ -76,6 +76,54 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LINK REGISTERS
+# The hand-off registers are held in the strip along the spine edge, next to
+# their pins, so that every link bit is registered at the port. They are found
+# from the ports, through the buffers and inverters of synthesis.
+proc port_registers {port} {
+  set found {}
+  set nets [list [$port getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isSequential]} {
+          if {$pin eq "D" || $pin eq "QN"} {
+            lappend found $inst
+          }
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+          set other [expr {[$port getIoType] eq "INPUT" ? "Y" : "A"}]
+          if {($pin eq "A") == ($other eq "Y")} {
+            lappend next [[$inst findITerm $other] getNet]
+          }
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+  }
+  return $found
+}
+
+set strip [odb::dbRegion_create $block link_strip]
+odb::dbBox_create $strip [expr {round(($core_right - $link_region) * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set link_registers [odb::dbGroup_create $strip link_registers]
+set count 0
+foreach port [$block getBTerms] {
+  if {[regexp {^h(in|out)_} [$port getName]]} {
+    foreach inst [port_registers $port] {
+      if {[$inst getGroup] eq "NULL"} {
+        $link_registers addInst $inst
+        incr count
+      }
+    }
+  }
+}
+puts "Floorplan: $count hand-off registers held in the link strip"
+
 # TAPS
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -26,6 +27,9 @@ foreach inst [$block getInsts] {
     [$twin findITerm $pin] connect $net
   }
   [$twin findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   lappend swapped $name
 }
 puts "Scan: [llength $swapped] flops swapped for scan flops"

@@ -17,6 +17,10 @@ set link_strip 15.12
 # The check-message memory of hand-off bits 255:0 goes south of the record.
 set check_low_pattern *u_low*
 
+# The hand-off registers are held in a narrower region along the edge; other
+# cells keep out of it.
+set link_region 6.48
+
 # Middle of the spine edge kept for clk, valid, start, configuration, reset and scan.
 set control_window 12.0
 
