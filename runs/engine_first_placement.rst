@@ -18,15 +18,15 @@ Figure                      First guess        This run
 Outline (um)                90.07 x 238.14     106.92 x 238.14
 Cells after synthesis       26,000 (plan)      37,114 (12,133 flops)
 Cell area after synthesis   not known          5,810 um2 (macros 5,102 um2)
-Utilisation, placed         not known          50.0%
-Utilisation, projected      54%                54.3% (placed cells + 15%)
-Setup WNS / TNS, func       not known          +26.1 ps / 0 ps
-Hold WNS, func              not known          +19.8 ps
-Global route overflow       not known          0 (19.5% of the tracks used)
+Utilisation, placed         not known          50.1%
+Utilisation, projected      54%                54.4% (placed cells + 15%)
+Setup WNS / TNS, func       not known          +41.8 ps / 0 ps
+Hold WNS, func              not known          +21.9 ps
+Global route overflow       not known          0 (20.3% of the tracks used)
 ==========================  =================  ==============================
 
 Stage runtimes were 5 s for synthesis, 1 s each for the floorplan, the scan
-swap and the power grid, 8 s for global placement, about 2 s for each timing
+swap and the power grid, 7 s for global placement, about 2 s for each timing
 report and 1 s for the physical checks. The equivalence check of the placed
 netlist against the RTL took 11 s and passed, and the early sign-off run on the
 placed DEF took 72 s and passed every check it runs.
@@ -58,11 +58,22 @@ partition to 106.92 um for 54% at sign-off. The floorplan check
 (``scripts/check_floorplan.py``) puts the placed design at 50.0%, within its
 band of 48.7% to 50.7%.
 
+Hand-off registers
+------------------
+
+Left to the placer, the 512 hout registers lay 27 um from their pins on
+average and up to 85 um. The floorplan now finds the registers behind every
+hin and hout port and holds them in a 6.48 um region along the spine edge.
+Setup at placement rose from +26.1 ps to +41.8 ps, since the lanes no longer
+share their area with the link registers.
+
 Worst paths
 -----------
 
-The worst path class is the write-back of the check lanes (445 endpoints, worst
-+26.1 ps)::
+Two path classes carry the slot tag of the step control into all 64 lanes in
+the cycle that uses it. The worst is Q = P - R (400 endpoints, worst +41.8
+ps), where ``u_control.tag_slot[3]`` is compared with the row's index to pick
+the old message. The write-back is next (442 endpoints, +65.7 ps)::
 
     64.3 v u_control.tag_slot[12][0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
    162.2 ^ _41106_/Y (OR2x2_ASAP7_75t_L)
@@ -72,12 +83,12 @@ The worst path class is the write-back of the check lanes (445 endpoints, worst
    901.6 ^ _61947_/Y (AO32x1_ASAP7_75t_R)
           u_lanes.g_lane[60].u_lane.write_data[1]$_DFF_P_/D
 
-The write slot is decoded in the step control, spread to all 64 lanes through
-two levels of buffers (about 100 ps), compared with the row's index to choose
-m1 or m2 and the sign of R', added to Q for P' and muxed with the incoming
-group. The next classes are ``row_parity`` (+56.3 ps), Q = P - R (+70.1 ps),
-the running minimum into ``final_magnitudes`` (+71.0 ps) and ``outgoing``
-(+77.6 ps).
+The write slot is decoded in the step control, spread to the lanes through two
+levels of buffers (about 100 ps), compared with the row's index to choose m1
+or m2 and the sign of R', added to Q for P' and muxed with the incoming group.
+This trace is from the run before the region, where it was the worst path at
++26.1 ps. The next classes are ``row_parity`` (+59.7 ps), the running minimum
+into ``final_magnitudes`` (+69.6 ps) and ``outgoing`` (+94.8 ps).
 
 An earlier, unfinished RTL with a stand-in schedule missed by -37.7 ps on the
 same write-back path without timing repair, and repair after global placement
