@@ -64,8 +64,7 @@ Hand-off registers
 Left to the placer, the 512 hout registers lay 27 um from their pins on
 average and up to 85 um. The floorplan now finds the registers behind every
 hin and hout port and holds them in a 6.48 um region along the spine edge.
-Setup at placement rose from +26.1 ps to +41.8 ps, since the lanes no longer
-share their area with the link registers.
+Setup at placement rose from +26.1 ps to +41.8 ps.
 
 Worst paths
 -----------
