@@ -1,6 +1,7 @@
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
+.DEFAULT_GOAL := engine-place
 .PHONY: FORCE
 FORCE:
 
