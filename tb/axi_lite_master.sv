@@ -58,7 +58,7 @@ module axi_lite_master (
 
   function automatic void fail(input string message);
     errors++;
-    $display("ERROR %0t axi: %s", $time, message);
+    $display("ERROR %0t axi: %s", $realtime, message);
   endfunction
 
   // DRIVE POINTS

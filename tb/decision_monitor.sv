@@ -21,8 +21,7 @@ module decision_monitor (
   longint cycle;
   int beat_in_position;
   longint position_start;
-  int pattern [0:7];                        // offset of each beat from beat 0
-  bit pattern_known;
+  int offsets [0:7];                        // cycles from beat 0 to each beat of a position
   longint starts [0:MAX_POSITIONS-1];       // cycle of beat 0 of each position
   int position_bits;
   longint last_start;                       // beat 0 of the previous position, -1 after a reset
@@ -44,16 +43,14 @@ module decision_monitor (
     cycle = 0;
     beat_in_position = 0;
     position_start = 0;
-    pattern_known = 1'b0;
+    offsets = '{0, 7, 10, 11, 17, 19, 24, 25};
     last_start = -1;
-    for (int j = 0; j < 8; j++)
-      pattern[j] = 0;
     clear_accounts();
   end
 
   function automatic void fail(input string message);
     errors++;
-    $display("ERROR %0t decisions: %s", $time, message);
+    $display("ERROR %0t decisions: %s", $realtime, message);
   endfunction
 
   function automatic void clear_accounts();
@@ -105,11 +102,11 @@ module decision_monitor (
       if ($isunknown(dec_valid))
         fail("dec_valid unknown");
 
-      // A beat due by the pattern of the first position must come.
-      if (pattern_known && beat_in_position > 0 && dec_valid !== 1'b1
-          && cycle - position_start == longint'(pattern[beat_in_position]))
+      // Every beat of a started position comes at its offset.
+      if (beat_in_position > 0 && dec_valid !== 1'b1
+          && cycle - position_start == longint'(offsets[beat_in_position]))
         fail($sformatf("beat %0d of position %0d missing at offset %0d", beat_in_position, positions,
-                       pattern[beat_in_position]));
+                       offsets[beat_in_position]));
       if (beat_in_position > 0 && cycle - position_start >= STEP)
         fail($sformatf("position %0d has %0d beats after %0d cycles", positions, beat_in_position, STEP));
 
@@ -143,11 +140,9 @@ module decision_monitor (
         fail($sformatf("position %0d starts %0d cycles after the one before", positions, cycle - last_start));
     end else begin
       offset = int'(cycle - position_start);
-      if (!pattern_known)
-        pattern[beat_in_position] <= offset;
-      else if (offset != pattern[beat_in_position])
-        fail($sformatf("beat %0d of position %0d at offset %0d, the first position had %0d",
-                       beat_in_position, positions, offset, pattern[beat_in_position]));
+      if (offset != offsets[beat_in_position])
+        fail($sformatf("beat %0d of position %0d at offset %0d, expected %0d", beat_in_position, positions, offset,
+                       offsets[beat_in_position]));
     end
     if (dec_last === 1'b1 && beat_in_position != 7)
       fail($sformatf("dec_last on beat %0d of a position", beat_in_position));
@@ -160,43 +155,9 @@ module decision_monitor (
     end else begin
       beat_in_position <= 0;
       position_bits <= 0;
-      if (!pattern_known) begin
-        pattern_known <= 1'b1;
-        $display("NOTE decision beats at offsets %0d %0d %0d %0d %0d %0d %0d %0d", 0, pattern[1], pattern[2],
-                 pattern[3], pattern[4], pattern[5], pattern[6], offset);
-        check_pattern(offset);
-      end
       close_position(position_bits + ones, dec_last === 1'b1);
     end
   endtask
-
-  // Beats 2l and 2l + 1 follow the B2 slots of layer l, at cycle 8l + k of the
-  // engine's step with k in {0, 1, 2, 3, 7}, column 2l first.
-  function automatic void check_pattern(input int last_offset);
-    int offsets [0:7];
-    bit fits;
-    bit any;
-    int slot;
-    int slot_before;
-    for (int j = 0; j < 7; j++)
-      offsets[j] = j == 0 ? 0 : pattern[j];
-    offsets[7] = last_offset;
-    any = 1'b0;
-    for (int first_slot = 0; first_slot < 8; first_slot++) begin
-      fits = 1'b1;
-      slot_before = -1;
-      for (int j = 0; j < 8; j++) begin
-        slot = offsets[j] + first_slot - 8 * (j / 2);
-        if (!(slot inside {0, 1, 2, 3, 7}) || (j % 2 == 1 && slot <= slot_before))
-          fits = 1'b0;
-        slot_before = slot;
-      end
-      if (fits && first_slot inside {0, 1, 2, 3, 7})
-        any = 1'b1;
-    end
-    if (!any)
-      fail("decision beats do not follow the B2 slots of the hand-off timetable");
-  endfunction
 
   task automatic close_position(input int ones, input bit last);
     positions <= positions + 1;

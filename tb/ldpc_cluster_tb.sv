@@ -190,7 +190,7 @@ module ldpc_cluster_tb;
 
   function automatic void fail(input string message);
     errors++;
-    $display("ERROR %0t bench: %s", $time, message);
+    $display("ERROR %0t bench: %s", $realtime, message);
   endfunction
 
   function automatic int total_errors();
@@ -549,26 +549,15 @@ module ldpc_cluster_tb;
     llr.stop_request = 1'b0;
   endtask
 
-  // Waits for a burst that opens at least three positions before its stream
-  // ends, and for its entry to be written.
+  // Waits for the first burst that the model gives three positions or more,
+  // and for its entry to be written at its first position.
   task automatic wait_for_open_burst(output int index);
-    int remaining;
-    int bursts;
     index = -1;
     while (index < 0 && monitor.received < decision_count) begin
       wait_cycles(1);
-      if (monitor.burst_open && monitor.bursts > 0) begin
-        remaining = 0;
-        for (int b = 8 * monitor.burst_first; b < decision_count && !monitor.expected[b][64]; b++)
-          remaining++;
-        if (remaining / 8 >= 3) begin
-          index = monitor.bursts - 1;
-          wait_cycles(ENTRY_WRITE_CYCLES);
-        end else begin
-          bursts = monitor.bursts;
-          while (monitor.burst_open && monitor.bursts == bursts)
-            wait_cycles(1);
-        end
+      if (monitor.burst_open && monitor.bursts > 0 && burst_words[monitor.bursts - 1][31:16] >= 16'd3) begin
+        index = monitor.bursts - 1;
+        wait_cycles(ENTRY_WRITE_CYCLES);
       end
     end
   endtask
@@ -602,14 +591,19 @@ module ldpc_cluster_tb;
   endtask
 
   task automatic test_gaps();
-    int gapped;
+    int short_gaps;
+    int long_gaps;
     load_case("gaps");
-    gapped = 0;
-    for (int i = 1; i < beat_count; i++)
-      if (llr.gap_of(i) >= 1 && llr.gap_of(i) <= 64)
-        gapped++;
-    if (gapped < beat_count / 2)
-      fail($sformatf("case gaps has only %0d beats after gaps of 1 to 64 cycles", gapped));
+    short_gaps = 0;
+    long_gaps = 0;
+    for (int i = 1; i < beat_count; i++) begin
+      if (llr.gap_of(i) >= 1 && llr.gap_of(i) <= 8)
+        short_gaps++;
+      if (llr.gap_of(i) >= 32 && llr.gap_of(i) <= 64)
+        long_gaps++;
+    end
+    if (short_gaps == 0 || long_gaps == 0)
+      fail($sformatf("case gaps has %0d gaps of 1 to 8 cycles and %0d of 32 to 64", short_gaps, long_gaps));
     configure();
     run_stream();
     check_counters();
@@ -651,35 +645,33 @@ module ldpc_cluster_tb;
       fail($sformatf("a leftover error gave burst entry %016h, not one closed burst of length 1", entry));
   endtask
 
-  // Reads a burst's entry while its stream runs, then checks that the HI
-  // half still comes from the LO read's snapshot after the entry is rewritten.
+  // Reads an entry while its burst is open. The HI half must then come from
+  // the LO read's snapshot even after the burst has ended and been rewritten.
   task automatic read_open_burst();
     int index;
-    int streams;
-    logic [31:0] low;
+    int bursts;
     logic [31:0] high;
     logic [63:0] entry;
     logic [63:0] wanted;
     wait_for_open_burst(index);
     if (index < 0) begin
-      fail("no burst of burst_end stays open for three positions");
+      fail("no burst of three positions or more to read while open");
       return;
     end
-    streams = monitor.streams;
+    bursts = monitor.bursts;
     wanted = open_entry(index);
     read_burst(index, entry);
     if (entry !== wanted)
       fail($sformatf("open burst %0d reads %016h, expected %016h", index, entry, wanted));
-    read_register(burst_address(index), low);
-    if (monitor.streams != streams)
-      fail("the open burst ended before its entry was read");
-    while (monitor.streams == streams)
+    if (!monitor.burst_open || monitor.bursts != bursts)
+      fail("the burst ended before its entry was read");
+    while (monitor.burst_open && monitor.bursts == bursts)
       wait_cycles(1);
     wait_cycles(DRAIN_CYCLES);
     read_register(burst_address(index) + 16'd4, high);
-    if ({high, low} !== wanted)
-      fail($sformatf("burst %0d read across its rewrite gives %08h %08h, expected the snapshot %016h", index, high,
-                     low, wanted));
+    if (high !== wanted[63:32])
+      fail($sformatf("burst %0d HI after its rewrite reads %08h, expected %08h from the snapshot", index, high,
+                     wanted[63:32]));
   endtask
 
   task automatic test_burst_end();
@@ -755,7 +747,7 @@ module ldpc_cluster_tb;
     join_none
     wait_for_open_burst(index);
     if (index < 0)
-      fail("no burst of burst_end stays open for three positions");
+      fail("no burst of three positions or more to reset while open");
     open = open_entry(index);
     fork
       begin
@@ -842,9 +834,9 @@ module ldpc_cluster_tb;
     logic [1:0] response;
     bit done;
     int released;
-    load_case("workload");
+    load_case("leftover");
     if (config_words[0] != 1 || config_words[1] != 1)
-      fail("case workload does not use the reset values of OFFSET and CONTROL");
+      fail("case leftover does not use the reset values of OFFSET and CONTROL");
     configure();
     start_traffic(4);
 

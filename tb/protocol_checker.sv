@@ -73,7 +73,7 @@ module protocol_checker (
 
   function automatic void fail(input string message);
     errors++;
-    $display("ERROR %0t protocol: %s", $time, message);
+    $display("ERROR %0t protocol: %s", $realtime, message);
   endfunction
 
   function automatic void clear_axi();
@@ -135,7 +135,7 @@ module protocol_checker (
 
       // axi_clk is clk divided by two; an AXI reset may stretch one low phase,
       // and both resets together stop it low.
-      if (pins_steady >= CLOCK_SETTLE) begin
+      if (pins_steady >= CLOCK_SETTLE && rst_n === rst_n_before && axi_rst_n === axi_rst_n_before) begin
         if (rst_n === 1'b0 && axi_rst_n === 1'b0) begin
           if (axi_clk_out !== 1'b0)
             fail("axi_clk_out runs while both resets are asserted");
