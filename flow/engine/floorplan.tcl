@@ -50,9 +50,9 @@ foreach name $posterior {
 }
 
 # CHECK-MESSAGE AND RECORD MACROS
-# They stand beside the link strip on the spine side, pins facing the lanes:
-# check memory 0 (bits 255:0) below the middle, the record in the middle and
-# check memory 1 (bits 511:256) above it, in the order of the hand-off pins.
+# They stand beside the link strip on the spine side, pins facing the lanes: the
+# check-message memory of bits 255:0 below the middle, the record in the middle
+# and the memory of bits 511:256 above it, in the order of the hand-off pins.
 set check_low [lsearch -all -inline [instances_of fakeram7_64x256] $check_low_pattern]
 set check_high [lsearch -all -inline -not [instances_of fakeram7_64x256] $check_low_pattern]
 set record [instances_of fakeram7_256x32]
@@ -77,10 +77,11 @@ foreach inst [$block getInsts] {
 }
 
 # LINK REGISTERS
-# The hand-off registers are held in the strip along the spine edge, next to
+# The hand-off registers are held in a region along the spine edge, next to
 # their pins, so that every link bit is registered at the port. They are found
 # from the ports, through the buffers and inverters of synthesis.
 proc port_registers {port} {
+  set forward [expr {[$port getIoType] eq "INPUT"}]
   set found {}
   set nets [list [$port getNet]]
   for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
@@ -95,9 +96,10 @@ proc port_registers {port} {
             lappend found $inst
           }
         } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-          set other [expr {[$port getIoType] eq "INPUT" ? "Y" : "A"}]
-          if {($pin eq "A") == ($other eq "Y")} {
-            lappend next [[$inst findITerm $other] getNet]
+          if {$forward && $pin eq "A"} {
+            lappend next [[$inst findITerm Y] getNet]
+          } elseif {!$forward && $pin eq "Y"} {
+            lappend next [[$inst findITerm A] getNet]
           }
         }
       }
@@ -122,7 +124,7 @@ foreach port [$block getBTerms] {
     }
   }
 }
-puts "Floorplan: $count hand-off registers held in the link strip"
+puts "Floorplan: $count hand-off registers held at the spine edge"
 
 # TAPS
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

@@ -4,8 +4,9 @@ set die_width 106.92
 set die_height 238.14
 set core_margin 1.08
 
-# Macros sit on a 2.16 um grid in y and a 0.432 um grid in x, so that their M4 pins
-# fall on routing tracks and their edges on row boundaries.
+# Macros sit on a 2.16 um grid in y, so that their M4 pins fall on routing
+# tracks and their edges on row boundaries. The spine-side stack snaps to
+# 0.432 um in x, eight sites and nine M5 tracks.
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 set macro_halo 2.16
