@@ -115,7 +115,7 @@ $(ENGINE)/place/func/report.done $(ENGINE)/place/shift/report.done: export IN :=
 $(ENGINE)/place/%/report.done: $(ENGINE)/place/report.sha
 	@rm -f $@
 	$(call engine_stage,report,flow/engine/report.tcl)
-	@grep -h "^Timing\|^Routing" $(@D)/report.log
+	@grep -h "^Timing\|^Routing\|^Area" $(@D)/report.log
 	@touch $@
 
 $(ENGINE)/place/func/report.done: export MODE := func

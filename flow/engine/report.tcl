@@ -37,6 +37,26 @@ set file [open $reports/summary.txt w]
 puts $file $summary
 close $file
 
+# AREA
+if {$::env(MODE) eq "func"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  puts [format "Area: cells %.0f um2, utilisation %.1f%%" $cell_area [expr {100 * ($cell_area + $fixed_area) / $core_area}]]
+}
+
 # CONGESTION
 # A global route of the placement gives the overflow to expect; it does not fail the stage.
 if {$::env(MODE) eq "func"} {
