@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := engine-place
 .PHONY: FORCE
 FORCE:
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 include flow/common/asap7.mk

@@ -138,12 +138,16 @@ engine-place: $(ENGINE)/place/func/report.done $(ENGINE)/place/shift/report.done
 # One corner a session, from constraints without the port drivers.
 engine-abstract: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/abstract/$(ENGINE_TOP)_$(corner).lib)
 
+$(ENGINE)/abstract/inputs.sha: $(ENGINE)/place/check.done FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_CORNERS)" flow/engine/abstract.tcl \
+	  $(ENGINE_COMMON) $(ENGINE)/place/place.def
+
 $(ENGINE)/abstract/%.lib: export IN := $(ENGINE)/place/place.odb
 $(ENGINE)/abstract/%.lib: export OUT := $(ENGINE)/abstract
 $(ENGINE)/abstract/%.lib: export SDC_NO_DRIVERS := 1
 $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: export CORNER = $*
 $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
-$(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: $(ENGINE)/place/check.done flow/engine/abstract.tcl
+$(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: $(ENGINE)/abstract/inputs.sha
 	$(call engine_stage,abstract_$*,flow/engine/abstract.tcl)
 
 # EQUIVALENCE
@@ -161,6 +165,9 @@ engine-picture: $(ENGINE)/place/place.png
 $(ENGINE)/place/place.png: export DEF := $(ENGINE)/place/place.def
 $(ENGINE)/place/place.png: export PICTURE := $(ENGINE)/place/place.png
 $(ENGINE)/place/place.png: export RESOLUTION := 0.1
-$(ENGINE)/place/place.png: $(ENGINE)/place/check.done flow/common/picture.tcl
+$(ENGINE)/place/picture.sha: $(ENGINE)/place/check.done FORCE
+	@flow/common/stamp.sh $@ "$(PICTURE_TOOL)" flow/common/picture.tcl $(ENGINE)/place/place.def
+
+$(ENGINE)/place/place.png: $(ENGINE)/place/picture.sha
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -5 $(@D)/picture.log; exit 1; }
