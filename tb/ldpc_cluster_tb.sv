@@ -9,7 +9,7 @@ module ldpc_cluster_tb;
   localparam int SETTLE_CYCLES = 24;         // from a reset's release to a working design
   localparam int DRAIN_CYCLES = 200;         // from the last decision to settled counters and bursts
   localparam int ENTRY_WRITE_CYCLES = 16;    // from a position's last beat to its burst entry
-  localparam int WATCHDOG_CYCLES = 2_000_000;
+  localparam int WATCHDOG_CYCLES = 200_000;
   localparam int ERROR_LIMIT = 40;
 
   // REGISTER MAP
