@@ -152,7 +152,7 @@ $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: $(ENGINE)/abstract/inputs.sha
 
 # EQUIVALENCE
 engine-eqcheck: $(ENGINE)/place/check.done
-	$(call prove_equal,$(ENGINE)/eqcheck,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE)/place/place.v,$(ENGINE)/synth/stages,\
+	$(call prove_equal,$(ENGINE)/equivalence,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE)/place/place.v,$(ENGINE)/synth/stages,\
 	  $(call corner_libs,SS,$(LAYOUT_VTS)) $(ENGINE_MACRO_LIBS),scan_out,scan_en: 0)
 
 # EARLY SIGN-OFF
