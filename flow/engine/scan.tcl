@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   dict for {pin net} $nets {
-    [$twin findITerm $pin] connect $net
+    if {$net ne "NULL"} {
+      [$twin findITerm $pin] connect $net
+    }
   }
   [$twin findITerm SE] connect $scan_enable
   if {$group ne "NULL"} {

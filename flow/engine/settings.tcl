@@ -11,8 +11,9 @@ set macro_grid_x 0.432
 set macro_grid_y 2.16
 set macro_halo 2.16
 
-# Strip along the spine edge that holds the hand-off registers; a row piece under
-# 14 um beside a macro gets no tap, so the strip stays wider than that.
+# Space between the spine-side macros and the edge, for the hand-off registers
+# and their port buffers. A row piece under 14 um beside a macro gets no tap, so
+# the space stays wider than that.
 set link_strip 15.12
 
 # The check-message memory of hand-off bits 255:0 goes south of the record.
