@@ -5,6 +5,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # LAYOUT
 # laypnr takes OpenROAD's Tcl; every stage script runs in a fresh session.
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+# $(call run_layout,LOG,SCRIPT)
+run_layout = $(LAYOUT) -log $(1) $(2) > /dev/null
 
 # Versions that stamp every stage, so that a new tool redoes the flow.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
