@@ -32,7 +32,7 @@ define engine_stage
 	@mkdir -p $(@D)
 	@echo "engine $(1)"
 	@start=$$(date +%s); \
-	  $(LAYOUT) -log $(@D)/$(1).log $(2) > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }; \
+	  $(call run_layout,$(@D)/$(1).log,$(2)) || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	  echo "engine $(1): $$(($$(date +%s) - start)) s"
 endef
 
