@@ -4,12 +4,14 @@ import numpy as np
 
 from .engine import (COLUMNS, LLR_LIMIT, RING_ENTRIES, Z, Engine, HandOff, Header, Records,
                      known_zero_groups)
+from .timing import STEP
 
 ENGINES = 4
 BEATS_PER_POSITION = 16
 LLRS_PER_BEAT = 32
 FLUSH_POSITIONS = 12          # three steps in each of four engines
 SEPARATION_POSITIONS = 2
+INDEX_MODULUS = 1 << 16
 COUNTER_LIMIT = (1 << 32) - 1
 BURST_LENGTH_LIMIT = (1 << 16) - 1
 BURST_ERRORS_LIMIT = (1 << 24) - 1
@@ -27,9 +29,14 @@ class Beat:
 @dataclass
 class Stream:
     positions: list = field(default_factory=list)     # each 8 x 64 LLRs
-    ended_by_last: bool = False
-    start_beat: int = 0
-    idle_before: int = 0        # idle cycles before its first position is complete
+    ended: bool = False
+    end_time: int = 0           # cycle of the beat that ended it
+    release_time: int = None    # cycle at which the buffer releases its first position
+
+    def sent(self):
+        # The buffer holds the newest complete position of an open stream
+        # until its successor is complete.
+        return self.positions if self.ended else self.positions[:-1]
 
 
 @dataclass
@@ -59,50 +66,56 @@ def parse_streams(beats):
     streams = []
     current = None
     partial = []
-    for number, beat in enumerate(beats):
+    time = 0
+    for beat in beats:
+        time += beat.gap + 1
         if beat.first:
-            current = Stream(start_beat=number)
+            if current is not None:
+                end_stream(current, time)
+            current = Stream()
             streams.append(current)
             partial = []
         if current is None:
-            raise ValueError(f"beat {number} arrives outside a stream")
+            continue
         partial.append(beat)
         if len(partial) == BEATS_PER_POSITION:
-            if not current.positions:
-                current.idle_before = sum(item.gap for item in partial) + BEATS_PER_POSITION
-            llrs = np.concatenate([item.llrs for item in partial]).reshape(COLUMNS, Z)
-            current.positions.append(llrs)
+            current.positions.append(np.concatenate([item.llrs for item in partial]).reshape(COLUMNS, Z))
             partial = []
+            if len(current.positions) == 2:
+                current.release_time = time
         if beat.last:
-            if partial:
-                raise ValueError(f"llr_last on beat {number}, inside a position")
-            current.ended_by_last = True
+            end_stream(current, time)
             current = None
-    return [stream for stream in streams if stream.positions]
+    return [stream for stream in streams if stream.sent()]
 
 
-def flagged_between(stream):
-    # Flagged positions sent after an llr_last before the next stream's first
-    # position is ready. The exact count depends on cycle timing and is seen
-    # only on the links, so this estimate counts one per 32 idle cycles.
-    steps = -(-stream.idle_before // 32)
+def end_stream(stream, time):
+    stream.ended = True
+    stream.end_time = time
+    if stream.release_time is None:
+        stream.release_time = time
+
+
+def flagged_between(previous, stream):
+    # The flush after a stream stops, after at least two flagged positions,
+    # once the next stream's first position is released. The exact count
+    # depends on cycle timing and is seen only on the links, so this estimate
+    # counts one per step from the old stream's end to that release.
+    steps = -(-(stream.release_time - previous.end_time) // STEP)
     return min(max(steps, SEPARATION_POSITIONS), FLUSH_POSITIONS)
 
 
 def feeder_sequence(streams):
     sequence = []
-    since_real = FLUSH_POSITIONS
     for number, stream in enumerate(streams):
-        if number > 0 and streams[number - 1].ended_by_last:
-            count = flagged_between(stream)
-        else:
-            count = max(0, SEPARATION_POSITIONS - since_real)
-        sequence += [None] * count
-        for index, llrs in enumerate(stream.positions):
-            last = stream.ended_by_last and index == len(stream.positions) - 1
-            sequence.append((Header(index, False, last), llrs))
-        since_real = 0
-    sequence += [None] * FLUSH_POSITIONS
+        if number > 0:
+            sequence += [None] * flagged_between(streams[number - 1], stream)
+        sent = stream.sent()
+        for index, llrs in enumerate(sent):
+            last = stream.ended and index == len(sent) - 1
+            sequence.append((Header(index % INDEX_MODULUS, False, last), llrs))
+    if streams and streams[-1].ended:
+        sequence += [None] * FLUSH_POSITIONS
     return sequence
 
 
@@ -144,6 +157,7 @@ class Cluster:
         frozen_step = None
         positions = []
         stream_number = -1
+        stream_begins = True
 
         for step, item in enumerate(sequence):
             handoff = feeder_handoff(item)
@@ -160,8 +174,9 @@ class Cluster:
                     open_burst.open = False
                     open_burst = None
                 continue
-            if header.index == 0:
+            if stream_begins:
                 stream_number += 1
+            stream_begins = header.last
             bits = decide(handoff.posteriors)
             for column in range(COLUMNS):
                 data = int(sum(int(bit) << lane for lane, bit in enumerate(bits[column])))
@@ -193,13 +208,13 @@ class Cluster:
 
 
 def ring_contents(writes, frozen_step):
-    # A ring write at feeder step m is certain before a freeze decided at step
-    # s when m <= s - 2, and certainly suppressed when m >= s + 3; the RTL's
-    # latency decides the steps between, whose addresses are left unchecked.
+    # A freeze decided at step s reaches every engine before the ring write
+    # of step s + 2 and after that of step s - 1, so the writes of steps s and
+    # s + 1 may or may not land and their addresses are left unchecked.
     contents = [(False, 0)] * RING_ENTRIES
     for write in writes:
-        if frozen_step is None or write.step <= frozen_step - 2:
+        if frozen_step is None or write.step < frozen_step:
             contents[write.address] = (True, write.entry)
-        elif write.step <= frozen_step + 2:
+        elif write.step <= frozen_step + 1:
             contents[write.address] = (False, 0)
     return contents

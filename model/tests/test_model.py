@@ -4,7 +4,7 @@ import pytest
 from model import cluster as cluster_module
 from model.channel import Encoder, awgn_llrs
 from model.cluster import Cluster, Config
-from model.engine import Engine, Z
+from model.engine import Engine, RingWrite, Z
 from model.link import decode_posterior_beat, handoff_beats
 from model.stimulus import stream_beats
 
@@ -88,13 +88,101 @@ def test_short_flush_strands_positions(monkeypatch):
     assert result.counters["positions"] == 2
 
 
+def stream_ends(result):
+    assert sum(last for last, _ in result.decisions) == \
+        sum(result.decisions[8 * number + 7][0] for number in range(len(result.positions)))
+    return [(stream, index) for number, (stream, index, _, _) in enumerate(result.positions)
+            if result.decisions[8 * number + 7][0]]
+
+
+def flagged_gaps(link):
+    gaps = []
+    run = None
+    for handoff in link:
+        if handoff.header.flagged:
+            if run is not None:
+                run += 1
+        else:
+            if run:
+                gaps.append(run)
+            run = 0
+    return gaps
+
+
 def test_restart_inside_a_position_drops_it():
     llrs = np.full((4, 8, Z), 15)
     beats = stream_beats(llrs, last=False)[:16 * 3 + 5]
     beats += stream_beats(llrs[:2])
     result = Cluster(Config()).run(beats)
-    assert [index for _, index, _, _ in result.positions] == [0, 1, 2, 0, 1]
-    assert [last for last, _ in result.decisions].count(True) == 1
+    assert [(stream, index) for stream, index, _, _ in result.positions] == \
+        [(0, 0), (0, 1), (0, 2), (1, 0), (1, 1)]
+    assert stream_ends(result) == [(0, 2), (1, 1)]
+
+
+def test_last_inside_a_position_drops_it():
+    beats = stream_beats(np.full((4, 8, Z), 15), last=False)[:16 * 3 + 5]
+    beats[-1].last = True
+    beats += stream_beats(np.full((2, 8, Z), 15))
+    result = Cluster(Config()).run(beats)
+    assert [(stream, index) for stream, index, _, _ in result.positions] == \
+        [(0, 0), (0, 1), (0, 2), (1, 0), (1, 1)]
+    assert stream_ends(result) == [(0, 2), (1, 1)]
+
+
+def test_beat_with_both_flags_ends_the_stream():
+    llrs = np.full((3, 8, Z), 15)
+    both = stream_beats(llrs[:1], last=False)[:1]
+    both[0].last = True
+    beats = stream_beats(llrs, last=False) + both + stream_beats(llrs[:2])
+    result = Cluster(Config()).run(beats)
+    assert [(stream, index) for stream, index, _, _ in result.positions] == \
+        [(0, 0), (0, 1), (0, 2), (1, 0), (1, 1)]
+    assert stream_ends(result) == [(0, 2), (1, 1)]
+    assert flagged_gaps(result.links[0]) == [2]
+
+
+def test_beats_outside_a_stream_are_discarded():
+    outside = stream_beats(np.full((1, 8, Z), -15), first=False, last=False)[:5]
+    llrs = np.full((2, 8, Z), 15)
+    beats = outside + stream_beats(llrs) + outside + stream_beats(llrs)
+    result = Cluster(Config()).run(beats)
+    assert result.counters["positions"] == 4
+    assert result.counters["bit_errors"] == 0
+    assert stream_ends(result) == [(0, 1), (1, 1)]
+
+
+def test_open_stream_keeps_its_newest_position():
+    # The open stream's last complete position stays in the buffer and no
+    # flush follows, so only its first position gets 12 hand-offs behind it.
+    llrs = np.full((14, 8, Z), 15)
+    beats = stream_beats(llrs[:3]) + stream_beats(llrs, last=False)
+    beats += stream_beats(llrs[:1], first=False, last=False)[:7]
+    result = Cluster(Config()).run(beats)
+    assert [(stream, index) for stream, index, _, _ in result.positions] == [(0, 0), (0, 1), (0, 2), (1, 0)]
+    assert stream_ends(result) == [(0, 2)]
+    sent = [handoff.header.index for handoff in result.links[0] if not handoff.header.flagged]
+    assert sent == [0, 1, 2] + list(range(13))
+    assert not result.links[0][-1].header.flagged
+
+
+def test_flush_runs_until_the_next_stream_is_released():
+    # The next stream's first position is released when its second is
+    # complete, 232 cycles after the old stream's end, which is 8 steps.
+    llrs = np.full((3, 8, Z), 15)
+    second = stream_beats(llrs)
+    second[16].gap = 200
+    result = Cluster(Config()).run(stream_beats(llrs[:2]) + second)
+    assert flagged_gaps(result.links[0]) == [8]
+
+
+def test_index_wraps_at_sixteen_bits():
+    beats = stream_beats(np.full((2, 8, Z), 15), last=False)
+    beats = beats[:16] + beats[16:] * 65535 + stream_beats(np.full((1, 8, Z), 15), first=False)
+    streams = cluster_module.parse_streams(beats)
+    headers = [item[0] for item in cluster_module.feeder_sequence(streams) if item is not None]
+    assert len(headers) == 65537
+    assert [header.index for header in headers[-2:]] == [65535, 0]
+    assert headers[-1].last and not headers[-2].last
 
 
 def test_burst_ends_with_its_stream():
@@ -117,6 +205,24 @@ def test_freeze_keeps_entries_up_to_the_failure():
         valid = [address for address, (flag, _) in enumerate(ring) if flag]
         assert valid[:6] == list(range(6))
         assert max(valid) < 5 + 12
+
+
+def test_rings_freeze_after_the_window_of_the_failure():
+    llrs = np.full((40, 8, Z), 15)
+    llrs[5] = -15
+    result = run(llrs)
+    for engine, ring in enumerate(result.rings):
+        valid = [address for address, (flag, _) in enumerate(ring) if flag]
+        assert valid == list(range(5 + 10 - 3 * engine + 1))
+
+
+def test_suppressed_ring_write_keeps_the_older_entry():
+    writes = [RingWrite(step, address, entry)
+              for step, address, entry in [(1, 7, 70), (8, 1, 10), (9, 2, 20), (10, 3, 30), (11, 7, 71)]]
+    contents = cluster_module.ring_contents(writes, 9)
+    assert contents[1] == (True, 10)
+    assert contents[2] == contents[3] == (False, 0)
+    assert contents[7] == (True, 70)
 
 
 def test_links_carry_decisions_and_headers():
