@@ -78,7 +78,32 @@ def short():
     return Config(1, True), stream_beats(noisy(8, 0.6, rng))
 
 
-CASE_LIST = [workload, gaps, leftover, burst_end, restart, freeze, clean, short]
+def early_end():
+    # The last stream stays open, so it keeps its newest complete position
+    # and only its first position leaves the chain.
+    rng = np.random.default_rng(109)
+    outside = stream_beats(noisy(1, 0.6, rng), first=False, last=False)
+    first = noisy(9, 0.6, rng)
+    first[7] = -15
+    second = noisy(7, 0.6, rng)
+    second[5] = -15
+    third = noisy(5, 0.6, rng)
+    third[0] = -15
+    fourth = noisy(15, 0.6, rng)
+
+    beats = outside[:3]
+    beats += stream_beats(first, last=False)[:8 * BEATS_PER_POSITION + 5]
+    beats[-1].last = True
+    beats += outside[3:5]
+    beats += stream_beats(second, last=False)[:6 * BEATS_PER_POSITION + 1]
+    beats[-1].last = True
+    beats += outside[5:9]
+    beats += stream_beats(third)
+    beats += stream_beats(fourth, last=False)[:14 * BEATS_PER_POSITION + 7]
+    return Config(1, False), beats
+
+
+CASE_LIST = [workload, gaps, leftover, burst_end, restart, freeze, clean, short, early_end]
 
 
 # FILES
