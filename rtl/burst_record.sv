@@ -27,6 +27,7 @@ module burst_record (
   logic [15:0] length;
   logic [23:0] errors;
   logic [7:0]  entry_index;
+  logic [7:0]  write_pointer;
   logic        write_pending;
 
   logic        begins;
@@ -60,7 +61,7 @@ module burst_record (
       first_position <= finish_index;
       length <= 16'd1;
       errors <= 24'(finish_errors);
-      entry_index <= bursts[7:0];
+      entry_index <= write_pointer;
     end else if (continues) begin
       length <= length_next;
       errors <= errors_next;
@@ -69,11 +70,17 @@ module burst_record (
     end
   end
 
+  // The pointer equals the low byte of the counter until the counter saturates,
+  // and keeps wrapping after that.
   always_ff @(posedge clk) begin
     if (reset | command_clear) begin
       bursts <= 32'd0;
-    end else if (begins & (bursts != 32'hFFFF_FFFF)) begin
-      bursts <= bursts + 32'd1;
+      write_pointer <= 8'd0;
+    end else if (begins) begin
+      if (bursts != 32'hFFFF_FFFF) begin
+        bursts <= bursts + 32'd1;
+      end
+      write_pointer <= write_pointer + 8'd1;
     end
   end
 

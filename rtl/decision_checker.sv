@@ -6,7 +6,6 @@ module decision_checker (
   // DECISIONS
   input  logic        dec_valid,
   input  logic [63:0] dec_data,
-  input  logic        dec_last,
   input  logic        end_valid,
   input  logic        end_real,
   input  logic [15:0] end_index,
@@ -22,13 +21,10 @@ module decision_checker (
   input  logic        command_freeze,
   input  logic        command_rearm,
   input  logic        command_clear,
-  input  logic        stream_open,
-  input  logic        stream_closed,
 
   // STATUS AND COUNTERS
   output logic        frozen,
   output logic [15:0] frozen_position,
-  output logic        stream_active,
   output logic [31:0] positions,
   output logic [31:0] failed_positions,
   output logic [31:0] bit_errors
@@ -127,7 +123,8 @@ module decision_checker (
   end
 
   // FREEZE
-  // A rearm acts before a freeze carried by the same command.
+  // A rearm acts before a freeze carried by the same command, and a failure in
+  // the same cycle as either acts after it, so the freeze is at the failure.
   logic [15:0] last_decided;
   logic        frozen_after_rearm;
 
@@ -143,30 +140,16 @@ module decision_checker (
         last_decided <= finish_index;
       end
 
-      if (command_freeze & ~frozen_after_rearm) begin
-        frozen <= 1'b1;
-        frozen_position <= last_decided;
-      end else if (finish_failed & freeze_on_failure & ~frozen_after_rearm) begin
+      if (finish_failed & freeze_on_failure & ~frozen_after_rearm) begin
         frozen <= 1'b1;
         frozen_position <= finish_index;
+      end else if (command_freeze & ~frozen_after_rearm) begin
+        frozen <= 1'b1;
+        frozen_position <= last_decided;
       end else if (command_rearm) begin
         frozen <= 1'b0;
       end
     end
   end
-
-  // STREAM STATUS
-  // A stream stays active until the decision beat that carries its dec_last.
-  logic [4:0] streams_in_flight;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      streams_in_flight <= 5'd0;
-    end else begin
-      streams_in_flight <= streams_in_flight + 5'(stream_closed) - 5'(dec_valid & dec_last);
-    end
-  end
-
-  assign stream_active = stream_open | (streams_in_flight != 5'd0);
 
 endmodule

@@ -9,7 +9,7 @@ module decision_path
   // HAND-OFF FROM THE LAST STATION
   input  logic        link_valid,
   input  logic        link_start,
-  input  logic [63:0] link_signs,
+  input  logic [63:0] link_bits,
   input  header_t     link_header,
 
   // DECISION STREAM
@@ -106,7 +106,7 @@ module decision_path
   );
 
   always_ff @(posedge data_clk) begin
-    dec_data <= beat_real ? link_signs : 64'd0;
+    dec_data <= beat_real ? link_bits : 64'd0;
   end
 
 endmodule

@@ -130,8 +130,12 @@ module feeder
   logic        previous_real;
   header_t     header;
   logic [15:0] next_index;
-  logic [3:0]  known_zero_count;
+  logic [3:0]  known_zero_count;   // since the last real position, up to the flush of 12
   logic        flushing;
+
+  // A position sent in step f leaves engine 3 in step f + 12, so the flush after
+  // a stream is 12 known-zero positions.
+  localparam logic [3:0] FLUSH = 4'd12;
 
   // Steps start exactly 32 cycles apart, or once the previous hand-off has
   // finished (its last beat can leave at E45). A gap of 33 to 45 cycles could
@@ -146,7 +150,7 @@ module feeder
   assign start_real = start_window & position_ready & ~needs_separation;
   assign start_known_zero = start_window
                           & ((position_ready & needs_separation)
-                             | (~position_ready & flushing & (known_zero_count < 4'd8)));
+                             | (~position_ready & flushing & (known_zero_count < FLUSH)));
   assign take_position = start_real;
 
   always_ff @(posedge clk) begin
@@ -157,7 +161,7 @@ module feeder
       previous_real <= 1'b0;
       header <= '0;
       next_index <= 16'd0;
-      known_zero_count <= 4'd8;
+      known_zero_count <= FLUSH;
       flushing <= 1'b0;
     end else if (start_real | start_known_zero) begin
       cycle <= 6'd0;
@@ -300,9 +304,10 @@ module feeder
     end
   end
 
+  // One more load after the last beat clears the data, so it is zero between beats.
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (beat_valid | reset),
+    .enable      (beat_valid | hout_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -22,8 +22,7 @@ module llr_packer (
   output logic [255:0] read_data,
 
   // STREAM STATUS
-  output logic         stream_open,
-  output logic         stream_closed
+  output logic         stream_open
 );
 
   localparam int SLOTS = 6;
@@ -133,8 +132,6 @@ module llr_packer (
       end
     end
   end
-
-  assign stream_closed = mark_last | (completes_position & llr_last);
 
   // CHUNK ROTATION
   logic [31:0]  beat_chunks [8];

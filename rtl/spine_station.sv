@@ -15,9 +15,10 @@ module spine_station #(
 
   logic data_clk;
 
+  // One more load after the last beat takes the sender's zero data.
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_valid | reset),
+    .enable      (in_valid | out_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
