@@ -21,7 +21,7 @@ module core_requests (
 
   // STATUS AND COUNTERS
   input  logic        frozen,
-  input  logic        stream_active,
+  input  logic        stream_open,
   input  logic [15:0] frozen_position,
   input  logic [31:0] positions,
   input  logic [31:0] failed_positions,
@@ -57,7 +57,7 @@ module core_requests (
 
   always_comb begin
     case (request_address[3:0])
-      4'h4:    register_value = {30'd0, stream_active, frozen};
+      4'h4:    register_value = {30'd0, stream_open, frozen};
       4'h5:    register_value = {16'd0, frozen_position};
       4'h8:    register_value = positions;
       4'h9:    register_value = failed_positions;

@@ -54,11 +54,14 @@ module ldpc_cluster
   logic core_reset;
   logic core_reset_next;
   logic axi_reset_request;
+  // verilator lint_off UNUSEDSIGNAL
   logic axi_reset_request_next;
+  // verilator lint_on UNUSEDSIGNAL
   logic axi_reset;
   logic axi_rise_next;
   logic core_reset_to_axi;
   logic axi_reset_to_axi;
+  logic axi_output_hold;
 
   reset_sync u_reset_sync_core (
     .clk        (clk),
@@ -83,7 +86,16 @@ module ldpc_cluster
   logic divided_clk;
   logic axi_clk;
 
-  assign divider_clear = axi_reset_request_next & ~axi_reset_request;
+  axi_reset_control u_axi_reset_control (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .axi_reset_request (axi_reset_request),
+    .divider_clear     (divider_clear),
+    .rise_next         (axi_rise_next),
+    .core_reset_to_axi (core_reset_to_axi),
+    .axi_reset_to_axi  (axi_reset_to_axi),
+    .output_hold       (axi_output_hold)
+  );
 
   clock_divider u_clock_divider (
     .clk         (clk),
@@ -100,16 +112,6 @@ module ldpc_cluster
 
   assign axi_clk_out = axi_clk;
 
-  axi_phase u_axi_phase (
-    .clk               (clk),
-    .clear             (divider_clear),
-    .core_reset        (core_reset),
-    .axi_reset_request (axi_reset_request),
-    .rise_next         (axi_rise_next),
-    .core_reset_to_axi (core_reset_to_axi),
-    .axi_reset_to_axi  (axi_reset_to_axi)
-  );
-
   // INPUT BUFFER AND FEEDER
   logic         position_ready;
   logic         position_first;
@@ -119,7 +121,6 @@ module ldpc_cluster
   logic         read_last;
   logic [255:0] read_data;
   logic         stream_open;
-  logic         stream_closed;
 
   llr_packer u_llr_packer (
     .clk            (clk),
@@ -138,8 +139,7 @@ module ldpc_cluster
     .read_request   (read_request),
     .read_last      (read_last),
     .read_data      (read_data),
-    .stream_open    (stream_open),
-    .stream_closed  (stream_closed)
+    .stream_open    (stream_open)
   );
 
   logic         feeder_valid;
@@ -163,7 +163,7 @@ module ldpc_cluster
   );
 
   // HAND-OFF CHAIN
-  // Link k feeds engine k and link 4 takes engine 3's sign plane and header to
+  // Link k feeds engine k and link 4 takes engine 3's decisions and header to
   // the decision path. Link 0 carries only the planes that the feeder can set.
   logic         hin_valid [ENGINES];
   logic         hin_start [ENGINES];
@@ -223,9 +223,23 @@ module ldpc_cluster
     .out_data  (hin_data[3])
   );
 
+  // A final posterior of zero decides a one, like a negative one, so the
+  // decision is taken from all seven planes before the station.
+  logic [63:0] final_decisions;
+
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      logic [6:0] posterior;
+      for (int plane = 0; plane < 7; plane++) begin
+        posterior[plane] = hout_data[3][64*plane + lane];
+      end
+      final_decisions[lane] = posterior[6] | (posterior[5:0] == 6'd0);
+    end
+  end
+
   logic        decision_valid;
   logic        decision_start;
-  logic [63:0] decision_signs;
+  logic [63:0] decision_bits;
   header_t     decision_header;
 
   spine_station #(.WIDTH(64 + HEADER_WIDTH)) u_link_station4 (
@@ -234,10 +248,10 @@ module ldpc_cluster
     .scan_en   (scan_en),
     .in_valid  (hout_valid[3]),
     .in_start  (hout_start[3]),
-    .in_data   ({hout_data[3][447:384], hout_data[3][HEADER_BIT +: HEADER_WIDTH]}),
+    .in_data   ({final_decisions, hout_data[3][HEADER_BIT +: HEADER_WIDTH]}),
     .out_valid (decision_valid),
     .out_start (decision_start),
-    .out_data  ({decision_signs, decision_header})
+    .out_data  ({decision_bits, decision_header})
   );
 
   // CONFIGURATION STATIONS
@@ -431,7 +445,7 @@ module ldpc_cluster
     .scan_en     (scan_en),
     .link_valid  (decision_valid),
     .link_start  (decision_start),
-    .link_signs  (decision_signs),
+    .link_bits   (decision_bits),
     .link_header (decision_header),
     .dec_valid   (dec_valid),
     .dec_data    (dec_data),
@@ -449,7 +463,6 @@ module ldpc_cluster
   logic        command_rearm;
   logic        command_clear;
   logic [15:0] frozen_position;
-  logic        stream_active;
   logic [31:0] positions;
   logic [31:0] failed_positions;
   logic [31:0] bit_errors;
@@ -460,7 +473,6 @@ module ldpc_cluster
     .reset             (core_reset),
     .dec_valid         (dec_valid),
     .dec_data          (dec_data),
-    .dec_last          (dec_last),
     .end_valid         (end_valid),
     .end_real          (end_real),
     .end_index         (end_index),
@@ -472,11 +484,8 @@ module ldpc_cluster
     .command_freeze    (command_freeze),
     .command_rearm     (command_rearm),
     .command_clear     (command_clear),
-    .stream_open       (stream_open),
-    .stream_closed     (stream_closed),
     .frozen            (frozen),
     .frozen_position   (frozen_position),
-    .stream_active     (stream_active),
     .positions         (positions),
     .failed_positions  (failed_positions),
     .bit_errors        (bit_errors)
@@ -516,6 +525,7 @@ module ldpc_cluster
     .axi_clk           (axi_clk),
     .axi_reset_request (axi_reset_to_axi),
     .axi_reset         (axi_reset),
+    .output_hold       (axi_output_hold),
     .core_reset        (core_reset_to_axi),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
@@ -561,7 +571,7 @@ module ldpc_cluster
     .command_rearm    (command_rearm),
     .command_clear    (command_clear),
     .frozen           (frozen),
-    .stream_active    (stream_active),
+    .stream_open      (stream_open),
     .frozen_position  (frozen_position),
     .positions        (positions),
     .failed_positions (failed_positions),

@@ -3,6 +3,7 @@ module register_block (
   input  logic        axi_clk,
   input  logic        axi_reset_request,
   output logic        axi_reset,
+  input  logic        output_hold,
   input  logic        core_reset,
 
   // AXI4-LITE
@@ -63,11 +64,26 @@ module register_block (
   endfunction
 
   function automatic logic core_read(logic [13:0] word);
-    return (word == 14'h0004) | (word == 14'h0005)
+    return (word >= 14'h0003) & (word <= 14'h0005)
          | ((word >= 14'h0008) & (word <= 14'h000B))
          | burst_entry(word[13:9])
          | (word[13:10] == 4'b0010);
   endfunction
+
+  // READY AND VALID OUTPUTS
+  // They are held low while output_hold is set, and the slave's own handshakes
+  // use the held values, so it never takes a transfer that the master did not see.
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_awready = awready_q & ~output_hold;
+  assign s_axi_wready = wready_q & ~output_hold;
+  assign s_axi_arready = arready_q & ~output_hold;
+  assign s_axi_bvalid = bvalid_q & ~output_hold;
+  assign s_axi_rvalid = rvalid_q & ~output_hold;
 
   // HELD ADDRESS AND DATA
   // Only byte 0 holds writable bits, so only wdata[3:0] and wstrb[0] are kept.
@@ -101,8 +117,8 @@ module register_block (
   logic        write_handshake;
   logic        read_handshake;
 
-  assign read_waiting = read_address_held & ~s_axi_rvalid;
-  assign write_waiting = write_address_held & write_data_held & ~s_axi_bvalid;
+  assign read_waiting = read_address_held & ~rvalid_q;
+  assign write_waiting = write_address_held & write_data_held & ~bvalid_q;
   assign serve_read = ~busy & read_waiting;
   assign serve_write = ~busy & ~read_waiting & write_waiting;
 
@@ -131,21 +147,15 @@ module register_block (
   assign read_handshake = s_axi_rvalid & s_axi_rready;
 
   // ADDRESS AND DATA CHANNELS
-  // The ready and valid outputs clear on the edge that starts the domain's
-  // reset, so none is high while the logic behind it is held in reset.
-  logic outputs_clear;
-
-  assign outputs_clear = axi_reset | axi_reset_request;
-
   always_ff @(posedge axi_clk) begin
-    if (outputs_clear) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+    if (axi_reset) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
     end else begin
-      s_axi_awready <= write_handshake | ~(write_address_held | (s_axi_awvalid & s_axi_awready));
-      s_axi_wready <= write_handshake | ~(write_data_held | (s_axi_wvalid & s_axi_wready));
-      s_axi_arready <= read_handshake | ~(read_address_held | (s_axi_arvalid & s_axi_arready));
+      awready_q <= write_handshake | ~(write_address_held | (s_axi_awvalid & s_axi_awready));
+      wready_q <= write_handshake | ~(write_data_held | (s_axi_wvalid & s_axi_wready));
+      arready_q <= read_handshake | ~(read_address_held | (s_axi_arvalid & s_axi_arready));
     end
   end
 
@@ -217,7 +227,7 @@ module register_block (
       if (read_to_core | write_to_core) begin
         request_toggle <= ~request_toggle;
         request_address <= read_to_core ? read_word : write_word;
-        request_command <= write_bits[2:0] & {3{write_byte0}};
+        request_command <= write_to_core ? write_bits[2:0] & {3{write_byte0}} : 3'd0;
         request_tag <= request_tag + 2'd1;
         busy <= 1'b1;
         busy_read <= read_to_core;
@@ -241,12 +251,12 @@ module register_block (
                          : response_data[31:0];
 
   always_ff @(posedge axi_clk) begin
-    if (outputs_clear) begin
-      s_axi_rvalid <= 1'b0;
+    if (axi_reset) begin
+      rvalid_q <= 1'b0;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= 32'd0;
     end else if (serve_read & ~read_to_core) begin
-      s_axi_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       if (local_read(read_word)) begin
         s_axi_rresp <= OKAY;
         s_axi_rdata <= local_value;
@@ -258,11 +268,11 @@ module register_block (
         s_axi_rdata <= 32'd0;
       end
     end else if (busy & busy_read & (complete | abandon)) begin
-      s_axi_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       s_axi_rresp <= complete ? OKAY : SLVERR;
       s_axi_rdata <= complete ? core_read_value : 32'd0;
     end else if (read_handshake) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= 32'd0;
     end
@@ -283,17 +293,17 @@ module register_block (
 
   // WRITE RESPONSE
   always_ff @(posedge axi_clk) begin
-    if (outputs_clear) begin
-      s_axi_bvalid <= 1'b0;
+    if (axi_reset) begin
+      bvalid_q <= 1'b0;
       s_axi_bresp <= OKAY;
     end else if (serve_write & ~write_to_core) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q <= 1'b1;
       s_axi_bresp <= local_write(write_word) ? OKAY : SLVERR;
     end else if (busy & ~busy_read & (complete | abandon)) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q <= 1'b1;
       s_axi_bresp <= complete ? OKAY : SLVERR;
     end else if (write_handshake) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axi_bresp <= OKAY;
     end
   end
