@@ -7,7 +7,7 @@ module core_requests (
 
   // REQUEST AND RESPONSE
   input  logic        request_toggle,
-  input  logic [13:0] request_address,
+  input  logic [11:0] request_address,
   input  logic [2:0]  request_command,
   input  logic [1:0]  request_tag,
   output logic        response_toggle,
@@ -48,7 +48,7 @@ module core_requests (
   logic [1:0] engine;
   logic [31:0] register_value;
 
-  assign is_command = request_address == 14'h0003;
+  assign is_command = request_address == 12'h003;
   assign is_burst = request_address[10];
   assign is_engine = request_address[11];
   assign engine = request_address[9:8];

@@ -514,7 +514,7 @@ module ldpc_cluster
 
   // REGISTERS
   logic        request_toggle;
-  logic [13:0] request_address;
+  logic [11:0] request_address;
   logic [2:0]  request_command;
   logic [1:0]  request_tag;
   logic        response_toggle;

@@ -33,6 +33,17 @@ module llr_packer (
     return (address == 6'(BUFFER_WORDS - 1)) ? 6'd0 : address + 6'd1;
   endfunction
 
+  function automatic logic slot_bit(logic [SLOTS-1:0] bits, logic [2:0] slot);
+    logic value;
+    value = 1'b0;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (slot == 3'(index)) begin
+        value = bits[index];
+      end
+    end
+    return value;
+  endfunction
+
   function automatic logic [2:0] next_slot(logic [2:0] slot);
     return (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
   endfunction
@@ -48,7 +59,7 @@ module llr_packer (
   logic         stream_has_position;
 
   // WORD ASSEMBLY
-  logic [255:0] assembly;
+  logic [223:0] assembly;         // a word never waits in chunk 7
   logic [255:0] pending_word;
   logic         pending_valid;
   logic         pending_last_word;
@@ -56,14 +67,13 @@ module llr_packer (
   // BUFFER STATE
   logic [2:0]   complete_slot;
   logic [2:0]   newest_slot;
-  logic [5:0]   position_start;
   logic [5:0]   write_address;
   logic [5:0]   read_address;
   logic [2:0]   head_slot;
   logic [2:0]   ready_count;
   logic [2:0]   busy_slots;
-  logic [7:0]   slot_first;     // entries 6 and 7 are never written
-  logic [7:0]   slot_last;
+  logic [SLOTS-1:0] slot_first;
+  logic [SLOTS-1:0] slot_last;
 
   // MACRO PORT
   logic         ram_enable;
@@ -136,7 +146,7 @@ module llr_packer (
   // CHUNK ROTATION
   logic [31:0]  beat_chunks [8];
   logic [255:0] rotated;
-  logic [7:0]   chunk_load;
+  logic [6:0]   chunk_load;
 
   always_comb begin
     for (int chunk = 0; chunk < 8; chunk++) begin
@@ -146,12 +156,16 @@ module llr_packer (
       logic [2:0] source;
       source = 3'(chunk) - fill_now;
       rotated[32*chunk +: 32] = beat_chunks[source];
-      chunk_load[chunk] = stream_beat & ~drop_current & (source <= 3'd4);
+      if (chunk < 7) begin
+        chunk_load[chunk] = stream_beat & ~drop_current & (source <= 3'd4);
+      end
     end
   end
 
   // ASSEMBLY REGISTER
-  for (genvar chunk = 0; chunk < 8; chunk++) begin : g_assembly
+  // A beat that reaches chunk 7 always completes its word, which then takes
+  // chunk 7 straight from the beat, so the register holds chunks 0 to 6 only.
+  for (genvar chunk = 0; chunk < 7; chunk++) begin : g_assembly
     logic chunk_clk;
 
     clock_gate u_chunk_gate (
@@ -171,10 +185,11 @@ module llr_packer (
   logic         pending_clk;
 
   always_comb begin
-    for (int chunk = 0; chunk < 8; chunk++) begin
+    for (int chunk = 0; chunk < 7; chunk++) begin
       completed_word[32*chunk +: 32] = (3'(chunk) < fill_now) ? assembly[32*chunk +: 32]
                                                                : rotated[32*chunk +: 32];
     end
+    completed_word[255:224] = rotated[255:224];
   end
 
   clock_gate u_pending_gate (
@@ -226,7 +241,7 @@ module llr_packer (
       ram_address <= read_request ? read_address : write_address;
 
       if (drop_partial & ~keep_last_word) begin
-        write_address <= position_start;
+        write_address <= 6'(complete_slot) * 6'(WORDS);
       end else if (write_now) begin
         write_address <= next_address(write_address);
       end
@@ -255,7 +270,6 @@ module llr_packer (
     if (reset) begin
       complete_slot <= 3'd0;
       newest_slot <= 3'(SLOTS - 1);
-      position_start <= 6'd0;
       head_slot <= 3'd0;
       ready_count <= 3'd0;
       busy_slots <= 3'd0;
@@ -265,8 +279,6 @@ module llr_packer (
       if (completes_position) begin
         complete_slot <= next_slot(complete_slot);
         newest_slot <= complete_slot;
-        position_start <= (position_start == 6'(BUFFER_WORDS - WORDS)) ? 6'd0
-                                                                       : position_start + 6'(WORDS);
         slot_first[complete_slot] <= position_started_first;
         slot_last[complete_slot] <= llr_last;
       end
@@ -284,9 +296,9 @@ module llr_packer (
 
   // A complete position is released once its successor is complete or its stream has ended.
   assign position_ready = (ready_count != 3'd0)
-                        & ((head_slot != newest_slot) | slot_last[head_slot]);
-  assign position_first = slot_first[head_slot];
-  assign position_last = slot_last[head_slot];
+                        & ((head_slot != newest_slot) | slot_bit(slot_last, head_slot));
+  assign position_first = slot_bit(slot_first, head_slot);
+  assign position_last = slot_bit(slot_last, head_slot);
 
   // INPUT BUFFER
   input_ram u_input_ram (

@@ -33,7 +33,7 @@ module register_block (
 
   // CORE REQUESTS
   output logic        request_toggle,
-  output logic [13:0] request_address,
+  output logic [11:0] request_address,
   output logic [2:0]  request_command,
   output logic [1:0]  request_tag,
   input  logic        response_toggle,
@@ -42,8 +42,14 @@ module register_block (
 );
 
   localparam logic [31:0] ID = 32'h4C44_5043;
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
+
+  // RESPONSE CODES
+  // Only OKAY (00) and SLVERR (10) are answered, so one register bit holds each code.
+  logic bresp_error;
+  logic rresp_error;
+
+  assign s_axi_bresp = {bresp_error, 1'b0};
+  assign s_axi_rresp = {rresp_error, 1'b0};
 
   // DOMAIN RESET
   always_ff @(posedge axi_clk) begin
@@ -218,7 +224,7 @@ module register_block (
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       request_toggle <= 1'b0;
-      request_address <= 14'd0;
+      request_address <= 12'd0;
       request_command <= 3'd0;
       request_tag <= 2'd0;
       busy <= 1'b0;
@@ -226,7 +232,7 @@ module register_block (
     end else begin
       if (read_to_core | write_to_core) begin
         request_toggle <= ~request_toggle;
-        request_address <= read_to_core ? read_word : write_word;
+        request_address <= read_to_core ? read_word[11:0] : write_word[11:0];
         request_command <= write_to_core ? write_bits[2:0] & {3{write_byte0}} : 3'd0;
         request_tag <= request_tag + 2'd1;
         busy <= 1'b1;
@@ -246,34 +252,34 @@ module register_block (
   // READ RESPONSE
   logic [31:0] core_read_value;
 
-  assign core_read_value = request_address[0] & burst_entry(request_address[13:9])
+  assign core_read_value = request_address[0] & burst_entry({2'b00, request_address[11:9]})
                          ? {7'd0, response_data[56:32]}
                          : response_data[31:0];
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       rvalid_q <= 1'b0;
-      s_axi_rresp <= OKAY;
+      rresp_error <= 1'b0;
       s_axi_rdata <= 32'd0;
     end else if (serve_read & ~read_to_core) begin
       rvalid_q <= 1'b1;
       if (local_read(read_word)) begin
-        s_axi_rresp <= OKAY;
+        rresp_error <= 1'b0;
         s_axi_rdata <= local_value;
       end else if (snapshot_hit) begin
-        s_axi_rresp <= OKAY;
+        rresp_error <= 1'b0;
         s_axi_rdata <= {7'd0, snapshot_high};
       end else begin
-        s_axi_rresp <= SLVERR;
+        rresp_error <= 1'b1;
         s_axi_rdata <= 32'd0;
       end
     end else if (busy & busy_read & (complete | abandon)) begin
       rvalid_q <= 1'b1;
-      s_axi_rresp <= complete ? OKAY : SLVERR;
+      rresp_error <= ~complete;
       s_axi_rdata <= complete ? core_read_value : 32'd0;
     end else if (read_handshake) begin
       rvalid_q <= 1'b0;
-      s_axi_rresp <= OKAY;
+      rresp_error <= 1'b0;
       s_axi_rdata <= 32'd0;
     end
   end
@@ -284,7 +290,7 @@ module register_block (
       snapshot_valid <= 1'b0;
       snapshot_index <= 8'd0;
       snapshot_high <= 25'd0;
-    end else if (busy & busy_read & complete & burst_entry(request_address[13:9]) & ~request_address[0]) begin
+    end else if (busy & busy_read & complete & burst_entry({2'b00, request_address[11:9]}) & ~request_address[0]) begin
       snapshot_valid <= 1'b1;
       snapshot_index <= request_address[8:1];
       snapshot_high <= response_data[56:32];
@@ -295,16 +301,16 @@ module register_block (
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       bvalid_q <= 1'b0;
-      s_axi_bresp <= OKAY;
+      bresp_error <= 1'b0;
     end else if (serve_write & ~write_to_core) begin
       bvalid_q <= 1'b1;
-      s_axi_bresp <= local_write(write_word) ? OKAY : SLVERR;
+      bresp_error <= ~local_write(write_word);
     end else if (busy & ~busy_read & (complete | abandon)) begin
       bvalid_q <= 1'b1;
-      s_axi_bresp <= complete ? OKAY : SLVERR;
+      bresp_error <= ~complete;
     end else if (write_handshake) begin
       bvalid_q <= 1'b0;
-      s_axi_bresp <= OKAY;
+      bresp_error <= 1'b0;
     end
   end
 
