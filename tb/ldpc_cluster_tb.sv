@@ -328,10 +328,14 @@ module ldpc_cluster_tb;
     @(negedge clk);
   endtask
 
+  // Assertions stay off until the power-on reset has reached every register,
+  // because a random start state can break them before that.
   task automatic power_on();
+    $assertoff;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     wait_cycles(RESET_CYCLES + 4);
+    $asserton;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     wait_cycles(SETTLE_CYCLES);
@@ -629,6 +633,15 @@ module ldpc_cluster_tb;
     end
     if (restarts < 2 || mid_position < 1)
       fail($sformatf("case restart has %0d restarts, %0d of them mid-position", restarts, mid_position));
+    configure();
+    run_stream();
+    check_counters();
+    check_bursts();
+
+    // Beats outside a stream, early ends, and a last stream left open, which
+    // keeps its newest positions in the chain
+    write_register(COMMAND_ADDRESS, CLEAR_COUNTERS);
+    load_case("early_end");
     configure();
     run_stream();
     check_counters();
