@@ -85,7 +85,7 @@ module burst_record (
   end
 
   // MACRO PORT
-  // Entry writes go first; a ring read waits for a free cycle. The entry
+  // Entry writes go first and a ring read waits for a free cycle. The entry
   // registers stay unchanged until the next finished position, at least 32
   // cycles later, so the macro takes its write data straight from them.
   logic       read_pending;

@@ -32,6 +32,15 @@ module decision_checker (
 
   logic        finish_real;
 
+  function automatic logic [3:0] ones_in_byte(logic [7:0] bits);
+    logic [3:0] count;
+    count = 4'd0;
+    for (int bit_number = 0; bit_number < 8; bit_number++) begin
+      count = count + 4'(bits[bit_number]);
+    end
+    return count;
+  endfunction
+
   // BYTE COUNTS
   logic [3:0]  byte_count [8];
   logic        count_valid;
@@ -41,7 +50,7 @@ module decision_checker (
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 8; part++) begin
-      byte_count[part] <= 4'($countones(dec_data[8*part +: 8]));
+      byte_count[part] <= ones_in_byte(dec_data[8*part +: 8]);
     end
   end
 

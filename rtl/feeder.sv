@@ -15,7 +15,8 @@ module feeder
   output logic         read_last,
   input  logic [255:0] read_data,
 
-  // HAND-OFF TO ENGINE 0 (planes 0 to 4 and 6; plane 5 equals plane 4)
+  // HAND-OFF TO ENGINE 0
+  // Planes 0 to 4 and 6 only, since plane 5 always equals plane 4.
   output logic         hout_valid,
   output logic         hout_start,
   output logic [383:0] hout_data
@@ -26,7 +27,7 @@ module feeder
   // window_low}, plus the top 64 bits of the word before (tail). Column j spans
   // words floor(5j/4) and the next one. Window state s holds word s in
   // window_high. Columns 3 and 7 start in the top quarter of a word, so they can
-  // also be sent one state later from the tail; that later state is used when
+  // also be sent one state later from the tail. That later state is used when
   // the next column's beat follows on the very next edge.
   localparam int WORDS = 10;
 
@@ -42,7 +43,7 @@ module feeder
     return first_word + 1;
   endfunction
 
-  // Edge at which the window enters each state; -1 for a state never entered.
+  // Edge at which the window enters each state, or -1 if it never does.
   function automatic int state_edge(int state);
     int edge_number;
     int later_edge;

@@ -43,7 +43,7 @@ package handoff_pkg;
   endfunction
 
   // RECORD BEATS
-  // Three beats per layer at E(8l+2) to E(8l+4); the header rides in layer 0's third.
+  // Three beats per layer at E(8l+2) to E(8l+4), the header in layer 0's third.
   function automatic logic [EDGES-1:0] record_edge_mask();
     logic [EDGES-1:0] mask;
     mask = '0;

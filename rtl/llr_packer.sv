@@ -204,7 +204,7 @@ module llr_packer (
   end
 
   // WRITE SCHEDULING
-  // A pending word that belongs to the dropped position is discarded; the last
+  // A pending word of the dropped position is discarded, but a pending last
   // word of the previous position is kept and written as usual.
   logic waiting;
   logic keep_last_word;

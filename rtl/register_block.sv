@@ -135,7 +135,7 @@ module register_block (
   assign write_to_core = serve_write & (write_word == 14'h0003) & ~core_reset;
 
   // A response counts only with the tag of the request in service and while
-  // the core runs; the toggle and tag fall back to zero in a core reset.
+  // the core runs, because the toggle and tag fall back to zero in a core reset.
   assign response_arrived = (response_toggle != response_seen) & (response_tag == request_tag)
                           & ~core_reset;
   assign complete = busy & response_arrived;
