@@ -30,6 +30,7 @@
     "rtl/burst_record.sv",
     "rtl/core_requests.sv",
     "rtl/register_block.sv",
+    "rtl/axi_reset_control.sv",
     "rtl/ldpc_cluster.sv"
   ],
   "inc": [],

@@ -5,12 +5,20 @@ module clock_divider (
   output logic divided_clk
 );
 
+  logic divided;
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      divided_clk <= 1'b0;
+      divided <= 1'b0;
     end else begin
-      divided_clk <= ~divided_clk;
+      divided <= ~divided;
     end
   end
+
+  // The generated clock is defined on this buffer's output, not on the register.
+  BUFx4_ASAP7_75t_R u_clock_buffer (
+    .A (divided),
+    .Y (divided_clk)
+  );
 
 endmodule
