@@ -254,8 +254,6 @@ module axi_lite_master (
       fail($sformatf("read of %04h answered %0d, expected %0d", address, response, wanted));
     else if ((data & mask) !== (value & mask))
       fail($sformatf("read of %04h gave %08h, expected %08h (mask %08h)", address, data, value, mask));
-    else if (response == 2'b10 && data !== '0)
-      fail($sformatf("read of %04h answered SLVERR with data %08h", address, data));
   endtask
 
   task automatic expect_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,

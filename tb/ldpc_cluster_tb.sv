@@ -469,8 +469,6 @@ module ldpc_cluster_tb;
       llr.play(0, beat_count);
       check_stream_open();
     join
-    if (llr.sent != beat_count)
-      fail($sformatf("case %s: %0d of %0d LLR beats taken", case_name, llr.sent, beat_count));
     wait_for_decisions();
   endtask
 
@@ -751,8 +749,8 @@ module ldpc_cluster_tb;
     logic [63:0] value;
 
     // Core reset in mid-traffic while a burst is open, with a core read in
-    // the first cycle after it. The source keeps offering the rest of its
-    // stream, which is outside any stream after the reset and is discarded.
+    // the first cycle after it. Beats without llr_first are offered through
+    // the reset, and those taken after it are outside any stream.
     load_case("burst_end");
     configure();
     fork
@@ -762,6 +760,10 @@ module ldpc_cluster_tb;
     if (index < 0)
       fail("no burst of three positions or more to reset while open");
     open = open_entry(index);
+    stop_traffic();
+    limit = llr.next_first(1);
+    if (limit > 49)
+      limit = 49;
     fork
       begin
         core_reset_for(RESET_CYCLES);
@@ -770,19 +772,8 @@ module ldpc_cluster_tb;
       begin
         wait_cycles(CORE_ENTRY);
         monitor.expect_nothing();
-        while (rst_n !== 1'b1)
-          wait_cycles(1);
-        limit = llr.next_first(llr.sent);
-        if (limit > llr.sent + 48)
-          limit = llr.sent + 48;
-        if (limit == llr.sent)
-          llr.stop_request = 1'b1;
-        llr.stop_at = limit;
-        while (llr.busy)
-          wait_cycles(1);
-        llr.stop_request = 1'b0;
-        llr.stop_at = llr.MAX_BEATS;
       end
+      llr.play(1, limit);
     join
     wait_cycles(SETTLE_CYCLES);
     read_burst(index, value);

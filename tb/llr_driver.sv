@@ -13,7 +13,6 @@ module llr_driver (
   int beat_count;
   int sent;                                 // beats taken by the design
   bit stop_request;
-  int stop_at;                              // no beat from this index on is offered
   bit busy;
   int fixed_gap;                            // a gap of its own for every beat when 0 or more
   logic [31:0] noise;
@@ -22,7 +21,6 @@ module llr_driver (
     beat_count = 0;
     sent = 0;
     stop_request = 1'b0;
-    stop_at = MAX_BEATS;
     busy = 1'b0;
     fixed_gap = -1;
     noise = 32'h1234_5678;
@@ -67,7 +65,7 @@ module llr_driver (
     int gap;
     busy = 1'b1;
     @(negedge clk);
-    for (int i = first; i < limit && i < stop_at && !stop_request; i++) begin
+    for (int i = first; i < limit && !stop_request; i++) begin
       gap = fixed_gap >= 0 ? fixed_gap : gap_of(i);
       if (gap > 0) begin
         idle_beat();
