@@ -7,6 +7,7 @@ CLUSTER_SDC_FUNC := constraints/ldpc_cluster_func.sdc
 CLUSTER_SDC_SHIFT := constraints/ldpc_cluster_shift.sdc
 CLUSTER_SDC := $(CLUSTER_SDC_FUNC) $(CLUSTER_SDC_SHIFT)
 CLUSTER_MACROS := fakeram7_64x256 fakeram_256x64
+CLUSTER_SCAN_CHAINS := 16
 
 # The engine is a hardened block here, so synthesis reads its ports from Liberty and leaves its RTL out. Packages
 # and the clock-gate wrapper are shared by both levels.
@@ -54,7 +55,7 @@ define cluster_stage
 	  echo "cluster $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: cluster-synth cluster-floorplan cluster-power cluster-place cluster-early floorplan-check
+.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-early floorplan-check
 
 # ENGINE STAND-IN
 $(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib &: flow/cluster/engine_box.tcl
@@ -92,25 +93,40 @@ $(CLUSTER)/floorplan/floorplan.odb: $(CLUSTER)/floorplan/inputs.sha
 	$(call cluster_stage,floorplan,flow/cluster/floorplan.tcl)
 	@grep -h "^Floorplan:" $(@D)/floorplan.log
 
+# SCAN
+cluster-scan: $(CLUSTER)/scan/scan.odb
+
+$(CLUSTER)/scan/inputs.sha: $(CLUSTER)/floorplan/floorplan.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(CLUSTER_SCAN_CHAINS)" flow/cluster/scan.tcl \
+	  flow/cluster/engine_chains.tcl flow/common/scan_chains.tcl $(CLUSTER_COMMON) $(CLUSTER)/floorplan/floorplan.def
+
+$(CLUSTER)/scan/scan.odb: export IN := $(CLUSTER)/floorplan/floorplan.odb
+$(CLUSTER)/scan/scan.odb: export OUT := $(CLUSTER)/scan
+$(CLUSTER)/scan/scan.odb: export SCAN_CHAINS := $(CLUSTER_SCAN_CHAINS)
+$(CLUSTER)/scan/scan.odb: $(CLUSTER)/scan/inputs.sha
+	$(call cluster_stage,scan,flow/cluster/scan.tcl)
+	@grep -h "^Scan: [0-9]" $(@D)/scan.log
+
 # POWER GRID
 cluster-power: $(CLUSTER)/power/power.odb
 
-$(CLUSTER)/power/inputs.sha: $(CLUSTER)/floorplan/floorplan.odb FORCE
+$(CLUSTER)/power/inputs.sha: $(CLUSTER)/scan/scan.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/power.tcl $(CLUSTER_COMMON) \
-	  $(CLUSTER)/floorplan/floorplan.def
+	  $(CLUSTER)/scan/scan.def
 
-$(CLUSTER)/power/power.odb: export IN := $(CLUSTER)/floorplan/floorplan.odb
+$(CLUSTER)/power/power.odb: export IN := $(CLUSTER)/scan/scan.odb
 $(CLUSTER)/power/power.odb: export OUT := $(CLUSTER)/power
 $(CLUSTER)/power/power.odb: $(CLUSTER)/power/inputs.sha
 	$(call cluster_stage,power,flow/cluster/power.tcl)
 
 # GLOBAL PLACEMENT
 $(CLUSTER)/place/inputs.sha: $(CLUSTER)/power/power.odb FORCE
-	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/place.tcl $(CLUSTER_COMMON) \
-	  $(CLUSTER)/power/power.def
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(CLUSTER_SCAN_CHAINS)" flow/cluster/place.tcl \
+	  flow/cluster/engine_chains.tcl flow/common/scan_chains.tcl $(CLUSTER_COMMON) $(CLUSTER)/power/power.def
 
 $(CLUSTER)/place/place.odb: export IN := $(CLUSTER)/power/power.odb
 $(CLUSTER)/place/place.odb: export OUT := $(CLUSTER)/place
+$(CLUSTER)/place/place.odb: export SCAN_CHAINS := $(CLUSTER_SCAN_CHAINS)
 $(CLUSTER)/place/place.odb: $(CLUSTER)/place/inputs.sha
 	$(call cluster_stage,place,flow/cluster/place.tcl)
 

@@ -12,6 +12,12 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS
+# The chains are joined again in the order of the placed flops.
+source flow/common/scan_chains.tcl
+source flow/cluster/engine_chains.tcl
+stitch_top_chains [placed_chains [scan_flops] $::env(SCAN_CHAINS)]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
