@@ -570,12 +570,41 @@ module ldpc_cluster_tb;
   endfunction
 
   // TESTS
+  // Reads POSITIONS and the newest ring entries while positions are decided.
+  // A count includes a position within ENTRY_WRITE_CYCLES of its last beat,
+  // and every engine has written a position's entry before it is decided.
+  task automatic read_during_stream();
+    int decided;
+    int position;
+    logic [31:0] value;
+    logic [35:0] wanted;
+    while (monitor.received < decision_count) begin
+      decided = monitor.positions;
+      wait_cycles(ENTRY_WRITE_CYCLES);
+      read_register(POSITIONS_ADDRESS, value);
+      if (value < 32'(decided) || value > 32'(monitor.positions))
+        fail($sformatf("POSITIONS read %0d while %0d to %0d positions were decided", value, decided,
+                       monitor.positions));
+      if (decided > 0) begin
+        position = decided - 1;
+        wanted = ring_words[RING_ENTRIES * (position % ENGINES) + position % RING_ENTRIES];
+        read_register(engine_ring_address(position % ENGINES, position % RING_ENTRIES), value);
+        if (wanted[32] && value !== wanted[31:0])
+          fail($sformatf("engine %0d ring entry %0d reads %08h in mid-stream, the model has %08h",
+                         position % ENGINES, position % RING_ENTRIES, value, wanted[31:0]));
+      end
+    end
+  endtask
+
   task automatic test_workload();
     int window;
     real rate;
     load_case("workload");
     configure();
-    run_stream();
+    fork
+      run_stream();
+      read_during_stream();
+    join
     window = monitor.positions - 16;
     if (window < 64) begin
       fail($sformatf("workload has %0d positions, too few for a window of 64", monitor.positions));
