@@ -21,14 +21,17 @@ CLUSTER_ENGINE_VIEW ?= box
 ifeq ($(CLUSTER_ENGINE_VIEW),abstract)
 CLUSTER_ENGINE_LEF := $(ENGINE)/abstract/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(ENGINE)/abstract/$(ENGINE_TOP)_SS.lib
+CLUSTER_ENGINE_LIB_FAST := $(ENGINE)/abstract/$(ENGINE_TOP)_FF.lib
 CLUSTER_ENGINE_BUILT :=
 else
 CLUSTER_ENGINE_LEF := $(CLUSTER)/box/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(CLUSTER)/box/$(ENGINE_TOP).lib
+CLUSTER_ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB)
 CLUSTER_ENGINE_BUILT := $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
 endif
 CLUSTER_MACRO_LEFS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lef,$(macro))) $(CLUSTER_ENGINE_LEF)
-CLUSTER_MACRO_LIBS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lib,$(macro))) $(CLUSTER_ENGINE_LIB)
+CLUSTER_MEMORY_LIBS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lib,$(macro)))
+CLUSTER_MACRO_LIBS := $(CLUSTER_MEMORY_LIBS) $(CLUSTER_ENGINE_LIB)
 
 # Every stage of the top sees these in its environment.
 $(CLUSTER)/%: export THREADS := $(THREADS)
@@ -44,7 +47,14 @@ $(CLUSTER)/%: export DONT_USE := $(DONT_USE)
 $(CLUSTER)/%: export SDC_FUNC := $(CLUSTER_SDC_FUNC)
 $(CLUSTER)/%: export SDC_SHIFT := $(CLUSTER_SDC_SHIFT)
 
+# Stages from the clock tree on load both corners.
+$(CLUSTER)/%: export FAST_LIBS := $(call corner_libs,FF,$(LAYOUT_VTS))
+$(CLUSTER)/%: export MEMORY_LIBS := $(CLUSTER_MEMORY_LIBS)
+$(CLUSTER)/%: export ENGINE_LIB := $(CLUSTER_ENGINE_LIB)
+$(CLUSTER)/%: export ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB_FAST)
+
 CLUSTER_COMMON := flow/common/load.tcl flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
+CLUSTER_LATE := flow/cluster/corners.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_FAST)
 
 # $(call cluster_stage,NAME,SCRIPT): runs one layout script, with its log in the stage's folder.
 define cluster_stage
@@ -55,7 +65,7 @@ define cluster_stage
 	  echo "cluster $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-early floorplan-check
+.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-early floorplan-check
 
 # ENGINE STAND-IN
 $(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib &: flow/cluster/engine_box.tcl
@@ -158,6 +168,18 @@ $(CLUSTER)/place/check.done: $(CLUSTER)/place/report.sha flow/cluster/check.tcl
 	@touch $@
 
 cluster-place: $(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done $(CLUSTER)/place/check.done
+
+# CLOCK TREE
+cluster-cts: $(CLUSTER)/cts/cts.odb
+
+$(CLUSTER)/cts/inputs.sha: $(CLUSTER)/place/check.done FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/cts.tcl $(CLUSTER_LATE) $(CLUSTER)/place/place.def
+
+$(CLUSTER)/cts/cts.odb: export IN := $(CLUSTER)/place/place.odb
+$(CLUSTER)/cts/cts.odb: export OUT := $(CLUSTER)/cts
+$(CLUSTER)/cts/cts.odb: $(CLUSTER)/cts/inputs.sha
+	$(call cluster_stage,cts,flow/cluster/cts.tcl)
+	@grep -h "^Clock tree" $(@D)/cts.log
 
 # FLOORPLAN AND SCAN TARGETS
 # Both placed levels are held to the plan; a level that has not been placed fails the check.

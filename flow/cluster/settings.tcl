@@ -23,3 +23,21 @@ set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# CLOCK TREE
+# The trunk and the H are placed by the flow; the builder adds the trees below their taps. Clock wires are
+# estimated on M5, which has 19 ohm/um against the platform's 51.
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set engine_tap_buffer BUFx24_ASAP7_75t_L
+set trunk_step 150.0                 ;# um between trunk buffers, the fastest spacing on M5 at SS
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_step 17.0                   ;# ps that one delay buffer adds at SS
+
+# REPAIR
+set setup_margin 10
+set hold_margin 5
