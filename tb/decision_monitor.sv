@@ -14,6 +14,7 @@ module decision_monitor (
   // EXPECTED BEATS
   logic [67:0] expected [0:MAX_DECISIONS-1];   // {3'b0, last, data}
   int expected_count;
+  int pass_count;                           // beats of one pass when a case is played repeatedly
   int received;                             // beats since the expectation was loaded
 
   // OBSERVED STREAM
@@ -38,6 +39,7 @@ module decision_monitor (
 
   initial begin
     expected_count = 0;
+    pass_count = 1;
     received = 0;
     errors = 0;
     cycle = 0;
@@ -70,9 +72,22 @@ module decision_monitor (
       expected[i] = '0;
     $readmemh({directory, "/decisions.hex"}, expected);
     expected_count = count;
+    pass_count = count > 0 ? count : 1;
     received = 0;
     clear_accounts();
   endtask
+
+  // Adds the beats of another case to one pass.
+  task automatic append(input string directory, input int count);
+    $readmemh({directory, "/decisions.hex"}, expected, pass_count, pass_count + count - 1);
+    pass_count += count;
+    expected_count = pass_count;
+  endtask
+
+  // Expects the loaded beats again for every further pass of the case.
+  function automatic void expect_passes(input int passes);
+    expected_count = passes * pass_count;
+  endfunction
 
   // Expects no beat at all until the next load.
   function automatic void expect_nothing();
@@ -122,9 +137,9 @@ module decision_monitor (
 
     // Scoreboard
     if (received < expected_count) begin
-      if ({dec_last, dec_data} !== expected[received][64:0])
+      if ({dec_last, dec_data} !== expected[received % pass_count][64:0])
         fail($sformatf("beat %0d is %b %016h, expected %b %016h", received, dec_last, dec_data,
-                       expected[received][64], expected[received][63:0]));
+                       expected[received % pass_count][64], expected[received % pass_count][63:0]));
     end else begin
       fail($sformatf("beat %0d is %b %016h, none expected", received, dec_last, dec_data));
     end

@@ -11,6 +11,7 @@ module ldpc_cluster_tb;
   localparam int ENTRY_WRITE_CYCLES = 16;    // from a position's last beat to its burst entry
   localparam int WATCHDOG_CYCLES = 200_000;
   localparam int ERROR_LIMIT = 40;
+  localparam int REPLAYS = 44;               // passes that take the burst pointer past 128
 
   // REGISTER MAP
   localparam logic [15:0] ID_ADDRESS = 16'h0000;
@@ -46,8 +47,10 @@ module ldpc_cluster_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial
+  initial begin
     cycle = 0;
+    test_mode = 1'b0;
+  end
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -80,6 +83,7 @@ module ldpc_cluster_tb;
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
   logic [15:0]  scan_out;
+  logic         test_mode;
 
   ldpc_cluster dut (
     .clk           (clk),
@@ -112,7 +116,7 @@ module ldpc_cluster_tb;
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
@@ -162,6 +166,7 @@ module ldpc_cluster_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
     .llr_valid     (llr_valid),
     .llr_ready     (llr_ready),
     .dec_valid     (dec_valid),
@@ -260,6 +265,15 @@ module ldpc_cluster_tb;
     $display("NOTE case %s: %0d LLR beats, %0d decision beats, %0d bursts, offset %0d", name, beat_count,
              decision_count, burst_count, config_words[0]);
   endtask
+
+  // Line of another case's count.hex
+  function automatic logic [31:0] count_of(input string name, input int line);
+    logic [31:0] words [0:7];
+    for (int i = 0; i < 8; i++)
+      words[i] = '0;
+    $readmemh({"tests/cases/", name, "/count.hex"}, words);
+    return words[line];
+  endfunction
 
   // The model's counters must follow from its own decisions.
   task automatic check_case();
@@ -438,13 +452,13 @@ module ldpc_cluster_tb;
   task automatic wait_for_decisions();
     int waited;
     waited = 0;
-    while (monitor.received < decision_count && waited < 20_000 + 64 * decision_count) begin
+    while (monitor.received < monitor.expected_count && waited < 20_000 + 64 * monitor.expected_count) begin
       wait_cycles(1);
       waited++;
     end
-    if (monitor.received < decision_count)
+    if (monitor.received < monitor.expected_count)
       fail($sformatf("case %s: %0d of %0d decision beats after %0d cycles", case_name, monitor.received,
-                     decision_count, waited));
+                     monitor.expected_count, waited));
     wait_cycles(DRAIN_CYCLES);
   endtask
 
@@ -715,6 +729,11 @@ module ldpc_cluster_tb;
   endtask
 
   task automatic test_burst_end();
+    logic [31:0] value;
+    logic [63:0] entry;
+    logic [31:0] pass_counters [0:5];
+    logic [63:0] pass_bursts [0:2];
+    int total;
     load_case("burst_end");
     if (burst_count < 2)
       fail($sformatf("case burst_end has %0d bursts", burst_count));
@@ -725,6 +744,39 @@ module ldpc_cluster_tb;
     join
     check_counters();
     check_bursts();
+
+    // Passes of burst_end and leftover, three bursts each, until entries
+    // that differ have used every bit of the ring's address
+    for (int i = 0; i < 6; i++)
+      pass_counters[i] = '0;
+    $readmemh("tests/cases/leftover/counters.hex", pass_counters);
+    $readmemh("tests/cases/leftover/bursts.hex", pass_bursts, 2, 2);
+    pass_bursts[0] = burst_words[0];
+    pass_bursts[1] = burst_words[1];
+    if (burst_count != 2 || pass_counters[3] != 1)
+      fail("burst_end and leftover do not give three bursts a pass");
+    write_register(COMMAND_ADDRESS, CLEAR_COUNTERS);
+    write_register(CONTROL_ADDRESS, 32'd0);
+    llr.append("tests/cases/leftover", int'(count_of("leftover", 0)));
+    monitor.load({"tests/cases/", case_name}, decision_count);
+    monitor.append("tests/cases/leftover", int'(count_of("leftover", 1)));
+    monitor.expect_passes(REPLAYS);
+    for (int pass = 0; pass < REPLAYS; pass++)
+      llr.play(0, llr.beat_count);
+    wait_for_decisions();
+    for (int i = 0; i < 4; i++) begin
+      read_register(POSITIONS_ADDRESS + 16'(4 * i), value);
+      if (value !== REPLAYS * (counter_words[i] + pass_counters[i]))
+        fail($sformatf("counter %04h is %0d after %0d passes, expected %0d", POSITIONS_ADDRESS + 16'(4 * i), value,
+                       REPLAYS, REPLAYS * (counter_words[i] + pass_counters[i])));
+    end
+    total = 3 * REPLAYS;
+    for (int i = total > RING_ENTRIES ? total - RING_ENTRIES : 0; i < total; i++) begin
+      read_burst(i, entry);
+      if (entry !== pass_bursts[i % 3])
+        fail($sformatf("burst %0d is %016h after %0d passes, the model has %016h", i, entry, REPLAYS,
+                       pass_bursts[i % 3]));
+    end
   endtask
 
   task automatic test_freeze();
@@ -762,6 +814,36 @@ module ldpc_cluster_tb;
     check_counters();
     check_bursts();
     check_rings();
+
+    // Once more without freezing, so that every ring entry is written. Each
+    // entry must hold the last position of the stream at its address.
+    write_register(COMMAND_ADDRESS, CLEAR_COUNTERS | REARM);
+    write_register(CONTROL_ADDRESS, 32'd0);
+    monitor.load({"tests/cases/", case_name}, decision_count);
+    llr.sent = 0;
+    run_stream();
+    counter_words[4] = '0;
+    check_counters();
+    check_bursts();
+    check_full_rings(decision_count / 8);
+  endtask
+
+  task automatic check_full_rings(input int positions);
+    logic [31:0] value;
+    logic [35:0] wanted;
+    int position;
+    for (int k = 0; k < ENGINES; k++) begin
+      for (int i = 0; i < RING_ENTRIES && i < positions; i++) begin
+        position = i + RING_ENTRIES * ((positions - 1 - i) / RING_ENTRIES);
+        wanted = ring_words[RING_ENTRIES * k + i];
+        read_register(engine_ring_address(k, i), value);
+        if (value[15:0] !== 16'(position) || value[31:25] !== '0 || value[24:16] > 9'd256)
+          fail($sformatf("engine %0d ring entry %0d is %08h, expected an entry of position %0d", k, i, value,
+                         position));
+        else if (wanted[32] && wanted[15:0] == 16'(position) && value !== wanted[31:0])
+          fail($sformatf("engine %0d ring entry %0d is %08h, the model has %08h", k, i, value, wanted[31:0]));
+      end
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1129,6 +1211,37 @@ module ldpc_cluster_tb;
     axi.expect_read(burst_address(255), 32'd0, 32'd0, OKAY);
     axi.expect_read(burst_address(255) + 16'd4, 32'd0, 32'd0, OKAY);
     axi.expect_read(burst_address(254) + 16'd4, 32'd0, 32'd0, OKAY);
+
+    // Test mode takes axi_clk from clk and bypasses the reset synchronizers
+    if (llr_ready !== 1'b1)
+      fail("llr_ready low before test mode");
+    test_mode = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (axi_clk_out !== 1'b1)
+        fail("axi_clk_out low in the high phase of clk in test mode");
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (axi_clk_out !== 1'b0)
+        fail("axi_clk_out high in the low phase of clk in test mode");
+    end
+    @(negedge clk);
+    if (llr_ready !== 1'b1)
+      fail("llr_ready low in test mode with rst_n high");
+    rst_n = 1'b0;
+    wait_cycles(1);
+    if (llr_ready !== 1'b0)
+      fail("llr_ready still high one cycle into a core reset in test mode");
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    if (llr_ready !== 1'b1)
+      fail("llr_ready still low four cycles after a core reset in test mode");
+    test_mode = 1'b0;
+    power_on();
+    axi.expect_read(OFFSET_ADDRESS, 32'd1, '1, OKAY);
   endtask
 
   // SEQUENCE

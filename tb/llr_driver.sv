@@ -38,6 +38,12 @@ module llr_driver (
     sent = 0;
   endtask
 
+  // Adds the beats of another case after those loaded.
+  task automatic append(input string directory, input int count);
+    $readmemh({directory, "/stimulus.hex"}, stimulus, beat_count, beat_count + count - 1);
+    beat_count += count;
+  endtask
+
   function automatic int gap_of(input int index);
     return int'(stimulus[index][175:168]);
   endfunction

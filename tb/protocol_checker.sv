@@ -2,6 +2,7 @@ module protocol_checker (
   input logic        clk,
   input logic        rst_n,
   input logic        axi_rst_n,
+  input logic        test_mode,
   input logic        llr_valid,
   input logic        llr_ready,
   input logic        dec_valid,
@@ -114,7 +115,9 @@ module protocol_checker (
     if (rst_n === 1'b0 && axi_rst_n === 1'b0 && core_low >= CORE_ENTRY && axi_low >= AXI_ENTRY)
       started <= 1'b1;
 
-    if (started) begin
+    // Test mode bypasses the synchronizers and the divider, so these timings
+    // hold in functional mode only.
+    if (started && test_mode === 1'b0) begin
       // Reset state of the core's valid outputs
       if (core_in_reset() && (llr_ready !== 1'b0 || dec_valid !== 1'b0 || dec_last !== 1'b0))
         fail($sformatf("core in reset with llr_ready %b dec_valid %b dec_last %b", llr_ready, dec_valid, dec_last));
@@ -147,7 +150,7 @@ module protocol_checker (
     if (core_low > 0 || rst_n !== 1'b1)
       ready_seen <= 1'b0;
     clock_run <= axi_clk_out === axi_clk_before ? clock_run + 1 : 0;
-    pins_steady <= rst_n !== rst_n_before || axi_rst_n !== axi_rst_n_before ? 0 : pins_steady + 1;
+    pins_steady <= rst_n !== rst_n_before || axi_rst_n !== axi_rst_n_before || test_mode !== 1'b0 ? 0 : pins_steady + 1;
     rst_n_before <= rst_n;
     axi_rst_n_before <= axi_rst_n;
     axi_clk_before <= axi_clk_out;
@@ -160,7 +163,7 @@ module protocol_checker (
     else
       axi_edges_high <= axi_edges_high + 1;
 
-    if (!started) begin
+    if (!started || test_mode !== 1'b0) begin
       clear_axi();
     end else if (axi_rst_n !== 1'b1 || axi_in_reset()) begin
       if (axi_in_reset() && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
