@@ -6,14 +6,10 @@ set -e
 stamp=$1
 text=$2
 shift 2
-new=$(
-  {
-    printf '%s\n' "$text"
-    for file in "$@"; do
-      sha256sum "$file"
-    done
-  } | sha256sum | cut -d' ' -f1
-)
+
+# The files are hashed outside the pipe, so that a missing one stops the stage.
+hashes=$(sha256sum "$@")
+new=$(printf '%s\n%s\n' "$text" "$hashes" | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
   mkdir -p "$(dirname "$stamp")"
   printf '%s\n' "$new" > "$stamp"
