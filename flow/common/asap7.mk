@@ -22,7 +22,8 @@ LAYOUT_VTS := LVT RVT SLVT
 corner_libs = $(foreach vt,$(2),$(call cell_libs,$(1),$(vt)))
 
 # Cells kept out of every netlist: the kit's weakest sizes, latches, and flops without a scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+# Clock gates stay free, because the RTL instantiates them through its wrapper.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # MEMORY MACROS
 macro_lef = $(LEF_DIR)/$(1).lef
