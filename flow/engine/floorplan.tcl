@@ -79,7 +79,23 @@ foreach inst [$block getInsts] {
 # LINK REGISTERS
 # The hand-off registers are held in a region along the spine edge, next to
 # their pins, so that every link bit is registered at the port. They are found
-# from the ports, through the buffers and inverters of synthesis.
+# from the ports, through the buffers and inverters of synthesis and, on the
+# input side, through a gate that feeds register D pins alone, which is how a
+# synchronous reset reaches hin_start's register.
+proc only_register_data {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
+      return 0
+    }
+    incr loads
+  }
+  expr {$loads > 0}
+}
+
 proc port_registers {port} {
   set forward [expr {[$port getIoType] eq "INPUT"}]
   set found {}
@@ -100,6 +116,11 @@ proc port_registers {port} {
             lappend next [[$inst findITerm Y] getNet]
           } elseif {!$forward && $pin eq "Y"} {
             lappend next [[$inst findITerm A] getNet]
+          }
+        } elseif {$forward && [[$iterm getMTerm] getIoType] eq "INPUT" && [$inst findITerm Y] ne "NULL"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL" && [only_register_data $output]} {
+            lappend next $output
           }
         }
       }
