@@ -27,6 +27,10 @@ $(ENGINE)/%: export SDC_SHIFT := $(ENGINE_SDC_SHIFT)
 
 ENGINE_COMMON := flow/common/load.tcl flow/engine/settings.tcl $(ENGINE_SDC)
 
+# Stages from the clock tree on repair and time both corners in one session.
+ENGINE_FAST_LIBS := $(call corner_libs,FF,$(LAYOUT_VTS))
+ENGINE_LATE := flow/engine/constraints.tcl $(LAYOUT_HOOK_FILES) $(ENGINE_COMMON)
+
 # $(call engine_stage,NAME,SCRIPT): runs one layout script, with its log in the stage's folder.
 define engine_stage
 	@mkdir -p $(@D)
@@ -37,6 +41,7 @@ define engine_stage
 endef
 
 .PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-eqcheck engine-early engine-picture
+.PHONY: engine-cts engine-global-route engine-route engine-gds engine-views engine-signoff
 
 # SYNTHESIS
 engine-synth: $(ENGINE)/synth/synth.v
@@ -171,3 +176,86 @@ $(ENGINE)/place/picture.sha: $(ENGINE)/place/check.done FORCE
 $(ENGINE)/place/place.png: $(ENGINE)/place/picture.sha
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -5 $(@D)/picture.log; exit 1; }
+
+# CLOCK TREE
+engine-cts: $(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done
+
+$(ENGINE)/cts/inputs.sha: $(ENGINE)/place/place.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/cts.tcl $(ENGINE_LATE) $(ENGINE)/place/place.def
+
+$(ENGINE)/cts/cts.odb: export IN := $(ENGINE)/place/place.odb
+$(ENGINE)/cts/cts.odb: export OUT := $(ENGINE)/cts
+$(ENGINE)/cts/cts.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/cts/cts.odb: $(ENGINE)/cts/inputs.sha
+	$(call engine_stage,cts,flow/engine/cts.tcl)
+	@grep -h "^Clock tree" $(@D)/cts.log
+
+$(ENGINE)/cts/report.sha: $(ENGINE)/cts/cts.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/report.tcl $(ENGINE_COMMON) $(ENGINE)/cts/cts.def
+
+$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: export IN := $(ENGINE)/cts/cts.odb
+$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: export CLOCK_TREE_BUILT := 1
+$(ENGINE)/cts/%/report.done: $(ENGINE)/cts/report.sha
+	@rm -f $@
+	$(call engine_stage,report,flow/engine/report.tcl)
+	@grep -h "^Timing\|^Area" $(@D)/report.log
+	@touch $@
+
+$(ENGINE)/cts/func/report.done: export MODE := func
+$(ENGINE)/cts/func/report.done: export OUT := $(ENGINE)/cts/func
+$(ENGINE)/cts/func/report.done: export SDC := $(ENGINE_SDC_FUNC)
+$(ENGINE)/cts/shift/report.done: export MODE := shift
+$(ENGINE)/cts/shift/report.done: export OUT := $(ENGINE)/cts/shift
+$(ENGINE)/cts/shift/report.done: export SDC := $(ENGINE_SDC_SHIFT)
+
+# GLOBAL ROUTE
+# Overflow stops the stage, ahead of detailed routing.
+engine-global-route: $(ENGINE)/global_route/global_route.odb
+
+$(ENGINE)/global_route/inputs.sha: $(ENGINE)/cts/cts.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/global_route.tcl $(ENGINE_LATE) $(ENGINE)/cts/cts.def
+
+$(ENGINE)/global_route/global_route.odb: export IN := $(ENGINE)/cts/cts.odb
+$(ENGINE)/global_route/global_route.odb: export OUT := $(ENGINE)/global_route
+$(ENGINE)/global_route/global_route.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/global_route/global_route.odb: $(ENGINE)/global_route/inputs.sha
+	$(call engine_stage,global_route,flow/engine/global_route.tcl)
+	@grep -h "^Global route" $(@D)/global_route.log
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+# The final database is written as ODB and DEF before any extraction.
+engine-route: $(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done
+
+$(ENGINE)/final/inputs.sha: $(ENGINE)/global_route/global_route.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/route.tcl $(ENGINE_LATE) \
+	  $(ENGINE)/global_route/global_route.def
+
+$(ENGINE)/final/final.odb: export IN := $(ENGINE)/global_route/global_route.odb
+$(ENGINE)/final/final.odb: export OUT := $(ENGINE)/final
+$(ENGINE)/final/final.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/final/final.odb: export RCX_RULES := $(RCX_RULES)
+$(ENGINE)/final/final.odb: $(ENGINE)/final/inputs.sha
+	$(call engine_stage,route,flow/engine/route.tcl)
+	@grep -h "^Route" $(@D)/route.log
+
+$(ENGINE)/final/report.sha: $(ENGINE)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/report.tcl $(ENGINE_COMMON) \
+	  $(ENGINE)/final/final.def
+
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export IN := $(ENGINE)/final/final.odb
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export CLOCK_TREE_BUILT := 1
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export RCX_RULES := $(RCX_RULES)
+$(ENGINE)/final/%/report.done: $(ENGINE)/final/report.sha
+	@rm -f $@
+	$(call engine_stage,report,flow/engine/report.tcl)
+	@grep -h "^Timing\|^Area" $(@D)/report.log
+	@touch $@
+
+$(ENGINE)/final/func/report.done: export MODE := func
+$(ENGINE)/final/func/report.done: export OUT := $(ENGINE)/final/func
+$(ENGINE)/final/func/report.done: export SDC := $(ENGINE_SDC_FUNC)
+$(ENGINE)/final/shift/report.done: export MODE := shift
+$(ENGINE)/final/shift/report.done: export OUT := $(ENGINE)/final/shift
+$(ENGINE)/final/shift/report.done: export SDC := $(ENGINE_SDC_SHIFT)

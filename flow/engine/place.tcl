@@ -9,6 +9,7 @@ set_dont_use *_ASAP7_75t_SL
 
 # PORT BUFFERS
 buffer_ports
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -42,6 +42,35 @@ set m6_pitch 5.4
 set m6_offset 0.513
 
 # PLACEMENT
+# Cells keep a site free on either side, which spreads the lanes enough that
+# the hold buffers of later stages leave no gcell over capacity.
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+set cell_padding 1
+
+# CLOCK TREE
+# BUFx12-class cells on an M5 estimate. The skew bound keeps the builder from
+# spending skew on timing. The tree is built of SLVT cells, because LVT ones
+# took the insertion delay to 246 ps against the 220 ps budget.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root BUFx24_ASAP7_75t_SL
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_slew 60
+
+# REPAIR
+# The memories' views are typical only, so repair times hold at their clock pins
+# with 20 ps more uncertainty than the constraints' 8 ps, at both corners.
+set setup_margin 10
+set hold_margin 5
+set memory_hold_uncertainty 28
+
+# ROUTING
+# Signals and clocks stay on M2 to M6, with pins reached on M1. A tenth of the
+# tracks is kept back at global routing on every layer; a quarter left a few
+# gcells of the lanes over capacity that no further rerouting cleared.
+set route_adjustment 0.10
+set route_time_limit 3600
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
