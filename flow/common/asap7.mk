@@ -28,3 +28,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 # MEMORY MACROS
 macro_lef = $(LEF_DIR)/$(1).lef
 macro_lib = $(LIB_DIR)/$(1).lib
+
+# LAYOUT STREAM
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The memories are the kit's abstracts and have no layout.
+GDS_ALLOW_EMPTY := fake.*

@@ -40,7 +40,7 @@ define engine_stage
 	  echo "engine $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-eqcheck engine-early engine-picture
+.PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-eqcheck engine-early engine-picture engine-place-picture
 .PHONY: engine-cts engine-global-route engine-route engine-gds engine-views engine-signoff
 
 # SYNTHESIS
@@ -165,7 +165,7 @@ engine-early: $(ENGINE)/place/check.done
 	signoff run signoff/ldpc_engine.toml --early $(ENGINE)/place/place.def
 
 # PICTURE
-engine-picture: $(ENGINE)/place/place.png
+engine-place-picture: $(ENGINE)/place/place.png
 
 $(ENGINE)/place/place.png: export DEF := $(ENGINE)/place/place.def
 $(ENGINE)/place/place.png: export PICTURE := $(ENGINE)/place/place.png
@@ -259,3 +259,60 @@ $(ENGINE)/final/func/report.done: export SDC := $(ENGINE_SDC_FUNC)
 $(ENGINE)/final/shift/report.done: export MODE := shift
 $(ENGINE)/final/shift/report.done: export OUT := $(ENGINE)/final/shift
 $(ENGINE)/final/shift/report.done: export SDC := $(ENGINE_SDC_SHIFT)
+
+# GDS
+# KLayout merges the routed DEF with the kit's cell layouts.
+engine-gds: $(ENGINE)/final/final.gds
+
+$(ENGINE)/final/gds.sha: $(ENGINE)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$$(klayout -v) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)" \
+	  flow/common/gds.py $(LAYOUT_TECH) $(ENGINE)/final/final.def
+
+$(ENGINE)/final/final.gds: export DEF := $(ENGINE)/final/final.def
+$(ENGINE)/final/final.gds: export GDS := $(ENGINE)/final/final.gds
+$(ENGINE)/final/final.gds: export LAYOUT_TECH := $(LAYOUT_TECH)
+$(ENGINE)/final/final.gds: export CELL_GDS := $(CELL_GDS)
+$(ENGINE)/final/final.gds: export GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)
+$(ENGINE)/final/final.gds: $(ENGINE)/final/gds.sha
+	@echo "engine gds"
+	@klayout -zz -r flow/common/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -h "^GDS" $(@D)/gds.log
+
+# HAND-OFF VIEWS
+# The abstract, the netlist and the parasitics come from the routed partition in
+# one session. Each corner's timing view is written in a session of its own,
+# with only that corner loaded, from constraints without the port drivers.
+ENGINE_VIEWS := $(ENGINE)/views
+engine-views: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib)
+
+$(ENGINE_VIEWS)/inputs.sha: $(ENGINE)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/views.tcl flow/engine/timing_view.tcl \
+	  $(ENGINE_COMMON) $(ENGINE)/final/final.def
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export IN := $(ENGINE)/final/final.odb
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export OUT := $(ENGINE_VIEWS)
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export RCX_RULES := $(RCX_RULES)
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: $(ENGINE_VIEWS)/inputs.sha
+	$(call engine_stage,views,flow/engine/views.tcl)
+
+$(ENGINE_VIEWS)/%.lib: export IN := $(ENGINE)/final/final.odb
+$(ENGINE_VIEWS)/%.lib: export OUT := $(ENGINE_VIEWS)
+$(ENGINE_VIEWS)/%.lib: export SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
+$(ENGINE_VIEWS)/%.lib: export SDC_NO_DRIVERS := 1
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export CORNER = $*
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
+	$(call engine_stage,timing_view_$*,flow/engine/timing_view.tcl)
+
+# ROUTED PICTURE
+engine-picture: $(ENGINE)/final/final.png
+
+$(ENGINE)/final/final.png: export DEF := $(ENGINE)/final/final.def
+$(ENGINE)/final/final.png: export PICTURE := $(ENGINE)/final/final.png
+$(ENGINE)/final/final.png: export RESOLUTION := 0.1
+$(ENGINE)/final/picture.sha: $(ENGINE)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(PICTURE_TOOL)" flow/common/picture.tcl $(ENGINE)/final/final.def
+
+$(ENGINE)/final/final.png: $(ENGINE)/final/picture.sha
+	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
