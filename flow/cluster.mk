@@ -65,7 +65,7 @@ define cluster_stage
 	  echo "cluster $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-early floorplan-check
+.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-route cluster-early floorplan-check
 
 # ENGINE STAND-IN
 $(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib &: flow/cluster/engine_box.tcl
@@ -180,6 +180,55 @@ $(CLUSTER)/cts/cts.odb: export OUT := $(CLUSTER)/cts
 $(CLUSTER)/cts/cts.odb: $(CLUSTER)/cts/inputs.sha
 	$(call cluster_stage,cts,flow/cluster/cts.tcl)
 	@grep -h "^Clock tree" $(@D)/cts.log
+
+# GLOBAL ROUTE
+$(CLUSTER)/groute/inputs.sha: $(CLUSTER)/cts/cts.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/groute.tcl $(CLUSTER_LATE) $(CLUSTER)/cts/cts.def
+
+$(CLUSTER)/groute/groute.odb: export IN := $(CLUSTER)/cts/cts.odb
+$(CLUSTER)/groute/groute.odb: export OUT := $(CLUSTER)/groute
+$(CLUSTER)/groute/groute.odb: $(CLUSTER)/groute/inputs.sha
+	$(call cluster_stage,groute,flow/cluster/groute.tcl)
+	@grep -h "^Global route" $(@D)/groute.log
+
+# DETAILED ROUTE AND FILL
+cluster-route: $(CLUSTER)/final/final.odb
+
+$(CLUSTER)/final/inputs.sha: $(CLUSTER)/groute/groute.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/route.tcl $(CLUSTER_LATE) $(CLUSTER)/groute/groute.odb
+
+$(CLUSTER)/final/final.odb: export IN := $(CLUSTER)/groute/groute.odb
+$(CLUSTER)/final/final.odb: export OUT := $(CLUSTER)/final
+$(CLUSTER)/final/final.odb: $(CLUSTER)/final/inputs.sha
+	$(call cluster_stage,route,flow/cluster/route.tcl)
+	@grep -h "^Route:" $(@D)/route.log
+
+# ROUTED REPORTS
+# Each mode and corner is timed in a session of its own on extracted parasitics, as sign-off times it. The slow
+# functional session also writes the SPEF.
+CLUSTER_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CLUSTER)/final/$(mode)_$(corner)/report.done))
+
+$(CLUSTER)/final/report.sha: $(CLUSTER)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/signoff_report.tcl $(CLUSTER_LATE) \
+	  $(RCX_RULES) $(CLUSTER)/final/final.def
+
+$(CLUSTER_REPORTS): export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_REPORTS): export RCX_RULES := $(RCX_RULES)
+$(CLUSTER)/final/%/report.done: export OUT = $(@D)
+$(CLUSTER)/final/%/report.done: export MODE = $(word 1,$(subst _, ,$*))
+$(CLUSTER)/final/%/report.done: export CORNER = $(word 2,$(subst _, ,$*))
+$(CLUSTER)/final/%/report.done: export SDC = constraints/ldpc_cluster_$(MODE).sdc
+$(CLUSTER)/final/%/report.done: export LAYOUT_LIBS = $(call corner_libs,$(CORNER),$(LAYOUT_VTS))
+$(CLUSTER)/final/%/report.done: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) \
+  $(if $(filter FF,$(CORNER)),$(CLUSTER_ENGINE_LIB_FAST),$(CLUSTER_ENGINE_LIB))
+$(CLUSTER)/final/func_SS/report.done: export SPEF := $(CLUSTER)/final/final.spef
+$(CLUSTER)/final/%/report.done: $(CLUSTER)/final/report.sha
+	@rm -f $@
+	$(call cluster_stage,report,flow/cluster/signoff_report.tcl)
+	@grep -h "^Timing" $(@D)/report.log
+	@touch $@
+
+cluster-route: $(CLUSTER_REPORTS)
 
 # FLOORPLAN AND SCAN TARGETS
 # Both placed levels are held to the plan; a level that has not been placed fails the check.

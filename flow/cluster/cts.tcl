@@ -359,13 +359,20 @@ for {set round 0} {$round < 4} {incr round} {
 puts "Clock tree: $padding delay buffers"
 detailed_placement
 
-# Nothing after this changes the hand-built trunk, the taps or their padding.
+# Nothing after this changes the hand-built trunk, the taps or their padding. The long runs are routed at double
+# width and spacing, which halves their resistance and keeps neighbours off them.
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|h|tap|strip|delay)} [$inst getName]]} {
+    set net [[[$inst findITerm Y] getNet] getName]
     set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    set_dont_touch [get_nets $net]
+    if {[regexp {^clock_(trunk|h|strip)} [$inst getName]]} {
+      assign_ndr -ndr clock_trunk -net $net
+    }
   }
 }
+assign_ndr -ndr clock_trunk -net [$clock_net getName]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree stands.
@@ -380,10 +387,24 @@ report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT MODE HOLD
+# In shift the AXI domain takes clk through the mux, ahead of the core registers, so chain steps from AXI flops
+# into core flops get hold repair under the shift constraints too.
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+foreach corner {SS FF} {
+  puts [format "Clock tree (shift, %s): hold WNS %.1f ps" $corner [worst_slack -min -corner $corner]]
+}
 detailed_placement
 check_placement -verbose
 
 # RESULTS
+unset_case_analysis [get_ports {rst_n axi_rst_n}]
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {SS FF} {
   puts [format "Clock tree (%s): setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

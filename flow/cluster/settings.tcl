@@ -25,7 +25,7 @@ set clock_layers M4-M7
 set place_density 0.60
 
 # CLOCK TREE
-# The trunk and the H are placed by the flow; the builder adds the trees below their taps. Clock wires are
+# The flow places the trunk and the H, and the tree builder adds the trees below their taps. Clock wires are
 # estimated on M5, which has 19 ohm/um against the platform's 51.
 set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
@@ -36,8 +36,19 @@ set clock_root BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set delay_buffer BUFx4f_ASAP7_75t_L
-set delay_step 17.0                   ;# ps that one delay buffer adds at SS
+set delay_step 17.0                  ;# ps that one delay buffer adds at SS
 
 # REPAIR
 set setup_margin 10
 set hold_margin 5
+
+# ROUTING
+set route_adjustment 0.25
+
+# Fill matches the threshold implant of the cells beside it, so every size comes in all three.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$vt
+  }
+}
