@@ -1,0 +1,34 @@
+# SIMULATION CHECKS
+# The simulator's command comes from the tool include. The netlists are read as the layout
+# stages left them, and a missing one fails the check.
+SIMCHECKS := build/simchecks
+SIM_COMMAND = $(or $(SIMULATE),$(error SIMULATE, the simulator's command, is not set))
+SIM_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SIM_MODEL_LIBS := $(call corner_libs,TT,LVT SLVT)
+SIM_MACRO_MODELS := $(wildcard rtl/models/*.sv)
+SIM_ENGINE_NETLIST ?= $(ENGINE)/final/final.v
+SIM_TOP_NETLIST ?= $(CLUSTER)/final/final.v
+
+.PHONY: scan-flush four-state four-state-rtl four-state-netlist
+
+# SCAN SHIFT
+# Every chain of both levels, traced in the netlists and shifted at 100 MHz.
+scan-flush:
+	@python3 scripts/scan_flush.py --simulator "$(SIM_COMMAND)" \
+	  --engine $(SIM_ENGINE_NETLIST) --top $(SIM_TOP_NETLIST) \
+	  --liberty $(SIM_MODEL_LIBS) --kit $(SIM_KIT_MODELS) --macros $(SIM_MACRO_MODELS) \
+	  --out $(SIMCHECKS)/scan
+
+# FOUR-STATE RUN
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	@python3 scripts/four_state.py --simulator "$(SIM_COMMAND)" \
+	  --rtl $(CLUSTER_RTL) --kit $(SIM_KIT_MODELS) --macros $(SIM_MACRO_MODELS) \
+	  --out $(SIMCHECKS)/four_state/rtl
+
+four-state-netlist:
+	@python3 scripts/four_state.py --simulator "$(SIM_COMMAND)" \
+	  --netlists $(SIM_ENGINE_NETLIST) $(SIM_TOP_NETLIST) \
+	  --liberty $(SIM_MODEL_LIBS) --kit $(SIM_KIT_MODELS) --macros $(SIM_MACRO_MODELS) \
+	  --out $(SIMCHECKS)/four_state/netlist
