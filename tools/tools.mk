@@ -52,3 +52,6 @@ endef
 
 # PICTURES
 PICTURE_TOOL = openroad -no_splash -exit
+
+# SIMULATION
+SIMULATE = poppy sim -nospecify --threads 4
