@@ -31,7 +31,6 @@ module axi_lite_master (
   bit hold_in_reset;               // keep requests up through a reset
   int address_cycle;               // aclk edge count at the last address handshake
   int aclk_count;
-  int drive_count;                 // aclk edge count at the last drive point
   int latency;                     // aclk edges from the last address handshake to its response
 
   initial begin
@@ -40,7 +39,6 @@ module axi_lite_master (
     hold_in_reset = 1'b0;
     address_cycle = 0;
     aclk_count = 0;
-    drive_count = 0;
     latency = 0;
     awvalid = 1'b0;
     awaddr = '0;
@@ -65,12 +63,6 @@ module axi_lite_master (
   task automatic next_drive();
     @(posedge aclk);
     @(negedge clk);
-    drive_count = aclk_count;
-  endtask
-
-  task automatic idle(input int cycles);
-    repeat (cycles)
-      next_drive();
   endtask
 
   function automatic bit aborted();
@@ -145,7 +137,6 @@ module axi_lite_master (
     done = 1'b1;
     @(negedge clk);
     rready = 1'b0;
-    drive_count = aclk_count;
   endtask
 
   // WRITE
@@ -238,7 +229,6 @@ module axi_lite_master (
     done = 1'b1;
     @(negedge clk);
     bready = 1'b0;
-    drive_count = aclk_count;
   endtask
 
   // CHECKED ACCESSES

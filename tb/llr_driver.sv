@@ -14,7 +14,6 @@ module llr_driver (
   int sent;                                 // beats taken by the design
   bit stop_request;
   bit busy;
-  int fixed_gap;                            // a gap of its own for every beat when 0 or more
   logic [31:0] noise;
 
   initial begin
@@ -22,7 +21,6 @@ module llr_driver (
     sent = 0;
     stop_request = 1'b0;
     busy = 1'b0;
-    fixed_gap = -1;
     noise = 32'h1234_5678;
     llr_valid = 1'b0;
     llr_data = '0;
@@ -72,7 +70,7 @@ module llr_driver (
     busy = 1'b1;
     @(negedge clk);
     for (int i = first; i < limit && !stop_request; i++) begin
-      gap = fixed_gap >= 0 ? fixed_gap : gap_of(i);
+      gap = gap_of(i);
       if (gap > 0) begin
         idle_beat();
         repeat (gap)
