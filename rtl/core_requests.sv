@@ -70,7 +70,10 @@ module core_requests (
   // REQUEST HANDLING
   // While either domain is in reset the seen copy follows the request toggle,
   // so a request acts only once both domains run. An AXI reset also abandons
-  // the request in service.
+  // the request in service. axi_reset is the clk-domain copy that the AXI
+  // domain samples, so it leads that domain's own reset by a clk cycle or
+  // more. The AXI domain's copy stays unknown until its first axi_clk edge,
+  // which can come after the core reset has ended.
   logic seen;
   logic busy;
   logic waiting_burst;

@@ -57,7 +57,6 @@ module ldpc_cluster
   // verilator lint_off UNUSEDSIGNAL
   logic axi_reset_request_next;
   // verilator lint_on UNUSEDSIGNAL
-  logic axi_reset;
   logic axi_rise_next;
   logic core_reset_to_axi;
   logic axi_reset_to_axi;
@@ -524,7 +523,6 @@ module ldpc_cluster
   register_block u_register_block (
     .axi_clk           (axi_clk),
     .axi_reset_request (axi_reset_to_axi),
-    .axi_reset         (axi_reset),
     .output_hold       (axi_output_hold),
     .core_reset        (core_reset_to_axi),
     .s_axi_awvalid     (s_axi_awvalid),
@@ -558,7 +556,7 @@ module ldpc_cluster
   core_requests u_core_requests (
     .clk              (clk),
     .reset            (core_reset),
-    .axi_reset        (axi_reset),
+    .axi_reset        (axi_reset_to_axi),
     .axi_rise_next    (axi_rise_next),
     .request_toggle   (request_toggle),
     .request_address  (request_address),

@@ -2,7 +2,6 @@
 module register_block (
   input  logic        axi_clk,
   input  logic        axi_reset_request,
-  output logic        axi_reset,
   input  logic        output_hold,
   input  logic        core_reset,
 
@@ -52,6 +51,8 @@ module register_block (
   assign s_axi_rresp = {rresp_error, 1'b0};
 
   // DOMAIN RESET
+  logic axi_reset;
+
   always_ff @(posedge axi_clk) begin
     axi_reset <= axi_reset_request;
   end
