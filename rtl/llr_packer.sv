@@ -59,7 +59,11 @@ module llr_packer (
   logic         stream_has_position;
 
   // WORD ASSEMBLY
+  // Seven gated clocks write disjoint chunks of this register, which lint
+  // reports as multiple drivers.
+  // verilator lint_off MULTIDRIVEN
   logic [223:0] assembly;         // a word never waits in chunk 7
+  // verilator lint_on MULTIDRIVEN
   logic [255:0] pending_word;
   logic         pending_valid;
   logic         pending_last_word;
