@@ -39,6 +39,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # SCAN
+# test_mode bypasses synchronizers and the divider, which all stand at the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has the same scan ports as every level, but no synchronizer or divider for test_mode to bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -316,3 +316,20 @@ $(ENGINE)/final/picture.sha: $(ENGINE)/final/final.odb FORCE
 $(ENGINE)/final/final.png: $(ENGINE)/final/picture.sha
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -5 $(@D)/picture.log; exit 1; }
+
+# SIGN-OFF
+# The bench is the top's, so its files and cases stamp the run too. A failed
+# check that signoff/pending lists leaves the run open and the goal made.
+ENGINE_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ENGINE_DESIGN))
+ENGINE_SIGNOFF := signoff/ldpc_engine.toml signoff/ldpc_engine.limits.toml $(wildcard signoff/pending)
+engine-signoff: $(ENGINE)/signoff/signoff.done
+
+$(ENGINE)/signoff/inputs.sha: $(ENGINE)/final/final.gds $(ENGINE)/final/func/report.done FORCE
+	@flow/common/stamp.sh $@ "$$(signoff --version)" $(ENGINE_SIGNOFF) $(ENGINE_DESIGN) $(ENGINE_RTL) $(ENGINE_BENCH) \
+	  $(shell find tests/cases -type f | sort) $(ENGINE_SDC) rtl/models/*.sv \
+	  $(ENGINE)/synth/synth.v $(ENGINE)/final/final.def $(ENGINE)/final/final.gds
+
+$(ENGINE)/signoff/signoff.done: $(ENGINE)/signoff/inputs.sha
+	@rm -f $@
+	signoff run signoff/ldpc_engine.toml -j 4
+	@touch $@
