@@ -147,8 +147,10 @@ report_checks -through $boundary -path_delay max -group_path_count 20 -fields {i
   > $out/boundary_setup.rpt
 report_checks -through $boundary -path_delay min -group_path_count 20 -fields {input_pins} -digits 1 \
   > $out/boundary_hold.rpt
-set boundary_setup [sta::time_sta_ui [[lindex [find_timing_paths -through $boundary -path_delay max -sort_by_slack] 0] slack]]
-set boundary_hold [sta::time_sta_ui [[lindex [find_timing_paths -through $boundary -path_delay min -sort_by_slack] 0] slack]]
+set worst [lindex [find_timing_paths -through $boundary -path_delay max -sort_by_slack] 0]
+set boundary_setup [sta::time_sta_ui [$worst slack]]
+set worst [lindex [find_timing_paths -through $boundary -path_delay min -sort_by_slack] 0]
+set boundary_hold [sta::time_sta_ui [$worst slack]]
 
 # SUMMARY
 set file [open $out/summary.csv w]
@@ -156,5 +158,6 @@ puts $file "mode,corner,setup_wns,setup_tns,hold_wns,hold_tns,boundary_setup_wns
 puts $file [join [list $::env(MODE) $::env(CORNER) {*}[lmap value \
   [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold] { format %.1f $value }]] ,]
 close $file
-puts [format "Flat timing (%s, %s): setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, across the boundary setup %.1f ps, hold %.1f ps" \
+puts [format "Flat timing (%s, %s): setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps,\
+ across the boundary setup %.1f ps, hold %.1f ps" \
   $::env(MODE) $::env(CORNER) $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold]
