@@ -14,6 +14,24 @@ foreach instance $::env(BLOCK_INSTANCES) {
 }
 read_spef $::env(TOP_SPEF)
 
+# A netlist and parasitics of different routes leave loaded nets without parasitics, so such a net stops the run.
+set out $::env(OUT)
+report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
+set file [open $out/parasitics.rpt]
+set unannotated {}
+foreach line [split [read $file] \n] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated [get_full_name $net]
+  }
+}
+close $file
+if {[llength $unannotated]} {
+  error "[llength $unannotated] loaded nets have no parasitics, such as [lrange $unannotated 0 4]"
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -26,10 +44,8 @@ set_timing_derate -cell_delay -early 0.90 $block_macros
 set_timing_derate -cell_delay -late 1.10 $block_macros
 
 # WHOLE DESIGN
-set out $::env(OUT)
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins} -digits 1 > $out/hold.rpt
-report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
