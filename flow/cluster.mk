@@ -15,20 +15,31 @@ CLUSTER_SYNTH_RTL := $(filter-out $(filter-out %_pkg.sv rtl/clock_gate.sv,$(ENGI
 
 # ENGINE VIEWS
 # box: a stand-in of the first-guess outline with the partition's ports and budgets.
-# abstract: the views that the placed partition writes. They are read as they stand and never made from here,
-# because a rule of the partition run under the top's variables would build it wrongly (make engine-abstract first).
+# abstract: the views that the placed partition writes.
+# routed: the views and the GDS of the routed partition, which the top's clock tree, routing and sign-off need.
+# Partition views are read as they stand and never made from here, because a rule of the partition run under the
+# top's variables would build it wrongly (make engine-abstract or engine-views and engine-gds first).
 CLUSTER_ENGINE_VIEW ?= box
 ifeq ($(CLUSTER_ENGINE_VIEW),abstract)
 CLUSTER_ENGINE_LEF := $(ENGINE)/abstract/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(ENGINE)/abstract/$(ENGINE_TOP)_SS.lib
+CLUSTER_ENGINE_LIB_TYPICAL := $(ENGINE)/abstract/$(ENGINE_TOP)_TT.lib
 CLUSTER_ENGINE_LIB_FAST := $(ENGINE)/abstract/$(ENGINE_TOP)_FF.lib
+CLUSTER_ENGINE_BUILT :=
+else ifeq ($(CLUSTER_ENGINE_VIEW),routed)
+CLUSTER_ENGINE_LEF := $(ENGINE)/views/$(ENGINE_TOP).lef
+CLUSTER_ENGINE_LIB := $(ENGINE)/views/$(ENGINE_TOP)_SS.lib
+CLUSTER_ENGINE_LIB_TYPICAL := $(ENGINE)/views/$(ENGINE_TOP)_TT.lib
+CLUSTER_ENGINE_LIB_FAST := $(ENGINE)/views/$(ENGINE_TOP)_FF.lib
 CLUSTER_ENGINE_BUILT :=
 else
 CLUSTER_ENGINE_LEF := $(CLUSTER)/box/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(CLUSTER)/box/$(ENGINE_TOP).lib
+CLUSTER_ENGINE_LIB_TYPICAL := $(CLUSTER_ENGINE_LIB)
 CLUSTER_ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB)
 CLUSTER_ENGINE_BUILT := $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
 endif
+CLUSTER_ENGINE_GDS := $(ENGINE)/final/final.gds
 CLUSTER_MACRO_LEFS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lef,$(macro))) $(CLUSTER_ENGINE_LEF)
 CLUSTER_MEMORY_LIBS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lib,$(macro)))
 CLUSTER_MACRO_LIBS := $(CLUSTER_MEMORY_LIBS) $(CLUSTER_ENGINE_LIB)
@@ -54,7 +65,7 @@ $(CLUSTER)/%: export ENGINE_LIB := $(CLUSTER_ENGINE_LIB)
 $(CLUSTER)/%: export ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB_FAST)
 
 CLUSTER_COMMON := flow/common/load.tcl flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
-CLUSTER_LATE := flow/cluster/corners.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_FAST)
+CLUSTER_LATE := flow/cluster/corners.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_FAST) $(LAYOUT_HOOK_FILES)
 
 # $(call cluster_stage,NAME,SCRIPT): runs one layout script, with its log in the stage's folder.
 define cluster_stage
@@ -65,7 +76,7 @@ define cluster_stage
 	  echo "cluster $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-route cluster-early floorplan-check
+.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-route cluster-gds cluster-signoff cluster-picture cluster-early floorplan-check
 
 # ENGINE STAND-IN
 $(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib &: flow/cluster/engine_box.tcl
@@ -195,17 +206,18 @@ $(CLUSTER)/groute/groute.odb: $(CLUSTER)/groute/inputs.sha
 cluster-route: $(CLUSTER)/final/final.odb
 
 $(CLUSTER)/final/inputs.sha: $(CLUSTER)/groute/groute.odb FORCE
-	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/route.tcl $(CLUSTER_LATE) $(CLUSTER)/groute/groute.odb
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/route.tcl $(CLUSTER_LATE) $(RCX_RULES) \
+	  $(LAYOUT_HOOK_FILES) $(CLUSTER)/groute/groute.odb
 
 $(CLUSTER)/final/final.odb: export IN := $(CLUSTER)/groute/groute.odb
 $(CLUSTER)/final/final.odb: export OUT := $(CLUSTER)/final
+$(CLUSTER)/final/final.odb: export RCX_RULES := $(RCX_RULES)
 $(CLUSTER)/final/final.odb: $(CLUSTER)/final/inputs.sha
 	$(call cluster_stage,route,flow/cluster/route.tcl)
-	@grep -h "^Route:" $(@D)/route.log
+	@grep -h "^Route:" $(@D)/route.log | tail -2
 
 # ROUTED REPORTS
-# Each mode and corner is timed in a session of its own on extracted parasitics, as sign-off times it. The slow
-# functional session also writes the SPEF.
+# Each mode and corner is timed in a session of its own on extracted parasitics, as sign-off times it.
 CLUSTER_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CLUSTER)/final/$(mode)_$(corner)/report.done))
 
 $(CLUSTER)/final/report.sha: $(CLUSTER)/final/final.odb FORCE
@@ -221,7 +233,6 @@ $(CLUSTER)/final/%/report.done: export SDC = constraints/ldpc_cluster_$(MODE).sd
 $(CLUSTER)/final/%/report.done: export LAYOUT_LIBS = $(call corner_libs,$(CORNER),$(LAYOUT_VTS))
 $(CLUSTER)/final/%/report.done: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) \
   $(if $(filter FF,$(CORNER)),$(CLUSTER_ENGINE_LIB_FAST),$(CLUSTER_ENGINE_LIB))
-$(CLUSTER)/final/func_SS/report.done: export SPEF := $(CLUSTER)/final/final.spef
 $(CLUSTER)/final/%/report.done: $(CLUSTER)/final/report.sha
 	@rm -f $@
 	$(call cluster_stage,report,flow/cluster/signoff_report.tcl)
@@ -229,6 +240,53 @@ $(CLUSTER)/final/%/report.done: $(CLUSTER)/final/report.sha
 	@touch $@
 
 cluster-route: $(CLUSTER_REPORTS)
+
+# GDS
+# The routed DEF takes the kit's cell layouts and the routed engine's GDS, which the four engine instances share.
+# The memories have no layout and stay empty, at both levels.
+cluster-gds: $(CLUSTER)/final/final.gds
+
+$(CLUSTER)/final/gds.sha: $(CLUSTER)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$$(klayout -v) $(GDS_ALLOW_EMPTY)" flow/cluster/stream.py $(LAYOUT_TECH) $(CELL_GDS) \
+	  $(CLUSTER_ENGINE_GDS) $(CLUSTER_ENGINE_LEF) $(CLUSTER)/final/final.def
+
+$(CLUSTER)/final/final.gds: $(CLUSTER)/final/gds.sha
+	@echo "cluster gds"
+	@klayout -zz -r flow/cluster/stream.py -rd def=$(CLUSTER)/final/final.def -rd out=$@ -rd lyt=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS)" -rd layouts="$(CELL_GDS) $(CLUSTER_ENGINE_GDS)" \
+	  -rd empty="$(GDS_ALLOW_EMPTY)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -h "^Stream" $(@D)/gds.log
+
+# SIGN-OFF
+# The whole run, on the engine views that the top was built with. Its verdict is kept beside the stamp.
+cluster-signoff: $(CLUSTER)/signoff/verdict.txt
+
+$(CLUSTER)/signoff/inputs.sha: $(CLUSTER)/final/final.gds $(CLUSTER_REPORTS) FORCE
+	@flow/common/stamp.sh $@ "$$(signoff --version 2>&1 | head -1)" signoff/ldpc_cluster.toml \
+	  signoff/ldpc_cluster.limits.toml $(wildcard signoff/pending) $(CLUSTER_DESIGN) $(CLUSTER_RTL) $(CLUSTER_SDC) \
+	  $(CLUSTER)/synth/synth.v $(CLUSTER)/final/final.def $(CLUSTER)/final/final.gds \
+	  $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) $(CLUSTER_ENGINE_GDS)
+
+$(CLUSTER)/signoff/verdict.txt: $(CLUSTER)/signoff/inputs.sha
+	@rm -f $@
+	@echo "cluster sign-off"
+	@signoff run signoff/ldpc_cluster.toml -D engine_lef=$(CLUSTER_ENGINE_LEF) -D engine_lib=$(CLUSTER_ENGINE_LIB) \
+	  -D engine_lib_typical=$(CLUSTER_ENGINE_LIB_TYPICAL) -D engine_lib_fast=$(CLUSTER_ENGINE_LIB_FAST) \
+	  -D engine_gds=$(CLUSTER_ENGINE_GDS) > $(@D)/signoff.log 2>&1; status=$$?; \
+	  grep -v "^        " $(@D)/signoff.log; tail -1 $(@D)/signoff.log > $@; exit $$status
+
+# PICTURE
+cluster-picture: $(CLUSTER)/final/final.png
+
+$(CLUSTER)/final/picture.sha: $(CLUSTER)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(PICTURE_TOOL)" flow/common/picture.tcl $(CLUSTER)/final/final.def
+
+$(CLUSTER)/final/final.png: export DEF := $(CLUSTER)/final/final.def
+$(CLUSTER)/final/final.png: export PICTURE := $(CLUSTER)/final/final.png
+$(CLUSTER)/final/final.png: export RESOLUTION := 0.25
+$(CLUSTER)/final/final.png: $(CLUSTER)/final/picture.sha
+	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
 
 # FLOORPLAN AND SCAN TARGETS
 # Both placed levels are held to the plan; a level that has not been placed fails the check.

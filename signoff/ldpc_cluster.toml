@@ -5,11 +5,11 @@ design = "designs/ldpc_cluster.json"
 related_clocks = [["clk", "axi_clk", "axi_clk_out"]]
 
 [vars]
-engine_lef = "build/engine/abstract/ldpc_engine.lef"
-engine_lib = "build/engine/abstract/ldpc_engine_SS.lib"
-engine_lib_typical = "build/engine/abstract/ldpc_engine_TT.lib"
-engine_lib_fast = "build/engine/abstract/ldpc_engine_FF.lib"
-engine_gds = "build/engine/final/ldpc_engine.gds"
+engine_lef = "build/engine/views/ldpc_engine.lef"
+engine_lib = "build/engine/views/ldpc_engine_SS.lib"
+engine_lib_typical = "build/engine/views/ldpc_engine_TT.lib"
+engine_lib_fast = "build/engine/views/ldpc_engine_FF.lib"
+engine_gds = "build/engine/final/final.gds"
 
 [files]
 synth = "build/cluster/synth/synth.v"

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Scan paths are repaired with the functional ones, so scan_en is left free.
 unset_case_analysis [get_ports scan_en]
+source $::env(LAYOUT_HOOKS)/repair_settings.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +28,8 @@ proc add_clock_buffer {name master location input} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  # A net may not share its instance's name, or the written netlist holds two objects of one name.
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::hand_built $inst
@@ -251,8 +253,8 @@ foreach iterm $memory_clocks {
 }
 
 # BALANCE
-# The engine's view gives the delay of its own tree, which its pin adds to the top's. Each branch that arrives
-# early gets delay buffers ahead of it until it meets the latest branch.
+# The engine's view gives the delay of its own tree, whose first entry (the sharpest edge) its pin adds to the
+# top's. Each branch that arrives early gets delay buffers ahead of it until it meets the latest branch.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
@@ -261,7 +263,7 @@ estimate_parasitics -placement
 
 set engine_lib [open $::env(ENGINE_LIB)]
 set engine_latency 0.0
-regexp {max_clock_tree_path;.*?values\("([-0-9.]+)"\)} [read $engine_lib] -> engine_latency
+regexp {max_clock_tree_path;[^"]*"([-0-9.]+)} [read $engine_lib] -> engine_latency
 close $engine_lib
 puts [format "Clock tree: engine tree %.1f ps" $engine_latency]
 
@@ -345,7 +347,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [[$block findInst [file dirname $pad]] getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pad] \
-        -buffer_name clock_delay -net_name clock_delay -location [list [microns $x] [microns $y]]
+        -buffer_name clock_delay -net_name clock_delay_out -location [list [microns $x] [microns $y]]
       incr added
     }
   }
@@ -398,11 +400,21 @@ repair_timing -hold -hold_margin $hold_margin
 foreach corner {SS FF} {
   puts [format "Clock tree (shift, %s): hold WNS %.1f ps" $corner [worst_slack -min -corner $corner]]
 }
+
+# FUNCTION MODE AGAIN
+# Hold buffers of both modes can take setup slack, so function mode is repaired once more, without taking out
+# the buffers that hold needs.
+unset_case_analysis [get_ports {rst_n axi_rst_n}]
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 # RESULTS
-unset_case_analysis [get_ports {rst_n axi_rst_n}]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

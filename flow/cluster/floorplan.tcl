@@ -70,8 +70,9 @@ foreach inst $engines {
 
 # SOUTH STRIP MEMORIES
 # The input buffer sits west of the spine with its pins facing east to the feeder, and the burst record east of it
-# facing west to the checker. Both stand on the core's south edge.
-set strip_lane 20.0
+# facing west to the checker. Both stand on the core's south edge. The lane in front of the input buffer takes its
+# 768 pins, the packer's words and the LLR inputs, which crowded the global route at 20 um.
+set strip_lane 30.0
 set input_ram [lindex [instances_of fakeram7_64x256] 0]
 set input_width [microns [[$input_ram getMaster] getWidth]]
 set input_x [snap [expr {$spine_x - $strip_lane - $input_width}] 0.054]

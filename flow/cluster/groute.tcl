@@ -9,6 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
+source $::env(LAYOUT_HOOKS)/repair_settings.tcl
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -24,6 +25,15 @@ read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers of both modes can take setup slack, so function mode is repaired once more.
+unset_case_analysis [get_ports {rst_n axi_rst_n}]
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -35,7 +45,6 @@ puts $route_log
 set overflow unknown
 regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $route_log -> overflow
 
-unset_case_analysis [get_ports {rst_n axi_rst_n}]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

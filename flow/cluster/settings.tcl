@@ -44,6 +44,7 @@ set hold_margin 5
 
 # ROUTING
 set route_adjustment 0.25
+set route_time_limit 3600            ;# s
 
 # Fill matches the threshold implant of the cells beside it, so every size comes in all three.
 set fill_cells {}

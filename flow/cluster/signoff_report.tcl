@@ -4,12 +4,9 @@ read_db $::env(IN)
 set reports $::env(OUT)
 
 # PARASITICS
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-if {[info exists ::env(SPEF)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(SPEF)
-}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/final.spef
+read_spef $reports/final.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
