@@ -26,6 +26,16 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# A posterior memory is narrower than two core straps, and its 1.5 mW dropped
+# 7.7 mV through them, against 5.25 mV for the partition. It gets M5 straps of
+# its own at a closer pitch, joined to the M6 straps above.
+define_pdn_grid -name posterior -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid posterior -layer M5 -width $m5_width -spacing $m5_spacing -pitch $posterior_m5_pitch \
+  -offset $posterior_m5_offset
+add_pdn_connect -grid posterior -layers {M4 M5}
+add_pdn_connect -grid posterior -layers {M5 M6}
+
 pdngen
 
 write_db $::env(OUT)/power.odb

@@ -40,6 +40,8 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+set posterior_m5_pitch 1.08
+set posterior_m5_offset 0.3
 
 # PLACEMENT
 # Cells keep a site free on either side, which spreads the lanes enough that
