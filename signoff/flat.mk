@@ -7,7 +7,7 @@ FLAT_SCENES := func_SS func_FF shift_SS shift_FF
 FLAT_FOLDERS := $(addprefix $(FLAT)/,$(FLAT_SCENES))
 FLAT_SUMMARIES := $(addsuffix /summary.csv,$(FLAT_FOLDERS))
 FLAT_TOP_NETLIST := $(CLUSTER)/final/final.v
-FLAT_TOP_SPEF := $(CLUSTER)/final/final.spef
+FLAT_TOP_SPEF := $(CLUSTER)/final/func_SS/final.spef
 FLAT_BLOCK_NETLIST := $(ENGINE_VIEWS)/$(ENGINE_TOP).v
 FLAT_BLOCK_SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 
