@@ -33,31 +33,45 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
-# Each file fills the frames that it has a cell for. A cell that an earlier file filled keeps that layout, so the
-# kit's cells inside the engine's GDS are not drawn twice.
+# Each file fills the frames that it has a cell for, with that cell's shapes and instances. A child that an earlier
+# file filled is shared, so the kit's cells inside the engine's GDS are not drawn twice, and any other child (the
+# engine's vias and memories) comes in as a copy of its own.
 filled = set()
+
+
+def fill(frame, source, found):
+    children = {}
+    for index in found.each_child_cell():
+        child = source.cell(index)
+        if child.name in filled:
+            children[index] = layout.cell(child.name).cell_index()
+        else:
+            copy = layout.create_cell(layout.unique_cell_name(child.name))
+            copy.copy_tree(child)
+            children[index] = copy.cell_index()
+    for instance in found.each_inst():
+        placement = instance.cell_inst.dup()
+        placement.cell_index = children[instance.cell_index]
+        frame.insert(placement)
+    for index in source.layer_indexes():
+        frame.shapes(layout.layer(source.get_info(index))).insert(found.shapes(index))
+
+
 for path in layout_files:
     source = pya.Layout()
     source.read(path)
+    if abs(source.dbu - layout.dbu) > 1e-12:
+        print(f"Stream: {path} has a unit of {source.dbu} um, not {layout.dbu} um")
+        sys.exit(1)
     for frame in list(layout.each_cell()):
         name = frame.name
-        if frame.cell_index() == top.cell_index() or name in filled:
+        if frame.cell_index() == top.cell_index() or name in filled or not frame.is_empty():
             continue
         found = source.cell(name)
         if found is None:
             continue
-        frame.clear()
-        frame.copy_tree(found)
+        fill(frame, source, found)
         filled.add(name)
-
-# Cells that copy_tree brought in twice under a new name are folded back into the one that was filled.
-for cell in list(layout.each_cell()):
-    base = cell.name.split("$")[0]
-    if "$" in cell.name and base in filled:
-        original = layout.cell(base)
-        for parent in cell.each_parent_inst():
-            parent.inst().cell_index = original.cell_index()
-        cell.delete()
 
 empty_cells = sorted(frame.name for frame in layout.each_cell() if frame.is_empty())
 missing = [name for name in empty_cells if not allow_empty.fullmatch(name)]
