@@ -10,3 +10,6 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include flow/engine/engine.mk
 include flow/cluster.mk
+include signoff/flat.mk
+include signoff/sim.mk
+include ci.mk

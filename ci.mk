@@ -1,0 +1,66 @@
+# LANDING CHECKS
+# Each step runs even if an earlier one failed; the summary line counts them.
+CI_OUT := build/ci
+CI_THREADS := 4
+
+CI_STEPS := \
+  model_tests \
+  model_cases \
+  cluster_bench \
+  engine_bench \
+  engine_place \
+  engine_eqcheck \
+  engine_early \
+  engine_abstract \
+  cluster_place \
+  cluster_early \
+  floorplan_check
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/passed $(CI_OUT)/failed
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo "PASS $$step"; echo $$step >> $(CI_OUT)/passed; \
+	  else \
+	    echo "FAIL $$step (last lines of $(CI_OUT)/$$step.log)"; tail -n 25 $(CI_OUT)/$$step.log; echo $$step >> $(CI_OUT)/failed; \
+	  fi; \
+	done
+	@passed=$$(cat $(CI_OUT)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_OUT)/failed 2>/dev/null | wc -l); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model_tests:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci-model_cases:
+	python3 -m model.gen_cases --check
+
+ci-cluster_bench:
+	signoff run signoff/ldpc_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster
+
+ci-engine_bench:
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine
+
+ci-engine_place:
+	$(MAKE) engine-place THREADS=$(CI_THREADS)
+
+ci-engine_eqcheck:
+	$(MAKE) engine-eqcheck THREADS=$(CI_THREADS)
+
+ci-engine_early:
+	$(MAKE) engine-early THREADS=$(CI_THREADS)
+
+ci-engine_abstract:
+	$(MAKE) engine-abstract THREADS=$(CI_THREADS)
+
+ci-cluster_place:
+	$(MAKE) cluster-place CLUSTER_ENGINE_VIEW=abstract THREADS=$(CI_THREADS)
+
+ci-cluster_early:
+	$(MAKE) cluster-early CLUSTER_ENGINE_VIEW=abstract THREADS=$(CI_THREADS)
+
+ci-floorplan_check:
+	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=abstract THREADS=$(CI_THREADS)
