@@ -81,6 +81,15 @@ takes 1.5 mW. They now have M5 straps of their own at a 1.08 um pitch, joined
 to their M4 supply pins and to the M6 straps, and the worst drop is 0.47%
 (3.29 mV).
 
+Utilisation
+-----------
+
+The routed partition is at 52.2%, short of the plan's 54%. The tree, hold
+buffers and repair added 7% to the placed cell area, where the outline allowed
+15%. An outline of 103.68 x 238.14 um, which would come out near 54%, left 2
+tracks of overflow at global routing with the same settings, so the outline
+stays until the top's floorplan can take a narrower partition.
+
 Sign-off
 --------
 
