@@ -78,6 +78,21 @@ def short():
     return Config(1, True), stream_beats(noisy(8, 0.6, rng))
 
 
+def pass_through():
+    # An offset of 15 clips every check message to 0, so each final posterior
+    # is its clipped LLR. Column p of position p is negative and the others are
+    # zero or positive, which makes whole layers of rows unsatisfied. Column 1
+    # of position 0 is all zero. The last two positions decide no ones, so the
+    # burst is closed before the stream drains.
+    rng = np.random.default_rng(110)
+    llrs = rng.integers(0, 16, (12, COLUMNS, Z))
+    for position in range(10):
+        llrs[position, position % COLUMNS] = -rng.integers(1, 17, Z)
+    llrs[0, 1] = 0
+    llrs[10:] = rng.integers(1, 16, (2, COLUMNS, Z))
+    return Config(15, False), stream_beats(llrs)
+
+
 def early_end():
     # The last stream stays open, so it keeps its newest complete position
     # and only its first position leaves the chain.
@@ -103,7 +118,7 @@ def early_end():
     return Config(1, False), beats
 
 
-CASE_LIST = [workload, gaps, leftover, burst_end, restart, freeze, clean, short, early_end]
+CASE_LIST = [workload, gaps, leftover, burst_end, restart, freeze, clean, short, early_end, pass_through]
 
 
 # FILES

@@ -1080,7 +1080,51 @@ module ldpc_cluster_tb;
     run_case("clean");
     if (counter_words[2] != 0 || monitor.bit_errors != 0)
       fail("bit errors with every LLR at +15");
+
+    // With the offset at 15 every message is 0 and each decision is its LLR's
+    // sign, zero deciding a one. Whole layers of rows are left unsatisfied.
+    load_case("pass_through");
+    if (config_words[0] != 15 || !zero_llr_in_every_lane())
+      fail("case pass_through needs offset 15 and a zero LLR in every lane");
+    for (int beat = 0; beat < decision_count; beat++)
+      if (monitor.expected[beat][63:0] !== sign_decisions(beat))
+        fail($sformatf("case pass_through: decision beat %0d is not the sign of its LLRs", beat));
+    write_register(COMMAND_ADDRESS, CLEAR_COUNTERS);
+    configure();
+    run_stream();
+    check_counters();
+    check_bursts();
+    check_rings();
   endtask
+
+  // LLR of bit i of column j of position p, clipped at -15
+  function automatic int llr_of(input int position, input int column, input int lane);
+    int bit_number;
+    logic [4:0] value;
+    bit_number = 512 * position + 64 * column + lane;
+    value = llr.stimulus[bit_number / 32][5 * (bit_number % 32) +: 5];
+    return $signed(value) < -15 ? -15 : int'($signed(value));
+  endfunction
+
+  function automatic logic [63:0] sign_decisions(input int beat);
+    logic [63:0] bits;
+    for (int lane = 0; lane < 64; lane++)
+      bits[lane] = llr_of(beat / 8, beat % 8, lane) <= 0;
+    return bits;
+  endfunction
+
+  function automatic bit zero_llr_in_every_lane();
+    bit found;
+    for (int lane = 0; lane < 64; lane++) begin
+      found = 1'b0;
+      for (int beat = 0; beat < decision_count; beat++)
+        if (llr_of(beat / 8, beat % 8, lane) == 0)
+          found = 1'b1;
+      if (!found)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic test_registers();
     logic [31:0] read_data;
