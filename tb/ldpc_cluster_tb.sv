@@ -549,6 +549,18 @@ module ldpc_cluster_tb;
     check_bursts();
   endtask
 
+  // Also gives the cycles from the first beat offered to the first decision beat.
+  task automatic run_timed_case(input string name, output int latency);
+    longint offered;
+    load_case(name);
+    configure();
+    offered = cycle + 1;
+    run_stream();
+    latency = int'(monitor.starts[0] - offered);
+    check_counters();
+    check_bursts();
+  endtask
+
   // Plays the loaded case in the background until some positions are decided.
   task automatic start_traffic(input int positions);
     fork
@@ -858,6 +870,13 @@ module ldpc_cluster_tb;
     logic [31:0] wanted;
     logic [63:0] open;
     logic [63:0] value;
+    int reference;
+    int delay;
+
+    // Decision latency of a stream that follows a drained one
+    run_case("short");
+    write_register(COMMAND_ADDRESS, CLEAR_COUNTERS);
+    run_timed_case("short", reference);
 
     // Core reset in mid-traffic while a burst is open, with a core read in
     // the first cycle after it. Beats without llr_first are offered through
@@ -939,9 +958,25 @@ module ldpc_cluster_tb;
       wait_cycles(SETTLE_CYCLES);
     end
 
-    // A fresh stream decodes as the model does
-    run_case("short");
+    // A core reset while a stream is fed, then the stream again. It decodes
+    // as the model does, and as soon as after a drained stream, because the
+    // reset empties the chain.
+    load_case("short");
+    fork
+      llr.play(0, beat_count);
+    join_none
+    while (llr.sent < 64)
+      wait_cycles(1);
+    stop_traffic();
+    monitor.expect_nothing();
+    core_reset_for(RESET_CYCLES);
+    wait_cycles(SETTLE_CYCLES);
+    run_timed_case("short", delay);
     check_rings();
+    $display("NOTE first decision %0d cycles after the first beat, %0d after a drained stream", delay, reference);
+    if (delay != reference)
+      fail($sformatf("first decision %0d cycles after the first beat following a core reset, %0d after a drained stream",
+                     delay, reference));
   endtask
 
   task automatic test_axi_reset();
