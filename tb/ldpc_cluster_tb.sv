@@ -833,11 +833,56 @@ module ldpc_cluster_tb;
     write_register(CONTROL_ADDRESS, 32'd0);
     monitor.load({"tests/cases/", case_name}, decision_count);
     llr.sent = 0;
-    run_stream();
+    play_with_ring_reads();
     counter_words[4] = '0;
     check_counters();
     check_bursts();
     check_full_rings(decision_count / 8);
+
+    // The same pass one cycle later, so that the steps take the other phase
+    // of axi_clk
+    write_register(COMMAND_ADDRESS, CLEAR_COUNTERS);
+    monitor.load({"tests/cases/", case_name}, decision_count);
+    llr.sent = 0;
+    wait_cycles(1);
+    play_with_ring_reads();
+    check_counters();
+    check_bursts();
+  endtask
+
+  // Plays the loaded case at full rate and reads entry 8 of each engine's
+  // ring at every even cycle of the step in turn, so that some read meets
+  // the ring's write. Every read must give the entry of position 8.
+  task automatic play_with_ring_reads();
+    fork
+      llr.play(0, beat_count);
+      sweep_ring_reads(8);
+    join
+    wait_for_decisions();
+  endtask
+
+  task automatic sweep_ring_reads(input int entry);
+    logic [31:0] first;
+    logic [31:0] value;
+    longint step_base;
+    while (monitor.positions <= entry)
+      wait_cycles(1);
+    step_base = monitor.starts[0];
+    for (int k = 0; k < ENGINES; k++) begin
+      read_register(engine_ring_address(k, entry), first);
+      if (first[15:0] !== 16'(entry))
+        fail($sformatf("engine %0d ring entry %0d reads %08h", k, entry, first));
+      for (int phase = 0; phase < 32; phase += 2) begin
+        while ((cycle - step_base) % 32 != longint'(phase))
+          wait_cycles(1);
+        read_register(engine_ring_address(k, entry), value);
+        if (value !== first)
+          fail($sformatf("engine %0d ring entry %0d reads %08h at cycle %0d of the step, before that %08h", k,
+                         entry, value, phase, first));
+      end
+    end
+    if (llr.sent >= beat_count)
+      fail("the ring reads outlasted the stream");
   endtask
 
   task automatic check_full_rings(input int positions);
