@@ -105,7 +105,24 @@ reason = "Both resets come from outside pins with no clock, and each reaches onl
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement."
+reason = "Scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement. Each top chain runs through an engine chain, so the engines' scan inputs, tied low in the RTL, carry the chains, which the engines read only while scan_en is high."
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]",
+  "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+  "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+  "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "Registers are addressed by 32-bit word, and every writable bit lies in byte 0, so the byte offset, the upper write data and their strobes are not read."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "Every response is OKAY (00) or SLVERR (10), so bit 0 of each response is always 0."
