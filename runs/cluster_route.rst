@@ -1,0 +1,126 @@
+Cluster top: clock tree, routing and GDS
+========================================
+
+The first runs of ``ldpc_cluster`` through the clock tree, global and detailed
+routing, fill and GDS, on the committed RTL and the views and GDS of the routed
+engine partition (``CLUSTER_ENGINE_VIEW=routed``). The engine's SS view gives
+its own clock tree as 191 ps (``max_clock_tree_path`` at the sharpest edge).
+
+Results
+-------
+
+Figures are for function mode, from the flow's own reports: estimated wires up
+to global routing, and parasitics extracted from the routed layout after it.
+Sign-off's run on the same layout follows in the last column.
+
+================  =========  ==========  ==========  =========  ===============
+Figure            Placed     Clock tree  Global      Routed     Sign-off
+                                         route
+================  =========  ==========  ==========  =========  ===============
+Setup WNS (SS)    +71.5 ps   +60.2 ps    +37.5 ps    +49.2 ps   +52.2 ps
+Setup TNS (SS)    0          0           0           0          0
+Hold WNS (SS)     ideal      +26.2 ps    +26.8 ps    +17.0 ps   +19.2 ps
+Hold WNS (FF)     ideal                  +12.3 ps    +6.6 ps    +8.4 ps
+Overflow          0                      0
+Router markers                                       0          0
+Cells             20,941                             25,637     25,637
+================  =========  ==========  ==========  =========  ===============
+
+Shift mode meets setup by 5.6 ns and hold by the same margins as function
+mode. The die is 296.352 x 543.510 um, utilisation is 67.6% (cells, taps and
+the six macros over the core), and 1.6% of the cells are SLVT. The stages take
+about 20 s each and detailed routing about a minute.
+
+Clock tree
+----------
+
+The flow places the trunk and the H itself. The clock leaves the northwest pin
+on an M6 wire along the die's north edge, above ``u_engine1``, where no cell
+fits, to a first buffer at the top of the spine, and runs down the spine to the
+root at the channel. Two arms of one buffer each reach the height of the engine
+pins, where a BUFx24 tap beside each pin drives it. Each region (north spine,
+south spine and the south strip, reached by one more buffer) has a tap for its
+registers and one for its clock gates, and the tree builder adds the trees below
+the taps. Trunk buffers stand 150 um apart: on M5 at SS that spacing reached the
+H nodes in 286 ps, against 348 ps at 60 um.
+
+Branches are then padded with delay buffers to the latest one, the engines
+counted with their own 191 ps. Padding each clock gate apart was needed because
+the builder leaves gated branches up to 190 ps later than the registers beside
+them. After routing, at SS:
+
+=========================  =======================================
+Point                      Late arrival
+=========================  =======================================
+Engine clock pins          345 to 357 ps (port registers +191 ps)
+clk registers              513 to 546 ps (median 534 ps)
+axi_clk registers          541 to 544 ps
+Divider register           227 ps, at the root by design
+Link stations              527 to 546 ps
+=========================  =======================================
+
+Sign-off reads a latency of 511 ps and a clock-pin slew of 49 ps at TT, and
+every port register lies within 17 ps of the mean.
+
+The divider, its output inverter, the clock buffer and the clock mux start at
+the root. The way from the divider to the mux sets the latest branch, so its
+cells are LVT and one size up, which took the AXI branch from 644 to 585 ps on
+estimated wires.
+
+Hold
+----
+
+The engine's first view came from its placement, with no tree, and a pattern
+that read the first figure of a table as a scalar took the routed view's tree as
+1 ps. With the engine pins balanced against the top's registers, the engine's
+port registers came 191 ps late, and the routed top had 40,585 cells. Counting
+the engine's tree brought it to 30,140, nearly all of the difference hold
+buffers. The routed top now has 5,801 hold buffers, about twice the plan's
+3,000. The largest groups end on station 0's data inputs (570 chains), station
+2's (403) and the AXI registers (337), whose branches are balanced at SS and
+differ by more at FF. Shift mode gets a hold pass of its own in every stage,
+because in shift the AXI registers take clk through the mux ahead of the core
+registers.
+
+Routing
+-------
+
+The first global route with hold repair overflowed by 7 on the lane in front of
+the input buffer, whose 768 pins face east::
+
+   Total          9979733       1039757           10.42%             3 /  0 /  7
+   [INFO GRT-9011] Tightest area (95.8, 17.1) (98.0, 19.4) um: 107% of what
+   detailed routing can fill
+
+Widening that lane from 20 to 30 um gave an overflow of 0. Detailed routing
+then closes with no marker, and sign-off's router check, opens, shorts and the
+M7 top layer pass. Repair runs once more on extracted wires in both modes, and
+decap and filler cells fill every row after it, with a last detailed route.
+
+The GDS takes the kit's cell layouts and the engine's GDS once for all four
+instances, and the memories stay empty. Sign-off's DRC passes on 330 of the
+die's 1,650 windows (227,673 markers lie in the 15 rules that stock blocks also
+break), and its LVS traces every pin and port, the engines' to their pins.
+
+Two flow faults were found on the way. Hand-built clock nets that shared their
+driver's instance name lost their parasitics in sign-off's netlist, and now end
+in ``_out``. The first GDS folded the engine's copies of kit cells into the
+top's and lost their instances, so the engine no longer matched its own GDS.
+Each cell layout now keeps its own hierarchy, sharing only kit cells, and the
+engine cell draws exactly the shapes of the engine's GDS.
+
+Power and IR drop
+-----------------
+
+Sign-off's workload gives 17.8 mW for the top (10.7 mW of it in the macros,
+the engines as their Liberty states), and a static drop of 0.55% on VDD and
+0.54% on VSS against the top's 2.25% share.
+
+Not checked
+-----------
+
+- Timing uses the engine's views, not flat timing across both levels.
+- The IR drop is fed over all the M9 supply pins, not from the bump array of
+  the specification.
+- Gate-level simulation, the bench checks and the levels check wait for the
+  whole sign-off run, which needs a whole run of the engine on the same GDS.
