@@ -93,23 +93,32 @@ stays until the top's floorplan can take a narrower partition.
 Sign-off
 --------
 
-The whole run on the routed partition (``make engine-signoff``) took 23
-minutes with four cores and ended in SIGNOFF FAIL, with 23 checks passed.
-Every layout, timing and deck check passed::
+The first whole run on the routed partition (``make engine-signoff``) took 23
+minutes with four cores and ended in SIGNOFF FAIL, with 23 checks passed. One
+case of the top's bench (clean) failed on the RTL and on the routed netlist
+while that bench was being finished, and so did the mutants, which need a
+clean bench.
 
-   PASS  slack        36 of 36 items passed, 557 s
-   PASS  clocks       10 of 10 items passed, 1016 s
-   PASS  ir           2 of 2 items passed, 1049 s
-   PASS  drc          3 of 3 items passed, 1366 s
-   figures: ... power_mw=76.374 period_ns=1 setup_slack_ns=0.057798 hold_slack_ns=0.006619
+The second whole run, on the same layout and on the bench's files as they
+stood an hour later, ahead of their commit, ended in SIGNOFF OPEN with 26
+checks passed, among them every layout, timing and deck check, the bench,
+gate-level simulation, coverage and mutants::
 
-The failures are all outside the layout, and stand in the pending list:
+   PASS  slack        36 of 36 items passed, 338 s
+   PASS  bench        14 of 14 items passed, 856 s
+   PASS  clocks       10 of 10 items passed, 954 s
+   PASS  ir           2 of 2 items passed, 1123 s
+   PASS  gatesim      22 of 22 items passed, 1270 s
+   PASS  drc          3 of 3 items passed, 1459 s
+   PASS  mutants      2 of 2 items passed, 1500 s
+   SIGNOFF OPEN ldpc_engine (not signed off): 26 passed; open: rtl, record; ...
 
-- bench and gatesim: one case of the top's bench (clean) failed on the RTL
-  and on the routed netlist, while that bench was being finished. mutants
-  could not start for the same reason.
+Two items stand in the pending list:
+
 - rtl: the check's reader refuses the hierarchical names that the lane-sum
-  assertion in ``lane_array.sv`` uses.
+  assertion in ``lane_array.sv`` uses, so the routed netlist is not compared
+  with the RTL there. equiv, which compares it with the synthesised netlist,
+  passes.
 - record: ``runs/signoff.csv`` has no row for the partition yet.
 
 The clock arrival is the mean at SS; the latest register is at 222 ps with
