@@ -6,6 +6,7 @@ module check_lane (
   input  logic       delay_clk,
   input  logic       write_clk,
   input  logic       outgoing_clk,
+  input  logic       rst_n,                  // bound assertions only
 
   input  logic [3:0] offset,
 
@@ -159,5 +160,19 @@ module check_lane (
   always_ff @(posedge outgoing_clk) begin
     outgoing <= posterior_next;
   end
+
+  // ARITHMETIC BOUNDS
+  // Clipping every message to 12 keeps |P| within 63, so neither sum may wrap or reach -64.
+  int q_sum;
+  int posterior_sum;
+
+  assign q_sum = int'($signed(posterior)) + (old_negative ? int'(old_magnitude) : -int'(old_magnitude));
+  assign posterior_sum = int'($signed(q_delayed[7])) + (new_negative ? -int'(new_magnitude) : int'(new_magnitude));
+
+  q_bound: assert property (@(posedge q_clk) disable iff (rst_n !== 1'b1 || q_flagged !== 1'b0)
+    q_sum <= 63 && q_sum >= -63);
+
+  posterior_bound: assert property (@(posedge write_clk) disable iff (rst_n !== 1'b1 || write_flagged !== 1'b0 || write_incoming !== 1'b0)
+    posterior_sum <= 63 && posterior_sum >= -63);
 
 endmodule

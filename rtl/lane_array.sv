@@ -105,6 +105,7 @@ module lane_array #(
       .delay_clk         (delay_clk),
       .write_clk         (write_clk),
       .outgoing_clk      (outgoing_clk),
+      .rst_n             (rst_n),
       .offset            (offset),
       .posterior         (lane_posterior),
       .record_signs      (record_signs[lane]),
@@ -125,19 +126,6 @@ module lane_array #(
       .row_parity        (row_parity[lane])
     );
 
-    // ARITHMETIC BOUNDS
-    // Clipping every message to 12 keeps |P| within 63, so neither sum may wrap or reach -64.
-    int q_sum;
-    int posterior_sum;
-
-    assign q_sum = int'($signed(lane_posterior)) + (u_lane.old_negative ? int'(u_lane.old_magnitude) : -int'(u_lane.old_magnitude));
-    assign posterior_sum = int'($signed(u_lane.q_delayed[7])) + (u_lane.new_negative ? -int'(u_lane.new_magnitude) : int'(u_lane.new_magnitude));
-
-    q_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || q_load !== 1'b1 || q_flagged !== 1'b0)
-      q_sum <= 63 && q_sum >= -63);
-
-    posterior_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || write_load !== 1'b1 || write_flagged !== 1'b0 || write_incoming !== 1'b0)
-      posterior_sum <= 63 && posterior_sum >= -63);
   end
 
 endmodule
