@@ -1,4 +1,4 @@
-// Two-stage reset synchronizer that scan bypasses in test mode.
+// Two-stage reset synchronizer with one register after it, bypassed by scan in test mode.
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
@@ -9,12 +9,14 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic held;                                // register after the synchronizer
   logic reset_pin;
   logic test_mode_n;
 
   always_ff @(posedge clk) begin
     stage1 <= ~reset_n;
     stage2 <= stage1;
+    held <= stage2;
   end
 
   // BYPASS
@@ -32,7 +34,7 @@ module reset_sync (
   AO22x2_ASAP7_75t_R u_reset_select (
     .A1 (reset_pin),
     .A2 (test_mode),
-    .B1 (stage2),
+    .B1 (held),
     .B2 (test_mode_n),
     .Y  (reset)
   );
@@ -40,7 +42,7 @@ module reset_sync (
   AO22x2_ASAP7_75t_R u_next_select (
     .A1 (reset_pin),
     .A2 (test_mode),
-    .B1 (stage1),
+    .B1 (stage2),
     .B2 (test_mode_n),
     .Y  (reset_next)
   );
