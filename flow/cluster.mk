@@ -300,4 +300,5 @@ floorplan-check:
 # The engine's views are those that the top was placed with.
 cluster-early: $(CLUSTER)/place/check.done
 	signoff run signoff/ldpc_cluster.toml --early $(CLUSTER)/place/place.def \
-	  -D engine_lef=$(CLUSTER_ENGINE_LEF) -D engine_lib=$(CLUSTER_ENGINE_LIB)
+	  -D engine_lef=$(CLUSTER_ENGINE_LEF) -D engine_lib=$(CLUSTER_ENGINE_LIB) \
+	  -D engine_lib_typical=$(CLUSTER_ENGINE_LIB_TYPICAL) -D engine_lib_fast=$(CLUSTER_ENGINE_LIB_FAST)
