@@ -177,6 +177,21 @@ A beat is taken at a rising edge of clk where ``llr_valid`` and
 ``llr_ready`` is a register output and never depends on ``llr_valid`` in the
 same cycle. Idle cycles may fall anywhere and have no effect.
 
+Let b be the number that the next beat of the stream would have within its
+position (0 to 15). Beat b completes a 256-bit word of the input buffer when
+(5b mod 8) >= 3, so beats with b mod 8 equal to 0, 2 or 5 complete none.
+After each clk edge ``llr_ready`` is high exactly when the core is out of
+reset and at least one of these holds:
+
+- the next beat completes no word,
+- the packer's word register is empty after the edge,
+- the word in it is sent to the buffer in the cycle before the edge.
+
+A word is sent to the buffer in a cycle in which the feeder does not read the
+buffer and fewer than 6 positions are held complete and not yet fully read. A
+beat with ``llr_first`` is beat 0 of a new position, but ``llr_ready`` is
+computed from the old stream's b and may hold it back for a cycle.
+
 LLR i of a beat is ``llr_data[5i+4:5i]``, two's complement, positive for a
 bit of 0. A position is 16 beats, and beat b holds coded bits 32b to 32b+31.
 Coded bit j belongs to column j div 64, variable j mod 64. The value -16 is
@@ -221,8 +236,9 @@ Decision stream
 ``dec_valid`` is high for exactly 8 cycles per position, and the receiver
 must take the beat in every such cycle. Beat j of a position is column j,
 and bit i of ``dec_data`` is 1 when variable i of that column is decided as a
-one, which is when its final posterior is negative or zero. ``dec_last`` is high with the 8th beat of a
-stream's last complete position. While ``dec_valid`` is low,
+one, which is when its final posterior P <= 0. A posterior of zero therefore
+decides a one. ``dec_last`` is high with the 8th beat of a stream's last
+complete position. While ``dec_valid`` is low,
 ``dec_data`` and ``dec_last`` are 0.
 
 The beats of one position are not in consecutive cycles. They follow the
@@ -233,7 +249,10 @@ positions of different streams leave in stream order.
 
 A stream's last position leaves after the cluster has inserted the
 known-zero positions that push it out of engine 3, so it needs no further
-input.
+input. The one exception is a new stream that starts and then pauses. The
+insertion stops once the new stream's first position is released, after at
+least two known-zero positions, so the old stream's last positions then wait
+in the chain with it until more input arrives or the new stream ends.
 
 AXI4-Lite
 =========
@@ -258,6 +277,14 @@ of ``axi_clk_out``.
   answers within 4 axi_clk cycles of the start of service, and a core
   address within 16. Every request is therefore answered within 20 axi_clk
   cycles of being taken.
+
+Every output of the slave changes only at a rising edge of ``axi_clk_out``
+and meets the 1.0 ns output delay counted from that edge. The ready and valid
+outputs are also gated by a clk register, the output hold, which holds them
+low through an AXI reset. The output hold changes at a clk edge where
+``axi_clk_out`` rises, or while both resets keep ``axi_clk_out`` stopped, so
+the master sees each change a whole axi_clk period before its next sampling
+edge.
 
 Registers
 =========
@@ -293,7 +320,8 @@ addresses are served by the clk domain through one request at a time.
      - COMMAND
      - WO, core
      -
-     - [0] freeze, [1] re-arm, [2] clear counters, reading 0
+     - [0] freeze, [1] re-arm, [2] clear counters. A read returns 0 with
+       OKAY and acts on nothing.
    * - 0x0010
      - STATUS
      - RO, core
@@ -466,7 +494,9 @@ Requests that meet
    * - Two core requests pending (a read and a write)
      - served one at a time, in the order in which they start
    * - Ring read and ring write in the same engine cycle
-     - the read returns the new entry when both are for the same entry
+     - the read takes the port and the write waits one cycle. The read is
+       still answered exactly 3 cycles after the request, with the new entry
+       when both are for the same entry.
    * - Burst entry read while it is rewritten
      - the whole entry as before or as after, order free
    * - LO and HI reads of one entry with a rewrite between them
@@ -514,10 +544,10 @@ asserted together.
        ``axi_clk_out`` run on.
      - The decoder, counters and rings.
    * - During the reset
-     - ``llr_ready`` is low from at most 3 cycles after ``rst_n`` falls, and
-       ``dec_valid`` and ``dec_last`` are low. Core addresses answer SLVERR
-       (a HI read found in the snapshot aside), and local registers answer
-       normally.
+     - ``llr_ready`` is low from at most 3 cycles after ``rst_n`` falls,
+       and ``dec_valid`` and ``dec_last`` from at most 4. Core addresses
+       answer SLVERR (a HI read found in the snapshot aside), and local
+       registers answer normally.
      - Every s_axi ready and valid output is low from at most 8 clk cycles
        after ``axi_rst_n`` falls. The decoder runs with the reset values of
        OFFSET and CONTROL.
@@ -559,7 +589,8 @@ the partition.
    * - rst_n
      - in
      - 1
-     - synchronous reset, active low, from a station register
+     - synchronous reset, active low, from a station register. The
+       partition registers it at the port and acts on it one cycle later.
    * - hin_valid
      - in
      - 1
@@ -603,7 +634,7 @@ the partition.
    * - cfg_ring_valid
      - out
      - 1
-     - one-cycle response, 3 cycles after the request
+     - one-cycle response, exactly 3 cycles after the request
    * - cfg_ring_data
      - out
      - 32
@@ -755,6 +786,11 @@ The header describes the position whose posteriors the hand-off carries.
      - last complete position of its stream
    * - 223 : 210
      - zero
+
+Link 0, from the feeder, carries only 384 bits through its station. At
+engine 0's input, bits 511:448 are zero and plane 5 is a copy of plane 4,
+which every value that the feeder sends allows. Link 4 carries only the 64
+decisions and the header to the decision path.
 
 The records in a hand-off are those of the rows of the receiver's newest
 position in the same step, from the sender's own pass over them. The feeder's
