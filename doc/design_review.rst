@@ -5,10 +5,11 @@ Design review
 The plan was reviewed against the requirements by engineers who had no part in
 it. Each finding below came with a concrete failing case, and the plan was
 fixed before the RTL. Findings R1 to R15 are from the review of the plan, S1 to
-S6 from the second review of the refined design, and A1 to A4 were found while
-the specification was written. Bench runs are named by their test, model
-tests are under model/tests, and timing checks are named by the sign-off
-check.
+S6 from the second review of the refined design, A1 to A4 were found while
+the specification was written, and B1 to B6 while the design was built.
+Bench runs are named by their test, model tests are under model/tests,
+timing checks are named by the sign-off check, and runs by their record. Each
+fix states whether the finding is fixed or open.
 
 .. list-table::
    :header-rows: 1
@@ -24,181 +25,245 @@ check.
        message of +12 gives Q = -2 and an odd row with no bit wrong, and one
        leftover wrong bit makes three positions fail.
      - serious
-     - A position fails on bit errors only. The unsatisfied count comes from
-       the signs of the updated posteriors.
+     - Fixed. A position fails on bit errors only. The unsatisfied count comes
+       from the signs of the updated posteriors.
      - leftover (one error, one closed burst of length 1), model/tests
    * - R2
      - With a FIFO write order, incoming posterior groups had nowhere to wait
-       before their first touch, and records timed from the sender's next
-       step arrived late when the input paused.
+       before their first touch, and records timed from the sender's next step
+       arrived late when the input paused.
      - serious
-     - Each B2 write slot writes the incoming group of its column. The
+     - Fixed. Each B2 write slot writes the incoming group of its column. The
        hand-off runs on a fixed timetable from the releasing step.
      - model/tests (arrival against first touch), gaps, link assertions in
        every run
    * - R3
-     - Q can reach -64 in 7 bits, so the record needed 25 bits, and the
-       -64/+63 asymmetry breaks all-zero testing.
+     - Q can reach -64 in 7 bits, so the record needed 25 bits, and the -64/+63
+       asymmetry breaks all-zero testing.
      - minor
-     - Superseded by S1. With R' clipped to 12 no value leaves +/-63 and the
-       record is 19 bits.
+     - Fixed by S1. With R' clipped to 12 no value leaves +/-63 and the record
+       is 19 bits.
      - model/tests (inputs at the negative limit), clean
    * - R4
-     - A burst that never ended was never recorded, since entries were
-       written at the end only.
+     - A burst that never ended was never recorded, since entries were written
+       at the end only.
      - minor
-     - The entry is written at the first position and rewritten at the end
-       or when a field saturates.
+     - Fixed. The entry is written at the first position and rewritten at the
+       end or when a field saturates.
      - burst_end
    * - R5
      - 256 positions wrap every 8.2 us, faster than software can read the
        rings.
      - minor
-     - The four rings freeze together on the first failure or on a command,
-       with the frozen index.
+     - Fixed. The four rings freeze together on the first failure or on a
+       command, with the frozen index.
      - freeze
    * - R6
-     - The divided clock had no pin, so a master on the other phase met the
-       1.0 ns budget with 0 ps left, and the unreset divider stayed unknown.
+     - The divided clock had no pin, so a master on the other phase met the 1.0
+       ns budget with 0 ps left, and the unreset divider stayed unknown.
      - serious
-     - axi_clk is forwarded on ``axi_clk_out`` and the AXI delays count from
-       it. The AXI reset clears the divider.
+     - Fixed. axi_clk is forwarded on ``axi_clk_out`` and the AXI delays count
+       from it. The AXI reset clears the divider.
      - axi_reset, four-state simulation, flat timing
    * - R7
-     - A counter gated by the LLR handshake sees no edge while ``llr_ready``
-       is held low in reset and keeps its power-up value.
+     - A counter gated by the LLR handshake sees no edge while ``llr_ready`` is
+       held low in reset and keeps its power-up value.
      - serious
-     - Every clock-gate enable is ORed with its domain's reset, and the reset
-       lengths count the gate cycle.
+     - Fixed. Every clock-gate enable is ORed with its domain's reset, and the
+       reset lengths count the gate cycle.
      - core_reset, axi_reset, gate-level runs from all ones
    * - R8
-     - AXI-domain counters sampled clk strobes on alternate edges and
-       counted every failure or none, by divider phase. A one-cycle AXI
-       request lasted two clk cycles and acted twice.
+     - AXI-domain counters sampled clk strobes on alternate edges and counted
+       every failure or none, by divider phase. A one-cycle AXI request lasted
+       two clk cycles and acted twice.
      - serious
-     - Counters stay in the clk domain and AXI reads held copies. Requests
-       cross as toggles.
+     - Fixed. Counters stay in the clk domain and AXI reads held copies.
+       Requests cross as toggles.
      - axi_reset (release on odd and even cycles), registers
    * - R9
      - ``llr_first`` stranded the positions resident in the chain, or passed
        them on half decoded as a false burst.
      - serious
-     - Known-zero positions terminate one stream and start the next, and a
-       flush follows ``llr_last``.
+     - Fixed. Known-zero positions terminate one stream and start the next, and
+       a flush follows ``llr_last``.
      - restart
    * - R10
      - A core reset in mid-read cleared the stations and RVALID never rose.
        After an AXI reset a late response answered the next read.
      - serious
-     - One outstanding core request with a tag, SLVERR during the core reset,
-       mismatched responses dropped.
+     - Fixed. One outstanding core request with a tag, SLVERR during the core
+       reset, mismatched responses dropped.
      - core_reset, axi_reset, both_resets
    * - R11
-     - A divider at the end of the south branch put axi_clk flops near
-       750 ps, over the 600 ps limit and 200 ps late on timed crossings.
+     - A divider at the end of the south branch put axi_clk flops near 750 ps,
+       over the 600 ps limit and 200 ps late on timed crossings.
      - serious
-     - Divider and shift mux on a tap near the H root, axi_clk leaves
+     - Fixed. Divider and shift mux on a tap near the H root, axi_clk leaves
        balanced to 550 ps.
      - flat timing, slack, clocks
    * - R12
-     - The budget table gave 52,000 as the partition ceiling, but the size
-       bar is 1.5 times the locked setting, and the plan's own inventory came
-       to about 32,000 cells.
+     - The budget table gave 52,000 as the partition ceiling, but the size bar
+       is 1.5 times the locked setting, and the plan's own inventory came to
+       about 32,000 cells.
      - serious
-     - The table gives the locked setting (twice the plan) and the bar
-       apart. Q waits in a fixed 9-stage delay line with no read mux.
+     - Fixed. The table gives the locked setting (twice the plan) and the bar
+       apart. Q waits in a fixed 9-stage delay line with no read mux. The first
+       synthesis gave 37,114 cells, still within the locked 52,000, and the
+       specification's Size section gives the cause.
      - first synthesis, design and size checks
    * - R13
      - The e1 to e2 hop and the feeder and decision ends are short, so about
        1,500 bits missed hold by 24 to 44 ps at 60 ps skew.
      - minor
-     - Station-to-port-register skew within 20 ps, and about 3,000 hold
-       cells in the top's estimate.
-     - flat timing (hold at SS and FF, table per instance)
+     - Fixed. Station-to-port-register skew within 20 ps, and about 3,000 hold
+       cells in the top's estimate. Flat hold is met at SS and FF, with 5,801
+       hold buffers in the routed top.
+     - flat timing (hold at SS and FF, table per instance), run records
+       *Cluster top: clock tree, routing and GDS* and *Flat timing of both
+       levels: first run*
    * - R14
-     - Hold buffers, shift-mode hold, taps, tree and repair add about
-       650 um2, so an outline set at 54% from synthesis ends near 58%.
+     - Hold buffers, shift-mode hold, taps, tree and repair add about 650 um2,
+       so an outline set at 54% from synthesis ends near 58%.
      - minor
-     - 54% is the routed utilisation and the outline is sized for the
-       growth (90 x 238 um first).
-     - floorplan check in CI, utilisation of the routed partition
+     - Fixed. 54% is the routed utilisation and the outline is sized for the
+       growth (90 x 238 um first, 106.92 x 238.14 um as built). The routed
+       partition is at 52.2%.
+     - floorplan check in CI, run record *Engine partition: first routed
+       layout*
    * - R15
      - A shift mux on a late branch left AXI flops about 120 ps late against
        chain neighbours stitched by location.
      - minor
-     - The mux shares the divider's early tap.
+     - Fixed. The mux shares the divider's early tap.
      - slack (shift-mode hold at FF)
    * - S1
-     - A posterior saturated at +63 minus a full-size message is no longer
-       the sum of the other messages, so a correct bit can flip.
+     - A posterior saturated at +63 minus a full-size message is no longer the
+       sum of the other messages, so a correct bit can flip.
      - serious
-     - R' is clipped to 12, which bounds \|P\| at 63 exactly. No saturation
-       logic remains.
+     - Fixed. R' is clipped to 12, which bounds \|P\| at 63 exactly. No
+       saturation logic remains.
      - model/tests, assertion on every write-back in every run
    * - S2
      - With delays counted from the pin, a 550 ps clock tree leaves the
        decision outputs 0 ps and ``llr_ready`` 50 ps of the cycle for
        clock-to-output and wire.
      - serious
-     - LLR and decision delays count from the mean clock arrival at the port
-       registers. The neighbours' clocks are balanced to that arrival.
+     - Handled. LLR and decision delays count from the mean clock arrival at
+       the port registers (``at_mean_arrival``). The integration notes ask for
+       the neighbours' clocks to be balanced to that arrival.
      - slack, clocks (port registers), integration notes
    * - S3
-     - With axi_clk stopped for the whole AXI reset, the domain's
-       synchronous reset saw no edge and stale ready and valid outputs
-       could take a transfer as the clock came back.
+     - With axi_clk stopped for the whole AXI reset, the domain's synchronous
+       reset saw no edge and stale ready and valid outputs could take a
+       transfer as the clock came back.
      - serious
-     - The divider is cleared only at the start of the reset, and every
+     - Fixed. The divider is cleared only at the start of the reset, and every
        ready and valid is held low during it.
      - axi_reset, both_resets
    * - S4
-     - A reset of one side cleared its toggle while the other side's copy
-       held the old value, and the mismatch issued a false request.
+     - A reset of one side cleared its toggle while the other side's copy held
+       the old value, and the mismatch issued a false request.
      - serious
-     - While either domain is in reset, each receiving copy follows its
+     - Fixed. While either domain is in reset, each receiving copy follows its
        toggle without acting.
      - both_resets (each reset in each cycle of a command write)
    * - S5
      - The checker skips flagged positions, so a burst open at a stream's end
        ran on into the next stream's first failure.
      - minor
-     - The first flagged position after a real one ends any open burst.
+     - Fixed. The first flagged position after a real one ends any open burst.
      - burst_end
    * - S6
      - A reset asserted asynchronously into a running domain reached its
        synchronous-reset flops in different cycles, so a handshake could be
        half cleared.
      - serious
-     - Both resets are asserted and released through the synchronizers.
+     - Fixed. Both edges of every reset pass the synchronizers.
      - core_reset, axi_reset, both_resets (reset start in every cycle)
    * - A1
      - A flush of 8 known-zero positions leaves the last four positions of a
-       stream in the chain when the input runs dry. A position sent in
-       feeder step f leaves engine 3 in step f + 12.
+       stream in the chain when the input runs dry. A position sent in feeder
+       step f leaves engine 3 in step f + 12.
      - serious
-     - The flush is 12 positions, or stops after at least 2 when a new stream
-       is ready.
+     - Fixed. The flush is 12 positions, or stops after at least 2 when a new
+       stream is ready.
      - every run waits for all decisions of its case, leftover, clean
    * - A2
      - A stream cut short by ``llr_first`` had its last position already sent
-       without the last flag, or not, depending on buffer fill, so
-       ``dec_last`` was not predictable.
+       without the last flag, or not, depending on buffer fill, so ``dec_last``
+       was not predictable.
      - minor
-     - The input buffer releases a position only once the next one of its
-       stream is complete or the stream has ended, so the last complete
+     - Fixed. The input buffer releases a position only once the next one of
+       its stream is complete or the stream has ended, so the last complete
        position always carries the flag.
      - restart
    * - A3
      - With ``axi_rst_n`` asserted from power-up the start detector has no
-       known previous value. A four-state simulation of the first divider
-       and synchronizer RTL left axi_clk unknown after both resets ended.
+       known previous value. A four-state simulation of the first divider and
+       synchronizer RTL left axi_clk unknown after both resets ended.
      - serious
-     - The detector's previous value is cleared by the core reset, the AXI
-       reset is stretched by four cycles after the divider restarts, and both
-       resets are asserted at power-up.
+     - Fixed. The detector's previous value is cleared by the core reset, the
+       AXI reset is stretched by four cycles after the divider restarts, and
+       both resets are asserted at power-up.
      - four-state simulation, both_resets
    * - A4
      - BURSTS saturating at 0xFFFFFFFF would stop the ring pointer at 255.
      - minor
-     - The pointer wraps on its own.
+     - Fixed. The pointer wraps on its own.
      - not simulated (2^32 bursts take at least 275 s of traffic)
+   * - B1
+     - A final posterior of zero has its sign bit clear and was decided as a
+       zero, so in all-zero testing a bit that the decoder had not decided
+       counted as correct.
+     - serious
+     - Fixed. A bit is decided as one when P <= 0, in the model, the cases and
+       the decision path, which decides from all seven planes.
+     - model test test_zero_posterior_counts_as_an_error, pass_through (offset
+       15, zero posteriors in every lane)
+   * - B2
+     - With both resets asserted at power-up, axi_clk is held, so the core
+       reset ended before the AXI domain's reset register saw an edge. The
+       core's request logic read that unknown register, and the four-state run
+       of the synthesized top ended with ``s_axi_rvalid`` unknown from 58.0 ns
+       on. The RTL run hid it, because an unknown condition is taken as false
+       there.
+     - serious
+     - Fixed. core_requests holds its request state with the clk-domain copy of
+       the AXI reset, which is known from power-up and leads the AXI domain's
+       reset by at least one clk cycle.
+     - make four-state (RTL and synthesized netlist), both_resets
+   * - B3
+     - The first stage of the core reset synchronizer also fed the packer's
+       ``llr_ready`` logic, a second load on a flop that can go metastable.
+       Sign-off's crossing check reported it.
+     - serious
+     - Fixed. A register follows the two stages and the reset leaves from it,
+       one cycle later, and the packer's early copy comes from the second
+       stage. The minimum reset lengths were recomputed (12 of 16 cycles).
+     - sign-off crossings check (to be rerun on this RTL), core_reset
+   * - B4
+     - A lane sum that leaves +/-63 wraps in 7 bits, and the wrapped value can
+       still decide correctly, so the testbench could not see a clip larger
+       than 12 at the top ports.
+     - minor
+     - Fixed. The assertions q_bound and posterior_bound in check_lane check
+       both lane sums on every Q and every write-back.
+     - seen to fire in the workload, gaps and restart runs with the clip raised
+       to 20, while the bench passes with the clip at 12
+   * - B5
+     - In shift mode the clock mux feeds the 136 AXI-domain registers from the
+       divider's early tap, at 442 ps against 513 to 561 ps for every other
+       flop at SS, so flat skew is 119.0 ps against the 100 ps limit.
+     - serious
+     - Open.
+     - make check-clock-tree (fails on this database), run record *Flat timing
+       of both levels: first run*
+   * - B6
+     - Before the rebudget, flat setup misses the 250 ps port budget at 1,506
+       of 4,208 timed ports, 1,382 of them by more than 10 ps, on three hops,
+       on ``cfg_*`` of u_engine1 and u_engine2 and on every scan port. Hold
+       misses its 0 ps budget at 98 ``hout_*`` ports, 4 of them by more than 10
+       ps.
+     - serious
+     - Open. The one rebudget from flat timing is still to be made.
+     - make port-table, run record *Flat slack at the partition ports*
