@@ -349,6 +349,13 @@ and it fills the 64-bit word of the posterior macro. Any other value would
 need groups split across cycles and a second rotation stage. The RTL keeps
 ``LANES`` as a parameter with an elaboration check that it is 64.
 
+The first synthesis of the partition came out at 37,114 cells against the
+26,000 planned (see Size below). We keep 64 lanes. The growth comes mainly
+from the inverters behind the scan flops and from the pipeline and record
+registers, and the routed partition still fits its locked cell limit and its
+outline, so nothing calls for a change. Any other lane count would split
+circulants across cycles, and fewer lanes would also cost throughput.
+
 Engine
 ======
 
@@ -491,8 +498,9 @@ end of the step's last write-back the engine writes one entry per real newest
 position into its single-port 256x32 record macro, at address position
 index[7:0]. Flagged positions and a frozen ring are not written. A ring read
 from the top takes the port first and delays a write by one cycle, so every
-read is answered in 3 cycles, and a read of the entry being written is
-answered with the new entry. The entry format is in the interface document.
+read is answered exactly 3 cycles after the request, and a read that meets a
+write of the same entry is answered with the new entry. The entry format is
+in the interface document.
 
 Hand-off
 ========
@@ -546,8 +554,10 @@ buffer, a single-port 64x256 macro. A position is 16 beats and 10 words
 (2,560 bits), and the buffer holds 6 positions (60 words). Per 32-cycle step
 the buffer sees 10 writes and 10 reads, so its port is 63% busy. The feeder's
 reads have priority. The packer keeps a staging register for a word that loses
-its cycle to a read, and ``llr_ready`` is low while the staging is full, the
-buffer holds no free position, or the core is in reset. A position's words
+its cycle to a read. ``llr_ready`` is low when the next beat would complete a
+word while the staging still holds one that cannot be written, because of a
+read or because the buffer holds no free position, and while the core is in
+reset. The exact rule is in the interface document. A position's words
 are read only after all ten are written, and a position is rewritten only
 after its last read, so a read and a write never meet on one address.
 
@@ -588,9 +598,11 @@ is engine 0's newest in step f+1 and leaves engine 0 in step f+3. Each engine
 adds three steps, so it leaves engine 3 in step f+12, and every one of these
 steps needs a hand-off from the feeder. The flush is therefore 12 flagged
 positions. It stops early, after at least 2, when the first position of a new
-stream is ready. The rules for malformed stream ends (``llr_first`` mid-run
-or on a mid-position beat, ``llr_last`` on a mid-position beat) are in the
-interface document.
+stream is released by the input buffer. If that stream then pauses, the old
+stream's last positions stay in the chain behind its first position and leave
+only when more input arrives or the new stream ends. The rules for malformed
+stream ends (``llr_first`` mid-run or on a mid-position beat, ``llr_last`` on
+a mid-position beat) are in the interface document.
 
 After a core reset every engine's resident positions count as flagged, so the
 chain starts full of known-zero positions and nothing undecided reaches the
@@ -600,23 +612,35 @@ Spine stations
 --------------
 
 Every link (feeder to engine 0, engine to engine, engine 3 to the decision
-path) has one register station at mid-span: valid, start and the 512 data
-bits, with the data register clock-gated on valid. The configuration signals
-of each engine, its ring-read request and response, and its ``rst_n`` are
-registered at the same stations, one stage each way. All five hops are
-2 cycles.
+path) has one register station at mid-span, which holds valid, start and the
+data bits, with the data register clock-gated on valid. The engine-to-engine
+links carry all 512 bits. The two end links carry only the bits they need:
+
+- Link 0 carries 384 bits, planes 0 to 4 and the sign plane. The feeder's
+  values are sign-extended LLRs or +63, whose planes 4 and 5 are always
+  equal, so plane 5 at engine 0 is wired from plane 4, and bits 511:448 are
+  zero.
+- Link 4 carries the 64 decisions of each posterior beat and the 18-bit
+  header (index, known zero, last), 82 bits in all, because the decisions are
+  taken from engine 3's output before its station.
+
+The configuration signals of each engine, its ring-read request and response,
+and its ``rst_n`` are registered at the same stations, one stage each way.
+All five hops are 2 cycles.
 
 Decision path
 -------------
 
 The decision path decides every bit of each posterior beat of engine 3's
 hand-off and sends the 64 decisions on ``dec_data`` for real positions, eight
-beats per position in column order, with no ready because the pipeline runs
-at a fixed rate. A bit is decided as one when its posterior is negative or
-zero, that is when the sign plane (bits 447:384) is set or all seven planes
-of its lane are clear. A zero posterior carries no decision, so it counts as
-an error in all-zero testing, and the measured rate is never lower than on
-random codewords. ``dec_last`` comes from the header's last-of-stream bit.
+beats per position in column order, with no ready because the pipeline runs at
+a fixed rate. A bit is decided as one when its posterior P <= 0, that is when
+the sign plane (bits 447:384) is set or all seven planes of its lane are
+clear. The decision therefore needs all seven planes, and it is taken from
+engine 3's output register before the last station. A zero posterior carries
+no decision, so it counts as an error in all-zero testing, and the measured
+rate is never lower than on random codewords. ``dec_last`` comes from the
+header's last-of-stream bit.
 
 Decision checker
 ----------------
@@ -752,19 +776,32 @@ around the kit's ICG, with the enable ORed with the domain's reset and the
 test enable on ``scan_en``.
 
 The LLR and decision port delays (400 and 450 ps) count from the mean clock
-arrival at their port registers, not from the pin. Counted from the pin, the
+arrival at their port registers (``at_mean_arrival`` in the constraints), not
+from the pin. Counted from the pin, the
 550 ps insertion delay would leave a decision output 1,000 - 450 - 550 = 0 ps
 for clock-to-output and wire. The neighbours' clocks are balanced to that
-arrival instead, as the integration notes ask.
+arrival instead, as the integration notes ask. The constraints take the mean
+over every clk register, so in flat timing it includes the engines'
+registers. It is 538.0 ps at SS flat against 532.2 ps for the top alone, and
+the worst LLR input path loses those 5.8 ps (run record *Flat timing of both
+levels: first run*).
 
 Resets
 ======
 
 Each of ``rst_n`` (core) and ``axi_rst_n`` (AXI domain) passes a 2-stage
-synchronizer (reset_sync) and is asserted and released synchronously, because
-an asynchronous assertion into a running domain can catch a flop mid-update.
-Every flop has a synchronous reset, since the kit's scan flop has none. The
-synchronizers and the divider are not scanned, and test_mode bypasses them.
+synchronizer (reset_sync) followed by one ordinary register, and is asserted
+and released synchronously, because an asynchronous assertion into a running
+domain can catch a flop mid-update. Every flop has a synchronous reset, since
+the kit's scan flop has none. The synchronizer stages and the divider are
+not scanned, and test_mode bypasses the synchronizers, the register after
+them and the divider.
+
+The register after the synchronizer exists because the packer needs the core
+reset one cycle early, so that ``llr_ready`` falls with the edge at which the
+reset starts. That early copy is taken from the second stage. Taking it from
+the first stage would give the first stage a second load, which the crossing
+check rejects.
 
 Core reset alone
 ----------------
@@ -773,11 +810,12 @@ The core reset clears the decoder chain, the engine step state (every
 resident position becomes flagged), the input buffer pointers, the packer,
 the checker, the counters, the burst pointer and the freeze state. Macro
 contents are kept, so ring entries written before the reset stay readable
-until they are overwritten. The
-partition gets the reset from a station register on its own ``rst_n`` port.
-While it is asserted ``llr_ready`` and ``dec_valid`` are low and core
-addresses answer SLVERR at once. The AXI domain and axi_clk keep running, and
-OFFSET and CONTROL keep their values.
+until they are overwritten. The partition gets the reset from a station
+register on its own ``rst_n`` port and registers it once more at the port,
+like every other input, so the engines act on it two cycles after the rest
+of the core. While it is asserted ``llr_ready`` and ``dec_valid`` are low and
+core addresses answer SLVERR at once. The AXI domain and axi_clk keep
+running, and OFFSET and CONTROL keep their values.
 
 AXI reset alone
 ---------------
@@ -799,6 +837,14 @@ domain's reset is the synchronized AXI reset stretched by four clk cycles,
 which keeps the AXI domain in reset for two axi_clk edges after the divider
 restarts.
 
+The slave's ready and valid outputs are gated by a clk register (the output
+hold) that follows the AXI domain's reset. It changes only at a clk edge
+where axi_clk rises, or while the divider is held cleared and no axi_clk edge
+follows, so every change of those outputs has a whole axi_clk period before
+the master samples it. The function-mode constraints give these five paths a
+multicycle of 2 for setup, counted on the launching clock, with hold kept on
+the axi_clk edge that launches the change.
+
 Toggles across resets
 ---------------------
 
@@ -810,6 +856,13 @@ request or response. A response is taken only when a request is outstanding
 and its tag matches. An AXI reset also makes the core abandon the request it
 is serving, and a ring response that comes back after that is ignored, so no
 answer to an old request can reach a new one.
+
+The core side sees the AXI reset through the clk-domain copy that the AXI
+domain samples, not through the AXI domain's own reset register. That copy is
+known from the power-up reset on and leads the AXI domain's reset by at least
+one clk cycle. The AXI domain's register stays unknown until its first
+axi_clk edge, which can come after the core reset has ended, so a core side
+that read it could carry an unknown into a response.
 
 Minimum lengths
 ---------------
@@ -826,7 +879,13 @@ see the reset, plus the handshakes that must settle while it is asserted.
    * - Input sampling and 2-stage synchronizer
      - 3
      - 3
+   * - Register after the synchronizer
+     - 1
+     - 1
    * - Station register to the engines
+     - 1
+     -
+   * - Engine port register
      - 1
      -
    * - Divider clear, with one stretched low phase
@@ -841,17 +900,20 @@ see the reset, plus the handshakes that must settle while it is asserted.
    * - Remaining AXI-domain flops cleared at one axi_clk edge
      -
      - 2
-   * - Other domain sees the reset (two axi_clk edges on the AXI side, one
-       clk edge on the core side)
+   * - AXI side sees the core reset, two axi_clk edges
      - 4
-     - 1
+     -
+   * - Core side sees the AXI reset through the clk-domain copy, which leads
+       the AXI-domain reset register
+     -
+     - 0
    * - Sum
-     - 9
+     - 11
      - 12
 
-We specify 16 clk cycles for each reset, the larger sum rounded up, so one
-figure serves both resets and leaves four cycles in hand. The testbench
-applies each reset at exactly 16 cycles.
+We specify 16 clk cycles for each reset. The larger sum is 12 clk cycles, so
+one figure serves both resets and still leaves four cycles in hand. The
+testbench applies each reset at exactly 16 cycles.
 
 Modes
 =====
@@ -886,7 +948,7 @@ Floorplan
     | u_engine1 (R0)     |  spine   |    u_engine2 (MY)   |
     | ports on east edge | station  | ports on west edge  |
     |                    |  e1->e2  |                     |
-    |--- channel 12 um --| station  |--- channel 12 um ---|
+    |- channel 10.8 um --| station  |- channel 10.8 um ---|
     | u_engine0 (R0)     |  e0->e1  |    u_engine3 (MY)   |
     |                    |  e2->e3  |                     |
     +-----------------------------------------------------+
@@ -899,9 +961,9 @@ The chain runs up the west column and down the east one: feeder, u_engine0
 (SW), u_engine1 (NW), u_engine2 (NE), u_engine3 (SE), decision path. The east
 engines are mirrored about the spine (MY), so every engine's ports face the
 spine. Every link runs in the spine or the south strip. The engines abut the
-spine, the two engines of a column are 12 um apart (a plain channel at the
-limit), and the lower pair sits on the south strip. The spine holds the
-stations and is not a channel.
+spine, the two engines of a column are 10.8 um apart (a plain channel within
+the 12 um limit), and the lower pair sits on the south strip. The spine holds
+the stations and is not a channel.
 
 Partition
 ---------
@@ -909,31 +971,51 @@ Partition
 The partition is a tall rectangle at 54% utilization, as sign-off measures
 it on the routed partition (cells, taps and macros over the core). Hold
 buffers at the macro inputs (about 50 ps each), shift-mode hold, the tree and
-repair add about 15% of cell area after synthesis, so the outline is sized
-for the grown design.
+repair were expected to add about 15% of cell area after synthesis, so the
+outline was sized for the grown design.
+
+The height is set by the posterior column on the outer edge. Seven macros of
+28.0 um, six gaps of 4 um for pin access and hold buffers and 9 um at each
+end give 238 um, 238.14 um on the row grid. The height also sets the hop
+length on the spine, so it is kept whatever the width.
+
+The first width came from an estimate of 26,000 cells at 0.2 um2 each. At
+90.07 um the first full-size placement was at 53.9% before the scan swap,
+which would have put the routed partition near 63%, so we widened the outline
+and kept the height. The built figures are from the run records *Engine
+partition: first full-size placement* and *Engine partition: first routed
+layout*.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - 7 x fakeregfile_64x64 (8.36 x 28.0 um)
-     - 1,639
-   * - 2 x fakeram7_64x256 (33.25 x 46.8 um)
-     - 3,112
-   * - 1 x fakeram7_256x32 (8.36 x 42.0 um)
-     - 351
-   * - 26,000 cells at an assumed 0.2 um2 each, plus 15%
-     - 5,980
-   * - Sum
-     - 11,082
-   * - Core at 54%
-     - 20,520
+     - First estimate
+     - Built
+   * - Macros (7 x 64x64 two-port, 2 x 64x256, 1 x 256x32)
+     - 5,102 um2
+     - 5,102 um2
+   * - Cells after synthesis
+     - 26,000
+     - 37,114
+   * - Cell area after synthesis
+     - 5,200 um2
+     - 5,810 um2
+   * - Cells and cell area, routed (no fill or taps)
+     -
+     - 46,813 and 7,699 um2
+   * - Outline
+     - 90 x 238 um
+     - 106.92 x 238.14 um
+   * - Utilisation, routed
+     - 54%
+     - 52.2%
 
-The height is set by the posterior column on the outer edge. Seven macros of
-28.0 um, six gaps of 4 um for pin access and hold buffers and 9 um at each
-end give 238 um. The width is then 20,520 / 238 = 86 um, which we round to 90 um.
-The first outline is 90 x 238 um.
+The routed partition stays below 54% because the tree, hold buffers and
+repair added 7% to the placed cell area, not 15%. An outline of
+103.68 x 238.14 um, which would come out near 54%, left 2 tracks of overflow
+at global routing, so the outline stays at 106.92 um until the top can take a
+narrower partition.
 
 Inside, the posterior macros form a column on the outer edge with their pins
 facing the lanes. The check-message and record macros sit beside the link
@@ -977,11 +1059,16 @@ M3 is left to the stations' own wiring.
 Top
 ---
 
-The top is a rectangle of 90 + 80 + 90 = 260 um core width. Its height is two
-engines and the channel (238 + 12 + 238 um) plus a south strip of 55 um,
-which holds the 46.8 um input buffer macro, the burst macro and the top's own
-logic, 543 um in all. With a 5 um margin the first die is 270 x 553 um. The
-top is bound by tracks in the spine, not by area.
+The top is a rectangle of 106.92 + 80 + 106.92 um core width. Its height is
+a south strip of 54 um, two engines and the channel between them
+(238.14 + 10.8 + 238.14 um), 541.08 um in all. The strip holds the 46.8 um
+input buffer macro, the burst macro and the top's own logic. With a 1.08 um
+margin and the row grid, the die is 296.352 x 543.510 um (run record *Cluster
+top: clock tree, routing and GDS*). The channel is 10.8 um, inside the 12 um
+limit. The lane in front of the input buffer, whose 768 pins face east, is
+30 um wide, because at 20 um the first global route overflowed there by 7.
+The routed top is at 67.6% (cells, taps and the six macros over the core).
+It is bound by tracks in the spine, not by area.
 
 Pins
 ----
@@ -1025,27 +1112,66 @@ axi_clk leaves are balanced to the same total.
 
    * - Item
      - Plan
+     - Built, SS
      - Limit
    * - Pin to engine clock pins
      - 330 ps
+     - 345 to 357 ps
      -
-   * - Inside the partition
+   * - Inside the partition, mean arrival
      - 220 ps
+     - 190 ps (latest 222 ps)
      -
    * - Insertion delay, every flop of either clock
      - 550 ps
+     - 560.6 ps
      - 600 ps
-   * - Skew, flat across both levels
+   * - Skew, flat across both levels, func
      - 60 ps
+     - 48.1 ps
+     - 100 ps
+   * - Skew, flat across both levels, shift
+     - 60 ps
+     - 119.0 ps
      - 100 ps
    * - Skew between a station and the port registers it talks to
      - 20 ps
+     - up to 75 ps
      -
+
+The built figures come from the run records *Cluster top: clock tree, routing
+and GDS* (engine pins), *Engine partition: first routed layout* (inside the
+partition) and *Flat timing of both levels: first run* (insertion, skew and
+station skew).
+
+- The partition's tree is built from SLVT buffers, six levels under a BUFx24
+  root. In LVT it took seven levels and about 30 ps more on the estimate. It
+  has about 330 cells, 0.7% of the partition (run record *Engine partition:
+  clock tree*). The latest partition register is at 222 ps with the 5% late
+  derate, about 212 ps without it.
+- The ten memories of the partition are clocked early, each from a buffer of
+  its own behind a buffer beside the root, because their data inputs have
+  over 250 ps of setup slack and an early clock eases hold at their inputs.
+- At the top, trunk buffers stand 150 um apart, and BUFx24 taps beside each
+  engine pin drive it. Branches are padded to the latest one, the engines
+  counted with their own 191 ps. clk registers arrive at 513 to 546 ps and
+  axi_clk registers at 541 to 544 ps (run record *Cluster top: clock tree,
+  routing and GDS*).
+- In shift mode the clock mux feeds the 136 AXI-domain registers from the
+  divider's early tap, so they are clocked from 442 ps against 513 to 561 ps
+  for every other flop. Shift-mode skew is therefore 119.0 ps at SS, over the
+  100 ps limit, and this is open.
+- On the hops that miss their port budgets a station is clocked up to 60 ps
+  before, or 75 ps after, the partition's port register, against 20 ps
+  planned (see Partition port budgets).
 
 Hold on the long hops is closed by the wire of the half hop. The e1 to e2
 hop crosses only the spine, and the feeder and decision ends are short, so
-about 1,500 bits there need delay cells. The top's estimate allows about
-3,000 hold cells.
+about 1,500 bits there need delay cells. The top's estimate allowed about
+3,000 hold cells. The routed top has 5,801, about twice that. The largest
+groups end on station 0's data inputs (570), station 2's (403) and the AXI
+registers (337), whose branches are balanced at SS and differ more at FF (run
+record *Cluster top: clock tree, routing and GDS*).
 
 Power
 =====
@@ -1095,11 +1221,16 @@ bump. The partition is fed at its M6 pins.
 Scan
 ====
 
-Each engine has 4 chains. Top chain k runs from ``scan_in[k]`` through a share
-of the top's flops, then through chain (k mod 4) of engine (k div 4), to
-``scan_out[k]``. The 16 chains hold about 2,600 flops each. Chains are
-stitched by location after global placement, and the project shifts a
-pattern through every chain in simulation. All flops are scanned except the
+Each engine has 4 chains. Top chain k runs from ``scan_in[k]`` through about
+278 of the top's flops and through chain (k mod 4) of engine (k div 4) to
+``scan_out[k]``. Each chain starts on the top flop nearest its ``scan_in``
+pin and ends on the one nearest its ``scan_out`` pin, after the engine, so
+both port paths stay in the south strip. Ending a chain on the engine's
+``scan_out`` missed the 400 ps south-edge budget by up to 168.8 ps (run
+record *Cluster top: placement on the complete RTL*). With 12,133 flops in
+each engine, the 16 chains hold about 3,300 flops each. Chains are stitched
+by location after global placement, and the project shifts a pattern
+through every chain in simulation. All flops are scanned except the
 synchronizer stages and the divider.
 
 Budgets
@@ -1110,40 +1241,146 @@ Budgets
 
    * - Item
      - Plan
+     - Built
      - Limit
    * - Partition cells
-     - 26,000
-     - 52,000 locked (twice the plan), size bar 1.5 times that
+     - 37,000 after synthesis (26,000 first estimate)
+     - 37,114 synthesized, 46,813 routed
+     - 52,000 locked, size bar 78,000
    * - Top cells of its own
      - 14,000
-     - 28,000 locked, size bar 1.5 times that
+     - 12,905 synthesized, 25,637 routed
+     - 28,000 locked, size bar 42,000
    * - Hand-off hop
+     - 2 cycles
      - 2 cycles
      - 4 cycles
    * - Posterior loop, last read to readable
      - 7 cycles, 8 for slot 1
+     - as planned
      - 8 cycles
    * - Min1/min2 update
      - 1 cycle
      - 1 cycle
+     - 1 cycle
    * - Insertion delay
      - 550 ps
+     - 560.6 ps
      - 600 ps
    * - Skew, flat
      - 60 ps
+     - 48.1 ps func, 119.0 ps shift
      - 100 ps
    * - SLVT share
-     - LVT first, SLVT only in repair
+     - LVT first, SLVT in the partition's tree and in repair
+     - 0.7% partition, 1.6% top
      - 28% at each level
    * - Static IR drop
      - 0.75% + 2.25%
+     - 0.47% partition, 0.55% top
      - 3% per rail
    * - Throughput
      - 32 cycles per position
      - 32 cycles per position
+     - 32 cycles per position
 
-The cell counts are estimates made before the RTL. The first synthesis is
-compared with them, and a large difference is corrected here with its cause.
+The built figures come from these run records: *Engine partition: first
+full-size placement* and *Engine partition: first routed layout* (partition
+cells, IR drop), *Cluster top: clock tree, routing and GDS* (routed top, top
+IR drop) and *Flat timing of both levels: first run* (insertion, skew, SLVT
+share). The top's synthesized count is from the top's synthesis of the frozen
+RTL, and the throughput is sign-off's bench figure
+(``bench_cycles_per_position``) on the workload run. The top's IR drop is fed
+over all its M9 supply pins, not from the bump array of the Power section.
+
+Size
+----
+
+The planned partition size is about 37,000 cells after synthesis, corrected
+from the first estimate of 26,000. The first synthesis gave 37,114 cells, of
+which 12,133 are flops and 10,347 inverters:
+
+- The flops are the Q delay line (3,584, eight stages of 448 bits), the
+  record staging and record register (2,240, 64 lanes of 35 bits), the
+  running and final minimum (2,624, 64 lanes of 41 bits), and the hand-off
+  and pipeline registers, 1,024 of them at the link ports, for most of the
+  rest.
+- The kit's only flop with a scan twin is DFFHQN, whose output is inverted.
+  Synthesis keeps the polarity of every register so that the equivalence
+  check can match them, so most flops drive an inverter.
+- 4,144 AO32 cells sit mostly in the shifter, the delay line and the record
+  staging.
+
+The cells are small, and cell area grew less than the count, to 5,810 um2.
+The locked cell limit stays at 52,000 (twice the first estimate) with its
+size bar at 78,000, and the routed partition's 46,813 cells are within it.
+
+The top's own logic synthesizes to 12,905 cells (4,460 flops) against the
+planned 14,000. Scan, the tree and hold repair take it to 25,637 cells when
+routed, 5,801 of them hold buffers.
+
+Partition port budgets
+----------------------
+
+Every partition port has the same budget, 0 to 250 ps outside the partition,
+counted from the mean clock arrival at the partition's registers
+(``at_mean_arrival``). It is written once for all four placements. Every
+hand-off bit is registered at its port on both sides, and each link has one
+station at mid-span, so an input arrives after the station's clock-to-output
+and half a hop of repeated spine wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input path outside the partition
+     - Delay
+   * - Station clock-to-output (DFFHQNx2 at SS)
+     - 54 ps
+   * - Half hop, up to 165 um of M6/M7 wire behind two BUFx4
+     - 90 ps
+   * - 5% OCV on both
+     - 7 ps
+   * - Station-to-port skew, planned
+     - 20 ps
+   * - Total
+     - 171 ps
+   * - Budget
+     - 250 ps
+
+An output crosses the same wire and needs 22 ps of station setup and the
+same skew, so outputs take the same 250 ps. The partition keeps
+1,000 - 250 - 30 = 720 ps for a port buffer and the port register.
+Configuration, reset and scan ports come from registers at the same stations
+and share the budget. The minimum delay is 0, so hold at the port registers
+closes inside the partition whatever the top's wire. Inputs are driven by a
+BUFx4_ASAP7_75t_L and outputs load 10 fF, a BUFx4 input plus about 50 um of
+stub.
+
+The first flat run, before the one rebudget, misses setup at 1,506 of 4,208
+timed ports, 1,382 of them by more than 10 ps (run records *Flat timing of
+both levels: first run* and *Flat slack at the partition ports*):
+
+- ``hout_*`` and ``hin_*`` of the hops from u_engine0 to u_engine1, from
+  u_engine2 to u_engine3 and from u_engine3 to the decision path. Their
+  stations lie far from one partition, the wire to them is a chain of small
+  repair buffers (492 ps against the 90 ps above), and the station is clocked
+  60 ps before the port register.
+- ``cfg_*`` of u_engine1 and u_engine2, up to 644 ps outside.
+- ``scan_in`` and ``scan_out`` of every instance, up to 585 ps outside,
+  because the chains cross the die and scan ports keep the 250 ps in shift
+  mode too.
+
+Hold misses its 0 ps budget at 98 ``hout_*`` ports of u_engine0 and
+u_engine1, at 4 of them by more than 10 ps (12.6 ps at worst). The flat
+design still meets setup and hold everywhere, and the rebudget is open. After
+it no port may miss its budget by more than 10 ps.
+
+RTL freeze
+==========
+
+The RTL is frozen as of the commit that adds this section. After it, every
+change to the RTL cites, in its commit message, the run report, review
+finding or failing test that calls for it.
 
 Risks
 =====
