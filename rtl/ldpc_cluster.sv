@@ -111,6 +111,11 @@ module ldpc_cluster
 
   assign axi_clk_out = axi_clk;
 
+  // The multicycle on the AXI output hold in the top's constraints rests on this rule: the hold
+  // changes only at an edge where axi_clk rises, or while the divider stays cleared.
+  output_hold_edge: assert property (@(posedge clk) disable iff (test_mode !== 1'b0)
+    $changed(axi_output_hold) |-> $rose(divided_clk) || ($past(divider_clear) && $past(divider_clear, 2)));
+
   // INPUT BUFFER AND FEEDER
   logic         position_ready;
   logic         position_first;
