@@ -2,9 +2,11 @@ Cluster top: clock tree, routing and GDS
 ========================================
 
 The first runs of ``ldpc_cluster`` through the clock tree, global and detailed
-routing, fill and GDS, on the committed RTL and the views and GDS of the routed
-engine partition (``CLUSTER_ENGINE_VIEW=routed``). The engine's SS view gives
-its own clock tree as 191 ps (``max_clock_tree_path`` at the sharpest edge).
+routing, fill and GDS, on the committed RTL (commit c267c96, whose core reset
+leaves the synchronizer through a register after its last stage) and the views
+and GDS of the routed engine partition (``CLUSTER_ENGINE_VIEW=routed``). The
+engine's SS view gives its own clock tree as 191 ps (``max_clock_tree_path`` at
+the sharpest edge).
 
 Results
 -------
@@ -17,19 +19,19 @@ Sign-off's run on the same layout follows in the last column.
 Figure            Placed     Clock tree  Global      Routed     Sign-off
                                          route
 ================  =========  ==========  ==========  =========  ===============
-Setup WNS (SS)    +71.5 ps   +60.2 ps    +37.5 ps    +49.2 ps   +52.2 ps
+Setup WNS (SS)    +127.4 ps  +60.0 ps    +54.6 ps    +64.1 ps   +66.3 ps
 Setup TNS (SS)    0          0           0           0          0
-Hold WNS (SS)     ideal      +26.2 ps    +26.8 ps    +17.0 ps   +19.2 ps
-Hold WNS (FF)     ideal                  +12.3 ps    +6.6 ps    +8.4 ps
+Hold WNS (SS)     ideal      +34.9 ps    +42.2 ps    +38.9 ps   +38.2 ps
+Hold WNS (FF)     ideal      +8.0 ps     +11.6 ps    +12.8 ps   +12.3 ps
 Overflow          0                      0
 Router markers                                       0          0
-Cells             20,941                             25,637     25,637
+Cells             19,514                             23,247     23,247
 ================  =========  ==========  ==========  =========  ===============
 
-Shift mode meets setup by 5.6 ns and hold by the same margins as function
-mode. The die is 296.352 x 543.510 um, utilisation is 67.6% (cells, taps and
-the six macros over the core), and 1.6% of the cells are SLVT. The stages take
-about 20 s each and detailed routing about a minute.
+Shift mode meets setup by 5.7 ns, and hold by 38.9 ps at SS and 10.2 ps at FF.
+The die is 296.352 x 543.510 um, utilisation is 67.5% (cells, taps and the six
+macros over the core), and 1.8% of the cells are SLVT. The stages take about
+20 s each, and detailed routing with its repair about a minute.
 
 Clock tree
 ----------
@@ -52,15 +54,19 @@ them. After routing, at SS:
 =========================  =======================================
 Point                      Late arrival
 =========================  =======================================
-Engine clock pins          345 to 357 ps (port registers +191 ps)
-clk registers              513 to 546 ps (median 534 ps)
-axi_clk registers          541 to 544 ps
-Divider register           227 ps, at the root by design
-Link stations              527 to 546 ps
+Engine clock pins          324 to 333 ps (port registers +191 ps)
+clk registers              484 to 525 ps (median 512 ps)
+axi_clk registers          508 to 512 ps
+Divider register           193 ps, at the root by design
+Link stations              498 to 525 ps
+Configuration stations     484 to 524 ps
 =========================  =======================================
 
-Sign-off reads a latency of 511 ps and a clock-pin slew of 49 ps at TT, and
-every port register lies within 17 ps of the mean.
+Each link station lies within 20 ps of the port registers of the engines it
+talks to. Configuration station 1 has registers 32 ps ahead of
+``u_engine1``'s. Sign-off reads a latency of 494 ps, a clock-pin slew of 44 ps
+at TT and port registers within 17 ps of their mean. Its skew figure of 316 ps
+counts the divider register, and the other registers span 41 ps.
 
 The divider, its output inverter, the clock buffer and the clock mux start at
 the root. The way from the divider to the mux sets the latest branch, so its
@@ -75,12 +81,15 @@ that read the first figure of a table as a scalar took the routed view's tree as
 1 ps. With the engine pins balanced against the top's registers, the engine's
 port registers came 191 ps late, and the routed top had 40,585 cells. Counting
 the engine's tree brought it to 30,140, nearly all of the difference hold
-buffers. The routed top now has 5,801 hold buffers, about twice the plan's
-3,000. The largest groups end on station 0's data inputs (570 chains), station
-2's (403) and the AXI registers (337), whose branches are balanced at SS and
-differ by more at FF. Shift mode gets a hold pass of its own in every stage,
-because in shift the AXI registers take clk through the mux ahead of the core
-registers.
+buffers.
+
+The routed top on the committed RTL has 4,918 hold buffers, against the plan's
+3,000 (5,801 on the RTL before the reset change). In that earlier run the
+largest groups ended on station 0's data inputs (570 chains), station 2's (403)
+and the AXI registers (337). Branches are balanced at SS and differ by more at
+FF, where hold is checked. Shift mode gets a hold pass of its own in every
+stage, because in shift the AXI registers take clk through the mux ahead of the
+core registers.
 
 Routing
 -------
@@ -99,7 +108,7 @@ decap and filler cells fill every row after it, with a last detailed route.
 
 The GDS takes the kit's cell layouts and the engine's GDS once for all four
 instances, and the memories stay empty. Sign-off's DRC passes on 330 of the
-die's 1,650 windows (227,673 markers lie in the 15 rules that stock blocks also
+die's 1,650 windows (232,227 markers lie in the 15 rules that stock blocks also
 break), and its LVS traces every pin and port, the engines' to their pins.
 
 Two flow faults were found on the way. Hand-built clock nets that shared their
@@ -112,9 +121,9 @@ engine cell draws exactly the shapes of the engine's GDS.
 Power and IR drop
 -----------------
 
-Sign-off's workload gives 17.8 mW for the top (10.7 mW of it in the macros,
-the engines as their Liberty states), and a static drop of 0.55% on VDD and
-0.54% on VSS against the top's 2.25% share.
+Sign-off's workload gives 17.7 mW for the top (10.7 mW of it in the macros,
+the engines as their Liberty states), and a static drop of 0.49% on both
+supplies against the top's 2.25% share, worst at the burst record's memory.
 
 Not checked
 -----------
