@@ -258,22 +258,27 @@ $(CLUSTER)/final/final.gds: $(CLUSTER)/final/gds.sha
 	@grep -h "^Stream" $(@D)/gds.log
 
 # SIGN-OFF
-# The whole run, on the engine views that the top was built with. Its verdict is kept beside the stamp.
+# The whole run, on the engine views that the top was built with. The bench's files and cases stamp it too, and its
+# verdict is kept beside the stamp. CLUSTER_SIGNOFF_ARGS can add --record, which writes the figures that later runs
+# are held to.
+CLUSTER_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CLUSTER_DESIGN))
+CLUSTER_SIGNOFF_ARGS ?= -j 4
 cluster-signoff: $(CLUSTER)/signoff/verdict.txt
 
 $(CLUSTER)/signoff/inputs.sha: $(CLUSTER)/final/final.gds $(CLUSTER_REPORTS) FORCE
-	@flow/common/stamp.sh $@ "$$(signoff --version 2>&1 | head -1)" signoff/ldpc_cluster.toml \
-	  signoff/ldpc_cluster.limits.toml $(wildcard signoff/pending) $(CLUSTER_DESIGN) $(CLUSTER_RTL) $(CLUSTER_SDC) \
+	@flow/common/stamp.sh $@ "$$(signoff --version 2>&1 | head -1) $(CLUSTER_SIGNOFF_ARGS)" signoff/ldpc_cluster.toml \
+	  signoff/ldpc_cluster.limits.toml $(wildcard signoff/pending) $(CLUSTER_DESIGN) $(CLUSTER_RTL) $(CLUSTER_BENCH) \
+	  $(shell find tests/cases -type f | sort) rtl/models/*.sv $(CLUSTER_SDC) \
 	  $(CLUSTER)/synth/synth.v $(CLUSTER)/final/final.def $(CLUSTER)/final/final.gds \
 	  $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) $(CLUSTER_ENGINE_GDS)
 
 $(CLUSTER)/signoff/verdict.txt: $(CLUSTER)/signoff/inputs.sha
 	@rm -f $@
 	@echo "cluster sign-off"
-	@signoff run signoff/ldpc_cluster.toml -D engine_lef=$(CLUSTER_ENGINE_LEF) -D engine_lib=$(CLUSTER_ENGINE_LIB) \
-	  -D engine_lib_typical=$(CLUSTER_ENGINE_LIB_TYPICAL) -D engine_lib_fast=$(CLUSTER_ENGINE_LIB_FAST) \
-	  -D engine_gds=$(CLUSTER_ENGINE_GDS) > $(@D)/signoff.log 2>&1; status=$$?; \
-	  grep -v "^        " $(@D)/signoff.log; tail -1 $(@D)/signoff.log > $@; exit $$status
+	@signoff run signoff/ldpc_cluster.toml $(CLUSTER_SIGNOFF_ARGS) -D engine_lef=$(CLUSTER_ENGINE_LEF) \
+	  -D engine_lib=$(CLUSTER_ENGINE_LIB) -D engine_lib_typical=$(CLUSTER_ENGINE_LIB_TYPICAL) \
+	  -D engine_lib_fast=$(CLUSTER_ENGINE_LIB_FAST) -D engine_gds=$(CLUSTER_ENGINE_GDS) > $(@D)/signoff.log 2>&1; \
+	  status=$$?; grep -v "^        " $(@D)/signoff.log; tail -1 $(@D)/signoff.log > $@; exit $$status
 
 # PICTURE
 cluster-picture: $(CLUSTER)/final/final.png
