@@ -11,7 +11,7 @@ CI_STEPS := \
   engine_place \
   engine_eqcheck \
   engine_early \
-  engine_abstract \
+  engine_views \
   cluster_place \
   cluster_early \
   floorplan_check
@@ -53,14 +53,28 @@ ci-engine_eqcheck:
 ci-engine_early:
 	$(MAKE) engine-early THREADS=$(CI_THREADS)
 
-ci-engine_abstract:
-	$(MAKE) engine-abstract THREADS=$(CI_THREADS)
+ci-engine_views:
+	$(MAKE) engine-views THREADS=$(CI_THREADS)
 
 ci-cluster_place:
-	$(MAKE) cluster-place CLUSTER_ENGINE_VIEW=abstract THREADS=$(CI_THREADS)
+	$(MAKE) cluster-place CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
 
 ci-cluster_early:
-	$(MAKE) cluster-early CLUSTER_ENGINE_VIEW=abstract THREADS=$(CI_THREADS)
+	$(MAKE) cluster-early CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
 
 ci-floorplan_check:
-	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=abstract THREADS=$(CI_THREADS)
+	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on the partition and then the top,
+# and the project's own checks. Each own check runs even if an earlier one failed.
+SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share scan-flush four-state floorplan-check
+
+.PHONY: signoff
+signoff:
+	$(MAKE) engine-signoff engine-views engine-gds
+	$(MAKE) cluster-signoff CLUSTER_ENGINE_VIEW=routed
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
