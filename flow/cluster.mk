@@ -172,7 +172,7 @@ $(CLUSTER)/place/shift/report.done: export OUT := $(CLUSTER)/place/shift
 $(CLUSTER)/place/shift/report.done: export SDC := $(CLUSTER_SDC_SHIFT)
 
 $(CLUSTER)/place/check.done: export IN := $(CLUSTER)/place/place.odb
-$(CLUSTER)/place/check.done: $(CLUSTER)/place/report.sha flow/cluster/check.tcl
+$(CLUSTER)/place/check.done: $(CLUSTER)/place/report.sha flow/cluster/check.tcl flow/common/layout_checks.tcl
 	@rm -f $@
 	$(call cluster_stage,check,flow/cluster/check.tcl)
 	@grep -h "^Check" $(@D)/check.log

@@ -1,38 +1,11 @@
 source flow/common/load.tcl
+source flow/common/layout_checks.tcl
 read_db $::env(IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set failures {}
 
 # MACROS
-# Each memory lies inside the core, on the manufacturing grid, and apart from the others.
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
-    lappend failures "$name is not placed"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend failures "$name leaves the core"
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    lappend failures "$name is off the manufacturing grid"
-  }
-  foreach {other other_box} $macros {
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      lappend failures "$name overlaps $other"
-    }
-  }
-  lappend macros $name $box
-}
-puts "Check: [expr {[llength $macros] / 2}] macros"
+set failures [check_macros $block]
 
 # CELLS
 if {[catch {check_placement -verbose} message]} {
@@ -41,25 +14,7 @@ if {[catch {check_placement -verbose} message]} {
 
 # SUPPLIES
 # Every supply pin of every instance is on VDD or VSS, and both nets are pins of the partition.
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne $type} {
-      incr floating
-      if {$floating <= 10} {
-        puts "Check: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
-      }
-    }
-  }
-}
-if {$floating} {
-  lappend failures "$floating supply pins are unconnected"
-}
+lappend failures {*}[check_supply_pins $block]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL" || ![llength [$net getBTerms]]} {

@@ -113,7 +113,7 @@ $(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
 # REPORTS AND CHECKS
 # Each mode is timed at SS in a session of its own; the physical checks run once.
 $(ENGINE)/place/report.sha: $(ENGINE)/place/place.odb FORCE
-	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/report.tcl flow/engine/check.tcl \
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/report.tcl flow/engine/check.tcl flow/common/layout_checks.tcl \
 	  $(ENGINE_COMMON) $(ENGINE)/place/place.def
 
 $(ENGINE)/place/func/report.done $(ENGINE)/place/shift/report.done: export IN := $(ENGINE)/place/place.odb
