@@ -49,8 +49,10 @@ axi_clk edge follows, so its change always has a whole axi_clk period. The
 function-mode constraints now give those paths a multicycle of 2 for setup and
 1 for hold, counted on the launching clock, with the reason beside them. The
 worst of them then meets setup by 695 ps, and hold keeps its check on the
-axi_clk edge that launches the change. The exception rests on a property that
-the testbench has yet to assert (see below).
+axi_clk edge that launches the change. The exception rests on the assertion
+``output_hold_edge`` in the top RTL, added after these runs, which requires
+every change of the hold to come at an axi_clk rise or after two cycles of
+divider clear.
 
 Top scan chains
 ---------------
@@ -95,7 +97,5 @@ Not checked
 -----------
 
 - Clocks are ideal here, so hold is not meaningful yet.
-- The multicycle on the AXI output hold is not proved. It needs a testbench
-  assertion that a change of any slave ready or valid output is never followed
-  by an ``axi_clk_out`` rise at the next clk edge in function mode.
+- The multicycle on the AXI output hold is asserted in simulation, not proved.
 - The scan chains are traced but not shifted in simulation at this stage.

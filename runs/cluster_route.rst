@@ -121,9 +121,24 @@ engine cell draws exactly the shapes of the engine's GDS.
 Power and IR drop
 -----------------
 
-Sign-off's workload gives 17.7 mW for the top (10.7 mW of it in the macros,
-the engines as their Liberty states), and a static drop of 0.49% on both
-supplies against the top's 2.25% share, worst at the burst record's memory.
+A partial run, with the engines' power as their Liberty states it, gave 17.7 mW
+and a static drop of 0.49%. The whole run counts each engine with its own run's
+power: 323.2 mW for the cluster, 316.2 mW of it in the macros, and a drop of
+1.47% against the top's 2.25% share.
+
+Whole sign-off run
+------------------
+
+Once the engine's whole run had passed on the same GDS and RTL, the whole run of
+the top (``make cluster-signoff``, here with ``--record``) gave::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS ldpc_cluster: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+It took 64 minutes on four cores, most of it in DRC and mutants, and counts
+161,271 cells over both levels.
 
 Not checked
 -----------
@@ -131,5 +146,4 @@ Not checked
 - Timing uses the engine's views, not flat timing across both levels.
 - The IR drop is fed over all the M9 supply pins, not from the bump array of
   the specification.
-- Gate-level simulation, the bench checks and the levels check wait for the
-  whole sign-off run, which needs a whole run of the engine on the same GDS.
+- DRC ran on 330 of the 1,650 windows that sign-off draws.
