@@ -78,3 +78,11 @@ signoff:
 	  $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# README PICTURE
+# A small picture of the routed top for the README; the file is committed with this rule as its generator.
+.PHONY: readme-picture
+readme-picture: $(CLUSTER)/final/final.def
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
+	  DEF=$(CLUSTER)/final/final.def PICTURE=runs/cluster_layout.png RESOLUTION=0.6 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(CLUSTER)/final/readme_picture.log 2>&1

@@ -44,4 +44,7 @@ Run                                      Mode, corner    WNS (ps)   TNS (ps)  Ho
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 First flat run, routed levels            func SS / FF    +43.3      0         +6.6 (FF)       1,506 of 4,208 ports over, before      flat_timing_first.rst,
                                                                                               the rebudget                           flat_port_table.rst
+Signed-off layouts of both levels        func SS / FF    +50.3      0         +9.6 (FF)       2,001 of 4,208 setup over, before      flat_port_table.rst
+                                                                                              the rebudget; insertion 536.5 ps,
+                                                                                              skew 53.0 ps func, 127.4 ps shift
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
