@@ -56,6 +56,12 @@ signed off, because three of the project's own targets are unmet; they stand in 
   flat timing meets setup and hold everywhere.
 - The routed partition is at 52.2% utilisation against 54%.
 
+The project's own checks on the signed-off layouts: `make scan-flush` (16 top chains of 3,311
+to 3,313 flops and the partition's 4 chains shift through), `make four-state` (RTL and netlists),
+`make floorplan-check` and `make check-vt-share` pass; `make check-clock-tree` and
+`make port-table` fail on the first two items above. The clock-path slew check does not exist,
+because no SDC limits clock-path slew.
+
 Also open or not run:
 
 - `make signoff` has not yet been run whole from a clean checkout. Each level was rebuilt and
