@@ -359,6 +359,20 @@ for {set round 0} {$round < 4} {incr round} {
   set arrivals [dict map {branch pad} $pads {branch_arrival $branch}]
 }
 puts "Clock tree: $padding delay buffers"
+
+# SHIFT CLOCK
+# In shift the AXI domain takes clk at the mux's test input, straight from the divider's tap, without the way
+# through the divider, its inverter and its buffer. That input gets as many delay buffers as stand for the way, so
+# that the AXI registers arrive in shift as they do in function.
+set divided_input [get_pins u_clock_mux.u_select/B1]
+set test_input [get_pins u_clock_mux.u_select/A1]
+set shift_stages [expr {int(floor(([clock_arrival $divided_input] - [clock_arrival $test_input]) / $delay_step + 0.5))}]
+lassign [[$block findInst u_clock_mux.u_select] getLocation] x y
+for {set stage 0} {$stage < $shift_stages} {incr stage} {
+  insert_buffer -buffer_cell $delay_buffer -load_pins $test_input \
+    -buffer_name clock_delay -net_name clock_delay_out -location [list [microns $x] [microns $y]]
+}
+puts "Clock tree: $shift_stages delay buffers at the clock mux's test input"
 detailed_placement
 
 # Nothing after this changes the hand-built trunk, the taps or their padding. The long runs are routed at double
