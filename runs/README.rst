@@ -47,4 +47,7 @@ First flat run, routed levels            func SS / FF    +43.3      0         +6
 Signed-off layouts of both levels        func SS / FF    +50.3      0         +9.6 (FF)       2,001 of 4,208 setup over, before      flat_port_table.rst
                                                                                               the rebudget; insertion 536.5 ps,
                                                                                               skew 53.0 ps func, 127.4 ps shift
+Top with the delayed shift clock         func SS / FF    +50.3      0         +9.6 (FF)       1,990 of 4,208 setup over, before      flat_port_table.rst
+(commit cf74732)                                                                              the rebudget; insertion 533.8 ps,
+                                                                                              skew 53.5 ps func and shift
 =======================================  ==============  =========  ========  ==============  =====================================  ============================

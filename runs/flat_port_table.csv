@@ -1,57 +1,57 @@
 check,instance,group,ports,slack,port,scene,outside,inside,budget,margin,over
-setup,u_engine0,hin_*,450,494.0,hin_data[185],func SS,300.0,176.0,250,-50.0,20
-setup,u_engine0,hout_*,514,226.9,hout_valid,func SS,460.8,282.3,250,-210.8,413
-setup,u_engine0,cfg_* in,14,555.4,cfg_freeze,func SS,219.2,195.5,250,30.8,0
-setup,u_engine0,cfg_* out,33,543.3,cfg_ring_valid,func SS,226.7,200.0,250,23.3,0
-setup,u_engine0,rst_n,1,626.6,rst_n,func SS,173.0,170.4,250,77.0,0
-setup,u_engine0,scan in,4,373.1,scan_in[1],func SS,410.3,186.6,250,-160.3,4
-setup,u_engine0,scan_out,4,297.0,scan_out[1],func SS,340.8,332.2,250,-90.8,4
-setup,u_engine1,hin_*,514,184.1,hin_data[351],func SS,609.5,176.4,250,-359.5,373
-setup,u_engine1,hout_*,514,234.1,hout_valid,func SS,461.1,274.8,250,-211.1,1
-setup,u_engine1,cfg_* in,14,371.4,cfg_freeze,func SS,417.4,181.2,250,-167.4,2
-setup,u_engine1,cfg_* out,33,291.1,cfg_ring_data[29],func SS,465.2,213.7,250,-215.2,32
-setup,u_engine1,rst_n,1,568.9,rst_n,func SS,233.9,167.2,250,16.1,0
-setup,u_engine1,scan in,4,226.4,scan_in[3],func SS,564.1,179.5,250,-314.1,4
-setup,u_engine1,scan_out,4,175.7,scan_out[0],func SS,490.5,303.8,250,-240.5,4
-setup,u_engine2,hin_*,514,511.2,hin_data[162],func SS,239.7,175.3,250,10.3,0
-setup,u_engine2,hout_*,514,115.6,hout_valid,func SS,546.5,307.8,250,-296.5,435
-setup,u_engine2,cfg_* in,14,274.9,cfg_freeze,func SS,483.7,211.4,250,-233.7,1
-setup,u_engine2,cfg_* out,33,166.7,cfg_ring_valid,func SS,577.2,226.1,250,-327.2,32
-setup,u_engine2,rst_n,1,612.3,rst_n,func SS,184.7,173.0,250,65.3,0
-setup,u_engine2,scan in,4,218.1,scan_in[0],func SS,560.6,163.1,250,-310.6,4
-setup,u_engine2,scan_out,4,281.8,scan_out[3],func SS,460.0,228.2,250,-210.0,4
-setup,u_engine3,hin_*,514,229.9,hin_data[4],func SS,541.6,198.5,250,-291.6,368
-setup,u_engine3,hout_*,450,313.7,hout_data[40],func SS,372.9,241.5,250,-122.9,292
-setup,u_engine3,cfg_* in,14,600.1,cfg_offset[2],func SS,189.4,180.4,250,60.6,0
-setup,u_engine3,cfg_* out,33,615.2,cfg_ring_valid,func SS,168.2,186.6,250,81.8,0
-setup,u_engine3,rst_n,1,620.9,rst_n,func SS,178.9,170.3,250,71.1,0
-setup,u_engine3,scan in,4,195.2,scan_in[3],func SS,566.3,208.5,250,-316.3,4
-setup,u_engine3,scan_out,4,308.8,scan_out[3],func SS,381.1,234.8,250,-131.1,4
-hold,u_engine0,hin_*,450,33.6,hin_data[4],func FF,5.7,43.6,0,5.7,0
-hold,u_engine0,hout_*,514,70.4,hout_data[354],func SS,9.9,170.8,0,9.9,0
-hold,u_engine0,cfg_* in,14,50.1,cfg_ring_address[3],func FF,14.8,43.4,0,14.8,0
-hold,u_engine0,cfg_* out,33,56.7,cfg_ring_data[0],func SS,5.9,91.0,0,5.9,0
-hold,u_engine0,rst_n,1,58.2,rst_n,func FF,17.2,49.0,0,17.2,0
-hold,u_engine0,scan in,4,136.6,scan_in[3],func FF,83.2,61.4,0,83.2,0
-hold,u_engine0,scan_out,4,194.5,scan_out[0],func FF,125.2,87.8,0,125.2,0
-hold,u_engine1,hin_*,514,54.9,hin_data[60],func FF,14.6,50.2,0,14.6,0
-hold,u_engine1,hout_*,514,68.5,hout_data[511],func SS,-6.8,260.8,0,-6.8,9
-hold,u_engine1,cfg_* in,14,74.2,cfg_offset[0],func FF,33.9,65.6,0,33.9,0
-hold,u_engine1,cfg_* out,33,96.8,cfg_ring_data[0],func FF,62.0,42.8,0,62.0,0
-hold,u_engine1,rst_n,1,84.2,rst_n,func FF,43.7,48.5,0,43.7,0
-hold,u_engine1,scan in,4,208.7,scan_in[2],func FF,168.6,57.9,0,168.6,0
-hold,u_engine1,scan_out,4,213.0,scan_out[2],func FF,155.7,65.3,0,155.7,0
-hold,u_engine2,hin_*,514,45.2,hin_data[392],func FF,15.6,38.5,0,15.6,0
-hold,u_engine2,hout_*,514,73.5,hout_data[1],func SS,-7.8,170.6,0,-7.8,2
-hold,u_engine2,cfg_* in,14,61.6,cfg_ring_read,func FF,23.4,49.7,0,23.4,0
-hold,u_engine2,cfg_* out,33,95.0,cfg_ring_data[0],func FF,62.9,40.1,0,62.9,0
-hold,u_engine2,rst_n,1,64.7,rst_n,func FF,22.2,50.5,0,22.2,0
-hold,u_engine2,scan in,4,121.4,scan_in[3],func FF,69.0,60.4,0,69.0,0
-hold,u_engine2,scan_out,4,230.1,scan_out[0],func FF,153.3,84.8,0,153.3,0
-hold,u_engine3,hin_*,514,45.0,hin_data[504],func FF,10.8,47.5,0,10.8,0
-hold,u_engine3,hout_*,450,53.2,hout_data[192],func SS,7.0,100.3,0,7.0,0
-hold,u_engine3,cfg_* in,14,47.2,cfg_ring_address[4],func FF,15.3,39.9,0,15.3,0
-hold,u_engine3,cfg_* out,33,46.7,cfg_ring_data[0],func SS,-8.7,89.3,0,-8.7,31
-hold,u_engine3,rst_n,1,61.2,rst_n,func FF,20.1,49.1,0,20.1,0
-hold,u_engine3,scan in,4,146.1,scan_in[0],func FF,90.7,63.4,0,90.7,0
-hold,u_engine3,scan_out,4,186.8,scan_out[2],func FF,129.2,65.6,0,129.2,0
+setup,u_engine0,hin_*,450,489.6,hin_data[183],func SS,309.6,170.8,250,-59.6,18
+setup,u_engine0,hout_*,514,231.4,hout_data[254],func SS,496.0,242.6,250,-246.0,419
+setup,u_engine0,cfg_* in,14,563.5,cfg_freeze,func SS,214.2,192.4,250,35.8,0
+setup,u_engine0,cfg_* out,33,547.5,cfg_ring_valid,func SS,225.1,197.4,250,24.9,0
+setup,u_engine0,rst_n,1,628.9,rst_n,func SS,172.9,168.2,250,77.1,0
+setup,u_engine0,scan in,4,373.1,scan_in[0],func SS,423.1,149.0,250,-173.1,4
+setup,u_engine0,scan_out,4,290.1,scan_out[3],func SS,439.2,237.4,250,-189.2,4
+setup,u_engine1,hin_*,514,223.5,hin_data[351],func SS,578.9,167.6,250,-328.9,375
+setup,u_engine1,hout_*,514,223.9,hout_valid,func SS,470.2,275.9,250,-220.2,1
+setup,u_engine1,cfg_* in,14,344.6,cfg_freeze,func SS,440.8,184.6,250,-190.8,3
+setup,u_engine1,cfg_* out,33,248.7,cfg_ring_data[15],func SS,528.8,192.5,250,-278.8,32
+setup,u_engine1,rst_n,1,572.3,rst_n,func SS,229.2,168.5,250,20.8,0
+setup,u_engine1,scan in,4,237.2,scan_in[3],func SS,561.9,170.9,250,-311.9,4
+setup,u_engine1,scan_out,4,214.0,scan_out[0],func SS,454.8,301.2,250,-204.8,4
+setup,u_engine2,hin_*,514,507.1,hin_data[162],func SS,283.6,179.4,250,-33.6,1
+setup,u_engine2,hout_*,514,160.4,hout_data[450],func SS,569.5,240.1,250,-319.5,435
+setup,u_engine2,cfg_* in,14,285.2,cfg_freeze,func SS,471.0,213.8,250,-221.0,1
+setup,u_engine2,cfg_* out,33,134.1,cfg_ring_valid,func SS,621.4,214.6,250,-371.4,32
+setup,u_engine2,rst_n,1,609.4,rst_n,func SS,187.0,173.6,250,63.0,0
+setup,u_engine2,scan in,4,205.1,scan_in[0],func SS,602.4,162.5,250,-352.4,4
+setup,u_engine2,scan_out,4,215.8,scan_out[3],func SS,524.3,229.9,250,-274.3,4
+setup,u_engine3,hin_*,514,240.7,hin_data[149],func SS,537.8,187.8,250,-287.8,362
+setup,u_engine3,hout_*,450,297.3,hout_data[42],func SS,364.4,247.9,250,-114.4,279
+setup,u_engine3,cfg_* in,14,598.8,cfg_offset[3],func SS,183.0,188.2,250,67.0,0
+setup,u_engine3,cfg_* out,33,619.6,cfg_ring_valid,func SS,167.2,183.2,250,82.8,0
+setup,u_engine3,rst_n,1,615.4,rst_n,func SS,183.1,171.6,250,66.9,0
+setup,u_engine3,scan in,4,175.6,scan_in[3],func SS,595.2,199.2,250,-345.2,4
+setup,u_engine3,scan_out,4,332.6,scan_out[2],func SS,333.7,274.5,250,-83.7,4
+hold,u_engine0,hin_*,450,30.5,hin_data[406],func FF,3.8,42.8,0,3.8,0
+hold,u_engine0,hout_*,514,79.5,hout_data[511],func SS,29.1,277.5,0,29.1,0
+hold,u_engine0,cfg_* in,14,53.1,cfg_ring_address[5],func FF,19.0,54.2,0,19.0,0
+hold,u_engine0,cfg_* out,33,56.6,cfg_ring_data[0],func SS,6.0,90.7,0,6.0,0
+hold,u_engine0,rst_n,1,57.6,rst_n,func FF,17.3,48.2,0,17.3,0
+hold,u_engine0,scan in,4,129.2,scan_in[3],func FF,76.9,60.2,0,76.9,0
+hold,u_engine0,scan_out,4,195.3,scan_out[0],func FF,124.3,86.5,0,124.3,0
+hold,u_engine1,hin_*,514,55.0,hin_data[61],func FF,12.8,50.4,0,12.8,0
+hold,u_engine1,hout_*,514,71.4,hout_data[509],func SS,-6.4,254.4,0,-6.4,10
+hold,u_engine1,cfg_* in,14,75.1,cfg_ring_address[4],func FF,33.2,49.8,0,33.2,0
+hold,u_engine1,cfg_* out,33,90.7,cfg_ring_data[0],func FF,56.1,42.6,0,56.1,0
+hold,u_engine1,rst_n,1,82.9,rst_n,func FF,42.0,48.8,0,42.0,0
+hold,u_engine1,scan in,4,204.2,scan_in[2],func FF,145.9,66.4,0,145.9,0
+hold,u_engine1,scan_out,4,218.1,scan_out[2],func FF,160.5,65.6,0,160.5,0
+hold,u_engine2,hin_*,514,45.2,hin_data[392],func FF,14.7,38.5,0,14.7,0
+hold,u_engine2,hout_*,514,80.8,hout_data[7],func SS,8.9,174.3,0,8.9,0
+hold,u_engine2,cfg_* in,14,58.3,cfg_ring_read,func FF,22.9,49.1,0,22.9,0
+hold,u_engine2,cfg_* out,33,97.2,cfg_ring_data[0],func FF,65.2,40.0,0,65.2,0
+hold,u_engine2,rst_n,1,65.6,rst_n,func FF,23.1,50.6,0,23.1,0
+hold,u_engine2,scan in,4,131.4,scan_in[3],func FF,77.6,61.8,0,77.6,0
+hold,u_engine2,scan_out,4,232.0,scan_out[0],func FF,157.0,84.6,0,157.0,0
+hold,u_engine3,hin_*,514,42.1,hin_data[504],func FF,8.7,47.4,0,8.7,0
+hold,u_engine3,hout_*,450,53.8,hout_data[192],func SS,6.8,101.9,0,6.8,0
+hold,u_engine3,cfg_* in,14,46.5,cfg_ring_address[6],func FF,13.6,47.4,0,13.6,0
+hold,u_engine3,cfg_* out,33,47.9,cfg_ring_data[1],func SS,-6.8,85.8,0,-6.8,24
+hold,u_engine3,rst_n,1,63.4,rst_n,func FF,21.8,49.6,0,21.8,0
+hold,u_engine3,scan in,4,137.9,scan_in[0],func FF,89.0,56.9,0,89.0,0
+hold,u_engine3,scan_out,4,188.7,scan_out[0],func FF,126.9,86.2,0,126.9,0

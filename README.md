@@ -24,42 +24,45 @@ marks figures that rest on the memories' typical-only views.
 | Throughput | 32 cycles per position | 32 | 32 | bench workload run (sign-off bench check) |
 | Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +57.8 ps (estimate) | +66.3 ps (estimate) | sign-off slack; runs/signoff_engine.txt, runs/cluster_route.rst |
 | Hold, SS and FF, 8 ps uncertainty | >= 0 | +6.6 ps at FF | +12.3 ps at FF | sign-off slack |
-| Flat setup / hold, both levels | >= 0 | +50.3 ps at SS / +9.6 ps at FF | | make flat-timing on the signed-off layouts |
-| Insertion delay, flat | <= 600 ps | 536.5 ps at SS | | make check-clock-tree |
-| Skew, flat | <= 100 ps | 53.0 ps func; 127.4 ps shift at SS (open) | | make check-clock-tree |
-| SLVT share | <= 28% per level | 0.7% | 1.8% | make check-vt-share |
+| Flat setup / hold, both levels | >= 0 | +50.3 ps at SS / +9.6 ps at FF | | make flat-timing |
+| Insertion delay, flat | <= 600 ps | 533.8 ps at SS | | make check-clock-tree |
+| Skew, flat | <= 100 ps | 53.5 ps, function and shift, at SS | | make check-clock-tree |
+| SLVT share | <= 28% per level | 0.7% | 0.7% | make check-vt-share |
 | Plain channels | <= 12 um | 10.88 um | | make floorplan-check |
 | Static IR drop | 0.75% + 2.25% of 3% | 0.47% | 0.49% | sign-off ir |
-| Partition port budgets after the rebudget | misses <= 10 ps | before the rebudget, setup over at 2,001 of 4,208 ports (worst 359.5 ps), hold within 8.7 ps (open) | | runs/flat_port_table.rst |
+| Partition port budgets after the rebudget | misses <= 10 ps | before the rebudget, setup over at 1,990 of 4,208 ports (worst 371.4 ps), hold within 6.8 ps (open) | | runs/flat_port_table.rst |
 | Partition utilisation, routed | 54% | 52.2% (open) | | runs/engine_routed.rst |
 | Cells at synthesis | 52,000 / 28,000 locked | 37,104 | 12,899 | sign-off size |
 | Hand-off hop, posterior loop, min update | 4, 8, 1 cycles | 2, 7, 1 | | specification; model/check_schedule |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_engine.txt, runs/signoff_cluster.txt |
 
-The layouts and sign-off runs behind these figures were built from the RTL, constraints and
-layout scripts of commit 3ac5573; later commits change only the landing checks, the placement
-check scripts (a shared procedure, same checks), records and documents. The top's run judged
-the partition's routed views and GDS placed four times, and its levels check found the
-partition's whole run passing on the same GDS and RTL. Flat figures come from `make flat-timing port-table
-check-clock-tree check-vt-share` on those same signed-off layouts.
+The partition's layout and its whole sign-off run come from commit 3ac5573, and nothing that
+builds the partition has changed since. The top's whole sign-off run (runs/signoff_cluster.txt)
+was made on the top built by the scripts of commit 3ac5573, with the partition's routed views
+and GDS placed four times; its levels check found the partition's run passing on the same GDS
+and RTL. Commit cf74732 then delayed the clock mux's test input so that the AXI registers keep
+their arrival in shift mode, which took the flat shift-mode skew from 127.4 ps to 53.5 ps. The
+flat figures and the own checks in this table are from the top built at cf74732 (`make
+flat-timing port-table check-clock-tree check-vt-share scan-flush four-state floorplan-check`).
+A whole sign-off run of the top built at cf74732 was started, and had not ended when this
+table was written.
 
 ## Status
 
 Both levels pass the sign-off command (`SIGNOFF PASS`, runs/signoff_engine.txt and
-runs/signoff_cluster.txt), with the same partition in all four places. The design is not yet
-signed off, because three of the project's own targets are unmet; they stand in signoff/pending:
+runs/signoff_cluster.txt), with the same partition in all four places, the top on its layout of
+commit 3ac5573. The design is not yet
+signed off, because two of the project's own targets are unmet; they stand in signoff/pending:
 
-- Skew in shift mode is 127.4 ps at SS against 100 ps (53.0 ps in function mode). The AXI
-  registers take the shift clock from the divider's early tap.
-- The partition port budgets have not had their single rebudget. Before it, 2,001 of 4,208
-  ports miss their 250 ps setup budget, by up to 359.5 ps (runs/flat_port_table.rst), although
+- The partition port budgets have not had their single rebudget. Before it, 1,990 of 4,208
+  ports miss their 250 ps setup budget, by up to 371.4 ps (runs/flat_port_table.rst), although
   flat timing meets setup and hold everywhere.
 - The routed partition is at 52.2% utilisation against 54%.
 
-The project's own checks on the signed-off layouts: `make scan-flush` (16 top chains of 3,311
+The project's own checks on the top built at cf74732: `make scan-flush` (16 top chains of 3,311
 to 3,313 flops and the partition's 4 chains shift through), `make four-state` (RTL and netlists),
-`make floorplan-check` and `make check-vt-share` pass; `make check-clock-tree` and
-`make port-table` fail on the first two items above. The clock-path slew check does not exist,
+`make floorplan-check`, `make check-clock-tree` and `make check-vt-share` pass; `make
+port-table` fails on the first item above. The clock-path slew check does not exist,
 because no SDC limits clock-path slew.
 
 Also open or not run:
