@@ -9,7 +9,7 @@ CI_STEPS := \
   cluster_bench \
   engine_bench \
   engine_place \
-  engine_eqcheck \
+  engine_equivalence \
   engine_early \
   engine_views \
   cluster_place \
@@ -47,8 +47,8 @@ ci-engine_bench:
 ci-engine_place:
 	$(MAKE) engine-place THREADS=$(CI_THREADS)
 
-ci-engine_eqcheck:
-	$(MAKE) engine-eqcheck THREADS=$(CI_THREADS)
+ci-engine_equivalence:
+	$(MAKE) engine-equivalence THREADS=$(CI_THREADS)
 
 ci-engine_early:
 	$(MAKE) engine-early THREADS=$(CI_THREADS)

@@ -40,7 +40,7 @@ define engine_stage
 	  echo "engine $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-eqcheck engine-early engine-picture engine-place-picture
+.PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-equivalence engine-early engine-picture engine-place-picture
 .PHONY: engine-cts engine-global-route engine-route engine-gds engine-views engine-signoff
 
 # SYNTHESIS
@@ -156,7 +156,7 @@ $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: $(ENGINE)/abstract/inputs.sha
 	$(call engine_stage,abstract_$*,flow/engine/abstract.tcl)
 
 # EQUIVALENCE
-engine-eqcheck: $(ENGINE)/place/check.done
+engine-equivalence: $(ENGINE)/place/check.done
 	$(call prove_equal,$(ENGINE)/equivalence,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE)/place/place.v,$(ENGINE)/synth/stages,\
 	  $(call corner_libs,SS,$(LAYOUT_VTS)) $(ENGINE_MACRO_LIBS),scan_out,scan_en: 0)
 
