@@ -19,19 +19,21 @@ Sign-off's run on the same layout follows in the last column.
 Figure            Placed     Clock tree  Global      Routed     Sign-off
                                          route
 ================  =========  ==========  ==========  =========  ===============
-Setup WNS (SS)    +127.4 ps  +60.0 ps    +54.6 ps    +64.1 ps   +66.3 ps
+Setup WNS (SS)    +127.4 ps  +52.1 ps    +57.2 ps    +74.4 ps   +76.0 ps
 Setup TNS (SS)    0          0           0           0          0
-Hold WNS (SS)     ideal      +34.9 ps    +42.2 ps    +38.9 ps   +38.2 ps
-Hold WNS (FF)     ideal      +8.0 ps     +11.6 ps    +12.8 ps   +12.3 ps
+Hold WNS (SS)     ideal      +29.4 ps    +16.7 ps    +40.0 ps   +39.3 ps
+Hold WNS (FF)     ideal      +5.7 ps     -2.1 ps     +13.9 ps   +13.6 ps
 Overflow          0                      0
 Router markers                                       0          0
-Cells             19,514                             23,247     23,247
+Cells             19,514                             23,658     23,658
 ================  =========  ==========  ==========  =========  ===============
 
-Shift mode meets setup by 5.7 ns, and hold by 38.9 ps at SS and 10.2 ps at FF.
-The die is 296.352 x 543.510 um, utilisation is 67.5% (cells, taps and the six
-macros over the core), and 1.8% of the cells are SLVT. The stages take about
-20 s each, and detailed routing with its repair about a minute.
+The FF hold miss at global route is on estimated wires, and the repair on the
+routed wires mends it. Shift mode meets setup by 5.7 ns, and hold by the same
+margins as function mode. The die is 296.352 x 543.510 um, utilisation is
+67.5% (cells, taps and the six macros over the core), and 0.7% of the cells are
+SLVT. The stages take about 20 s each, and detailed routing with its repair
+about a minute.
 
 Clock tree
 ----------
@@ -64,9 +66,17 @@ Configuration stations     484 to 524 ps
 
 Each link station lies within 20 ps of the port registers of the engines it
 talks to. Configuration station 1 has registers 32 ps ahead of
-``u_engine1``'s. Sign-off reads a latency of 494 ps, a clock-pin slew of 44 ps
-at TT and port registers within 17 ps of their mean. Its skew figure of 316 ps
-counts the divider register, and the other registers span 41 ps.
+``u_engine1``'s. These arrivals are from the run before the shift-clock change
+below, which moved the registers by 3 ps at most (480 to 523 ps in both modes).
+Sign-off reads a latency of 484 ps, a clock-pin slew of 44 ps at TT and port
+registers within 16 ps of their mean. Its skew figure of 315 ps counts the
+divider register, and the other registers span 43 ps.
+
+In shift the AXI domain takes clk at the mux's test input, straight from the
+divider's tap, and so arrived about 100 ps ahead of the core registers: flat
+timing read 119 ps of skew in shift mode at SS. Six delay buffers at the test
+input now stand for the way through the divider, and the AXI registers arrive
+at 507 to 512 ps in both modes.
 
 The divider, its output inverter, the clock buffer and the clock mux start at
 the root. The way from the divider to the mux sets the latest branch, so its
@@ -83,8 +93,9 @@ port registers came 191 ps late, and the routed top had 40,585 cells. Counting
 the engine's tree brought it to 30,140, nearly all of the difference hold
 buffers.
 
-The routed top on the committed RTL has 4,918 hold buffers, against the plan's
-3,000 (5,801 on the RTL before the reset change). In that earlier run the
+The routed top had 4,918 hold buffers on the committed RTL before the
+shift-clock change, against the plan's 3,000 (5,801 on the RTL before the reset
+change). In that earlier run the
 largest groups ended on station 0's data inputs (570 chains), station 2's (403)
 and the AXI registers (337). Branches are balanced at SS and differ by more at
 FF, where hold is checked. Shift mode gets a hold pass of its own in every
@@ -124,7 +135,8 @@ Power and IR drop
 A partial run, with the engines' power as their Liberty states it, gave 17.7 mW
 and a static drop of 0.49%. The whole run counts each engine with its own run's
 power: 323.2 mW for the cluster, 316.2 mW of it in the macros, and a drop of
-1.47% against the top's 2.25% share.
+1.47% on VDD and 1.33% on VSS, worst at the engines, against the top's 2.25%
+share.
 
 Whole sign-off run
 ------------------
@@ -138,7 +150,9 @@ the top (``make cluster-signoff``, here with ``--record``) gave::
    rebuilt, faults, record
 
 It took 64 minutes on four cores, most of it in DRC and mutants, and counts
-161,271 cells over both levels.
+161,271 cells over both levels. The run after the shift-clock change passed in
+the same way in 60 minutes, with the figures of the table above (DRC 0 judged
+markers, 232,545 in the stock rules).
 
 Not checked
 -----------

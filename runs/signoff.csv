@@ -2,20 +2,20 @@ name,figure,value
 ldpc_cluster,bench_cycles_per_position,32
 ldpc_cluster,bench_workload_end_ns,2938.5
 ldpc_cluster,bench_workload_start_ns,762.5
-ldpc_cluster,cell_area_um2,3172.59
+ldpc_cluster,cell_area_um2,3225.66
 ldpc_cluster,core_area_um2,159261
 ldpc_cluster,die_area_um2,161070
 ldpc_cluster,excepted_endpoints,20
 ldpc_cluster,exceptions,10
-ldpc_cluster,hold_slack_ns,0.012278
+ldpc_cluster,hold_slack_ns,0.01359
 ldpc_cluster,max_delays_ns,1
 ldpc_cluster,multicycles,3
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,323.173
-ldpc_cluster,setup_slack_ns,0.066344
+ldpc_cluster,power_mw,323.225
+ldpc_cluster,setup_slack_ns,0.075961
 ldpc_cluster,synth_cells,12899
 ldpc_cluster,timed_endpoints,22908
-ldpc_cluster,wire_length_um,573030
+ldpc_cluster,wire_length_um,574249
 ldpc_engine,bench_cycles_per_position,32
 ldpc_engine,bench_workload_end_ns,2938.5
 ldpc_engine,bench_workload_start_ns,762.5
