@@ -22,8 +22,8 @@ marks figures that rest on the memories' typical-only views.
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Throughput | 32 cycles per position | 32 | 32 | bench workload run (sign-off bench check) |
-| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +57.8 ps (estimate) | +66.3 ps (estimate) | sign-off slack; runs/signoff_engine.txt, runs/cluster_route.rst |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +6.6 ps at FF | +12.3 ps at FF | sign-off slack |
+| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +57.8 ps (estimate) | +76.0 ps (estimate) | sign-off slack; runs/signoff_engine.txt, runs/cluster_route.rst |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +6.6 ps at FF | +13.6 ps at FF | sign-off slack |
 | Flat setup / hold, both levels | >= 0 | +50.3 ps at SS / +9.6 ps at FF | | make flat-timing |
 | Insertion delay, flat | <= 600 ps | 533.8 ps at SS | | make check-clock-tree |
 | Skew, flat | <= 100 ps | 53.5 ps, function and shift, at SS | | make check-clock-tree |
@@ -37,21 +37,17 @@ marks figures that rest on the memories' typical-only views.
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_engine.txt, runs/signoff_cluster.txt |
 
 The partition's layout and its whole sign-off run come from commit 3ac5573, and nothing that
-builds the partition has changed since. The top's whole sign-off run (runs/signoff_cluster.txt)
-was made on the top built by the scripts of commit 3ac5573, with the partition's routed views
-and GDS placed four times; its levels check found the partition's run passing on the same GDS
-and RTL. Commit cf74732 then delayed the clock mux's test input so that the AXI registers keep
-their arrival in shift mode, which took the flat shift-mode skew from 127.4 ps to 53.5 ps. The
-flat figures and the own checks in this table are from the top built at cf74732 (`make
-flat-timing port-table check-clock-tree check-vt-share scan-flush four-state floorplan-check`).
-A whole sign-off run of the top built at cf74732 was started, and had not ended when this
-table was written.
+builds the partition has changed since. The top's figures, its whole sign-off run
+(runs/signoff_cluster.txt), the flat figures and the own checks come from the top built at commit
+cf74732, with the partition's routed views and GDS placed four times; the top's levels check
+found the partition's run passing on the same GDS and RTL. Commit cf74732 delayed the clock mux's
+test input so that the AXI registers keep their arrival in shift mode, which took the flat
+shift-mode skew from 127.4 ps to 53.5 ps.
 
 ## Status
 
 Both levels pass the sign-off command (`SIGNOFF PASS`, runs/signoff_engine.txt and
-runs/signoff_cluster.txt), with the same partition in all four places, the top on its layout of
-commit 3ac5573. The design is not yet
+runs/signoff_cluster.txt), with the same partition in all four places. The design is not yet
 signed off, because two of the project's own targets are unmet; they stand in signoff/pending:
 
 - The partition port budgets have not had their single rebudget. Before it, 1,990 of 4,208
