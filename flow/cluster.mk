@@ -25,18 +25,21 @@ CLUSTER_ENGINE_LEF := $(ENGINE)/abstract/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(ENGINE)/abstract/$(ENGINE_TOP)_SS.lib
 CLUSTER_ENGINE_LIB_TYPICAL := $(ENGINE)/abstract/$(ENGINE_TOP)_TT.lib
 CLUSTER_ENGINE_LIB_FAST := $(ENGINE)/abstract/$(ENGINE_TOP)_FF.lib
+CLUSTER_ENGINE_PORT_SLACK := $(ENGINE)/abstract/$(ENGINE_TOP)_port_slack.csv
 CLUSTER_ENGINE_BUILT :=
 else ifeq ($(CLUSTER_ENGINE_VIEW),routed)
 CLUSTER_ENGINE_LEF := $(ENGINE)/views/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(ENGINE)/views/$(ENGINE_TOP)_SS.lib
 CLUSTER_ENGINE_LIB_TYPICAL := $(ENGINE)/views/$(ENGINE_TOP)_TT.lib
 CLUSTER_ENGINE_LIB_FAST := $(ENGINE)/views/$(ENGINE_TOP)_FF.lib
+CLUSTER_ENGINE_PORT_SLACK := $(ENGINE)/views/$(ENGINE_TOP)_port_slack.csv
 CLUSTER_ENGINE_BUILT :=
 else
 CLUSTER_ENGINE_LEF := $(CLUSTER)/box/$(ENGINE_TOP).lef
 CLUSTER_ENGINE_LIB := $(CLUSTER)/box/$(ENGINE_TOP).lib
 CLUSTER_ENGINE_LIB_TYPICAL := $(CLUSTER_ENGINE_LIB)
 CLUSTER_ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB)
+CLUSTER_ENGINE_PORT_SLACK :=
 CLUSTER_ENGINE_BUILT := $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
 endif
 CLUSTER_ENGINE_GDS := $(ENGINE)/final/final.gds
@@ -57,6 +60,8 @@ $(CLUSTER)/%: export LAYOUT_LIBS := $(call corner_libs,SS,$(LAYOUT_VTS))
 $(CLUSTER)/%: export DONT_USE := $(DONT_USE)
 $(CLUSTER)/%: export SDC_FUNC := $(CLUSTER_SDC_FUNC)
 $(CLUSTER)/%: export SDC_SHIFT := $(CLUSTER_SDC_SHIFT)
+$(CLUSTER)/%: export ENGINE_TOP := $(ENGINE_TOP)
+$(CLUSTER)/%: export ENGINE_PORT_SLACK := $(CLUSTER_ENGINE_PORT_SLACK)
 
 # Stages from the clock tree on load both corners.
 $(CLUSTER)/%: export FAST_LIBS := $(call corner_libs,FF,$(LAYOUT_VTS))
@@ -64,7 +69,8 @@ $(CLUSTER)/%: export MEMORY_LIBS := $(CLUSTER_MEMORY_LIBS)
 $(CLUSTER)/%: export ENGINE_LIB := $(CLUSTER_ENGINE_LIB)
 $(CLUSTER)/%: export ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB_FAST)
 
-CLUSTER_COMMON := flow/common/load.tcl flow/cluster/settings.tcl $(CLUSTER_SDC) $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB)
+CLUSTER_COMMON := flow/common/load.tcl flow/cluster/settings.tcl flow/cluster/budgets.tcl $(CLUSTER_SDC) $(CLUSTER_ENGINE_LEF) \
+  $(CLUSTER_ENGINE_LIB) $(CLUSTER_ENGINE_PORT_SLACK)
 CLUSTER_LATE := flow/cluster/corners.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_FAST) $(LAYOUT_HOOK_FILES)
 
 # $(call cluster_stage,NAME,SCRIPT): runs one layout script, with its log in the stage's folder.

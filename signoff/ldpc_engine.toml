@@ -16,27 +16,49 @@ name = "shift"
 sdc = ["constraints/ldpc_engine_shift.sdc"]
 
 # PORT BUDGETS
-# Every hand-off bit is registered at the port on both sides, and each link has
-# one spine station at mid-span. An input therefore arrives after the station's
-# clock-to-output and half a hop of repeated spine wire, and an output must reach
-# the station's setup over the same wire:
-#   station DFFHQNx2 clock-to-QN at SS                     54 ps
-#   half hop, up to 165 um of M6/M7 behind two BUFx4       90 ps
-#   5% OCV on both                                          7 ps
-#   station-to-port skew (20 ps planned)                   20 ps
-#   total                                                 171 ps, budget 250 ps
-# The outputs' side is the same wire, 22 ps of station setup and the skew, so
-# they take the same 250 ps. The partition then keeps 1000 - 250 - 30 = 720 ps
-# for a port buffer and the port register. Configuration, reset and scan come
-# from registers at the same stations and share the budget. The minimum delays
-# are 0, so hold at the port registers closes inside the partition whatever the
-# top's wire.
+# The budgets were first 0 to 250 ps outside the partition at every port, from
+# a station's clock-to-output, half a hop of spine wire, OCV and 20 ps of
+# station-to-port skew. Flat timing of the four placements then found up to
+# 621 ps outside, on hops whose stations sit far from one partition and on the
+# configuration and scan wires that cross the die. The one revision gives each
+# group its worst outside part over the four placements, rounded up with about
+# 20 ps to spare, and outputs 15 ps of hold outside. The partition keeps 1000 -
+# budget - 30 ps for a port buffer and the port register, at least 330 ps.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "hin_*"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "hout_*"
+output_ns = [-0.015, 0.59]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.49]
+output_ns = [-0.015, 0.64]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.54]
 
 # SCAN
 # test_mode bypasses synchronizers and the divider, which all stand at the top.

@@ -394,6 +394,8 @@ assign_ndr -ndr clock_trunk -net [$clock_net getName]
 # Port budgets count from the registers' mean clock arrival once the tree stands.
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+source flow/cluster/budgets.tcl
+apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
@@ -407,6 +409,7 @@ repair_timing -hold -hold_margin $hold_margin
 # SHIFT MODE HOLD
 # In shift the AXI domain takes clk through the mux, ahead of the core registers, so chain steps from AXI flops
 # into core flops get hold repair under the shift constraints too.
+remove_port_budgets
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -421,10 +424,13 @@ foreach corner {SS FF} {
 unset_case_analysis [get_ports {rst_n axi_rst_n}]
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+report_port_budgets
+remove_port_budgets
 detailed_placement
 check_placement -verbose
 

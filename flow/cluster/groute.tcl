@@ -3,6 +3,8 @@ source flow/cluster/settings.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/cluster/budgets.tcl
+apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 set_wire_rc -clock -layer $clock_wire_layer
@@ -21,6 +23,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_port_budgets
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -30,10 +33,13 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {rst_n axi_rst_n}]
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+report_port_budgets
+remove_port_budgets
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,8 @@ source flow/common/load.tcl
 source flow/cluster/settings.tcl
 read_db $::env(IN)
 read_sdc $::env(SDC_FUNC)
+source flow/cluster/budgets.tcl
+apply_port_budgets $budget_margin
 source $::env(RC_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE)
@@ -22,6 +24,7 @@ stitch_top_chains [placed_chains [scan_flops] $::env(SCAN_CHAINS)]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+report_port_budgets
 detailed_placement
 check_placement -verbose
 

@@ -40,8 +40,12 @@ write_spef $::env(OUT)/route.spef
 read_spef $::env(OUT)/route.spef
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+source flow/cluster/budgets.tcl
+apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 source $::env(LAYOUT_HOOKS)/routed_repair.tcl
+report_port_budgets
+remove_port_budgets
 
 # Shift mode gets its own round for hold on the scan steps between the AXI domain and the core registers.
 read_sdc $::env(SDC_SHIFT)

@@ -41,6 +41,7 @@ set delay_step 17.0                  ;# ps that one delay buffer adds at SS
 # REPAIR
 set setup_margin 10
 set hold_margin 5
+set budget_margin 15                 ;# ps kept inside each port budget
 
 # ROUTING
 set route_adjustment 0.25

@@ -145,7 +145,7 @@ engine-abstract: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/abstract/$(ENGINE_
 
 $(ENGINE)/abstract/inputs.sha: $(ENGINE)/place/check.done FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_CORNERS)" flow/engine/abstract.tcl \
-	  $(ENGINE_COMMON) $(ENGINE)/place/place.def
+	  flow/common/port_slack.tcl $(ENGINE_COMMON) $(ENGINE)/place/place.def
 
 $(ENGINE)/abstract/%.lib: export IN := $(ENGINE)/place/place.odb
 $(ENGINE)/abstract/%.lib: export OUT := $(ENGINE)/abstract
@@ -154,6 +154,10 @@ $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: export CORNER = $*
 $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
 $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: $(ENGINE)/abstract/inputs.sha
 	$(call engine_stage,abstract_$*,flow/engine/abstract.tcl)
+
+# The slow corner's session also writes the slack that the partition leaves at each port.
+$(ENGINE)/abstract/$(ENGINE_TOP)_port_slack.csv: $(ENGINE)/abstract/$(ENGINE_TOP)_SS.lib
+	@test -f $@
 
 # EQUIVALENCE
 engine-equivalence: $(ENGINE)/place/check.done
@@ -287,7 +291,7 @@ engine-views: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$
 
 $(ENGINE_VIEWS)/inputs.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/views.tcl flow/engine/timing_view.tcl \
-	  $(ENGINE_COMMON) $(ENGINE)/final/final.def
+	  flow/common/port_slack.tcl $(ENGINE_COMMON) $(ENGINE)/final/final.def
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export IN := $(ENGINE)/final/final.odb
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export OUT := $(ENGINE_VIEWS)
@@ -303,6 +307,9 @@ $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export CORNER = $*
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 	$(call engine_stage,timing_view_$*,flow/engine/timing_view.tcl)
+
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib
+	@test -f $@
 
 # ROUTED PICTURE
 engine-picture: $(ENGINE)/final/final.png

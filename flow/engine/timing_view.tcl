@@ -11,3 +11,7 @@ read_sdc $::env(SDC_FUNC)
 read_spef $::env(SPEF)
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$::env(CORNER) $::env(OUT)/$::env(DESIGN_TOP)_$::env(CORNER).lib
+if {$::env(CORNER) eq "SS"} {
+  source flow/common/port_slack.tcl
+  write_port_slack $::env(OUT)/$::env(DESIGN_TOP)_port_slack.csv
+}
