@@ -8,7 +8,7 @@ from pathlib import Path
 # TARGETS
 ROUTED_UTILISATION = 54.0          # percent, signoff's figure on the routed partition
 UTILISATION_TOLERANCE = 1.0        # percentage points either side, for the growth estimate
-GROWTH_AFTER_PLACEMENT = 0.15      # hold buffers, tree and repair, as a share of placed cell area
+GROWTH_AFTER_PLACEMENT = 0.07      # hold buffers, tree and repair, as a share of placed cell area, as routed
 MACRO_KEEPOUT = 2.0                # um of row-free ring around every macro
 CHANNEL_LIMIT = 12.0               # um between stacked engines
 CLOCK_CORNER = 20.0                # um from the northwest corner for clk and rst_n
@@ -208,7 +208,7 @@ def trace_chain(design, start, ends):
         found = None
         end = None
         frontier = [net]
-        for depth in range(8):
+        for depth in range(64):
             following = []
             for current in frontier:
                 end = end or (current if current in ends else None)

@@ -1,6 +1,6 @@
 # FLOORPLAN
 # The outline is a whole number of sites (0.054 um) and rows (0.27 um).
-set die_width 106.92
+set die_width 103.68
 set die_height 238.14
 set core_margin 1.08
 
