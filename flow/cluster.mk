@@ -271,9 +271,24 @@ CLUSTER_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 CLUSTER_SIGNOFF_ARGS ?= -j 4
 cluster-signoff: $(CLUSTER)/signoff/verdict.txt
 
-$(CLUSTER)/signoff/inputs.sha: $(CLUSTER)/final/final.gds $(CLUSTER_REPORTS) FORCE
+# BUMPS
+# The top's IR drop is fed from an assumed bump array on the M9 straps. The feed points are committed in
+# signoff/ldpc_cluster_bumps.toml; sign-off stops if the routed top's straps no longer give the same points.
+BUMP_SOURCES := signoff/ldpc_cluster_bumps.toml
+.PHONY: bump-sources
+bump-sources: $(CLUSTER)/final/final.def
+	python3 scripts/bump_sources.py $< --out $(BUMP_SOURCES)
+
+$(CLUSTER)/signoff/bumps.done: $(CLUSTER)/final/final.def $(BUMP_SOURCES) scripts/bump_sources.py
+	@mkdir -p $(@D)
+	@python3 scripts/bump_sources.py $< --out $(@D)/bumps.toml > /dev/null
+	@cmp -s $(@D)/bumps.toml $(BUMP_SOURCES) \
+	  || { echo "$(BUMP_SOURCES) does not match the routed top's straps: run make bump-sources"; exit 1; }
+	@touch $@
+
+$(CLUSTER)/signoff/inputs.sha: $(CLUSTER)/final/final.gds $(CLUSTER_REPORTS) $(CLUSTER)/signoff/bumps.done FORCE
 	@flow/common/stamp.sh $@ "$$(signoff --version 2>&1 | head -1) $(CLUSTER_SIGNOFF_ARGS)" signoff/ldpc_cluster.toml \
-	  signoff/ldpc_cluster.limits.toml $(wildcard signoff/pending) $(CLUSTER_DESIGN) $(CLUSTER_RTL) $(CLUSTER_BENCH) \
+	  signoff/ldpc_cluster.limits.toml $(BUMP_SOURCES) $(wildcard signoff/pending) $(CLUSTER_DESIGN) $(CLUSTER_RTL) $(CLUSTER_BENCH) \
 	  $(shell find tests/cases -type f | sort) rtl/models/*.sv $(CLUSTER_SDC) \
 	  $(CLUSTER)/synth/synth.v $(CLUSTER)/final/final.def $(CLUSTER)/final/final.gds \
 	  $(CLUSTER_ENGINE_LEF) $(CLUSTER_ENGINE_LIB) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) $(CLUSTER_ENGINE_GDS)

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_cluster.limits.toml"
+include = ["signoff/ldpc_cluster.limits.toml", "signoff/ldpc_cluster_bumps.toml"]
 design = "designs/ldpc_cluster.json"
 
 # The divided clock is made from clk and keeps a fixed phase to it, so their crossings are timed.
