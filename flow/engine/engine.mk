@@ -328,15 +328,17 @@ $(ENGINE)/final/final.png: $(ENGINE)/final/picture.sha
 # The bench is the top's, so its files and cases stamp the run too. A failed
 # check that signoff/pending lists leaves the run open and the goal made.
 ENGINE_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ENGINE_DESIGN))
+# ENGINE_SIGNOFF_ARGS can add --record, which writes the figures that later runs are held to.
 ENGINE_SIGNOFF := signoff/ldpc_engine.toml signoff/ldpc_engine.limits.toml $(wildcard signoff/pending)
+ENGINE_SIGNOFF_ARGS ?= -j 4
 engine-signoff: $(ENGINE)/signoff/signoff.done
 
 $(ENGINE)/signoff/inputs.sha: $(ENGINE)/final/final.gds $(ENGINE)/final/func/report.done FORCE
-	@flow/common/stamp.sh $@ "$$(signoff --version)" $(ENGINE_SIGNOFF) $(ENGINE_DESIGN) $(ENGINE_RTL) $(ENGINE_BENCH) \
+	@flow/common/stamp.sh $@ "$$(signoff --version) $(ENGINE_SIGNOFF_ARGS)" $(ENGINE_SIGNOFF) $(ENGINE_DESIGN) $(ENGINE_RTL) $(ENGINE_BENCH) \
 	  $(shell find tests/cases -type f | sort) $(ENGINE_SDC) rtl/models/*.sv \
 	  $(ENGINE)/synth/synth.v $(ENGINE)/final/final.def $(ENGINE)/final/final.gds
 
 $(ENGINE)/signoff/signoff.done: $(ENGINE)/signoff/inputs.sha
 	@rm -f $@
-	signoff run signoff/ldpc_engine.toml -j 4
+	signoff run signoff/ldpc_engine.toml $(ENGINE_SIGNOFF_ARGS)
 	@touch $@
