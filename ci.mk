@@ -66,14 +66,14 @@ ci-floorplan_check:
 	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command on the partition and then the top,
-# and the project's own checks. Each own check runs even if an earlier one failed.
+# Every level from the checkout to GDS and its hand-off views, the sign-off command on the partition and then the
+# top, and the project's own checks. Each own check runs even if an earlier one failed.
 SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share scan-flush four-state floorplan-check
 
 .PHONY: signoff
 signoff:
 	$(MAKE) engine-signoff engine-views engine-gds
-	$(MAKE) cluster-signoff CLUSTER_ENGINE_VIEW=routed
+	$(MAKE) cluster-signoff cluster-views CLUSTER_ENGINE_VIEW=routed
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed || failed="$$failed $$check"; \
 	done; \

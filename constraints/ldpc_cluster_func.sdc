@@ -22,8 +22,11 @@ set_case_analysis 0 [get_ports test_mode]
 
 # LOADS AND DRIVERS
 # The channel emulator, the decision receiver and the AXI master sit beside the cluster, so each input comes from a
-# mid-size buffer and each output drives a short wire into one gate.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# mid-size buffer and each output drives a short wire into one gate. Timing views leave the drivers out, because the
+# chip's own cells give their delay.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

@@ -21,7 +21,9 @@ set_case_analysis 1 [get_ports axi_rst_n]
 
 # LOADS AND DRIVERS
 # The tester drives the cluster through the same neighbours as in function.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

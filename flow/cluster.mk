@@ -301,6 +301,46 @@ $(CLUSTER)/signoff/verdict.txt: $(CLUSTER)/signoff/inputs.sha
 	  -D engine_lib_fast=$(CLUSTER_ENGINE_LIB_FAST) -D engine_gds=$(CLUSTER_ENGINE_GDS) > $(@D)/signoff.log 2>&1; \
 	  status=$$?; grep -v "^        " $(@D)/signoff.log; tail -1 $(@D)/signoff.log > $@; exit $$status
 
+# HAND-OFF VIEWS
+# The abstract, the netlist and the top's parasitics come from the routed top in one session. Each corner's timing
+# view is written in a session of its own, with only that corner loaded, from constraints without the port drivers,
+# and each mode's constraints are written as read on the routed top. The GDS is the top's final one.
+CLUSTER_VIEWS := $(CLUSTER)/views
+CLUSTER_CORNERS := SS TT FF
+cluster_engine_lib = $(if $(filter FF,$(1)),$(CLUSTER_ENGINE_LIB_FAST),$(if $(filter TT,$(1)),$(CLUSTER_ENGINE_LIB_TYPICAL),$(CLUSTER_ENGINE_LIB)))
+.PHONY: cluster-views
+cluster-views: $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$(corner).lib) \
+  $(foreach mode,func shift,$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$(mode).sdc) $(CLUSTER)/final/final.gds
+
+$(CLUSTER_VIEWS)/inputs.sha: $(CLUSTER)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/cluster/views.tcl flow/cluster/timing_view.tcl \
+	  flow/common/sdc_view.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) \
+	  $(CLUSTER)/final/final.def
+
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export OUT := $(CLUSTER_VIEWS)
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export RCX_RULES := $(RCX_RULES)
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: $(CLUSTER_VIEWS)/inputs.sha
+	$(call cluster_stage,views,flow/cluster/views.tcl)
+
+$(CLUSTER_VIEWS)/%.lib: export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_VIEWS)/%.lib: export OUT := $(CLUSTER_VIEWS)
+$(CLUSTER_VIEWS)/%.lib: export SPEF := $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
+$(CLUSTER_VIEWS)/%.lib: export SDC_NO_DRIVERS := 1
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export CORNER = $*
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) $(call cluster_engine_lib,$*)
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
+	$(call cluster_stage,timing_view_$*,flow/cluster/timing_view.tcl)
+
+$(CLUSTER_VIEWS)/%.sdc: export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_VIEWS)/%.sdc: export OUT := $(CLUSTER_VIEWS)
+$(CLUSTER_VIEWS)/%.sdc: export SPEF := $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.sdc: export MODE = $*
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.sdc: export SDC = constraints/$(CLUSTER_TOP)_$*.sdc
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.sdc: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
+	$(call cluster_stage,sdc_view_$*,flow/common/sdc_view.tcl)
+
 # PICTURE
 cluster-picture: $(CLUSTER)/final/final.png
 

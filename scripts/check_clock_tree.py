@@ -59,4 +59,20 @@ for folder in arguments.scenes:
     for level, arrivals in sorted(levels.items()):
         print(f"  {level:10s} {len(arrivals):6d} flops, late arrival {min(arrivals):.1f} to {max(arrivals):.1f} ps")
 
+    # STATIONS
+    # The plan keeps each link station within 20 ps of the port registers that it talks to. This is reported, not
+    # judged: the limits bind the port budgets and the skew over all flops.
+    def mean_late(prefix):
+        arrivals = [pin["late"] for pin in sinks if pin["pin"].startswith(prefix)]
+        return sum(arrivals) / len(arrivals) if arrivals else None
+
+    for station in range(5):
+        station_mean = mean_late(f"u_link_station{station}.")
+        sides = [(f"u_engine{station - 1} outputs", mean_late(f"u_engine{station - 1}/u_output.hout_")),
+                 (f"u_engine{station} inputs", mean_late(f"u_engine{station}/link_data"))]
+        offsets = [f"{station_mean - mean:+.1f} ps against {name}" for name, mean in sides
+                   if mean is not None and station_mean is not None]
+        if offsets:
+            print(f"  station {station}: {', '.join(offsets)}")
+
 sys.exit(1 if failed else 0)

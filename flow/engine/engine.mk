@@ -287,11 +287,12 @@ $(ENGINE)/final/final.gds: $(ENGINE)/final/gds.sha
 # one session. Each corner's timing view is written in a session of its own,
 # with only that corner loaded, from constraints without the port drivers.
 ENGINE_VIEWS := $(ENGINE)/views
-engine-views: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib)
+engine-views: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib) \
+  $(foreach mode,func shift,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode).sdc)
 
 $(ENGINE_VIEWS)/inputs.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/views.tcl flow/engine/timing_view.tcl \
-	  flow/common/port_slack.tcl $(ENGINE_COMMON) $(ENGINE)/final/final.def
+	  flow/common/port_slack.tcl flow/common/sdc_view.tcl $(ENGINE_COMMON) $(ENGINE)/final/final.def
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export IN := $(ENGINE)/final/final.odb
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export OUT := $(ENGINE_VIEWS)
@@ -310,6 +311,15 @@ $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib
 	@test -f $@
+
+# Each mode's constraints as read on the routed partition, at the slow corner.
+$(ENGINE_VIEWS)/%.sdc: export IN := $(ENGINE)/final/final.odb
+$(ENGINE_VIEWS)/%.sdc: export OUT := $(ENGINE_VIEWS)
+$(ENGINE_VIEWS)/%.sdc: export SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: export MODE = $*
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: export SDC = constraints/$(ENGINE_TOP)_$*.sdc
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
+	$(call engine_stage,sdc_view_$*,flow/common/sdc_view.tcl)
 
 # ROUTED PICTURE
 engine-picture: $(ENGINE)/final/final.png
