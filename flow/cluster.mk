@@ -313,7 +313,7 @@ cluster-views: $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/$(CLUSTER_TO
   $(foreach mode,func shift,$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$(mode).sdc) $(CLUSTER)/final/final.gds
 
 $(CLUSTER_VIEWS)/inputs.sha: $(CLUSTER)/final/final.odb FORCE
-	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/cluster/views.tcl flow/cluster/timing_view.tcl \
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/common/views.tcl flow/common/timing_view.tcl \
 	  flow/common/sdc_view.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) \
 	  $(CLUSTER)/final/final.def
 
@@ -321,7 +321,7 @@ $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export IN := $(CLUSTER)/final/final.odb
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export OUT := $(CLUSTER_VIEWS)
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export RCX_RULES := $(RCX_RULES)
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: $(CLUSTER_VIEWS)/inputs.sha
-	$(call cluster_stage,views,flow/cluster/views.tcl)
+	$(call cluster_stage,views,flow/common/views.tcl)
 
 $(CLUSTER_VIEWS)/%.lib: export IN := $(CLUSTER)/final/final.odb
 $(CLUSTER_VIEWS)/%.lib: export OUT := $(CLUSTER_VIEWS)
@@ -331,7 +331,7 @@ $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export CORNER = $*
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) $(call cluster_engine_lib,$*)
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
-	$(call cluster_stage,timing_view_$*,flow/cluster/timing_view.tcl)
+	$(call cluster_stage,timing_view_$*,flow/common/timing_view.tcl)
 
 $(CLUSTER_VIEWS)/%.sdc: export IN := $(CLUSTER)/final/final.odb
 $(CLUSTER_VIEWS)/%.sdc: export OUT := $(CLUSTER_VIEWS)

@@ -291,14 +291,14 @@ engine-views: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$
   $(foreach mode,func shift,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode).sdc)
 
 $(ENGINE_VIEWS)/inputs.sha: $(ENGINE)/final/final.odb FORCE
-	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/views.tcl flow/engine/timing_view.tcl \
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/common/views.tcl flow/common/timing_view.tcl \
 	  flow/common/port_slack.tcl flow/common/sdc_view.tcl $(ENGINE_COMMON) $(ENGINE)/final/final.def
 
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export IN := $(ENGINE)/final/final.odb
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export OUT := $(ENGINE_VIEWS)
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export RCX_RULES := $(RCX_RULES)
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: $(ENGINE_VIEWS)/inputs.sha
-	$(call engine_stage,views,flow/engine/views.tcl)
+	$(call engine_stage,views,flow/common/views.tcl)
 
 $(ENGINE_VIEWS)/%.lib: export IN := $(ENGINE)/final/final.odb
 $(ENGINE_VIEWS)/%.lib: export OUT := $(ENGINE_VIEWS)
@@ -307,8 +307,10 @@ $(ENGINE_VIEWS)/%.lib: export SDC_NO_DRIVERS := 1
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export CORNER = $*
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
-	$(call engine_stage,timing_view_$*,flow/engine/timing_view.tcl)
+	$(call engine_stage,timing_view_$*,flow/common/timing_view.tcl)
 
+# The slow corner's session also writes the slack that the partition leaves at each port.
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib: export PORT_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib
 	@test -f $@
 
