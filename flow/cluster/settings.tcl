@@ -14,10 +14,11 @@ set pin_layer M5
 set clock_pin_window 12.0            ;# clk and rst_n from the northwest corner
 
 # POWER GRID
-# VDD and VSS alternate every half pitch on the top three layers.
+# VDD and VSS alternate every half pitch on the top three layers. M8 and M9 take the widest strap that the kit
+# allows (2 um) at the 1 um spacing that such wide metal needs, because the bumps feed them 100 um apart.
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.7}
-set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
-set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
+set strap_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
+set strap_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
 
 # PLACEMENT
 set signal_layers M2-M7
@@ -34,7 +35,7 @@ set trunk_step 150.0                 ;# um between trunk buffers, the fastest sp
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set clock_max_slew 60
+set clock_max_slew 50                ;# ps, under the 60 ps limit at typical, which routing eats into
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 17.0                  ;# ps that one delay buffer adds at SS
 
