@@ -73,6 +73,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# UNIT BENCH
+# The partition alone, replaying one link of a case against the model, with noise on hin_data between beats.
+[[extra_bench]]
+top = "ldpc_engine_tb"
+files = ["tb/unit/ldpc_engine_tb.sv"]
+plusargs = ["+case=tests/cases/short +engine=0", "+case=tests/cases/gaps +engine=2 +gap=40"]
+
 # MEMORY MACROS
 [[macro]]
 name = "fakeregfile_64x64"
