@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by engineers who had no part in
 it. Each finding below came with a concrete failing case, and the plan was
 fixed before the RTL. Findings R1 to R15 are from the review of the plan, S1 to
 S6 from the second review of the refined design, A1 to A4 were found while
-the specification was written, and B1 to B6 while the design was built.
+the specification was written, and B1 to B9 while the design was built.
 Bench runs are named by their test, model tests are under model/tests,
 timing checks are named by the sign-off check, and runs by their record. Each
 fix states whether the finding is fixed or open.
@@ -116,7 +116,7 @@ fix states whether the finding is fixed or open.
        1,500 bits missed hold by 24 to 44 ps at 60 ps skew.
      - minor
      - Fixed. Station-to-port-register skew within 20 ps, and about 3,000 hold
-       cells in the top's estimate. Flat hold is met at SS and FF, with 5,801
+       cells in the top's estimate. Flat hold is met at SS and FF, with 5,353
        hold buffers in the routed top.
      - flat timing (hold at SS and FF, table per instance), run records
        *Cluster top: clock tree, routing and GDS* and *Flat timing of both
@@ -126,10 +126,10 @@ fix states whether the finding is fixed or open.
        so an outline set at 54% from synthesis ends near 58%.
      - minor
      - Fixed. 54% is the routed utilisation and the outline is sized for the
-       growth (90 x 238 um first, 106.92 x 238.14 um as built). The routed
-       partition is at 52.2%.
-     - floorplan check in CI, run record *Engine partition: first routed
-       layout*
+       growth (90 x 238 um first, 103.68 x 238.14 um as built). The growth
+       came out at 7%, and the routed partition is at 54.0%.
+     - floorplan check in CI, run record *Engine partition: narrower
+       outline*
    * - R15
      - A shift mux on a late branch left AXI flops about 120 ps late against
        chain neighbours stitched by location.
@@ -255,9 +255,11 @@ fix states whether the finding is fixed or open.
        divider's early tap, at 442 ps against 513 to 561 ps for every other
        flop at SS, so flat skew is 119.0 ps against the 100 ps limit.
      - serious
-     - Open.
-     - make check-clock-tree (fails on this database), run record *Flat timing
-       of both levels: first run*
+     - Fixed. Six delay buffers at the mux's test input give the AXI registers
+       their function-mode arrival in shift mode too, and flat shift-mode skew
+       equals the function mode's.
+     - make check-clock-tree, run record *Cluster top: clock tree, routing and
+       GDS*
    * - B6
      - Before the rebudget, flat setup misses the 250 ps port budget at 1,506
        of 4,208 timed ports, 1,382 of them by more than 10 ps, on three hops,
@@ -265,5 +267,34 @@ fix states whether the finding is fixed or open.
        misses its 0 ps budget at 98 ``hout_*`` ports, 4 of them by more than 10
        ps.
      - serious
-     - Open. The one rebudget from flat timing is still to be made.
-     - make port-table, run record *Flat slack at the partition ports*
+     - Fixed. The one revision gives each group its worst outside part over
+       the four placements with about 20 ps to spare.
+     - make port-table, run record *Partition port budgets: the one revision*
+   * - B7
+     - After the revision, a rebuild of the top put u_engine2's
+       ``hout_valid`` 52.2 ps and ``cfg_freeze`` 17.5 ps over their budgets
+       while the top met both paths by over 100 ps, because the partition's
+       timing view gives the top all the slack that the partition leaves.
+     - serious
+     - Fixed. The top's layout repair gives every path through an engine pin
+       a max delay of the period less the partition's slack at that port and
+       a 15 ps margin. Hold budgets are checked, not given to the repair.
+     - make port-table, run record *Partition port budgets: the one revision*
+   * - B8
+     - The floorplan check followed at most eight repeaters between scan
+       elements, so it reported whole chains as broken once repair buffered a
+       long ``scan_out`` wire with more (chains 11 and 15, and with the placed
+       abstract chains 4, 9, 11 and 15).
+     - minor
+     - Fixed. The trace follows up to 64 repeaters.
+     - make floorplan-check, make scan-flush, run record *Engine partition:
+       narrower outline*
+   * - B9
+     - Fed from the specification's bump array instead of every M9 pin, the
+       top's grid of 1.6 um M8 and M9 straps every 10.8 um dropped 5.1% on
+       VDD and 5.3% on VSS against the top's 2.25%, nearly all of it laterally
+       between bumps 100 um apart.
+     - serious
+     - Fixed. M8 and M9 straps are 2.0 um, the kit's widest, every 6.0 um.
+     - sign-off ir, run record *Both levels: whole sign-off from a clean
+       checkout*

@@ -2,9 +2,10 @@
 Integration notes
 =================
 
-The window-decoder cluster is a hard block of 296.352 x 543.510 um (run
-record *Cluster top: clock tree, routing and GDS*), placed twice on the chip. Each copy has its own clock pin, resets,
-AXI4-Lite slave and scan chains, and the two copies share nothing. These notes
+The window-decoder cluster is a hard block of 289.656 x 543.510 um (run
+record *Engine partition: narrower outline*), placed twice on the chip. Each
+copy has its own clock pin, resets, AXI4-Lite slave and scan chains, and the
+two copies share nothing. These notes
 list what a copy needs from the chip around it. Port meanings are in the
 Window-decoder cluster interface document.
 
@@ -13,8 +14,8 @@ Clocks
 
 The core clock enters at ``clk`` on the north edge at the northwest corner.
 The cluster's own tree reaches every flop within 600 ps of the pin (550 ps
-planned, 560.6 ps at SS and 368.9 ps at FF in the first flat run), and the
-chip's tree only has to deliver clk to that pin. Inputs are
+planned, 565.6 ps at SS and 370.1 ps at FF in flat timing of commit
+c5d7dbc), and the chip's tree only has to deliver clk to that pin. Inputs are
 constrained as driven by a BUFx4 of the kit and outputs as loaded with 5 fF.
 
 The LLR and decision budgets (400 ps for ``llr_*`` in both directions, 450 ps
@@ -24,9 +25,10 @@ must therefore be clocked so that their own registers see clk at that mean
 arrival, within the chip's skew budget. A neighbour clocked straight from the
 cluster's pin would be about 550 ps early and would use up the budget. The
 mean is taken over every clk register of the cluster, the engines' included.
-In the first flat run it is 538.0 ps at SS (run record *Flat timing of both
-levels: first run*). The measured mean arrival is reported by flat timing and
-handed over with the timing reports.
+Sign-off reads it as 510.0 ps at SS on the layout of commit c5d7dbc (run
+record *Both levels: whole sign-off from a clean checkout*). The hand-off
+constraints of each mode name the register whose clock arrival is that mean
+(``-reference_pin``), so the chip's timing can take it from there.
 
 The AXI4-Lite master must be clocked by ``axi_clk_out``, which is the
 cluster's divided clock forwarded on a south pin, or by a tree balanced to
@@ -100,16 +102,20 @@ chip routes no signal over it. Static IR drop inside the cluster is held to
 flip-chip bumps at 100 um pitch over the whole block with VDD and VSS
 alternating in both directions, each landing on M9. A sparser bump array, or
 the drop in the package and the chip grid above the bumps, comes on top of
-that figure. The 42 memory macros are assumed to draw 75 mW in all. The
-first routed layouts drop 0.47% in the partition and 0.55% at the top, the
-top's figure fed over all its M9 supply pins rather than from the bump array
-(run records *Engine partition: first routed layout* and *Cluster top: clock
-tree, routing and GDS*).
+that figure. The bumps are taken as centred on the block, with 20 um pads
+joined to the M9 straps beneath them. The 42 memory macros are assumed to draw
+75 mW in all. The routed partition drops 0.56%. The top drops 2.95% on VSS
+and 2.38% on VDD, over its 2.25% share, with M8 and M9 already at the kit's
+widest straps (run record *Both levels: whole sign-off from a clean
+checkout*). A chip bump map at least as dense as the assumed array, or a
+lower macro power, is needed to stay within 3% in all.
 
 Hand-off views
 ==============
 
-The Makefile builds these views for the engine partition and for the top:
+``make engine-views engine-gds`` builds these views for the engine partition
+and ``make cluster-views`` for the top, in build/engine/views,
+build/engine/final, build/cluster/views and build/cluster/final:
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +133,8 @@ The Makefile builds these views for the engine partition and for the top:
    * - SPEF
      - flat timing with extracted parasitics
    * - SDC
-     - the block's constraints by mode
+     - the block's constraints by mode, as read on the routed block, with
+       each budget's reference register named
 
 The partition's constraints and port budgets, and the flat timing reports of
 the signed-off run, come with them. The block's Liberty leaves out paths
@@ -137,9 +144,9 @@ use the flat reports or the netlist with its SPEF.
 Status
 ======
 
-The cluster is not signed off. Two items are open, and both are listed in the
-Design review as B5 and B6:
-
-- Flat clock skew in shift mode is 119.0 ps at SS, against the 100 ps limit.
-- The partition port budgets have not yet had their one revision from flat
-  timing, and 1,382 ports miss them by more than 10 ps.
+Both levels are built from a clean checkout and passed by the sign-off
+command but for one item, which stands in signoff/pending: the top's IR drop
+from the assumed bump array (see Power). Every hold and setup check, the port
+budgets after their one revision, the clock tree, the SLVT share, the
+channels, the scan flush and the four-state run pass. The figures and the
+list of what was not checked are in the README and the run records.

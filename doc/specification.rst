@@ -983,8 +983,8 @@ The first width came from an estimate of 26,000 cells at 0.2 um2 each. At
 90.07 um the first full-size placement was at 53.9% before the scan swap,
 which would have put the routed partition near 63%, so we widened the outline
 and kept the height. The built figures are from the run records *Engine
-partition: first full-size placement* and *Engine partition: first routed
-layout*.
+partition: first full-size placement* and *Engine partition: narrower
+outline*.
 
 .. list-table::
    :header-rows: 1
@@ -997,25 +997,24 @@ layout*.
      - 5,102 um2
    * - Cells after synthesis
      - 26,000
-     - 37,114
+     - 37,334
    * - Cell area after synthesis
      - 5,200 um2
-     - 5,810 um2
+     - 5,833 um2
    * - Cells and cell area, routed (no fill or taps)
      -
-     - 46,813 and 7,699 um2
+     - 47,502 and 7,730 um2
    * - Outline
      - 90 x 238 um
-     - 106.92 x 238.14 um
+     - 103.68 x 238.14 um
    * - Utilisation, routed
      - 54%
-     - 52.2%
+     - 54.0%
 
-The routed partition stays below 54% because the tree, hold buffers and
-repair added 7% to the placed cell area, not 15%. An outline of
-103.68 x 238.14 um, which would come out near 54%, left 2 tracks of overflow
-at global routing, so the outline stays at 106.92 um until the top can take a
-narrower partition.
+The tree, hold buffers and repair add about 7% to the placed cell area, not
+the 15% that the outline was first sized for. At 106.92 um the routed
+partition was at 52.2%, and the outline was narrowed to 103.68 um once the
+revised port budgets let it route without overflow.
 
 Inside, the posterior macros form a column on the outer edge with their pins
 facing the lanes. The check-message and record macros sit beside the link
@@ -1059,15 +1058,15 @@ M3 is left to the stations' own wiring.
 Top
 ---
 
-The top is a rectangle of 106.92 + 80 + 106.92 um core width. Its height is
+The top is a rectangle of 103.68 + 80 + 103.68 um core width. Its height is
 a south strip of 54 um, two engines and the channel between them
 (238.14 + 10.8 + 238.14 um), 541.08 um in all. The strip holds the 46.8 um
 input buffer macro, the burst macro and the top's own logic. With a 1.08 um
-margin and the row grid, the die is 296.352 x 543.510 um (run record *Cluster
-top: clock tree, routing and GDS*). The channel is 10.8 um, inside the 12 um
+margin and the row grid, the die is 289.656 x 543.510 um (run record *Engine
+partition: narrower outline*). The channel is 10.8 um, inside the 12 um
 limit. The lane in front of the input buffer, whose 768 pins face east, is
 30 um wide, because at 20 um the first global route overflowed there by 7.
-The routed top is at 67.6% (cells, taps and the six macros over the core).
+The routed top is at 67.2% (cells, taps and the six macros over the core).
 It is bound by tracks in the spine, not by area.
 
 Pins
@@ -1116,69 +1115,72 @@ axi_clk leaves are balanced to the same total.
      - Limit
    * - Pin to engine clock pins
      - 330 ps
-     - 345 to 357 ps
+     - 353 to 369 ps
      -
-   * - Inside the partition, mean arrival
+   * - Inside the partition, latest register
      - 220 ps
-     - 190 ps (latest 222 ps)
+     - 196 ps
      -
    * - Insertion delay, every flop of either clock
      - 550 ps
-     - 560.6 ps
+     - 565.6 ps
      - 600 ps
    * - Skew, flat across both levels, func
      - 60 ps
-     - 48.1 ps
+     - 45.1 ps
      - 100 ps
    * - Skew, flat across both levels, shift
      - 60 ps
-     - 119.0 ps
+     - 45.1 ps
      - 100 ps
-   * - Skew between a station and the port registers it talks to
-     - 20 ps
-     - up to 75 ps
+   * - A link station's mean arrival against the port registers it talks to
+     - within 20 ps
+     - -2.9 to +21.1 ps (-23.1 to -2.8 ps at FF)
      -
 
-The built figures come from the run records *Cluster top: clock tree, routing
-and GDS* (engine pins), *Engine partition: first routed layout* (inside the
-partition) and *Flat timing of both levels: first run* (insertion, skew and
-station skew).
+The built figures are those of the layouts of commit c5d7dbc (run record *Both
+levels: whole sign-off from a clean checkout*). Insertion, skew and the
+stations come from ``make check-clock-tree`` on flat timing, the partition's
+latest register from its slow timing view, and the engine pins from the top's
+clock-tree stage (each engine branch less the partition's own tree).
 
 - The partition's tree is built from SLVT buffers, six levels under a BUFx24
   root. In LVT it took seven levels and about 30 ps more on the estimate. It
-  has about 330 cells, 0.7% of the partition (run record *Engine partition:
-  clock tree*). The latest partition register is at 222 ps with the 5% late
-  derate, about 212 ps without it.
+  has about 350 cells, 0.7% of the partition (run record *Engine partition:
+  clock tree*).
 - The ten memories of the partition are clocked early, each from a buffer of
   its own behind a buffer beside the root, because their data inputs have
   over 250 ps of setup slack and an early clock eases hold at their inputs.
 - At the top, trunk buffers stand 150 um apart, and BUFx24 taps beside each
   engine pin drive it. Branches are padded to the latest one, the engines
-  counted with their own 191 ps. clk registers arrive at 513 to 546 ps and
-  axi_clk registers at 541 to 544 ps (run record *Cluster top: clock tree,
-  routing and GDS*).
+  counted with their own 196 ps. clk registers of the top arrive at 525 to
+  566 ps and axi_clk registers at 536 to 537 ps at SS.
 - In shift mode the clock mux feeds the 136 AXI-domain registers from the
-  divider's early tap, so they are clocked from 442 ps against 513 to 561 ps
-  for every other flop. Shift-mode skew is therefore 119.0 ps at SS, over the
-  100 ps limit, and this is open.
-- On the hops that miss their port budgets a station is clocked up to 60 ps
-  before, or 75 ps after, the partition's port register, against 20 ps
-  planned (see Partition port budgets).
+  divider's early tap. Six delay buffers at the mux's test input give them
+  their function-mode arrival, so shift-mode skew equals the function mode's
+  (run record *Cluster top: clock tree, routing and GDS*).
+- Station 1 is clocked 21.1 ps after u_engine0's output registers at SS, and
+  station 0 23.1 ps before u_engine0's input registers at FF, a little over
+  the 20 ps planned. The revised port budgets and the flat hold figures take
+  this in.
 
 Hold on the long hops is closed by the wire of the half hop. The e1 to e2
 hop crosses only the spine, and the feeder and decision ends are short, so
 about 1,500 bits there need delay cells. The top's estimate allowed about
-3,000 hold cells. The routed top has 5,801, about twice that. The largest
-groups end on station 0's data inputs (570), station 2's (403) and the AXI
-registers (337), whose branches are balanced at SS and differ more at FF (run
-record *Cluster top: clock tree, routing and GDS*).
+3,000 hold cells. The routed top of commit c5d7dbc has 5,747 in its netlist.
+The first routed top had the largest groups on the data inputs of stations 0
+and 2 and on the AXI registers (run record *Cluster top: clock tree, routing
+and GDS*).
 
 Power
 =====
 
 The partition grid uses the stock rails with M5 vertical and M6 horizontal
 straps, which are its supply pins. The top adds M7, M8 and M9 straps and joins
-the partition pins from M7. Static IR drop is shared out because the levels'
+the partition pins from M7. M8 and M9 straps are 2.0 um wide, the kit's
+widest, every 6.0 um with VDD and VSS alternating, because the bumps feed them
+100 um apart (run record *Both levels: whole sign-off from a clean
+checkout*). Static IR drop is shared out because the levels'
 drops add. The partition may drop 0.75% of the supply and the top 2.25%, 3%
 per rail in all.
 
@@ -1216,7 +1218,17 @@ states.
 The four engines' macros draw 70 mW and the cluster's 75 mW. The top's drop
 is judged from an assumed flip-chip bump array at 100 um pitch over the whole
 cluster, with VDD and VSS alternating in both directions, feeding M9 at each
-bump. The partition is fed at its M6 pins.
+bump. The array is centred on the die and holds every site where a whole pad
+fits, 3 columns by 6 rows on the 289.656 x 543.510 um die, 9 VDD and 9 VSS
+bumps. Each pad is taken as 20 um square and joins every
+M9 strap of its net beneath it, and sign-off feeds those straps at 5 um steps
+under the pad (``make bump-sources`` writes the points). The partition is fed
+at its M6 pins.
+
+The partition drops 0.56%. The top, fed from the bump array, drops 2.95% on
+VSS and 2.38% on VDD, over its 2.25% share, worst at the engines' centres,
+where sign-off draws each engine's 76 mW at one node (run record *Both levels:
+whole sign-off from a clean checkout*). This is open.
 
 Scan
 ====
@@ -1245,11 +1257,11 @@ Budgets
      - Limit
    * - Partition cells
      - 37,000 after synthesis (26,000 first estimate)
-     - 37,114 synthesized, 46,813 routed
+     - 37,334 synthesized, 47,502 routed
      - 52,000 locked, size bar 78,000
    * - Top cells of its own
      - 14,000
-     - 12,905 synthesized, 25,637 routed
+     - 12,917 synthesized, 24,232 routed
      - 28,000 locked, size bar 42,000
    * - Hand-off hop
      - 2 cycles
@@ -1265,33 +1277,32 @@ Budgets
      - 1 cycle
    * - Insertion delay
      - 550 ps
-     - 560.6 ps
+     - 565.6 ps
      - 600 ps
    * - Skew, flat
      - 60 ps
-     - 48.1 ps func, 119.0 ps shift
+     - 45.1 ps func and shift
      - 100 ps
    * - SLVT share
      - LVT first, SLVT in the partition's tree and in repair
-     - 0.7% partition, 1.6% top
+     - 0.7% partition, 5.2% top
      - 28% at each level
    * - Static IR drop
      - 0.75% + 2.25%
-     - 0.47% partition, 0.55% top
+     - 0.56% partition, 2.95% top (open)
      - 3% per rail
    * - Throughput
      - 32 cycles per position
      - 32 cycles per position
      - 32 cycles per position
 
-The built figures come from these run records: *Engine partition: first
-full-size placement* and *Engine partition: first routed layout* (partition
-cells, IR drop), *Cluster top: clock tree, routing and GDS* (routed top, top
-IR drop) and *Flat timing of both levels: first run* (insertion, skew, SLVT
-share). The top's synthesized count is from the top's synthesis of the frozen
-RTL, and the throughput is sign-off's bench figure
-(``bench_cycles_per_position``) on the workload run. The top's IR drop is fed
-over all its M9 supply pins, not from the bump array of the Power section.
+The built figures are those of commit c5d7dbc, from the run record *Both
+levels: whole sign-off from a clean checkout*: cells, utilisation and the IR
+drop from sign-off, insertion, skew and SLVT share from the project's own
+checks. The
+throughput is sign-off's bench figure (``bench_cycles_per_position``) on the
+workload run. The top's IR drop is fed from the bump array of the Power
+section, and misses its 2.25% (see Power).
 
 Size
 ----
@@ -1313,67 +1324,85 @@ which 12,133 are flops and 10,347 inverters:
 
 The cells are small, and cell area grew less than the count, to 5,810 um2.
 The locked cell limit stays at 52,000 (twice the first estimate) with its
-size bar at 78,000, and the routed partition's 46,813 cells are within it.
+size bar at 78,000, and the routed partition's 47,502 cells are within it.
+The revised port budgets (see Partition port budgets) took synthesis to
+37,334 cells.
 
-The top's own logic synthesizes to 12,905 cells (4,460 flops) against the
-planned 14,000. Scan, the tree and hold repair take it to 25,637 cells when
-routed, 5,801 of them hold buffers.
+The top's own logic synthesizes to 12,917 cells (4,460 flops) against the
+planned 14,000. Scan, the tree and repair take it to 24,232 cells when
+routed, 5,747 of them hold buffers (commit c5d7dbc).
 
 Partition port budgets
 ----------------------
 
-Every partition port has the same budget, 0 to 250 ps outside the partition,
-counted from the mean clock arrival at the partition's registers
-(``at_mean_arrival``). It is written once for all four placements. Every
+Each port's budget is the part of the cycle that the top may take outside the
+partition, counted from the mean clock arrival at the partition's registers
+(``at_mean_arrival``). One set of budgets serves all four placements. Every
 hand-off bit is registered at its port on both sides, and each link has one
-station at mid-span, so an input arrives after the station's clock-to-output
-and half a hop of repeated spine wire.
+station at mid-span.
+
+The first budgets gave every port 0 to 250 ps: a station's clock-to-output
+(54 ps for DFFHQNx2 at SS), half a hop of repeated spine wire (90 ps for up to
+165 um of M6 and M7 behind two BUFx4), 7 ps of OCV and 20 ps of planned
+station-to-port skew make 171 ps. Flat timing of the first signed-off layouts
+found up to 621 ps outside, on hops whose stations lie far from one partition
+and on the configuration and scan wires that cross the die, while the
+partition used only 150 to 300 ps inside. The one revision from flat timing
+gave each group its worst outside part over the four placements, rounded up
+with about 20 ps to spare (run record *Partition port budgets: the one
+revision*).
 
 .. list-table::
    :header-rows: 1
 
-   * - Input path outside the partition
-     - Delay
-   * - Station clock-to-output (DFFHQNx2 at SS)
-     - 54 ps
-   * - Half hop, up to 165 um of M6/M7 wire behind two BUFx4
-     - 90 ps
-   * - 5% OCV on both
-     - 7 ps
-   * - Station-to-port skew, planned
-     - 20 ps
-   * - Total
-     - 171 ps
-   * - Budget
+   * - Ports
+     - Setup, outside at most
+     - Hold, outside at least
+     - Worst outside before
+   * - ``hin_*``
+     - 600 ps
+     - 0 ps
+     - 578.9 ps
+   * - ``hout_*``
+     - 590 ps
+     - -15 ps
+     - 569.5 ps
+   * - ``cfg_*`` inputs
+     - 490 ps
+     - 0 ps
+     - 471.0 ps
+   * - ``cfg_*`` outputs
+     - 640 ps
+     - -15 ps
+     - 621.4 ps
+   * - ``rst_n``
      - 250 ps
+     - 0 ps
+     - 229.2 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 620 ps
+     - 0 ps
+     - 602.4 ps
+   * - ``scan_out``
+     - 540 ps
+     - 0 ps
+     - 524.3 ps
 
-An output crosses the same wire and needs 22 ps of station setup and the
-same skew, so outputs take the same 250 ps. The partition keeps
-1,000 - 250 - 30 = 720 ps for a port buffer and the port register.
-Configuration, reset and scan ports come from registers at the same stations
-and share the budget. The minimum delay is 0, so hold at the port registers
-closes inside the partition whatever the top's wire. Inputs are driven by a
-BUFx4_ASAP7_75t_L and outputs load 10 fF, a BUFx4 input plus about 50 um of
-stub.
+The partition keeps 1,000 - 30 ps less the budget, at least 330 ps, for a
+port buffer and the port register. Outputs allow 15 ps of hold outside,
+because the first flat run found their outside part as low as -6.8 ps. Inputs are driven by a BUFx4_ASAP7_75t_L and outputs load 10 fF in
+the partition's own runs. The partition's timing views are written without
+the driver, whose delay the top's own cells give.
 
-The first flat run, before the one rebudget, misses setup at 1,506 of 4,208
-timed ports, 1,382 of them by more than 10 ps (run records *Flat timing of
-both levels: first run* and *Flat slack at the partition ports*):
-
-- ``hout_*`` and ``hin_*`` of the hops from u_engine0 to u_engine1, from
-  u_engine2 to u_engine3 and from u_engine3 to the decision path. Their
-  stations lie far from one partition, the wire to them is a chain of small
-  repair buffers (492 ps against the 90 ps above), and the station is clocked
-  60 ps before the port register.
-- ``cfg_*`` of u_engine1 and u_engine2, up to 644 ps outside.
-- ``scan_in`` and ``scan_out`` of every instance, up to 585 ps outside,
-  because the chains cross the die and scan ports keep the 250 ps in shift
-  mode too.
-
-Hold misses its 0 ps budget at 98 ``hout_*`` ports of u_engine0 and
-u_engine1, at 4 of them by more than 10 ps (12.6 ps at worst). The flat
-design still meets setup and hold everywhere, and the rebudget is open. After
-it no port may miss its budget by more than 10 ps.
+The top's timing sees only what the partition really takes at each port, so
+on its own it would spend the rest of the cycle on its wires. Its layout
+repair therefore gives every path through an engine pin a max delay of the
+period less the partition's own slack at that port and a 15 ps margin, in
+function mode. The partition writes that slack with its timing views. The
+sign-off constraints carry no such exception, and the flat port table
+(``make port-table``) judges both sides. After the revision no port misses its
+budget by more than the 10 ps that the requirement allows. Hold budgets are
+checked by the table but not given to the top's repair.
 
 RTL freeze
 ==========

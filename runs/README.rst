@@ -19,6 +19,11 @@ Clock tree, SLVT tree, memory branch     clock tree      +35.6      0         +7
 Tenth of tracks kept back                global route    +49.9      0         +9.2            0         --     --                      engine_routed.rst
 Detailed route, constraints re-read      route           +50.3      0         +7.4            0         0      7,699 um2, 52.2%        engine_routed.rst
 Whole sign-off, SIGNOFF PASS             sign-off        +57.8      0         +6.6            0         0      7,699 um2, 52.2%        signoff_engine.txt
+Revised port budgets, 106.92 um          global route    +62.8      0         +8.7            0         --     --                      port_rebudget.rst
+103.68 um outline (d353831)              global route    +36.7      0         +5.6            0         --     --                      engine_outline.rst
+103.68 um outline (d353831)              route           --         --        --              0         0      7,730 um2, 54.0%        engine_outline.rst
+Whole sign-off, clean clone (8bdf796)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
+Whole sign-off, clean clone (c5d7dbc)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -34,6 +39,11 @@ Own trunk and H, padded branches         clock tree      +60.2      0         +2
 Routed engine views                      global route    +37.5      0         +12.3           0         --     --                      cluster_route.rst
 Routed engine views                      route           +49.2      0         +6.6            0         0      25,637 cells            cluster_route.rst
 Sign-off, layout and timing groups       sign-off        +66.3      0         +12.3           0         0      3,172.6 um2, 67.5%      cluster_route.rst
+Revised budgets, repair not held         route           +68.8      0         +31.9 (SS)      0         0      23,344 cells            port_rebudget.rst
+Repair held to the budgets (7881790)     route           +56.5      0         +27.6 (SS)      0         0      23,998 cells            port_rebudget.rst
+Whole run, first bump feed (8d9d8bf)     sign-off        +57.9      0         +12.7           0         0      3,187.8 um2; IR 5.31%   signoff_clean.rst
+Whole run, 2 um M8/M9 straps (8bdf796)   sign-off        +69.4      0         +13.0           0         0      3,270.9 um2; IR 3.78%   signoff_clean.rst
+Whole run, centred bumps (c5d7dbc)       sign-off        +69.4      0         +13.0           0         0      3,270.9 um2; IR 2.95%   signoff_clean.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Both levels flat
@@ -50,4 +60,11 @@ Signed-off layouts of both levels        func SS / FF    +50.3      0         +9
 Top with the delayed shift clock         func SS / FF    +50.3      0         +9.6 (FF)       1,990 of 4,208 setup over, before      flat_port_table.rst
 (commit cf74732)                                                                              the rebudget; insertion 533.8 ps,
                                                                                               skew 53.5 ps func and shift
+Revised budgets, repair not held         func SS / FF    +64.6      0         +8.8 (FF)       2 ports over by more than 10 ps        port_rebudget.rst
+Repair held to the budgets (7881790)     func SS / FF    +47.0      0         +8.8 (FF)       0 over by more than 10 ps; one hold    port_rebudget.rst
+                                                                                              port 2.3 ps over
+103.68 um partition (d353831)            func SS / FF    +39.1      0         +7.8 (FF)       0 over by more than 10 ps; insertion   engine_outline.rst
+                                                                                              568.6 ps, skew 53.2 ps
+Whole run, clean clone (c5d7dbc)         func SS / FF    +39.1      0         +7.8 (FF)       0 over; insertion 565.6 ps, skew       signoff_clean.rst,
+                                                                                              45.1 ps                                flat_port_table.rst
 =======================================  ==============  =========  ========  ==============  =====================================  ============================

@@ -16,71 +16,75 @@ flow/common/picture.tcl from the layout of the commit named under the table belo
 
 ## Targets and results
 
-Figures come from the runs named in each row, on the commit named under the table. "Estimate"
-marks figures that rest on the memories' typical-only views.
+Figures come from one whole `make signoff` run from a clean checkout of commit c5d7dbc (run record
+runs/signoff_clean.rst), unless a row names another source. "Estimate" marks figures that rest on
+the memories' typical-only views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Throughput | 32 cycles per position | 32 | 32 | bench workload run (sign-off bench check) |
-| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +57.8 ps (estimate) | +76.0 ps (estimate) | sign-off slack; runs/signoff_engine.txt, runs/cluster_route.rst |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +6.6 ps at FF | +13.6 ps at FF | sign-off slack |
-| Flat setup / hold, both levels | >= 0 | +50.3 ps at SS / +9.6 ps at FF | | make flat-timing |
-| Insertion delay, flat | <= 600 ps | 533.8 ps at SS | | make check-clock-tree |
-| Skew, flat | <= 100 ps | 53.5 ps, function and shift, at SS | | make check-clock-tree |
-| SLVT share | <= 28% per level | 0.7% | 0.7% | make check-vt-share |
+| Throughput | 32 cycles per position | 32 | 32 | sign-off bench (workload run) |
+| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +50.1 ps (estimate) | +69.4 ps (estimate) | sign-off slack |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +8.1 ps at FF | +13.0 ps at FF | sign-off slack |
+| Flat setup / hold, both levels | >= 0 | +39.1 ps at SS / +7.8 ps at FF | | make flat-timing |
+| Insertion delay, flat | <= 600 ps | 565.6 ps at SS | | make check-clock-tree |
+| Skew, flat | <= 100 ps | 45.1 ps, function and shift, at SS | | make check-clock-tree |
+| SLVT share | <= 28% per level | 0.7% | 5.2% | make check-vt-share |
 | Plain channels | <= 12 um | 10.88 um | | make floorplan-check |
-| Static IR drop | 0.75% + 2.25% of 3% | 0.47% | 0.49% | sign-off ir |
-| Partition port budgets after the rebudget | misses <= 10 ps | before the rebudget, setup over at 1,990 of 4,208 ports (worst 371.4 ps), hold within 6.8 ps (open) | | runs/flat_port_table.rst |
-| Partition utilisation, routed | 54% | 52.2% (open) | | runs/engine_routed.rst |
-| Cells at synthesis | 52,000 / 28,000 locked | 37,104 | 12,899 | sign-off size |
+| Static IR drop, bump array at the top | 0.75% + 2.25% of 3% | 0.56% | 2.95% VSS, 2.38% VDD (open) | sign-off ir |
+| Partition port budgets after the one rebudget | misses <= 10 ps | every port within its budget; smallest margins +70.4 ps setup, +1.2 ps hold (before: 1,853 checks over by more than 10 ps) | | make port-table (runs/flat_port_table.rst) |
+| Partition utilisation, routed | 54% | 54.0% | | sign-off placement |
+| Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 12,911 | sign-off size |
 | Hand-off hop, posterior loop, min update | 4, 8, 1 cycles | 2, 7, 1 | | specification; model/check_schedule |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_engine.txt, runs/signoff_cluster.txt |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (ir) | runs/signoff_engine.txt, runs/signoff_cluster.txt |
 
-The partition's layout and its whole sign-off run come from commit 3ac5573, and nothing that
-builds the partition has changed since. The top's figures, its whole sign-off run
-(runs/signoff_cluster.txt), the flat figures and the own checks come from the top built at commit
-cf74732, with the partition's routed views and GDS placed four times; the top's levels check
-found the partition's run passing on the same GDS and RTL. Commit cf74732 delayed the clock mux's
-test input so that the AXI registers keep their arrival in shift mode, which took the flat
-shift-mode skew from 127.4 ps to 53.5 ps.
+The partition is 103.68 x 238.14 um and the top's die 289.656 x 543.510 um.
 
 ## Status
 
-Both levels pass the sign-off command (`SIGNOFF PASS`, runs/signoff_engine.txt and
-runs/signoff_cluster.txt), with the same partition in all four places. The design is not yet
-signed off, because two of the project's own targets are unmet; they stand in signoff/pending:
+The design is not signed off: one item is open. In the whole run of commit c5d7dbc both levels
+build from a clean checkout to GDS and hand-off views with the same partition in all four places,
+the partition passes the sign-off command (`SIGNOFF PASS`), and the top passes every check but its
+IR drop (`SIGNOFF OPEN`, runs/signoff_engine.txt and runs/signoff_cluster.txt). The project's own
+checks pass.
 
-- The partition port budgets have not had their single rebudget. Before it, 1,990 of 4,208
-  ports miss their 250 ps setup budget, by up to 371.4 ps (runs/flat_port_table.rst), although
-  flat timing meets setup and hold everywhere.
-- The routed partition is at 52.2% utilisation against 54%.
+Open, in signoff/pending:
 
-The project's own checks on the top built at cf74732: `make scan-flush` (16 top chains of 3,311
-to 3,313 flops and the partition's 4 chains shift through), `make four-state` (RTL and netlists),
-`make floorplan-check`, `make check-clock-tree` and `make check-vt-share` pass; `make
-port-table` fails on the first item above. The clock-path slew check does not exist,
-because no SDC limits clock-path slew.
+- The top's static IR drop, fed from the assumed 100 um bump array, is 2.95% on VSS and 2.38% on VDD
+  against its 2.25% share, with M8 and M9 at the kit's widest straps. The worst node is each
+  engine's centre, where sign-off draws the engine's whole 76 mW; how much of the drop that
+  accounts for has not been measured (runs/signoff_clean.rst).
 
-Also open or not run:
+Weaknesses and checks not made:
 
-- `make signoff` has not yet been run whole from a clean checkout. Each level was rebuilt and
-  signed off stage by stage from committed scripts, and the landing checks pass on a clean
-  clone.
-- With the placed partition's abstract (`CLUSTER_ENGINE_VIEW=abstract`), the top's scan
-  stitching leaves chains 4, 9, 11 and 15 broken; the routed views give 16 whole chains, so the
-  landing checks use those.
-- Flat timing was run at SS and FF only (ASAP7 has one set of extraction rules).
-- No ECO stage exists yet.
-- Figures that time through the memories rest on typical-only views and are estimates.
+- Mutants that survive without a better test: in the partition the reset term of the hand-off
+  register's gate enable (survivor 9), at the top survivors 4, 17, 19, 21, 91, 95, 97 and 106. Most
+  change a clock gate's enable whose extra loads nothing reads, or engine 3's check messages,
+  which leave no engine; 21 is a 16-bit burst length that no short run saturates. Both levels
+  meet the mutant bars.
+- Hold budgets at the partition ports are checked by the port table but not given to the top's
+  repair; the smallest hold margin is 1.2 ps (an earlier layout had 4 ports up to 1.3 ps over).
+- Figures that time through the memories, and the power and IR drop, rest on typical-only views
+  and are estimates; DRC and LVS take the memories as black boxes, and the DRC deck ran on a
+  sample of windows (53 of 264 in the partition).
+- The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
+  random simulation, not proof.
+- Flat timing runs at SS and FF only; the kit has one set of extraction rules.
+- No ECO stage: nothing needed mending after routing.
+- A synthesis of the top in a working build once gave 12,880 cells where clean builds give
+  12,917; the cause was not found (runs/signoff_clean.rst).
+- No SDC limits clock-path slew, so the project has no own check of it; sign-off's clocks check
+  measures clock-pin slew (54.4 ps worst at the top).
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, scan flush, four-state run, floorplan). |
-| `make engine-place`, `engine-route`, `engine-gds`, `engine-views` | Partition stages; each is redone only when the content of its inputs changes. |
-| `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-gds` | Top stages, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, scan flush, four-state run, floorplan). After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
+| `make engine-place`, `engine-route`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
+| `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
+| `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. |
+| `make bump-sources` | Writes the feed points of the assumed bump array (signoff/ldpc_cluster_bumps.toml) from the routed top's straps; sign-off of the top stops while the committed file differs. |
 | `python3 -m model.report` | The reference model's code, schedule checks and error rates. |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed.
