@@ -52,3 +52,8 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_cycles_per_position"
 max = 32.0
+
+# Outline at RTL freeze: 289.656 x 543.510 um, four partition outlines with the spine, channels and south strip
+[[goal]]
+figure = "die_area_um2"
+max = 157500.0

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 103.68 x 238.14 um, which routes at the specified 54% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 24700.0
