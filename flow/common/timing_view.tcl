@@ -10,7 +10,10 @@ read_sdc $::env(SDC_FUNC)
 read_spef $::env(SPEF)
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$::env(CORNER) $::env(OUT)/$::env(DESIGN_TOP)_$::env(CORNER).lib
+source flow/common/port_slack.tcl
 if {[info exists ::env(PORT_SLACK)]} {
-  source flow/common/port_slack.tcl
-  write_port_slack $::env(PORT_SLACK)
+  write_port_slack $::env(PORT_SLACK) setup
+}
+if {[info exists ::env(PORT_HOLD_SLACK)]} {
+  write_port_slack $::env(PORT_HOLD_SLACK) hold
 }

@@ -309,9 +309,13 @@ $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 	$(call engine_stage,timing_view_$*,flow/common/timing_view.tcl)
 
-# The slow corner's session also writes the slack that the partition leaves at each port.
+# The slow corner's session also writes the setup slack that the partition leaves at each port, and the fast
+# corner's the hold slack.
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib: export PORT_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib
+	@test -f $@
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib: export PORT_HOLD_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_hold_slack.csv
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_port_hold_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib
 	@test -f $@
 
 # Each mode's constraints as read on the routed partition, at the slow corner.
