@@ -11,6 +11,8 @@ run_layout = $(LAYOUT) -log $(1) $(2) > /dev/null
 # Stage scripts source laypnr's own commands from these hooks, by the path in LAYOUT_HOOKS.
 export LAYOUT_HOOKS := tools/hooks
 LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+# Hooks of the top's stages alone, which the partition's stamps leave out.
+CLUSTER_HOOK_FILES := $(wildcard tools/hooks/cluster/*.tcl)
 
 # Versions that stamp every stage, so that a new tool redoes the flow.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
