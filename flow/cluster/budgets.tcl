@@ -1,12 +1,13 @@
 # PORT BUDGETS
 # The partition's timing view gives each port path only what the partition really takes, so the top alone would
-# spend the rest of the cycle on its wires. Every path through an engine pin is therefore given a max delay of the
-# period less the slack that the partition leaves at that port under its budget, less a margin. The top's part of
-# the path then stays within the budget. The exceptions belong to the layout's repair in function mode only; the
+# spend the rest of the cycle on its wires, and would let a short wire eat the hold budget. Every path through an
+# engine pin is therefore given a max delay of the period less the setup slack that the partition leaves at that
+# port under its budget less a margin, and a min delay of the hold slack that it leaves there. The top's part
+# of the path then stays within both budgets. The exceptions belong to the layout's repair in function mode only; the
 # sign-off constraints have none, and the flat port table judges the result.
-proc engine_pins_with_slack {} {
+proc engine_pins_with_slack {file_name} {
   set slack {}
-  set file [open $::env(ENGINE_PORT_SLACK)]
+  set file [open $file_name]
   gets $file
   while {[gets $file line] >= 0} {
     lassign [split $line ,] port value
@@ -26,6 +27,13 @@ proc engine_pins_with_slack {} {
   return $pins
 }
 
+proc hold_pins_with_slack {} {
+  if {$::env(ENGINE_PORT_HOLD_SLACK) eq ""} {
+    return {}
+  }
+  engine_pins_with_slack $::env(ENGINE_PORT_HOLD_SLACK)
+}
+
 proc apply_port_budgets {margin} {
   if {$::env(ENGINE_PORT_SLACK) eq ""} {
     puts "Port budgets: the engine stand-in's arcs are its budgets"
@@ -33,18 +41,29 @@ proc apply_port_budgets {margin} {
   }
   set period [get_property [get_clocks clk] period]
   set count 0
-  foreach {pin slack} [engine_pins_with_slack] {
+  foreach {pin slack} [engine_pins_with_slack $::env(ENGINE_PORT_SLACK)] {
     set_max_delay [expr {$period - $slack - $margin}] -through $pin
     incr count
   }
-  puts "Port budgets: $count engine pins held to their budgets"
+  # A min delay of D takes exactly D off the hold slack of the paths through the pin. The hold repair keeps its own
+  # margin on top, so none is added here. The placed partition's abstract gives no hold slack, and the top is then
+  # held to its setup budgets alone.
+  set hold_count 0
+  foreach {pin slack} [hold_pins_with_slack] {
+    set_min_delay $slack -through $pin
+    incr hold_count
+  }
+  puts "Port budgets: $count engine pins held to their setup budgets, $hold_count to their hold budgets"
 }
 
 proc remove_port_budgets {} {
   if {$::env(ENGINE_PORT_SLACK) eq ""} {
     return
   }
-  foreach {pin slack} [engine_pins_with_slack] {
+  foreach {pin slack} [engine_pins_with_slack $::env(ENGINE_PORT_SLACK)] {
+    unset_path_exceptions -through $pin
+  }
+  foreach {pin slack} [hold_pins_with_slack] {
     unset_path_exceptions -through $pin
   }
 }
@@ -54,14 +73,20 @@ proc report_port_budgets {} {
   if {$::env(ENGINE_PORT_SLACK) eq ""} {
     return
   }
-  set worst {}
-  set worst_pin {}
-  foreach {pin slack} [engine_pins_with_slack] {
-    set pin_slack [get_property $pin slack_max]
-    if {[string is double -strict $pin_slack] && ($worst eq "" || $pin_slack < $worst)} {
-      set worst $pin_slack
-      set worst_pin [get_full_name $pin]
+  foreach check {setup hold} property {slack_max slack_min} pins [list [engine_pins_with_slack \
+    $::env(ENGINE_PORT_SLACK)] [hold_pins_with_slack]] {
+    if {![llength $pins]} {
+      continue
     }
+    set worst {}
+    set worst_pin {}
+    foreach {pin slack} $pins {
+      set pin_slack [get_property $pin $property]
+      if {[string is double -strict $pin_slack] && ($worst eq "" || $pin_slack < $worst)} {
+        set worst $pin_slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "Port budgets: worst %s slack %.1f ps at %s" $check $worst $worst_pin]
   }
-  puts [format "Port budgets: worst slack %.1f ps at %s" $worst $worst_pin]
 }

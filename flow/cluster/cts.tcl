@@ -216,40 +216,16 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $c
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # MEMORY CLOCK PINS
-# Each memory joins the register leaf net of the core clock whose driver stands nearest, so that it is clocked with
-# the registers around it.
-set leaves {}
-set queue [lmap region $regions {set tap_net($region)}]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set driver [[$net getFirstOutput] getInst]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match BUF* [$master getName]]} {
-      lappend queue [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[regexp {^(SDFH|DFFH)} [$master getName]]} {
-      set registers 1
-    }
-  }
-  if {$registers} {
-    lappend leaves [list $net {*}[$driver getLocation]]
-  }
-}
+# Each memory has a tap of its own beside its clock pin, on its region's node, and the balance below clocks it
+# memory_lead ahead of the registers. A memory asks 50 ps of hold at every input, which the registers that feed it
+# cannot give from a shared leaf without delay cells on every bit, and its write paths have setup slack to spare.
 foreach iterm $memory_clocks {
-  lassign [[$iterm getInst] getLocation] x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
-    }
-  }
-  $iterm connect [lindex $best 0]
+  set inst [$iterm getInst]
+  lassign [center [$iterm getBBox]] x y
+  set region [expr {$y < $strip_top ? "strip" : ($y >= $root_y ? "north" : "south")}]
+  set name clock_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  $iterm connect [add_clock_buffer $name $trunk_buffer [list $x $y] [lindex $region_node($region) 0]]
+  set memory_pin($name) [$inst getName]/[[$iterm getMTerm] getName]
 }
 
 # BALANCE
@@ -323,6 +299,10 @@ foreach branch [concat $regions divider] {
   dict set pads $branch clock_tap_$branch/A
   set branch_pins($branch) [get_pins [registers_behind $tap_net($branch)]]
 }
+foreach branch [array names memory_pin] {
+  dict set pads $branch $branch/A
+  set branch_pins($branch) [get_pins $memory_pin($branch)]
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set branch [$inst getName]
@@ -331,8 +311,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The latest branch sets the aim. A delay buffer adds about delay_step, so a branch takes the whole number of them
-# that brings it nearest the aim.
+# The latest branch sets the aim, and the memories aim memory_lead ahead of it. A delay buffer adds about
+# delay_step, so a branch takes the whole number of them that brings it nearest its aim.
 estimate_parasitics -placement
 set arrivals [dict map {branch pad} $pads {branch_arrival $branch}]
 set aim [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -342,7 +322,8 @@ for {set round 0} {$round < 4} {incr round} {
     [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $aim]
   set added 0
   dict for {branch arrival} $arrivals {
-    set stages [expr {int(floor(($aim - $arrival) / $delay_step + 0.5))}]
+    set target [expr {[info exists memory_pin($branch)] ? $aim - $memory_lead : $aim}]
+    set stages [expr {int(floor(($target - $arrival) / $delay_step + 0.5))}]
     set pad [dict get $pads $branch]
     lassign [[$block findInst [file dirname $pad]] getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -404,7 +385,7 @@ report_clock_skew -digits 1
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/cluster/hold_repair.tcl
 
 # SHIFT MODE HOLD
 # In shift the AXI domain takes clk through the mux, ahead of the core registers, so chain steps from AXI flops
@@ -413,7 +394,7 @@ remove_port_budgets
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/cluster/hold_repair.tcl
 foreach corner {SS FF} {
   puts [format "Clock tree (shift, %s): hold WNS %.1f ps" $corner [worst_slack -min -corner $corner]]
 }
@@ -428,7 +409,7 @@ apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/cluster/hold_repair.tcl
 report_port_budgets
 remove_port_budgets
 detailed_placement

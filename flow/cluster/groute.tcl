@@ -22,12 +22,12 @@ global_route -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/cluster/hold_repair.tcl
 remove_port_budgets
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/cluster/hold_repair.tcl
 
 # Hold buffers of both modes can take setup slack, so function mode is repaired once more.
 unset_case_analysis [get_ports {rst_n axi_rst_n}]
@@ -37,7 +37,7 @@ apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/cluster/hold_repair.tcl
 report_port_budgets
 remove_port_budgets
 detailed_placement

@@ -38,11 +38,12 @@ set clock_max_skew 30
 set clock_max_slew 50                ;# ps, under the 60 ps limit at typical, which routing eats into
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 17.0                  ;# ps that one delay buffer adds at SS
+set memory_lead 80.0                 ;# ps at SS by which the memories are clocked ahead of the registers
 
 # REPAIR
 set setup_margin 10
 set hold_margin 5
-set budget_margin 15                 ;# ps kept inside each port budget
+set budget_margin 15                 ;# ps kept inside each port's setup budget
 
 # ROUTING
 set route_adjustment 0.25
