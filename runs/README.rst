@@ -44,6 +44,8 @@ Repair held to the budgets (7881790)     route           +56.5      0         +2
 Whole run, first bump feed (8d9d8bf)     sign-off        +57.9      0         +12.7           0         0      3,187.8 um2; IR 5.31%   signoff_clean.rst
 Whole run, 2 um M8/M9 straps (8bdf796)   sign-off        +69.4      0         +13.0           0         0      3,270.9 um2; IR 3.78%   signoff_clean.rst
 Whole run, centred bumps (c5d7dbc)       sign-off        +69.4      0         +13.0           0         0      3,270.9 um2; IR 2.95%   signoff_clean.rst
+Early memories, hold budgets (99b6720)   route           +40.5      0         +7.9            0         0      22,543 cells            hold_at_cause.rst
+Early memories, hold budgets (99b6720)   sign-off slack  +44.7      0         +7.9            --        --     --                      hold_at_cause.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Both levels flat
