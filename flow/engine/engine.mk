@@ -41,7 +41,7 @@ define engine_stage
 endef
 
 .PHONY: engine-synth engine-floorplan engine-scan engine-power engine-place engine-abstract engine-equivalence engine-early engine-picture engine-place-picture
-.PHONY: engine-cts engine-global-route engine-route engine-gds engine-views engine-signoff
+.PHONY: engine-cts engine-global-route engine-route engine-eco engine-gds engine-views engine-signoff
 
 # SYNTHESIS
 engine-synth: $(ENGINE)/synth/synth.v
@@ -228,20 +228,38 @@ $(ENGINE)/global_route/global_route.odb: $(ENGINE)/global_route/inputs.sha
 	@grep -h "^Global route" $(@D)/global_route.log
 
 # DETAILED ROUTE, ANTENNAS AND FILL
-# The final database is written as ODB and DEF before any extraction.
-engine-route: $(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done
+# The routed database is written as ODB and DEF before any extraction.
+engine-route: $(ENGINE)/route/route.odb
 
-$(ENGINE)/final/inputs.sha: $(ENGINE)/global_route/global_route.odb FORCE
+$(ENGINE)/route/inputs.sha: $(ENGINE)/global_route/global_route.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/route.tcl $(ENGINE_LATE) \
 	  $(ENGINE)/global_route/global_route.def
 
-$(ENGINE)/final/final.odb: export IN := $(ENGINE)/global_route/global_route.odb
+$(ENGINE)/route/route.odb: export IN := $(ENGINE)/global_route/global_route.odb
+$(ENGINE)/route/route.odb: export OUT := $(ENGINE)/route
+$(ENGINE)/route/route.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/route/route.odb: export RCX_RULES := $(RCX_RULES)
+$(ENGINE)/route/route.odb: $(ENGINE)/route/inputs.sha
+	$(call engine_stage,route,flow/engine/route.tcl)
+	@grep -h "^Route" $(@D)/route.log
+
+# ECO
+# Repair on the routed database in both modes, at SS for setup and at both corners for hold, with incremental
+# routing. It runs even when nothing needs repair, and its log and eco_changes.csv say what changed. The final
+# database is written as ODB and DEF before any extraction.
+engine-eco: $(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done
+
+$(ENGINE)/final/inputs.sha: $(ENGINE)/route/route.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/eco.tcl flow/common/eco.tcl \
+	  $(ENGINE_LATE) $(ENGINE)/route/route.def
+
+$(ENGINE)/final/final.odb: export IN := $(ENGINE)/route/route.odb
 $(ENGINE)/final/final.odb: export OUT := $(ENGINE)/final
 $(ENGINE)/final/final.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
 $(ENGINE)/final/final.odb: export RCX_RULES := $(RCX_RULES)
 $(ENGINE)/final/final.odb: $(ENGINE)/final/inputs.sha
-	$(call engine_stage,route,flow/engine/route.tcl)
-	@grep -h "^Route" $(@D)/route.log
+	$(call engine_stage,eco,flow/engine/eco.tcl)
+	@grep -h "^ECO" $(@D)/eco.log
 
 $(ENGINE)/final/report.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/report.tcl $(ENGINE_COMMON) \

@@ -51,6 +51,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $::env(OUT)/final.odb
-write_def $::env(OUT)/final.def
-write_verilog $::env(OUT)/final.v
+write_db $::env(OUT)/route.odb
+write_def $::env(OUT)/route.def
+write_verilog $::env(OUT)/route.v
