@@ -86,7 +86,7 @@ define cluster_stage
 	  echo "cluster $(1): $$(($$(date +%s) - start)) s"
 endef
 
-.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-route cluster-gds cluster-signoff cluster-picture cluster-early floorplan-check
+.PHONY: cluster-synth cluster-floorplan cluster-scan cluster-power cluster-place cluster-cts cluster-route cluster-eco cluster-gds cluster-signoff cluster-picture cluster-early floorplan-check
 
 # ENGINE STAND-IN
 $(CLUSTER)/box/$(ENGINE_TOP).lef $(CLUSTER)/box/$(ENGINE_TOP).lib &: flow/cluster/engine_box.tcl
@@ -213,18 +213,34 @@ $(CLUSTER)/groute/groute.odb: $(CLUSTER)/groute/inputs.sha
 	@grep -h "^Global route" $(@D)/groute.log
 
 # DETAILED ROUTE AND FILL
-cluster-route: $(CLUSTER)/final/final.odb
+cluster-route: $(CLUSTER)/route/route.odb
 
-$(CLUSTER)/final/inputs.sha: $(CLUSTER)/groute/groute.odb FORCE
+$(CLUSTER)/route/inputs.sha: $(CLUSTER)/groute/groute.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/route.tcl $(CLUSTER_LATE) $(RCX_RULES) \
 	  $(LAYOUT_HOOK_FILES) $(CLUSTER)/groute/groute.odb
 
-$(CLUSTER)/final/final.odb: export IN := $(CLUSTER)/groute/groute.odb
+$(CLUSTER)/route/route.odb: export IN := $(CLUSTER)/groute/groute.odb
+$(CLUSTER)/route/route.odb: export OUT := $(CLUSTER)/route
+$(CLUSTER)/route/route.odb: export RCX_RULES := $(RCX_RULES)
+$(CLUSTER)/route/route.odb: $(CLUSTER)/route/inputs.sha
+	$(call cluster_stage,route,flow/cluster/route.tcl)
+	@grep -h "^Route:" $(@D)/route.log | tail -2
+
+# ECO
+# Repair on the routed top in both modes at SS and FF, with incremental routing. It runs even when nothing needs
+# repair, and its log and eco_changes.csv say what changed.
+cluster-eco: $(CLUSTER)/final/final.odb
+
+$(CLUSTER)/final/inputs.sha: $(CLUSTER)/route/route.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/eco.tcl flow/common/eco.tcl $(CLUSTER_LATE) \
+	  $(RCX_RULES) $(CLUSTER)/route/route.odb
+
+$(CLUSTER)/final/final.odb: export IN := $(CLUSTER)/route/route.odb
 $(CLUSTER)/final/final.odb: export OUT := $(CLUSTER)/final
 $(CLUSTER)/final/final.odb: export RCX_RULES := $(RCX_RULES)
 $(CLUSTER)/final/final.odb: $(CLUSTER)/final/inputs.sha
-	$(call cluster_stage,route,flow/cluster/route.tcl)
-	@grep -h "^Route:" $(@D)/route.log | tail -2
+	$(call cluster_stage,eco,flow/cluster/eco.tcl)
+	@grep -h "^ECO" $(@D)/eco.log
 
 # ROUTED REPORTS
 # Each mode and corner is timed in a session of its own on extracted parasitics, as sign-off times it.
@@ -249,7 +265,7 @@ $(CLUSTER)/final/%/report.done: $(CLUSTER)/final/report.sha
 	@grep -h "^Timing" $(@D)/report.log
 	@touch $@
 
-cluster-route: $(CLUSTER_REPORTS)
+cluster-eco: $(CLUSTER_REPORTS)
 
 # GDS
 # The routed DEF takes the kit's cell layouts and the routed engine's GDS, which the four engine instances share.

@@ -69,8 +69,8 @@ global_connect
 check_placement -verbose
 route_in_detail
 
-# FINAL
+# ROUTED DATABASE
 # The database and the DEF are written before any extraction, which would drop the router's patches.
-write_db $::env(OUT)/final.odb
-write_def $::env(OUT)/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $::env(OUT)/final.v
+write_db $::env(OUT)/route.odb
+write_def $::env(OUT)/route.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $::env(OUT)/route.v
