@@ -244,9 +244,9 @@ $(ENGINE)/route/route.odb: $(ENGINE)/route/inputs.sha
 	@grep -h "^Route" $(@D)/route.log
 
 # ECO
-# Repair on the routed database in both modes, at SS for setup and at both corners for hold, with incremental
-# routing. It runs even when nothing needs repair, and its log and eco_changes.csv say what changed. The final
-# database is written as ODB and DEF before any extraction.
+# Repair on the routed database in both modes at SS and FF, with incremental routing. It runs even when nothing
+# needs repair, and its log and eco_changes.csv say what changed. The final database is written as ODB and DEF
+# before any extraction.
 engine-eco: $(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done
 
 $(ENGINE)/final/inputs.sha: $(ENGINE)/route/route.odb FORCE
