@@ -24,6 +24,7 @@ Revised port budgets, 106.92 um          global route    +62.8      0         +8
 103.68 um outline (d353831)              route           --         --        --              0         0      7,730 um2, 54.0%        engine_outline.rst
 Whole sign-off, clean clone (8bdf796)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
 Whole sign-off, clean clone (c5d7dbc)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
+ECO stage, no change                     ECO             +39.1      0         +7.8            --        0      7,730 um2, 54.0%        eco_stage.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -44,6 +45,7 @@ Repair held to the budgets (7881790)     route           +56.5      0         +2
 Whole run, first bump feed (8d9d8bf)     sign-off        +57.9      0         +12.7           0         0      3,187.8 um2; IR 5.31%   signoff_clean.rst
 Whole run, 2 um M8/M9 straps (8bdf796)   sign-off        +69.4      0         +13.0           0         0      3,270.9 um2; IR 3.78%   signoff_clean.rst
 Whole run, centred bumps (c5d7dbc)       sign-off        +69.4      0         +13.0           0         0      3,270.9 um2; IR 2.95%   signoff_clean.rst
+ECO stage, no change                     ECO             +64.9      0         +13.3           --        0      24,232 cells            eco_stage.rst
 Early memories, hold budgets (99b6720)   route           +40.5      0         +7.9            0         0      22,543 cells            hold_at_cause.rst
 Early memories, hold budgets (99b6720)   sign-off slack  +44.7      0         +7.9            --        --     --                      hold_at_cause.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================

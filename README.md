@@ -69,7 +69,8 @@ Weaknesses and checks not made:
 - The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
   random simulation, not proof.
 - Flat timing runs at SS and FF only; the kit has one set of extraction rules.
-- No ECO stage: nothing needed mending after routing.
+- The ECO stage found nothing to repair on either level's routed layout, so its change path has been
+  seen only in runs with a tightened hold margin (runs/eco_stage.rst).
 - A synthesis of the top in a working build once gave 12,880 cells where clean builds give
   12,917; the cause was not found (runs/signoff_clean.rst).
 - No SDC limits clock-path slew, so the project has no own check of it; sign-off's clocks check
@@ -81,11 +82,19 @@ Weaknesses and checks not made:
 |---|---|
 | `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps. |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, scan flush, four-state run, floorplan). After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
-| `make engine-place`, `engine-route`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
-| `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
+| `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
+| `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
 | `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. |
 | `make bump-sources` | Writes the feed points of the assumed bump array (signoff/ldpc_cluster_bumps.toml) from the routed top's straps; sign-off of the top stops while the committed file differs. |
 | `python3 -m model.report` | The reference model's code, schedule checks and error rates. |
+
+The route stage of each level writes build/engine/route/ or build/cluster/route/, and the ECO stage
+(`engine-eco`, `cluster-eco`) turns that into the final database in build/engine/final/ or
+build/cluster/final/, which the GDS, the views and sign-off read. On extracted wires it repairs slew,
+capacitance, fanout, setup and hold wherever a mode misses its limit or the route stage's margin at SS
+or FF, routes the changes incrementally, and lists every changed cell in eco_changes.csv. It runs in
+`make signoff` whether or not it changes anything, and its log ends with the worst slack of each mode
+and corner before and after (runs/eco_stage.rst).
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed.
 
