@@ -13,3 +13,4 @@ include flow/cluster.mk
 include signoff/flat.mk
 include signoff/sim.mk
 include ci.mk
+include flow/handoff.mk

@@ -1,0 +1,47 @@
+# HAND-OVER
+# make handoff gathers one build of both levels into build/handoff/ with a manifest. It first brings the partition's
+# views and then the top and its flat timing up to date, in separate runs of make, so that the top is built on the
+# routed partition. Nothing in the folder is committed.
+HANDOFF := build/handoff
+HANDOFF_TABLES := $(FLAT)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+# $(call handoff_level,TOP,FINAL,VIEWS,ROUTE STAGE,GDS STAGE,VIEWS STAGE): a level's database, layout and views
+handoff_level = $(1)/$(1).odb=$(2)/final.odb=$(4) $(1)/$(1).def=$(2)/final.def=$(4) $(1)/$(1).gds=$(2)/final.gds=$(5) \
+  $(foreach file,$(1).lef $(1).v $(1).spef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+    $(foreach mode,func shift,$(1)_$(mode).sdc),$(1)/$(file)=$(3)/$(file)=$(6))
+
+HANDOFF_FILES := \
+  $(call handoff_level,$(ENGINE_TOP),$(ENGINE)/final,$(ENGINE_VIEWS),engine-route,engine-gds,engine-views) \
+  $(ENGINE_TOP)/$(ENGINE_TOP)_port_slack.csv=$(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv=engine-views \
+  $(foreach file,$(ENGINE_SDC),$(ENGINE_TOP)/constraints/$(notdir $(file))=$(file)=checkout) \
+  $(ENGINE_TOP)/budgets/ldpc_engine.toml=signoff/ldpc_engine.toml=checkout \
+  $(call handoff_level,$(CLUSTER_TOP),$(CLUSTER)/final,$(CLUSTER_VIEWS),cluster-route,cluster-gds,cluster-views) \
+  $(foreach scene,$(FLAT_SCENES),$(foreach file,setup.rpt hold.rpt boundary_setup.rpt boundary_hold.rpt ports.csv \
+    summary.csv,flat/$(scene)/$(file)=$(FLAT)/$(scene)/$(file)=flat-timing)) \
+  flat/port_table_before.csv=runs/flat_port_table_before.csv=checkout \
+  $(foreach file,port_table.rst port_table.csv port_budgets.csv,flat/$(file)=$(HANDOFF_TABLES)/$(file)=handoff)
+
+HANDOFF_NOTES := \
+  --note "Each .odb is the final stage's database of the layout tool, and the .def beside it is the same layout." \
+  --note "Liberty is given for every corner that sign-off reads: SS, TT and FF." \
+  --note "The kit has one set of extraction rules ($(notdir $(RCX_RULES))), so each level has one SPEF from one \
+extraction, and it serves every corner." \
+  --note "The partition's port budgets are the [[timing.port]] tables of budgets/ldpc_engine.toml, and \
+flat/port_budgets.csv gives each port's budget and flat margin." \
+  --note "The port table was revised once from flat timing: flat/port_table_before.csv is the run before the \
+rebudget, flat/port_table.csv and .rst this build's."
+
+.PHONY: handoff
+handoff:
+	@$(MAKE) -s --no-print-directory engine-views engine-gds
+	@$(MAKE) -s --no-print-directory cluster-views $(FLAT_SUMMARIES) CLUSTER_ENGINE_VIEW=routed
+	@mkdir -p $(HANDOFF_TABLES)
+	@python3 scripts/flat_port_table.py --config signoff/ldpc_engine.toml --setup $(FLAT)/func_SS --hold $(FLAT_FOLDERS) \
+	  --out $(HANDOFF_TABLES)/port_table.rst --csv $(HANDOFF_TABLES)/port_table.csv \
+	  --ports $(HANDOFF_TABLES)/port_budgets.csv --tolerance $(PORT_TOLERANCE) --before runs/flat_port_table_before.csv \
+	  > $(HANDOFF_TABLES)/port_table.log 2>&1; status=$$?; cat $(HANDOFF_TABLES)/port_table.log; \
+	  grep -q "^Port table:" $(HANDOFF_TABLES)/port_table.log && test $$status -le 1
+	@python3 scripts/handoff_manifest.py $(HANDOFF_FILES) --out $(HANDOFF) --commit $$(git describe --always --dirty) \
+	  $(HANDOFF_NOTES) --note "$$(grep "^Port table:" $(HANDOFF_TABLES)/port_table.log)"
+
