@@ -1027,6 +1027,15 @@ column), and all 512 bits of a hop have the same length, mirrored or not.
 (two links of 514, 48 configuration and ring signals, reset, clock and 10 of
 scan), one every 0.22 um over 238 um.
 
+.. figure:: ../runs/engine_layout.png
+   :width: 220
+   :alt: Routed partition with the posterior column, the check-message and record macros, the link strip and the pins
+
+   The routed partition of commit d764b12, drawn by ``make engine-layout-picture``
+   with only the wires of its ports. The posterior column is on the west edge, the
+   check-message and record macros stand beside the link strip (the darker band on
+   the east side), and the pins line the east edge, with ``clk`` at its middle.
+
 Spine
 -----
 
@@ -1068,6 +1077,13 @@ limit. The lane in front of the input buffer, whose 768 pins face east, is
 30 um wide, because at 20 um the first global route overflowed there by 7.
 The routed top is at 67.2% (cells, taps and the six macros over the core).
 It is bound by tracks in the spine, not by area.
+
+.. figure:: ../runs/cluster_layout.png
+   :width: 220
+   :alt: Routed top with the four engine placements around the spine
+
+   The routed top of commit d764b12, drawn by ``make readme-picture``, with the
+   four engine placements, the spine and the south strip.
 
 Pins
 ----

@@ -45,3 +45,13 @@ handoff:
 	@python3 scripts/handoff_manifest.py $(HANDOFF_FILES) --out $(HANDOFF) --commit $$(git describe --always --dirty) \
 	  $(HANDOFF_NOTES) --note "$$(grep "^Port table:" $(HANDOFF_TABLES)/port_table.log)"
 
+# PICTURE OF THE PARTITION
+# The routed partition with the wires of its ports alone, beside the top's picture in runs/; the file is committed
+# with this rule as its generator.
+.PHONY: engine-layout-picture
+engine-layout-picture: $(ENGINE)/final/final.odb
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach macro,$(ENGINE_MACROS),$(call macro_lef,$(macro)))" \
+	  DEF=$(ENGINE)/final/final.def PICTURE=runs/engine_layout.png RESOLUTION=0.25 PORT_WIRES_ONLY=1 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(ENGINE)/final/layout_picture.log 2>&1 \
+	  || { tail -5 $(ENGINE)/final/layout_picture.log; exit 1; }
+

@@ -72,3 +72,21 @@ Repair held to the budgets (7881790)     func SS / FF    +47.0      0         +8
 Whole run, clean clone (c5d7dbc)         func SS / FF    +39.1      0         +7.8 (FF)       0 over; insertion 565.6 ps, skew       signoff_clean.rst,
                                                                                               45.1 ps                                flat_port_table.rst
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
+
+Generated files
+---------------
+
+These files are written by make and committed with their generators. The
+specification's floorplan section names the commit whose layouts the pictures
+show.
+
+==============================  =======================================================
+File                            Written by
+==============================  =======================================================
+cluster_layout.png              ``make readme-picture`` (flow/common/picture.tcl)
+engine_layout.png               ``make engine-layout-picture`` (flow/common/picture.tcl)
+flat_port_table.rst, .csv       ``make port-table`` (scripts/flat_port_table.py)
+signoff_engine.txt              ``make signoff`` (its partition step), the result line of
+                                every check with the lines of its failures and notes
+signoff_cluster.txt             ``make signoff`` (its top step), likewise
+==============================  =======================================================
