@@ -55,3 +55,11 @@ engine-layout-picture: $(ENGINE)/final/final.odb
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(ENGINE)/final/layout_picture.log 2>&1 \
 	  || { tail -5 $(ENGINE)/final/layout_picture.log; exit 1; }
 
+# FLAT TIMING EXCERPT
+# The worst setup and hold path of every flat run, for runs/; the top is brought up to date on the routed partition.
+.PHONY: flat-excerpts
+flat-excerpts:
+	@$(MAKE) -s --no-print-directory $(FLAT_SUMMARIES) CLUSTER_ENGINE_VIEW=routed
+	@python3 scripts/flat_excerpt.py $(FLAT_FOLDERS) --rule "make flat-excerpts" --commit $$(git describe --always --dirty) \
+	  --out runs/flat_timing_excerpt.txt
+

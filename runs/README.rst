@@ -86,6 +86,7 @@ File                            Written by
 cluster_layout.png              ``make readme-picture`` (flow/common/picture.tcl)
 engine_layout.png               ``make engine-layout-picture`` (flow/common/picture.tcl)
 flat_port_table.rst, .csv       ``make port-table`` (scripts/flat_port_table.py)
+flat_timing_excerpt.txt         ``make flat-excerpts`` (scripts/flat_excerpt.py)
 signoff_engine.txt              ``make signoff`` (its partition step), the result line of
                                 every check with the lines of its failures and notes
 signoff_cluster.txt             ``make signoff`` (its top step), likewise

@@ -87,6 +87,7 @@ Weaknesses and checks not made:
 | `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. |
 | `make handoff` | Gathers one build of both levels into build/handoff/ (databases, GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, the partition's constraints and budgets, the flat timing reports and the port table before and after the rebudget), with MANIFEST.txt giving each file's size, SHA-256, the make target that wrote it and the checkout. |
 | `make engine-layout-picture`, `readme-picture` | Draw the routed partition (runs/engine_layout.png, with only its ports' wires so that macros, link strip and pins show) and the routed top (runs/cluster_layout.png) for the specification and this page. |
+| `make flat-excerpts` | Writes runs/flat_timing_excerpt.txt, the worst setup and hold path of the flat timing at SS and FF in both modes. |
 | `make bump-sources` | Writes the feed points of the assumed bump array (signoff/ldpc_cluster_bumps.toml) from the routed top's straps; sign-off of the top stops while the committed file differs. |
 | `python3 -m model.report` | The reference model's code, schedule checks and error rates. |
 
