@@ -141,6 +141,14 @@ the signed-off run, come with them. The block's Liberty leaves out paths
 inside the engines, so the chip's own timing of the interfaces above should
 use the flat reports or the netlist with its SPEF.
 
+``make handoff`` collects all of these from one build of both levels into
+build/handoff/, with the layout databases, the flat timing reports at SS and
+FF in both modes and the port table before and after the rebudget.
+MANIFEST.txt there lists every file with its size, SHA-256, the make target
+that wrote it and the checkout (``git describe``). Liberty is given at SS, TT
+and FF. The kit has one set of extraction rules, so each level has one SPEF,
+which serves every corner.
+
 Status
 ======
 
