@@ -63,3 +63,49 @@ flat-excerpts:
 	@python3 scripts/flat_excerpt.py $(FLAT_FOLDERS) --rule "make flat-excerpts" --commit $$(git describe --always --dirty) \
 	  --out runs/flat_timing_excerpt.txt
 
+# DRC COVERAGE
+# Sign-off's deck checks a sample of about a fifth of the die's 10 um windows, and each seed draws another sample.
+# make drc-coverage LEVEL=engine SEEDS="1 2 3" runs the drc check once for each seed on the final layout, side by
+# side, and writes the share of windows that the runs checked together and their markers. DRC_MORE adds output
+# folders of other runs on the same layout, such as the whole sign-off's.
+DRC := build/drc
+LEVEL ?= engine
+SEEDS ?= 1 2 3
+DRC_MORE ?=
+DRC_PARALLEL ?= $(shell echo $$(( $$(nproc) / 4 > 0 ? $$(nproc) / 4 : 1 )))
+DRC_LAYOUT = $(if $(filter cluster,$(LEVEL)),$(CLUSTER),$(ENGINE))/final
+DRC_RUNS = $(foreach seed,$(SEEDS),$(DRC)/$(LEVEL)_$(seed)/report.json)
+
+# The top's deck reads the routed partition's abstract, timing views and GDS, as its sign-off does.
+DRC_CLUSTER_VARS := -D engine_lef=$(ENGINE_VIEWS)/$(ENGINE_TOP).lef -D engine_lib=$(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib \
+  -D engine_lib_typical=$(ENGINE_VIEWS)/$(ENGINE_TOP)_TT.lib -D engine_lib_fast=$(ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib \
+  -D engine_gds=$(ENGINE)/final/final.gds
+
+.PHONY: drc-coverage
+drc-coverage:
+	@test "$(LEVEL)" = engine || test "$(LEVEL)" = cluster || { echo "LEVEL must be engine or cluster"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(DRC_PARALLEL) $(DRC_RUNS) CLUSTER_ENGINE_VIEW=routed
+	python3 scripts/drc_coverage.py $(dir $(DRC_RUNS)) $(DRC_MORE) --gds $(DRC_LAYOUT)/final.gds \
+	  --def $(DRC_LAYOUT)/final.def --out $(DRC)/coverage_$(LEVEL).txt
+
+# A run that stops before its report leaves no report.json, so the goal fails; a run that finds markers keeps its
+# report for the coverage script to judge.
+# $(call drc_seed,LEVEL,SEED,EXTRA ARGUMENTS)
+define drc_seed
+	@rm -rf $(@D)
+	@mkdir -p $(DRC)
+	@echo "drc $(1) seed $(2)"
+	@start=$$(date +%s); \
+	  signoff run signoff/ldpc_$(1).toml --only drc --seed $(2) -j 4 --out $(@D) $(3) > $(DRC)/$(1)_$(2).log 2>&1; \
+	  echo "drc $(1) seed $(2): $$(grep -m1 -E '^[A-Z/]+ +drc ' $(DRC)/$(1)_$(2).log || tail -1 $(DRC)/$(1)_$(2).log)," \
+	    "$$(($$(date +%s) - start)) s in all"
+	@test -f $@
+endef
+
+$(DRC)/engine_%/report.json: $(ENGINE)/final/final.gds $(ENGINE)/final/final.def signoff/ldpc_engine.toml \
+  signoff/ldpc_engine.limits.toml
+	$(call drc_seed,engine,$*)
+
+$(DRC)/cluster_%/report.json: $(CLUSTER)/final/final.gds $(CLUSTER)/final/final.def signoff/ldpc_cluster.toml \
+  signoff/ldpc_cluster.limits.toml $(ENGINE)/final/final.gds $(ENGINE_VIEWS)/$(ENGINE_TOP).lef
+	$(call drc_seed,cluster,$*,$(DRC_CLUSTER_VARS))
