@@ -25,6 +25,7 @@ Revised port budgets, 106.92 um          global route    +62.8      0         +8
 Whole sign-off, clean clone (8bdf796)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
 Whole sign-off, clean clone (c5d7dbc)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
 ECO stage, no change                     ECO             +39.1      0         +7.8            --        0      7,730 um2, 54.0%        eco_stage.rst
+DRC seeds 1 to 5, 152 of 264 windows     sign-off drc    --         --        --              --        0      --                      drc_coverage.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)

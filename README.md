@@ -65,7 +65,9 @@ Weaknesses and checks not made:
   repair; the smallest hold margin is 1.2 ps (an earlier layout had 4 ports up to 1.3 ps over).
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
   and are estimates; DRC and LVS take the memories as black boxes, and the DRC deck ran on a
-  sample of windows (53 of 264 in the partition).
+  sample of windows (53 of 264 in the partition). Five further seeds on the partition's current layout
+  checked 152 of its 264 windows with no judged marker (runs/drc_coverage.rst); the top's further seeds
+  have not been run.
 - The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
   random simulation, not proof.
 - Flat timing runs at SS and FF only; the kit has one set of extraction rules.
@@ -121,4 +123,4 @@ Python 3.11 with NumPy and pytest, and GNU make.
 | tools/ | tool-specific commands, synthesis script and hooks |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending list, make includes of the own checks |
-| runs/ | run table (runs/README.rst), run records, port table, layout pictures, sign-off excerpts |
+| runs/ | run table (runs/README.rst), run records, port table, layout pictures, sign-off and flat timing excerpts |
