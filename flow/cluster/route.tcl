@@ -43,14 +43,14 @@ unset_case_analysis [get_ports scan_en]
 source flow/cluster/budgets.tcl
 apply_port_budgets $budget_margin
 set_propagated_clock [all_clocks]
-source $::env(LAYOUT_HOOKS)/routed_repair.tcl
+source $::env(LAYOUT_HOOKS)/cluster/routed_repair.tcl
 report_port_budgets
 remove_port_budgets
 
 # Shift mode gets its own round for hold on the scan steps between the AXI domain and the core registers.
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
-source $::env(LAYOUT_HOOKS)/routed_repair.tcl
+source $::env(LAYOUT_HOOKS)/cluster/routed_repair.tcl
 route_in_detail
 
 # ANTENNAS
