@@ -216,16 +216,21 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $c
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # MEMORY CLOCK PINS
-# Each memory has a tap of its own beside its clock pin, on its region's node, and the balance below clocks it
-# memory_lead ahead of the registers. A memory asks 50 ps of hold at every input, which the registers that feed it
-# cannot give from a shared leaf without delay cells on every bit, and its write paths have setup slack to spare.
+# Each memory has a tap of its own on its region's node, and the balance below clocks it memory_lead ahead of the
+# registers. A memory asks 50 ps of hold at every input, which the registers that feed it cannot give from a shared
+# leaf without delay cells on every bit, and its write paths have setup slack to spare. The tap stands beside the
+# node and a buffered run takes its clock to the macro, so the node carries no long wire. A tap at the macro hung
+# that wire on the node and slowed the region's own taps.
 foreach iterm $memory_clocks {
   set inst [$iterm getInst]
   lassign [center [$iterm getBBox]] x y
   set region [expr {$y < $strip_top ? "strip" : ($y >= $root_y ? "north" : "south")}]
-  set name clock_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-  $iterm connect [add_clock_buffer $name $trunk_buffer [list $x $y] [lindex $region_node($region) 0]]
-  set memory_pin($name) [$inst getName]/[[$iterm getMTerm] getName]
+  lassign $region_node($region) region_net node_x node_y
+  set suffix [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set tap_x [expr {$x < $node_x ? $node_x - 6.0 : $node_x + 6.0}]
+  set tap [add_clock_buffer clock_tap_$suffix $trunk_buffer [list $tap_x $node_y] $region_net]
+  $iterm connect [buffer_run clock_trunk_$suffix $tap [list [list $tap_x $node_y] [list $x $node_y] [list $x $y]]]
+  set memory_pin(clock_tap_$suffix) [$inst getName]/[[$iterm getMTerm] getName]
 }
 
 # BALANCE
