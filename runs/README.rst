@@ -49,6 +49,8 @@ Whole run, centred bumps (c5d7dbc)       sign-off        +69.4      0         +1
 ECO stage, no change                     ECO             +64.9      0         +13.3           --        0      24,232 cells            eco_stage.rst
 Early memories, hold budgets (99b6720)   route           +40.5      0         +7.9            0         0      22,543 cells            hold_at_cause.rst
 Early memories, hold budgets (99b6720)   sign-off slack  +44.7      0         +7.9            --        --     --                      hold_at_cause.rst
+No routed padding, node taps (fe520b0)   route           +30.6      0         +5.1            0         0      19,745 cells            hold_at_cause.rst
+No routed padding, node taps (fe520b0)   sign-off slack  +32.3      0         +4.4            --        --     --                      hold_at_cause.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Both levels flat
@@ -72,6 +74,9 @@ Repair held to the budgets (7881790)     func SS / FF    +47.0      0         +8
                                                                                               568.6 ps, skew 53.2 ps
 Whole run, clean clone (c5d7dbc)         func SS / FF    +39.1      0         +7.8 (FF)       0 over; insertion 565.6 ps, skew       signoff_clean.rst,
                                                                                               45.1 ps                                flat_port_table.rst
+No routed padding, node taps (fe520b0)   func SS / FF    +31.2      0         +5.1 (FF)       0 over by more than 10 ps; one hold    hold_at_cause.rst,
+                                                                                              port 0.6 ps over; insertion 569.8      flat_port_table.rst
+                                                                                              ps, skew 44.1 ps
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
 Generated files

@@ -1,57 +1,57 @@
 check,instance,group,ports,slack,port,scene,outside,inside,budget,margin,over
-setup,u_engine0,hin_*,450,497.1,hin_data[344],func SS,284.4,177.4,600,315.6,0
-setup,u_engine0,hout_*,514,300.3,hout_data[69],func SS,464.8,202.4,590,125.2,0
-setup,u_engine0,cfg_* in,14,547.0,cfg_freeze,func SS,240.9,182.1,490,249.1,0
-setup,u_engine0,cfg_* out,33,539.2,cfg_ring_valid,func SS,272.8,158.0,640,367.2,0
-setup,u_engine0,rst_n,1,648.9,rst_n,func SS,171.8,149.3,250,78.2,0
-setup,u_engine0,scan in,4,391.1,scan_in[1],func SS,393.5,174.2,620,226.5,0
-setup,u_engine0,scan_out,4,318.8,scan_out[3],func SS,412.8,238.4,540,127.2,0
-setup,u_engine1,hin_*,514,301.4,hin_data[350],func SS,468.5,200.0,600,131.5,0
-setup,u_engine1,hout_*,514,471.2,hout_valid,func SS,281.0,217.8,590,309.0,0
-setup,u_engine1,cfg_* in,14,426.9,cfg_freeze,func SS,348.6,194.5,490,141.4,0
-setup,u_engine1,cfg_* out,33,322.1,cfg_ring_valid,func SS,457.9,158.3,640,182.1,0
-setup,u_engine1,rst_n,1,626.6,rst_n,func SS,189.0,154.4,250,61.0,0
-setup,u_engine1,scan in,4,333.9,scan_in[2],func SS,464.6,171.5,620,155.4,0
-setup,u_engine1,scan_out,4,279.6,scan_out[3],func SS,450.7,239.7,540,89.3,0
-setup,u_engine2,hin_*,514,498.3,hin_data[393],func SS,287.7,184.0,600,312.3,0
-setup,u_engine2,hout_*,514,208.6,hout_valid,func SS,552.0,209.3,590,38.0,0
-setup,u_engine2,cfg_* in,14,450.2,cfg_freeze,func SS,315.0,204.8,490,175.0,0
-setup,u_engine2,cfg_* out,33,293.3,cfg_ring_valid,func SS,506.6,170.0,640,133.4,0
-setup,u_engine2,rst_n,1,642.4,rst_n,func SS,171.8,155.8,250,78.2,0
-setup,u_engine2,scan in,4,322.4,scan_in[2],func SS,454.4,193.2,620,165.6,0
-setup,u_engine2,scan_out,4,362.2,scan_out[0],func SS,332.2,275.5,540,207.8,0
-setup,u_engine3,hin_*,514,269.0,hin_data[3],func SS,468.8,232.3,600,131.2,0
-setup,u_engine3,hout_*,450,336.7,hout_data[329],func SS,450.9,182.4,590,139.1,0
-setup,u_engine3,cfg_* in,14,613.2,cfg_ring_read,func SS,181.6,168.3,490,308.4,0
-setup,u_engine3,cfg_* out,33,649.0,cfg_ring_valid,func SS,160.4,156.0,640,479.6,0
-setup,u_engine3,rst_n,1,644.7,rst_n,func SS,177.1,148.2,250,72.9,0
-setup,u_engine3,scan in,4,356.3,scan_in[1],func SS,422.8,190.9,620,197.2,0
-setup,u_engine3,scan_out,4,388.2,scan_out[3],func SS,343.5,238.3,540,196.5,0
-hold,u_engine0,hin_*,450,45.2,hin_data[64],func FF,8.6,52.8,0,8.6,0
-hold,u_engine0,hout_*,514,72.7,hout_data[497],func FF,40.0,60.8,-15,55.0,0
-hold,u_engine0,cfg_* in,14,44.3,cfg_ring_address[5],func FF,9.8,43.2,0,9.8,0
-hold,u_engine0,cfg_* out,33,76.0,cfg_ring_data[0],func SS,42.1,87.5,-15,57.1,0
-hold,u_engine0,rst_n,1,49.8,rst_n,func FF,19.0,38.9,0,19.0,0
-hold,u_engine0,scan in,4,141.8,scan_in[2],func FF,99.2,50.6,0,99.2,0
-hold,u_engine0,scan_out,4,153.7,scan_out[2],func FF,91.7,69.9,0,91.7,0
-hold,u_engine1,hin_*,514,64.8,hin_data[69],func FF,20.7,52.4,0,20.7,0
-hold,u_engine1,hout_*,514,56.5,hout_data[240],func FF,31.1,33.5,-15,46.1,0
-hold,u_engine1,cfg_* in,14,59.9,cfg_ring_read,func FF,23.2,44.6,0,23.2,0
-hold,u_engine1,cfg_* out,33,92.5,cfg_ring_data[0],func FF,63.8,36.7,-15,78.8,0
-hold,u_engine1,rst_n,1,58.9,rst_n,func FF,27.8,39.1,0,27.8,0
-hold,u_engine1,scan in,4,166.7,scan_in[1],func FF,106.1,68.5,0,106.1,0
-hold,u_engine1,scan_out,4,218.0,scan_out[0],func FF,137.4,88.6,0,137.4,0
-hold,u_engine2,hin_*,514,48.0,hin_data[370],func FF,13.9,44.4,0,13.9,0
-hold,u_engine2,hout_*,514,70.1,hout_data[47],func FF,41.5,38.2,-15,56.5,0
-hold,u_engine2,cfg_* in,14,53.0,cfg_ring_address[6],func FF,18.8,42.2,0,18.8,0
-hold,u_engine2,cfg_* out,33,93.9,cfg_ring_data[0],func FF,58.8,43.5,-15,73.8,0
-hold,u_engine2,rst_n,1,51.6,rst_n,func FF,17.9,41.6,0,17.9,0
-hold,u_engine2,scan in,4,162.8,scan_in[3],func FF,99.4,71.4,0,99.4,0
-hold,u_engine2,scan_out,4,208.2,scan_out[1],func FF,147.7,68.5,0,147.7,0
-hold,u_engine3,hin_*,514,55.7,hin_valid,func FF,16.4,89.5,0,16.4,0
-hold,u_engine3,hout_*,450,42.5,hout_data[201],func SS,-3.6,79.3,-15,11.4,0
-hold,u_engine3,cfg_* in,14,47.3,cfg_ring_address[1],func FF,13.2,42.1,0,13.2,0
-hold,u_engine3,cfg_* out,33,60.0,cfg_ring_data[26],func FF,32.9,35.1,-15,47.9,0
-hold,u_engine3,rst_n,1,53.2,rst_n,func FF,22.8,38.4,0,22.8,0
-hold,u_engine3,scan in,4,144.9,scan_in[0],func FF,107.4,45.6,0,107.4,0
-hold,u_engine3,scan_out,4,157.5,scan_out[2],func FF,97.3,68.1,0,97.3,0
+setup,u_engine0,hin_*,450,484.7,hin_data[191],func SS,279.5,155.6,600,320.5,0
+setup,u_engine0,hout_*,514,287.1,hout_valid,func SS,457.5,225.4,590,132.5,0
+setup,u_engine0,cfg_* in,14,551.6,cfg_freeze,func SS,238.0,180.5,490,252.0,0
+setup,u_engine0,cfg_* out,33,536.8,cfg_ring_valid,func SS,277.0,156.3,640,363.0,0
+setup,u_engine0,rst_n,1,627.7,rst_n,func SS,177.9,164.4,250,72.1,0
+setup,u_engine0,scan in,4,389.0,scan_in[0],func SS,385.9,166.6,620,234.1,0
+setup,u_engine0,scan_out,4,326.2,scan_out[3],func SS,403.5,240.3,540,136.5,0
+setup,u_engine1,hin_*,514,305.0,hin_data[7],func SS,426.5,225.0,600,173.5,0
+setup,u_engine1,hout_*,514,475.6,hout_valid,func SS,278.7,215.7,590,311.3,0
+setup,u_engine1,cfg_* in,14,493.5,cfg_freeze,func SS,273.2,203.3,490,216.8,0
+setup,u_engine1,cfg_* out,33,324.0,cfg_ring_valid,func SS,453.3,157.1,640,186.7,0
+setup,u_engine1,rst_n,1,637.6,rst_n,func SS,171.7,160.7,250,78.3,0
+setup,u_engine1,scan in,4,292.0,scan_in[3],func SS,469.4,208.6,620,150.6,0
+setup,u_engine1,scan_out,4,223.0,scan_out[3],func SS,507.7,239.4,540,32.3,0
+setup,u_engine2,hin_*,514,504.3,hin_data[393],func SS,278.7,182.9,600,321.3,0
+setup,u_engine2,hout_*,514,214.2,hout_valid,func SS,528.5,227.3,590,61.5,0
+setup,u_engine2,cfg_* in,14,429.9,cfg_freeze,func SS,369.0,171.1,490,121.0,0
+setup,u_engine2,cfg_* out,33,321.7,cfg_ring_data[29],func SS,451.4,188.9,640,188.6,0
+setup,u_engine2,rst_n,1,643.6,rst_n,func SS,171.1,155.3,250,78.9,0
+setup,u_engine2,scan in,4,310.8,scan_in[1],func SS,475.6,183.6,620,144.4,0
+setup,u_engine2,scan_out,4,385.3,scan_out[3],func SS,324.2,236.7,540,215.8,0
+setup,u_engine3,hin_*,514,298.4,hin_data[45],func SS,432.4,239.2,600,167.6,0
+setup,u_engine3,hout_*,450,352.4,hout_data[47],func SS,431.2,186.5,590,158.8,0
+setup,u_engine3,cfg_* in,14,615.0,cfg_offset[1],func SS,180.8,148.2,490,309.2,0
+setup,u_engine3,cfg_* out,33,661.3,cfg_ring_valid,func SS,156.5,152.2,640,483.5,0
+setup,u_engine3,rst_n,1,645.7,rst_n,func SS,176.8,147.5,250,73.2,0
+setup,u_engine3,scan in,4,350.8,scan_in[3],func SS,401.3,217.9,620,218.7,0
+setup,u_engine3,scan_out,4,383.3,scan_out[3],func SS,347.8,238.9,540,192.2,0
+hold,u_engine0,hin_*,450,45.9,hin_data[64],func FF,8.2,53.4,0,8.2,0
+hold,u_engine0,hout_*,514,59.0,hout_data[509],func SS,6.1,117.2,-15,21.1,0
+hold,u_engine0,cfg_* in,14,45.5,cfg_ring_address[5],func FF,10.8,43.9,0,10.8,0
+hold,u_engine0,cfg_* out,33,66.8,cfg_ring_data[0],func SS,16.2,92.4,-15,31.2,0
+hold,u_engine0,rst_n,1,55.9,rst_n,func FF,19.2,44.6,0,19.2,0
+hold,u_engine0,scan in,4,123.6,scan_in[2],func FF,80.8,50.8,0,80.8,0
+hold,u_engine0,scan_out,4,153.2,scan_out[2],func FF,92.9,68.3,0,92.9,0
+hold,u_engine1,hin_*,514,65.7,hin_data[69],func FF,21.1,53.0,0,21.1,0
+hold,u_engine1,hout_*,514,33.0,hout_data[349],func SS,-15.6,97.3,-15,-0.6,1
+hold,u_engine1,cfg_* in,14,62.2,cfg_ring_read,func FF,25.0,45.3,0,25.0,0
+hold,u_engine1,cfg_* out,33,66.0,cfg_ring_data[0],func FF,36.7,37.3,-15,51.7,0
+hold,u_engine1,rst_n,1,55.8,rst_n,func FF,21.3,42.5,0,21.3,0
+hold,u_engine1,scan in,4,166.3,scan_in[1],func FF,108.0,66.3,0,108.0,0
+hold,u_engine1,scan_out,4,201.0,scan_out[0],func FF,134.4,89.2,0,134.4,0
+hold,u_engine2,hin_*,514,49.3,hin_data[370],func FF,14.5,45.1,0,14.5,0
+hold,u_engine2,hout_*,514,62.2,hout_data[30],func FF,35.3,35.3,-15,50.3,0
+hold,u_engine2,cfg_* in,14,53.8,cfg_ring_address[6],func FF,19.0,42.8,0,19.0,0
+hold,u_engine2,cfg_* out,33,90.0,cfg_ring_data[1],func FF,53.9,44.1,-15,68.9,0
+hold,u_engine2,rst_n,1,53.3,rst_n,func FF,18.8,42.6,0,18.8,0
+hold,u_engine2,scan in,4,152.7,scan_in[3],func FF,91.4,69.3,0,91.4,0
+hold,u_engine2,scan_out,4,199.4,scan_out[0],func FF,130.6,85.1,0,130.6,0
+hold,u_engine3,hin_*,514,56.6,hin_valid,func FF,17.7,90.1,0,17.7,0
+hold,u_engine3,hout_*,450,38.6,hout_data[192],func SS,-11.3,73.5,-15,3.7,0
+hold,u_engine3,cfg_* in,14,49.6,cfg_ring_address[1],func FF,14.8,42.8,0,14.8,0
+hold,u_engine3,cfg_* out,33,37.4,cfg_ring_data[1],func SS,-13.9,80.4,-15,1.1,0
+hold,u_engine3,rst_n,1,55.8,rst_n,func FF,24.4,39.3,0,24.4,0
+hold,u_engine3,scan in,4,139.4,scan_in[2],func FF,99.2,48.2,0,99.2,0
+hold,u_engine3,scan_out,4,153.3,scan_out[2],func FF,92.6,68.7,0,92.6,0

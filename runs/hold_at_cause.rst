@@ -165,3 +165,155 @@ What remains open
   Its worst hold is a scan step inside ``u_config_station3`` in func mode.
   The whole sign-off, the clock and electrical checks, DRC, LVS and the top's
   IR drop were not run again, and the partition was not rebuilt.
+
+Second round
+============
+
+This round took up the four items left open above. Both levels were built
+from the partition of the first round, whose layout was not rebuilt. Its
+copied views lacked ``ldpc_engine_port_hold_slack.csv``, so the views alone
+were written again (``make engine-views``). The layout of commit 99b6720,
+rebuilt on them, gave the first round's figures exactly (22,543 cells, setup
++40.5 ps, hold +7.9 ps at FF), and it is the before of this round.
+
+Buffers were counted again by the first register, memory or port that each
+``hold*`` buffer reaches through buffers and logic. By that count the scan
+group of the first round holds 727 buffers, not 742.
+
+Padding in the route stage
+--------------------------
+
+``repair_routed_timing`` runs its own hold pass, and that pass pads ends that
+meet the margin, as the hold repair of the earlier stages did. The route
+stage now sources a top-only hook (``tools/hooks/cluster/routed_repair.tcl``),
+which hands ``-hold_missed_only`` to that pass. The partition keeps the
+shared hook and its stamps. With this hook alone (commit 8b06d60) the
+stage's repair found the same 89 ends under the margin on extracted wires
+(worst -11.9 ps) and mended them with 102 buffers instead of 2,632. On the
+final layout it finds 113 (worst -20.4 ps at
+``u_llr_packer.pending_word[13]/SI``) and adds 106 buffers.
+
+Memory taps on the strip's node
+-------------------------------
+
+The memory taps did load the strip's node. ``clock_strip_1`` drove the two
+strip taps beside it and the wires to the two memory taps at the macros,
+32.5 fF in all, and the strip's branches came late. The feeder's data gate
+set the balancing aim at 616.8 ps. With the memory taps beside the node, the
+node drives 7.8 fF and the aim is 601.0 ps::
+
+    before  Clock tree: round 0, 31 branches from 381.3 to 616.8 ps, aim 616.8 ps
+    after   Clock tree: round 0, 31 branches from 381.3 to 601.0 ps, aim 601.0 ps
+
+A tap beside the node that drove the wire to the macro itself failed. That
+wire took 77.8 ps at FF and reached the macro's clock pin with 177 ps of
+slew, so the input buffer memory came 23 ps after its registers at FF and
+took 350 hold buffers. Each memory tap now stands beside the node, on the
+macro's side, and a buffered run (``clock_trunk_*``) takes its clock to a
+buffer beside the macro. A tap placed below the node left one M3 edge over
+capacity in the global route, which the tap on the macro's side does not.
+
+Packer registers behind ``llr_*``
+---------------------------------
+
+The first round's reading of this group was wrong. The LLR inputs count from
+the reference register that ``at_mean_arrival`` picks
+(``u_config_station2.ring_data[18]`` on this layout), and the packer's port
+registers are clocked within a few ps of it at both corners. The gap is the
+5% derate on the whole of both clock paths, since an input delay on a
+reference pin gets no credit for the common part of the tree (the hold
+reports show 0.0 ps of reconvergence pessimism). Clock arrivals on the
+routed top, func FF:
+
+==================================  ===============  ===============
+Clock pin                           Early            Late
+==================================  ===============  ===============
+Reference, ``ring_data[18]``        296.8            340.7
+``u_llr_packer.pending_word[*]``    295.8 to 298.7   340.7 to 344.4
+``u_llr_packer.assembly[*]``        292.8 to 297.4   336.8 to 341.9
+==================================  ===============  ===============
+
+Hold at these registers therefore sets the late capture against the early
+reference, about 42 ps apart at FF, and the data must take that plus the 8 ps
+of hold uncertainty. Clocking the packer earlier would move its setup paths
+from ``llr_first``, the top's worst, by the same amount. The group keeps 257
+buffers. With them removed and the top timed on placement estimates, 66 of
+the 280 ends that they serve miss hold at FF (worst -15.2 ps) and 3 at SS.
+Most of the other 899 buffers of the first round were padding of the route
+stage.
+
+Scan inputs
+-----------
+
+The scan steps are needed in shift mode. That mode times the same tree with
+``scan_en`` at 1, so a step that misses hold in the layout's function mode,
+where ``scan_en`` is left free, misses it in shift too. Most of these buffers
+come from the shift repair of the clock tree stage (249 of the 388 stand after
+that stage, whose two function repairs add 16 buffers). With the 388 buffers of the
+group removed, 72 of the 210 ends that they serve miss hold in shift at FF
+(worst -40.6 ps) and 29 at SS (worst -64.0 ps), again on placement
+estimates. They were left as they are.
+
+Results of the second round
+---------------------------
+
+Before is the layout of commit 99b6720 and after that of commit fe520b0.
+Layout figures are the routed top's reports on extracted wires, sign-off
+figures come from ``signoff run --only slack`` with the partition's routed
+views, and flat figures from ``make flat-timing port-table
+check-clock-tree``. Flat figures before are the first round's.
+
+=========================================  ==================  ==================
+Figure                                     Before              After
+=========================================  ==================  ==================
+Top hold buffers, routed                   3,871               1,216
+Added at clock tree, global route, route   612, 627, 2,632     563, 547, 106
+Top cells, routed                          22,543              19,745
+Top hold, layout report, FF and SS         +7.9, +29.5         +5.1, +20.9
+Top setup, layout report, SS               +40.5               +30.6
+Top hold, sign-off slack check, FF and SS  +7.9, +29.6         +4.4, +23.8
+Top setup, sign-off slack check, SS        +44.7               +32.3
+Flat hold, FF and SS                       +7.8, +28.8         +5.1, +20.9
+Flat setup, SS                             +38.1               +31.2
+Smallest port hold margin                  +8.6                -0.6
+Smallest port setup margin                 +38.0               +32.3
+Ports over budget by more than 10 ps       0                   0
+Balancing aim, first round                 616.8               601.0
+Insertion delay at SS, flat skew SS, FF    587.6, 50.1         569.8, 44.1, 47.4
+=========================================  ==================  ==================
+
+Figures are in ps. The top's worst hold is +4.4 ps in shift at FF, from
+``llr_data[103]`` to ``u_llr_packer.assembly[39]``. In function mode it is
++5.1 ps at FF from ``u_llr_packer.assembly[50]`` to ``pending_word[49]``,
+which is also the flat worst.
+
+======================================  =======  =====
+Group                                   Before   After
+======================================  =======  =====
+Station 2, data from ``u_engine1``      1,367    264
+Packer registers from ``llr_*``         1,156    257
+Scan inputs (SI)                        727      388
+AXI registers, core requests            140      118
+Stations 0, 1, 3 and 4                  344      163
+Configuration stations                  106      26
+Decision path, burst record             31       0
+======================================  =======  =====
+
+What remains open after the second round
+----------------------------------------
+
+- The worst setup path, ``llr_first`` to ``u_llr_packer.ready_count[2]``
+  (+30.6 ps), now carries a hold buffer of the route stage on the port's own
+  net ahead of its input buffer (32 ps at SS), placed for a packer register.
+  Top setup at SS is 12 ps below the first round for that reason.
+- The smallest port hold margin is -0.6 ps at ``u_engine1``
+  ``hout_data[349]`` in func SS, inside the 10 ps that the requirements
+  allow. Its flat hold slack is +33.0 ps. The top's repair takes each
+  engine pin's min delay from the fast-corner view alone, and without the
+  padding nothing covers the slow corner, where the partition's part of the
+  path is larger. The slow-corner timing view would have to write its hold
+  slack too, and the repair take the larger of the two.
+- Only the slack, clock and electrical checks of sign-off were run on the new
+  top, and all passed (clock slew 36.2 ps, port skew 15.0 ps). The whole
+  sign-off, DRC, LVS and the top's IR drop were not run again, and the
+  partition was not rebuilt.
