@@ -219,7 +219,7 @@ Packer registers behind ``llr_*``
 The first round's reading of this group was wrong. The LLR inputs count from
 the reference register that ``at_mean_arrival`` picks
 (``u_config_station2.ring_data[18]`` on this layout), and the packer's port
-registers are clocked within a few ps of it at both corners. The gap is the
+registers are clocked within 8 ps of it at both corners. The gap is the
 5% derate on the whole of both clock paths, since an input delay on a
 reference pin gets no credit for the common part of the tree (the hold
 reports show 0.0 ps of reconvergence pessimism). Clock arrivals on the
