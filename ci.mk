@@ -33,7 +33,7 @@ ci:
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-model_tests:
-	python3 -m pytest -q -p no:cacheprovider model/tests
+	python3 -m pytest -q -p no:cacheprovider model/tests tests
 
 ci-model_cases:
 	python3 -m model.gen_cases --check

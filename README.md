@@ -107,7 +107,8 @@ and corner before and after (runs/eco_stage.rst).
 The project needs the installed `signoff` command (the sign-off checks), the synthesis, layout,
 simulation and equivalence tools named in tools/README.rst (with their versions and the step each
 runs), OpenROAD and KLayout for pictures and the GDS merge, the ASAP7 platform under `$FLOW_HOME`,
-Python 3.11 with NumPy and pytest, and GNU make.
+Python 3.11 with NumPy, SciPy (the sparse solver of the flat IR-drop check) and pytest, and GNU
+make.
 
 ## Where things are
 
