@@ -68,7 +68,7 @@ ci-floorplan_check:
 # SIGN-OFF
 # Every level from the checkout to GDS and its hand-off views, the sign-off command on the partition and then the
 # top, and the project's own checks. Each own check runs even if an earlier one failed.
-SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share scan-flush four-state floorplan-check
+SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share flat-ir scan-flush four-state floorplan-check
 
 .PHONY: signoff
 signoff:

@@ -68,3 +68,33 @@ check-clock-tree: $(FLAT_SUMMARIES)
 check-vt-share: $(ENGINE)/final/final.odb $(CLUSTER)/final/final.odb
 	@python3 scripts/check_vt_share.py $(ENGINE_TOP)=$(ENGINE)/final/final.v $(CLUSTER_TOP)=$(CLUSTER)/final/final.v \
 	  --max-share $(SLVT_MAX_SHARE)
+
+# FLAT IR DROP
+# Both levels' supply grids as one network, fed from the assumed bump array and loaded with each instance's power
+# from the two sign-off power runs, so the sign-off runs of both levels must have been made first. The check reads
+# the kit's extraction rules and via resistances as the flow's files state them.
+FLAT_IR := build/flat_ir
+FLAT_IR_LIMIT ?= 3
+FLAT_IR_FAULT_STRAPS ?= M7 u_engine2
+
+# Sign-off's power check runs at the typical corner, since neither configuration names another.
+POWER_CORNER := TT
+FLAT_IR_ARGS = --top-def $(CLUSTER)/final/final.def --block-def $(ENGINE)/final/final.def \
+  --top-power build/signoff/$(CLUSTER_TOP)/power/instances.tsv \
+  --block-power build/signoff/$(ENGINE_TOP)/power/instances.tsv \
+  --top-config signoff/ldpc_cluster.toml --block-config signoff/ldpc_engine.toml \
+  --tech-lef $(TECH_LEF) --lefs $(CELL_LEFS) $(foreach macro,$(sort $(ENGINE_MACROS) $(CLUSTER_MACROS)),$(call macro_lef,$(macro))) \
+  --rcx-rules $(RCX_RULES) --rc-tcl $(RC_TCL) --liberty $(firstword $(call cell_libs,$(POWER_CORNER),RVT))
+
+.PHONY: flat-ir flat-ir-fault
+flat-ir:
+	@python3 scripts/flat_ir.py $(FLAT_IR_ARGS) --limit-pct $(FLAT_IR_LIMIT) --out $(FLAT_IR)
+
+# The fault cuts the top's M7 straps over one placement, which are its only joins to the partition's M6. The rule
+# passes only if both rails then fail because that placement has no path to a bump.
+flat-ir-fault:
+	@mkdir -p $(FLAT_IR)/fault
+	@python3 scripts/flat_ir.py $(FLAT_IR_ARGS) --limit-pct $(FLAT_IR_LIMIT) --out $(FLAT_IR)/fault \
+	  --drop-straps $(FLAT_IR_FAULT_STRAPS) > $(FLAT_IR)/fault/run.log; status=$$?; cat $(FLAT_IR)/fault/run.log; \
+	  test $$status -eq 1 && test $$(grep -c "no path to a bump, in $(lastword $(FLAT_IR_FAULT_STRAPS))" \
+	    $(FLAT_IR)/fault/run.log) -eq 2 && echo "flat-ir-fault: the check failed as it must"
