@@ -425,10 +425,11 @@ class WireIndex:
 
 
 class Network:
-    def __init__(self, sheets, via_ohms, via_step):
+    def __init__(self, sheets, via_ohms, via_step, via_grid):
         self.sheets = sheets
         self.via_ohms = via_ohms
         self.via_step = via_step
+        self.via_grid = via_grid
         self.wires = []           # (owner, layer, x0, y0, x1, y1, width)
         self.indexes = {}
         self.stations = []        # per wire: {position: node}
@@ -497,19 +498,20 @@ class Network:
                 self.shorts.append((nodes[0], other))
 
     def add_via(self, owner, via, x, y):
+        """A via array is cut into pieces at most a step long on each side, each with its share of the cuts,
+        so that a wide strap takes its current in over the whole crossing and a rail over its whole length."""
         x0, y0, x1, y1 = via.box
-        length = max(x1 - x0, y1 - y0)
-        pieces = max(1, math.ceil(length / self.via_step)) if length > 2 * self.via_step else 1
-        ohm = self.via_ohms[via.cut_layer] / (via.cuts / pieces)
-        for piece in range(pieces):
-            fraction = (piece + 0.5) / pieces
-            if x1 - x0 >= y1 - y0:
-                px, py = x + round(x0 + fraction * (x1 - x0)), y + round((y0 + y1) / 2)
-            else:
-                px, py = x + round((x0 + x1) / 2), y + round(y0 + fraction * (y1 - y0))
-            bottom = self.landing(owner, via.bottom, px, py)
-            top = self.landing(owner, via.top, px, py)
-            self.edges.append((bottom, top, ohm))
+        step = self.via_grid if min(x1 - x0, y1 - y0) >= self.via_grid else self.via_step
+        columns = max(1, math.ceil((x1 - x0) / step))
+        rows = max(1, math.ceil((y1 - y0) / step))
+        ohm = self.via_ohms[via.cut_layer] / (via.cuts / (columns * rows))
+        for column in range(columns):
+            for row in range(rows):
+                px = x + round(x0 + (column + 0.5) / columns * (x1 - x0))
+                py = y + round(y0 + (row + 0.5) / rows * (y1 - y0))
+                bottom = self.landing(owner, via.bottom, px, py)
+                top = self.landing(owner, via.top, px, py)
+                self.edges.append((bottom, top, ohm))
 
     def join_collinear(self):
         """Same-layer wires that meet end to end or overlap along one centre line are one conductor."""
@@ -580,6 +582,9 @@ def solve(network):
     values = np.concatenate([diagonal[free], -conductance[both], -conductance[both]])
     matrix = scipy.sparse.csc_matrix((values, (rows, columns)), shape=(free.sum(), free.sum()))
     drop[free] = scipy.sparse.linalg.spsolve(matrix, current[free], permc_spec="MMD_AT_PLUS_A")
+    residual = np.abs(matrix @ drop[free] - current[free]).sum()
+    if not residual <= 1e-9 * max(current.sum(), 1e-12):
+        raise InputError(f"the solve left a residual of {residual:.3g} A")
     drop[source] = 0.0
     return label, drop, stranded, current, (first, second, conductance)
 
@@ -743,7 +748,8 @@ def feed_points(arguments, inputs):
 # NETWORK OF ONE RAIL
 
 def build_network(arguments, inputs, net, points):
-    network = Network(inputs.sheets, inputs.via_ohms, round(arguments.via_step * 1000))
+    network = Network(inputs.sheets, inputs.via_ohms, round(arguments.via_step * 1000),
+                      round(arguments.via_grid * 1000))
     top, block = inputs.top, inputs.block
     width, height = inputs.block_size
 
@@ -990,7 +996,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="a cell library of the power corner")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
     parser.add_argument("--limit-pct", type=float, default=3.0)
-    parser.add_argument("--via-step", type=float, default=2.0, help="um; longer via arrays are split into pieces")
+    parser.add_argument("--via-step", type=float, default=2.0, help="um, longest piece of a one-row via array")
+    parser.add_argument("--via-grid", type=float, default=0.5, help="um, largest side of a piece of a wide via array")
     parser.add_argument("--worst", type=int, default=200, help="rows of the worst-node table per rail")
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop-bump", nargs=2, type=float, metavar=("X", "Y"),

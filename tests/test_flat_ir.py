@@ -14,13 +14,13 @@ AMPS = 0.01
 
 def two_straps(with_via=True):
     """An M8 strap fed at its west end, and an M9 strap that leaves its east end and carries the load."""
-    network = flat_ir.Network(SHEETS, VIA_OHMS, 2000)
+    network = flat_ir.Network(SHEETS, VIA_OHMS, 2000, 500)
     network.add_wire(0, "M8", 0, 0, 100000, 0, 2000)
     network.add_wire(0, "M9", 100000, 0, 100000, 50000, 2000)
     network.crossings_check()
     network.freeze()
     if with_via:
-        network.add_via(0, flat_ir.Via("VIA89", "M8", "M9", "V8", 4, (-500, -500, 500, 500)), 100000, 0)
+        network.add_via(0, flat_ir.Via("VIA89", "M8", "M9", "V8", 4, (-200, -200, 200, 200)), 100000, 0)
     network.join_collinear()
     network.join_landings()
     load = network.on_wires("M9", 100000, 50000)[0]
