@@ -97,3 +97,17 @@ signoff_engine.txt              ``make signoff`` (its partition step), the resul
                                 every check with the lines of its failures and notes
 signoff_cluster.txt             ``make signoff`` (its top step), likewise
 ==============================  =======================================================
+
+Both levels flat, static IR drop
+--------------------------------
+
+Whole drop per rail from the assumed bump array at the typical corner, with
+the worst top's part (bump to the partition's M6) and partition's part (M6 to
+the instance) over all instances of the four placements.
+
+=======================================  ==============  ==============  ======================  ======================  ============
+Run                                      Whole, VDD      Whole, VSS      Top's part              Partition's part        Record
+=======================================  ==============  ==============  ======================  ======================  ============
+Layouts and power of c5d7dbc             6.58% (fail)    4.98% (fail)    3.70% VDD, 4.02% VSS    3.32% VDD, 1.76% VSS    flat_ir.rst
+Same, M7 cut over u_engine2 (fault)      no path         no path         --                      --                      flat_ir.rst
+=======================================  ==============  ==============  ======================  ======================  ============

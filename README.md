@@ -31,6 +31,7 @@ the memories' typical-only views.
 | SLVT share | <= 28% per level | 0.7% | 5.2% | make check-vt-share |
 | Plain channels | <= 12 um | 10.88 um | | make floorplan-check |
 | Static IR drop, bump array at the top | 0.75% + 2.25% of 3% | 0.56% | 2.95% VSS, 2.38% VDD (open) | sign-off ir |
+| Static IR drop, flat from the bump array, both levels in one network | 3% per rail (parts against 0.75% and 2.25%) | part below M6 up to 3.32% VDD, 1.76% VSS | part above M6 up to 3.70% VDD, 4.02% VSS | make flat-ir: whole 6.58% VDD, 4.98% VSS (open, runs/flat_ir.rst) |
 | Partition port budgets after the one rebudget | misses <= 10 ps | every port within its budget; smallest margins +70.4 ps setup, +1.2 ps hold (before: 1,853 checks over by more than 10 ps) | | make port-table (runs/flat_port_table.rst) |
 | Partition utilisation, routed | 54% | 54.0% | | sign-off placement |
 | Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 12,911 | sign-off size |
@@ -45,7 +46,7 @@ The design is not signed off: one item is open. In the whole run of commit c5d7d
 build from a clean checkout to GDS and hand-off views with the same partition in all four places,
 the partition passes the sign-off command (`SIGNOFF PASS`), and the top passes every check but its
 IR drop (`SIGNOFF OPEN`, runs/signoff_engine.txt and runs/signoff_cluster.txt). The project's own
-checks pass.
+checks pass, except the flat IR drop.
 
 Open, in signoff/pending:
 
@@ -53,6 +54,12 @@ Open, in signoff/pending:
   against its 2.25% share, with M8 and M9 at the kit's widest straps. The worst node is each
   engine's centre, where sign-off draws the engine's whole 76 mW; how much of the drop that
   accounts for has not been measured (runs/signoff_clean.rst).
+- The flat IR drop of both levels in one network, from the same bumps and powers, is 6.58% on VDD
+  and 4.98% on VSS against 3% (`make flat-ir`, runs/flat_ir.rst). The worst instances are the
+  posterior memories on the engines' outer edges. Their M6 is fed only where a top M7 strap of the
+  same net crosses it, 6.5 to 7.8 um away on VDD, and the top's mesh drops 23 to 28 mV at the engine
+  corners farthest from the bumps. Across each engine's joins the current-weighted drop (15.4 to
+  17.0 mV) is close to sign-off's one-node figure.
 
 Weaknesses and checks not made:
 
@@ -83,14 +90,15 @@ Weaknesses and checks not made:
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, scan flush, four-state run, floorplan). After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan). After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
-| `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. |
+| `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `flat-ir`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. `flat-ir` needs both levels' sign-off power reports under build/signoff/ and writes build/flat_ir/report.txt and worst_nodes.csv. |
 | `make handoff` | Gathers one build of both levels into build/handoff/ (databases, GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, the partition's constraints and budgets, the flat timing reports and the port table before and after the rebudget), with MANIFEST.txt giving each file's size, SHA-256, the make target that wrote it and the checkout. |
 | `make engine-layout-picture`, `readme-picture` | Draw the routed partition (runs/engine_layout.png, with only its ports' wires so that macros, link strip and pins show) and the routed top (runs/cluster_layout.png) for the specification and this page. |
 | `make flat-excerpts` | Writes runs/flat_timing_excerpt.txt, the worst setup and hold path of the flat timing at SS and FF in both modes. |
 | `make drc-coverage LEVEL=engine SEEDS="1 2 3"` | Runs the sign-off command's drc check once for each seed on the final layout of the level (`engine` or `cluster`), side by side, each drawing another sample of windows, and writes build/drc/coverage_LEVEL.txt: the share of the die's windows that the runs checked together, each run's result and the union's markers. `DRC_MORE` adds other runs' folders on the same layout. |
+| `make flat-ir-fault` | Runs the flat IR-drop check with the top's M7 straps cut over u_engine2, and passes only if the check then fails for that placement. |
 | `make bump-sources` | Writes the feed points of the assumed bump array (signoff/ldpc_cluster_bumps.toml) from the routed top's straps; sign-off of the top stops while the committed file differs. |
 | `python3 -m model.report` | The reference model's code, schedule checks and error rates. |
 
