@@ -17,7 +17,7 @@ import scipy.sparse.csgraph
 import scipy.sparse.linalg
 import scipy.spatial
 
-class InputError(Exception):
+class CannotRun(Exception):
     pass
 
 
@@ -80,13 +80,13 @@ class Technology:
 
     def index(self, metal):
         if metal not in self.metals:
-            raise InputError(f"layer {metal} is not a routing layer of the technology LEF")
+            raise CannotRun(f"layer {metal} is not a routing layer of the technology LEF")
         return self.metals.index(metal)
 
     def via_from_rects(self, name, rects):
         cut_layers = [layer for layer in rects if layer in self.cut_below]
         if len(cut_layers) != 1:
-            raise InputError(f"via {name}: expected one cut layer, found {cut_layers}")
+            raise CannotRun(f"via {name}: expected one cut layer, found {cut_layers}")
         cut = cut_layers[0]
         bottom = self.cut_below[cut]
         top = self.metals[self.index(bottom) + 1]
@@ -142,7 +142,7 @@ def read_liberty_units(path):
             if volts is not None and ohms is not None:
                 break
     if volts is None or ohms is None:
-        raise InputError(f"{path}: no VDD voltage_map or pulling_resistance_unit")
+        raise CannotRun(f"{path}: no VDD voltage_map or pulling_resistance_unit")
     return volts, ohms
 
 
@@ -165,7 +165,7 @@ def read_sheet_resistance(path, technology, ohm_unit):
                 metal = None
     missing = [name for name in technology.metals if name.startswith("M") and name not in sheets]
     if missing:
-        raise InputError(f"{path}: no RESOVER entry for {missing}")
+        raise CannotRun(f"{path}: no RESOVER entry for {missing}")
     return sheets
 
 
@@ -177,7 +177,7 @@ def read_via_resistance(path, ohm_unit):
             if match:
                 cuts[match.group(1)] = float(match.group(2)) * ohm_unit
     if not cuts:
-        raise InputError(f"{path}: no via resistance")
+        raise CannotRun(f"{path}: no via resistance")
     return cuts
 
 
@@ -192,7 +192,7 @@ def transform_point(x, y, orientation, width, height):
         return width - x, height - y
     if orientation == "FS":
         return x, height - y
-    raise InputError(f"orientation {orientation} is not handled")
+    raise CannotRun(f"orientation {orientation} is not handled")
 
 
 def transform_box(box, orientation, width, height):
@@ -216,7 +216,7 @@ class Layout:
         self.read()
 
     def fail(self, text):
-        raise InputError(f"{self.path}: {text}")
+        raise CannotRun(f"{self.path}: {text}")
 
     def read(self):
         section = None
@@ -529,7 +529,7 @@ class Network:
     def crossings_check(self):
         for layer, index in self.indexes.items():
             if index.lines["h"] and index.lines["v"]:
-                raise InputError(f"{layer} has wires in both directions, which this model does not join")
+                raise CannotRun(f"{layer} has wires in both directions, which this model does not join")
 
     def draw(self, node, amps):
         self.current[node] = self.current.get(node, 0.0) + amps
@@ -584,7 +584,7 @@ def solve(network):
     drop[free] = scipy.sparse.linalg.spsolve(matrix, current[free], permc_spec="MMD_AT_PLUS_A")
     residual = np.abs(matrix @ drop[free] - current[free]).sum()
     if not residual <= 1e-9 * max(current.sum(), 1e-12):
-        raise InputError(f"the solve left a residual of {residual:.3g} A")
+        raise CannotRun(f"the solve left a residual of {residual:.3g} A")
     drop[source] = 0.0
     return label, drop, stranded, current, (first, second, conductance)
 
@@ -612,7 +612,7 @@ def read_power(path):
         reader = csv.DictReader(file, delimiter="\t")
         for column in ("instance", "cell", "total_w"):
             if column not in reader.fieldnames:
-                raise InputError(f"{path}: no column {column}")
+                raise CannotRun(f"{path}: no column {column}")
         for row in reader:
             power[row["instance"]] = (row["cell"], float(row["total_w"]))
     return power
@@ -632,7 +632,7 @@ def load(arguments):
                  arguments.top_config, arguments.block_config, arguments.tech_lef, arguments.rcx_rules,
                  arguments.rc_tcl, arguments.liberty, *arguments.lefs):
         if not Path(path).is_file():
-            raise InputError(f"missing input {path}")
+            raise CannotRun(f"missing input {path}")
 
     inputs = argparse.Namespace()
     inputs.volts, ohm_unit = read_liberty_units(arguments.liberty)
@@ -647,17 +647,17 @@ def load(arguments):
     inputs.block = Layout(arguments.block_def, inputs.technology, arguments.nets)
     for layout in (inputs.top, inputs.block):
         if layout.units != 1000:
-            raise InputError(f"{layout.path}: {layout.units} DB units per um, expected 1000")
+            raise CannotRun(f"{layout.path}: {layout.units} DB units per um, expected 1000")
         for net, name, x, y in layout.via_sites:
             if layout.vias[name].cut_layer not in inputs.via_ohms:
-                raise InputError(f"no resistance for cut layer {layout.vias[name].cut_layer} in {arguments.rc_tcl}")
+                raise CannotRun(f"no resistance for cut layer {layout.vias[name].cut_layer} in {arguments.rc_tcl}")
 
     block = inputs.block
     inputs.block_size = (block.die[2] - block.die[0], block.die[3] - block.die[1])
     inputs.placements = [(name, x, y, orientation) for name, master, x, y, orientation in inputs.top.components
                          if master == block.design]
     if not inputs.placements:
-        raise InputError(f"{inputs.top.path}: no placement of {block.design}")
+        raise CannotRun(f"{inputs.top.path}: no placement of {block.design}")
     inputs.owners = ["top"] + [name for name, *_ in inputs.placements]
     inputs.draws = instance_draws(arguments, inputs)
     return inputs
@@ -671,7 +671,7 @@ def instance_draws(arguments, inputs):
     for config in (inputs.block_config, inputs.top_config):
         for name, value in config["power"].get("macro_mw", {}).items():
             if macro_mw.get(name, value) != value:
-                raise InputError(f"memory {name} has a different specified power at each level")
+                raise CannotRun(f"memory {name} has a different specified power at each level")
             macro_mw[name] = value
 
     draws = []
@@ -684,10 +684,10 @@ def instance_draws(arguments, inputs):
             if master == block_name:
                 continue
             if master not in masters:
-                raise InputError(f"{layout.path}: no LEF for {master} ({name})")
+                raise CannotRun(f"{layout.path}: no LEF for {master} ({name})")
             if name not in power:
                 if not re.match(r"(FILLER|TAP|PHY|DECAP)", name):
-                    raise InputError(f"{name} ({master}) is placed in {layout.path} but not in {path}")
+                    raise CannotRun(f"{name} ({master}) is placed in {layout.path} but not in {path}")
                 continue
             watts = power[name][1]
             kind = "cell"
@@ -695,16 +695,16 @@ def instance_draws(arguments, inputs):
                 kind = "memory"
                 watts += macro_mw[master] / 1000
             elif masters[master][2].get("VDD") and masters[master][2]["VDD"][0][0] != "M1":
-                raise InputError(f"{master} has its supply pins above M1 but no specified power")
+                raise CannotRun(f"{master} has its supply pins above M1 but no specified power")
             if watts <= 0:
                 continue
             if x is None:
-                raise InputError(f"{name} draws power but is not placed")
+                raise CannotRun(f"{name} draws power but is not placed")
             draws.append((level, kind, name, master, x, y, orientation, watts))
             totals[level] += watts
         unplaced = [name for name, (cell, watts) in power.items() if name not in placed and cell != block_name]
         if unplaced:
-            raise InputError(f"{len(unplaced)} instances of {path} are not placed in {layout.path}, "
+            raise CannotRun(f"{len(unplaced)} instances of {path} are not placed in {layout.path}, "
                              f"for example {unplaced[0]}")
 
     cluster = totals[0] + len(inputs.placements) * totals[1]
@@ -730,7 +730,7 @@ def feed_points(arguments, inputs):
     sources = {net: list(inputs.top_config["power"].get("sources", {}).get(net, [])) for net in arguments.nets}
     for net, points in sources.items():
         if not points:
-            raise InputError(f"{arguments.top_config}: no feed points for {net}")
+            raise CannotRun(f"{arguments.top_config}: no feed points for {net}")
     if arguments.drop_bump:
         bump_x, bump_y = arguments.drop_bump
         removed = 0
@@ -740,7 +740,7 @@ def feed_points(arguments, inputs):
             removed += len(sources[net]) - len(kept)
             sources[net] = kept
         if not removed:
-            raise InputError(f"no feed point within {arguments.bump_half} um of ({bump_x}, {bump_y})")
+            raise CannotRun(f"no feed point within {arguments.bump_half} um of ({bump_x}, {bump_y})")
         print(f"Fault: the {removed} feed points of the bump at ({bump_x:g}, {bump_y:g}) are left out")
     return sources
 
@@ -766,7 +766,7 @@ def build_network(arguments, inputs, net, points):
             if placement[0] == instance:
                 cut = (layer, placement[1], placement[2], placement[1] + width, placement[2] + height)
         if cut is None:
-            raise InputError(f"no placement {instance}")
+            raise CannotRun(f"no placement {instance}")
     removed = 0
     for wire_net, layer, x0, y0, x1, y1, wire_width in top.wires:
         if wire_net != net:
@@ -818,7 +818,7 @@ def build_network(arguments, inputs, net, points):
         missing += not found
         network.sources.update(found)
     if missing:
-        raise InputError(f"{missing} feed points of {net} lie on no {net} wire")
+        raise CannotRun(f"{missing} feed points of {net} lie on no {net} wire")
     network.build()
     return network, taps, joins
 
@@ -851,7 +851,7 @@ def attach_currents(inputs, network, net):
                 found = network.on_wires("M1", left + cell_width // 2, bottom) + \
                     network.on_wires("M1", left + cell_width // 2, bottom + cell_height)
                 if not found:
-                    raise InputError(f"{inputs.owners[owner]}/{name}: no M1 rail of {net} at "
+                    raise CannotRun(f"{inputs.owners[owner]}/{name}: no M1 rail of {net} at "
                                      f"({left / 1000:.3f}, {bottom / 1000:.3f})")
                 for other in found[1:]:
                     network.shorts.append((found[0], other))
@@ -868,7 +868,7 @@ def attach_currents(inputs, network, net):
                     (spots[:, 1] >= bottom + y0) & (spots[:, 1] <= bottom + y1)
                 nodes.update(spots[inside, 2].tolist())
             if not nodes:
-                raise InputError(f"{inputs.owners[owner]}/{name}: no via lands on its {net} pins")
+                raise CannotRun(f"{inputs.owners[owner]}/{name}: no via lands on its {net} pins")
             for node in sorted(nodes):
                 network.draw(node, amps / len(nodes))
                 taps.append((node, owner, name, amps / len(nodes)))
@@ -885,7 +885,7 @@ def join_figures(network, label, drop, branches, joins):
     figures = {}
     for owner, nodes in joins.items():
         if not nodes:
-            raise InputError(f"no top shape joins placement {owner} on this rail")
+            raise CannotRun(f"no top shape joins placement {owner} on this rail")
         groups = np.unique(label[sorted(nodes)])
         member = np.zeros(len(drop), dtype=bool)
         member[groups] = True
@@ -1023,7 +1023,7 @@ def main():
             passed &= net_passed
             lines += net_lines
             rows += net_rows
-    except (InputError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+    except (CannotRun, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"flat-ir: cannot run: {error}")
         return 2
 
