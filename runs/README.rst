@@ -108,6 +108,6 @@ the instance) over all instances of the four placements.
 =======================================  ==============  ==============  ======================  ======================  ============
 Run                                      Whole, VDD      Whole, VSS      Top's part              Partition's part        Record
 =======================================  ==============  ==============  ======================  ======================  ============
-Layouts and power of c5d7dbc             6.58% (fail)    4.98% (fail)    3.70% VDD, 4.02% VSS    3.32% VDD, 1.76% VSS    flat_ir.rst
+Layouts and power of d764b12 (c5d7dbc)   6.58% (fail)    4.98% (fail)    3.70% VDD, 4.02% VSS    3.32% VDD, 1.76% VSS    flat_ir.rst
 Same, M7 cut over u_engine2 (fault)      no path         no path         --                      --                      flat_ir.rst
 =======================================  ==============  ==============  ======================  ======================  ============

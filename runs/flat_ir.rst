@@ -70,11 +70,12 @@ M9     8.89            0.040 um     0.356
 Run
 ---
 
-We ran ``make flat-ir`` at commit 5e4fd28 on copies of the routed DEFs and
-the sign-off power reports of the whole ``make signoff`` run of commit
-c5d7dbc (run record *Both levels: whole sign-off from a clean checkout*). A
-run took 34 s, about 15 s per rail, with 1.3 million nodes per rail before
-merging.
+We ran ``make flat-ir`` and ``make flat-ir-fault`` at commit ca94ee5 on
+copies of the routed DEFs and both sign-off power reports of a ``make
+signoff`` run of commit d764b12. They are byte for byte those of the whole
+run of commit c5d7dbc (run record *Both levels: whole sign-off from a clean
+checkout*), whose sign-off figures are quoted below. A run took 34 s, about
+15 s per rail, with 1.3 million nodes per rail before merging.
 
 ====  ==========  ==========================  ==========  ===========  ==========
 Rail  Whole drop  Worst instance              Top's part  Partition's  Top's own
@@ -153,7 +154,7 @@ only if the check then fails on both rails for that reason::
    VDD: FAIL, 47512 instances (109.18 mA) have no path to a bump, in u_engine2
    Fault: 10 M7 straps of VSS are cut over u_engine2
    VSS: FAIL, 47512 instances (109.18 mA) have no path to a bump, in u_engine2
-   flat-ir: FAIL in 32 s (build/flat_ir/fault/report.txt)
+   flat-ir: FAIL in 33 s (build/flat_ir/fault/report.txt)
    flat-ir-fault: the check failed as it must
 
 With ``--drop-bump 244.828 221.755``, which leaves out the VDD bump nearest
