@@ -638,7 +638,9 @@ the partition.
    * - cfg_ring_data
      - out
      - 32
-     - ring entry, valid with ``cfg_ring_valid``
+     - ring entry, valid with ``cfg_ring_valid`` and held until the next
+       response. A reset may change it, up to the first edge after ``rst_n``
+       rises.
    * - scan_en
      - in
      - 1

@@ -291,6 +291,27 @@ module ldpc_engine_tb;
     end
   end
 
+  // RING DATA HOLD
+  // cfg_ring_data may change only with a response. The reset loads the port register
+  // up to the first edge after rst_n rises, because the partition registers rst_n.
+  localparam int HOLD_AFTER_RESET = 1;
+
+  logic [31:0] ring_data_before;
+  int          cycles_since_reset;
+  int          holds_checked;
+
+  always @(posedge clk) begin
+    #(period_ns / 10.0);
+    if (cycles_since_reset >= HOLD_AFTER_RESET && cfg_ring_valid === 1'b0) begin
+      if (cfg_ring_data !== ring_data_before) begin
+        fail($sformatf("cfg_ring_data went from %08h to %08h without a response", ring_data_before, cfg_ring_data));
+      end
+      holds_checked++;
+    end
+    ring_data_before = cfg_ring_data;
+    cycles_since_reset = rst_n === 1'b1 ? cycles_since_reset + 1 : 0;
+  end
+
   // RING READ
   task automatic read_ring(input int address, output logic [31:0] data);
     @(negedge clk);
@@ -322,6 +343,8 @@ module ldpc_engine_tb;
     errors = 0;
     beats_seen = 0;
     probes_checked = 0;
+    holds_checked = 0;
+    cycles_since_reset = 0;
     cycle = 0;
     running = 1'b0;
     rst_n = 1'b0;
@@ -393,8 +416,13 @@ module ldpc_engine_tb;
       end
     end
 
+    if (holds_checked == 0) begin
+      fail("cfg_ring_data was never checked between responses");
+    end
+
     $display("engine %0d: %0d hand-offs, %0d beats compared, %0d ring probes and %0d ring entries compared", engine,
              handoffs, beats_seen, probes_checked, checked);
+    $display("engine %0d: cfg_ring_data held in %0d cycles without a response", engine, holds_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
