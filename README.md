@@ -63,11 +63,17 @@ Open, in signoff/pending:
 
 Weaknesses and checks not made:
 
-- Mutants that survive without a better test: in the partition the reset term of the hand-off
-  register's gate enable (survivor 9), at the top survivors 4, 17, 19, 21, 91, 95, 97 and 106. Most
-  change a clock gate's enable whose extra loads nothing reads, or engine 3's check messages,
-  which leave no engine; 21 is a 16-bit burst length that no short run saturates. Both levels
-  meet the mutant bars.
+- Mutant survivors that no bench can see, each with its reason in runs/mutant_survivors.rst. Both
+  levels meet the mutant bars, the top with one mutant to spare.
+  - Survivors 9 (partition), 4, 106, 19 and 95 (top) change only when a gated register loads, and
+    nothing reads the register at those times. They show only in the gated clock, and sign-off's
+    testbench rules keep a bench out of the design.
+  - Survivors 91 and 97 make an engine's ring data register load while idle. The partition's unit
+    bench sees this on cfg_ring_data, but the top's station takes that port only with its valid.
+  - Survivor 17 stops half of engine 3's check-message writes. The unit bench compares those
+    messages on hout_data, but the top passes on only engine 3's decisions and header.
+  - Survivor 21 changes the burst length's saturation and shows only after 65,536 consecutive
+    failed positions, about 2.1 million cycles, and the length cannot be preloaded.
 - Hold budgets at the partition ports are checked by the port table but not given to the top's
   repair; the smallest hold margin is 1.2 ps (an earlier layout had 4 ports up to 1.3 ps over).
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
