@@ -140,7 +140,7 @@ Top, coverage and mutants                87 and 744          119 and 1,085
 =======================================  ==================  ==================
 
 The partition's landing step (``--only lock,design,bench,coverage,mutants``)
-passed on this branch in 208 s of wall time, with no other run beside it.
+passed on this branch in 208 s of wall time, with no other sign-off run of this branch beside it.
 The top's bench did not change.
 
 Not done
