@@ -70,6 +70,18 @@ foreach name $stack {
   set y [expr {$y + ceil($height / $macro_grid_y) * $macro_grid_y}]
 }
 
+# PIN EDGES
+# Every pin of the spine-side macros is on M4 on its west edge, and the wires of
+# the read data, the write data and its hold buffers turn there. Cells keep to
+# half density in a band beyond the halo, so that the turns find tracks. The
+# band stops two sites short of the halo, where the row-end caps stand.
+foreach name $stack {
+  set box [[$block findInst $name] getBBox]
+  set edge [expr {[$box xMin] / double($dbu) - $macro_halo}]
+  create_blockage -region [list [expr {$edge - $pin_band}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+    [expr {$edge - 0.216}] [expr {[$box yMax] / double($dbu) + $macro_halo}]] -max_density $pin_band_density
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
