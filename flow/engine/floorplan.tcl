@@ -70,18 +70,6 @@ foreach name $stack {
   set y [expr {$y + ceil($height / $macro_grid_y) * $macro_grid_y}]
 }
 
-# PIN EDGES
-# Every pin of the spine-side macros is on M4 on its west edge, and the wires of
-# the read data, the write data and its hold buffers turn there. Cells keep to
-# half density in a band beyond the halo, so that the turns find tracks. The
-# band stops two sites short of the halo, where the row-end caps stand.
-foreach name $stack {
-  set box [[$block findInst $name] getBBox]
-  set edge [expr {[$box xMin] / double($dbu) - $macro_halo}]
-  create_blockage -region [list [expr {$edge - $pin_band}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
-    [expr {$edge - 0.216}] [expr {[$box yMax] / double($dbu) + $macro_halo}]] -max_density $pin_band_density
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -162,6 +150,54 @@ puts "Floorplan: $count hand-off registers held at the spine edge"
 # TAPS
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PIN EDGES
+# Every pin of the spine-side macros is on M4 on their west edge. The read data
+# turns there to cross back over the macros to the hand-off registers, and much
+# of it runs along the edge to logic beyond the outer end of each check-message
+# memory. Cells keep to a low density in a band beyond the halo and in front of
+# those outer corners, so that the turns find tracks. A blockage may cover no
+# tap or row-end cap, so each area stops short of them.
+proc first_fixed_cell {x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set first $x2
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    if {$left > $x1 && $left < $first && [$box yMax] / double($dbu) > $y1 && [$box yMin] / double($dbu) < $y2} {
+      set first $left
+    }
+  }
+  return $first
+}
+
+proc sparse_area {x1 y1 x2 y2} {
+  global pin_band_density
+  set first [first_fixed_cell $x1 $y1 $x2 $y2]
+  if {$first < $x2} {
+    set x2 [expr {$first - 0.108}]
+  }
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $pin_band_density
+}
+
+set row_height 0.27
+foreach name $stack {
+  set box [[$block findInst $name] getBBox]
+  set edge [expr {[$box xMin] / double($dbu) - $macro_halo}]
+  set bottom [expr {[$box yMin] / double($dbu) - $macro_halo}]
+  set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
+  sparse_area [expr {$edge - $pin_band}] $bottom $edge $top
+  if {$name in $check_low} {
+    sparse_area [expr {$edge - $pin_band}] [expr {$bottom - $row_height - $pin_corner}] \
+      [expr {$edge + $pin_corner}] [expr {$bottom - $row_height}]
+  } elseif {$name in $check_high} {
+    sparse_area [expr {$edge - $pin_band}] [expr {$top + $row_height}] \
+      [expr {$edge + $pin_corner}] [expr {$top + $row_height + $pin_corner}]
+  }
+}
 
 # PINS
 # Every port is on the east edge. Bit i of hin_data and hout_data stand side by

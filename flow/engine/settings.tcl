@@ -16,10 +16,12 @@ set macro_halo 2.16
 # the space stays wider than that.
 set link_strip 15.12
 
-# Band in front of the spine-side macros' pin edges, beyond the halo, where
-# placement keeps to half density (percent).
-set pin_band 4.32
-set pin_band_density 50
+# Areas of low placement density (percent) in front of the spine-side macros'
+# pin edges: a band beyond the halo, and a square at the outer pin corner of
+# each check-message memory.
+set pin_band 6.48
+set pin_corner 8.64
+set pin_band_density 30
 
 # The check-message memory of hand-off bits 255:0 goes south of the record.
 set check_low_pattern *u_low*
