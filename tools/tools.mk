@@ -13,6 +13,8 @@ export LAYOUT_HOOKS := tools/hooks
 LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 # Hooks of the top's stages alone, which the partition's stamps leave out.
 CLUSTER_HOOK_FILES := $(wildcard tools/hooks/cluster/*.tcl)
+# Hooks of the partition's stages alone, which the top's stamps leave out.
+ENGINE_HOOK_FILES := $(wildcard tools/hooks/engine/*.tcl)
 
 # Versions that stamp every stage, so that a new tool redoes the flow.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
