@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/engine/hold_repair.tcl
 detailed_placement
 check_placement -verbose
 

@@ -29,7 +29,7 @@ ENGINE_COMMON := flow/common/load.tcl flow/engine/settings.tcl $(ENGINE_SDC)
 
 # Stages from the clock tree on repair and time both corners in one session.
 ENGINE_FAST_LIBS := $(call corner_libs,FF,$(LAYOUT_VTS))
-ENGINE_LATE := flow/engine/constraints.tcl $(LAYOUT_HOOK_FILES) $(ENGINE_COMMON)
+ENGINE_LATE := flow/engine/constraints.tcl $(LAYOUT_HOOK_FILES) $(ENGINE_HOOK_FILES) $(ENGINE_COMMON)
 
 # $(call engine_stage,NAME,SCRIPT): runs one layout script, with its log in the stage's folder.
 define engine_stage

@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source $::env(LAYOUT_HOOKS)/engine/hold_repair.tcl
 detailed_placement
 check_placement -verbose
 route_globally -end_incremental

@@ -35,7 +35,7 @@ write_spef $::env(OUT)/route.spef
 read_spef $::env(OUT)/route.spef
 set ::clock_tree_built 1
 read_repair_constraints
-source $::env(LAYOUT_HOOKS)/routed_repair.tcl
+source $::env(LAYOUT_HOOKS)/engine/routed_repair.tcl
 route_in_detail
 
 # ANTENNAS
