@@ -154,10 +154,10 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # PIN EDGES
 # Every pin of the spine-side macros is on M4 on their west edge. The read data
 # turns there to cross back over the macros to the hand-off registers, and much
-# of it runs along the edge to logic beyond the outer end of each check-message
-# memory. Cells keep to a low density in a band beyond the halo and in front of
-# those outer corners, so that the turns find tracks. A blockage may cover no
-# tap or row-end cap, so each area stops short of them.
+# of it runs down the edge and around the corner next to the read pins. Cells
+# keep to a low density in a band beyond the halo and in front of that corner of
+# each check-message memory, so that the turns find tracks. A blockage may
+# cover no tap or row-end cap, so each area stops short of them.
 proc first_fixed_cell {x1 y1 x2 y2} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set first $x2
@@ -183,17 +183,36 @@ proc sparse_area {x1 y1 x2 y2} {
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $pin_band_density
 }
 
+# Whether the read data pins of a macro lie in its lower half.
+proc reads_below_middle {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum [expr {$sum + $y}]
+      incr count
+    }
+  }
+  expr {$sum / $count < ([$box yMin] + [$box yMax]) / 2.0}
+}
+
 set row_height 0.27
 foreach name $stack {
-  set box [[$block findInst $name] getBBox]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
   set edge [expr {[$box xMin] / double($dbu) - $macro_halo}]
   set bottom [expr {[$box yMin] / double($dbu) - $macro_halo}]
   set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
   sparse_area [expr {$edge - $pin_band}] $bottom $edge $top
-  if {$name in $check_low} {
+  if {$name ni [concat $check_low $check_high]} {
+    continue
+  }
+  if {[reads_below_middle $inst]} {
     sparse_area [expr {$edge - $pin_band}] [expr {$bottom - $row_height - $pin_corner}] \
       [expr {$edge + $pin_corner}] [expr {$bottom - $row_height}]
-  } elseif {$name in $check_high} {
+  } else {
     sparse_area [expr {$edge - $pin_band}] [expr {$top + $row_height}] \
       [expr {$edge + $pin_corner}] [expr {$top + $row_height + $pin_corner}]
   }
