@@ -1014,7 +1014,10 @@ outline*.
 The tree, hold buffers and repair add about 7% to the placed cell area, not
 the 15% that the outline was first sized for. At 106.92 um the routed
 partition was at 52.2%, and the outline was narrowed to 103.68 um once the
-revised port budgets let it route without overflow.
+revised port budgets let it route without overflow. Since hold repair no
+longer pads ends that meet the margin, the routed partition holds 2,162
+hold buffers instead of 4,975 and is at 52.9% (run record *Engine
+partition: pin-edge congestion and hold repair without padding*).
 
 Inside, the posterior macros form a column on the outer edge with their pins
 facing the lanes. The check-message and record macros sit beside the link
@@ -1026,6 +1029,15 @@ column), and all 512 bits of a hop have the same length, mirrored or not.
 ``clk`` is at the middle of the edge. The edge carries about 1,090 pins
 (two links of 514, 48 configuration and ring signals, reset, clock and 10 of
 scan), one every 0.22 um over 238 um.
+
+Every pin of the check-message and record macros is on M4 on their west
+edge, and the 256 read bits of each check-message memory take the lowest
+18.4 um of it. The read data turns there and goes east to the hand-off
+registers, over the macro on M6 or around the corner next to the read pins.
+Placement keeps to 30% density in a band 6.48 um wide beyond the halo of
+each of these macros, and in an area 8.64 um high in front of that corner of
+each check-message memory, so that the turns find tracks. Without them about
+one placement in three left 1 or 2 tracks over at such a corner.
 
 .. figure:: ../runs/engine_layout.png
    :width: 220

@@ -4,8 +4,9 @@ Runs
 One row per run that decided something. Setup is at SS and hold at FF unless a
 row says otherwise, both with 5% OCV and 30 ps of setup uncertainty. Figures
 that time through the memories rest on their typical-only views and are
-estimates. The record named in each row gives the cause, the fix and the
-report lines.
+estimates. A row over several placement seeds gives the worst figure among
+them. The record named in each row gives the cause, the fix and the report
+lines.
 
 Partition (ldpc_engine)
 -----------------------
@@ -26,6 +27,12 @@ Whole sign-off, clean clone (8bdf796)    sign-off        +50.1      0         +8
 Whole sign-off, clean clone (c5d7dbc)    sign-off        +50.1      0         +8.1            0         0      7,730 um2, 54.0%        signoff_clean.rst
 ECO stage, no change                     ECO             +39.1      0         +7.8            --        0      7,730 um2, 54.0%        eco_stage.rst
 DRC seeds 1 to 5, 152 of 264 windows     sign-off drc    --         --        --              --        0      --                      drc_coverage.rst
+Seeds 3 and 6 of 052f9d1                 global route    --         --        --              2         --     --                      engine_congestion.rst
+Pin-edge band, 8 seeds (cbfddd7)         global route    +29.5      0         +6.9            0         --     --                      engine_congestion.rst
+Pin-edge band (cbfddd7)                  route           +36.6      0         +5.6            0         0      7,561 um2, 53.3%        engine_congestion.rst
+Read corners, no padding, 13 seeds       global route    +33.0      0         +5.0            0         --     --                      engine_congestion.rst
+Read corners, no padding (03d810c)       route           +55.1      0         +4.9            0         0      7,461 um2, 52.9%        engine_congestion.rst
+Read corners, no padding (03d810c)       sign-off slack  +63.2      0         +2.0            --        --     7,461 um2; 76.35 mW     engine_congestion.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)

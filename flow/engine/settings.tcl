@@ -17,7 +17,7 @@ set macro_halo 2.16
 set link_strip 15.12
 
 # Areas of low placement density (percent) in front of the spine-side macros'
-# pin edges: a band beyond the halo, and a square at the corner next to the
+# pin edges: a band beyond the halo, and an area at the corner next to the
 # read pins of each check-message memory.
 set pin_band 6.48
 set pin_corner 8.64
