@@ -119,7 +119,11 @@ Seed  Overflow  Tightest  Setup, SS  Hold, SS  Hold, FF  Rounds  Hold buffers
 ====  ========  ========  =========  ========  ========  ======  ============
 
 Slacks are in ps. The six baseline draws needed 9 to 21 rounds and left 2
-tracks on two of them.
+tracks on two of them. The same seed does not always give the same draw: a
+rebuild of commit b64d2e9, whose settings differ from 03d810c only in a
+comment, gave another draw of seed 1. It routed too, with 2,450 hold
+buffers, 53.1% utilisation and +31.7 ps setup and +5.1 ps hold in the route
+report, and sign-off's slack check read +47.4 ps setup and +3.5 ps hold.
 
 Hold repair without padding
 ---------------------------
