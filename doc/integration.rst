@@ -2,33 +2,107 @@
 Integration notes
 =================
 
-The window-decoder cluster is a hard block of 289.656 x 543.510 um (run
-record *Engine partition: narrower outline*), placed twice on the chip. Each
-copy has its own clock pin, resets, AXI4-Lite slave and scan chains, and the
-two copies share nothing. These notes
-list what a copy needs from the chip around it. Port meanings are in the
-Window-decoder cluster interface document.
+The window-decoder cluster ``ldpc_cluster`` is a hard block of 289.656 x
+543.510 um in ASAP7 at 1.0 GHz, placed twice on the chip. Inside, the
+partition ``ldpc_engine`` is placed four times around a central spine. Each
+copy of the cluster has its own clock pin, resets, AXI4-Lite slave and scan
+chains, and the two copies share nothing. These notes give what a copy needs
+from the chip around it. Port meanings, handshakes and registers are in the
+Window-decoder cluster interface document, and the derivations behind the
+figures are in the Window-decoder cluster specification.
+
+The cluster is not signed off yet. Figures below name the run record and the
+layout commit that gave them, and figures that time through the memories or
+rest on their power are estimates (see Typical-only memory views).
+
+Pins
+====
+
+Every signal pin is on M5, on the north or the south edge, with at least four
+tracks between neighbours. The floorplan script places each group in a region
+of its edge, under the logic that it talks to, and the LEF view gives the
+exact positions. x counts from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Region (x, um)
+     - Next to
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - 1.08 to 13.08
+     - northwest corner, root of the clock trunk
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - south
+     - 3.08 to 39.53
+     - first and last flop of each chain
+   * - ``llr_*``
+     - 164
+     - south
+     - 76.78 to 142.83
+     - packer and input buffer
+   * - ``dec_*``
+     - 66
+     - south
+     - 146.83 to 182.90
+     - decision path
+   * - ``s_axi_*``, ``axi_rst_n``, ``axi_clk_out``
+     - 116
+     - south
+     - 233.64 to 286.58
+     - AXI slave, east of the burst record
+
+The supply pins are the VDD and VSS straps of M9 over the whole die, where
+the bump pads land (see Power). The cluster's signals are routed on M1 to
+M7, and M8 and M9 over the whole block carry its supply grid. The chip must
+route no signal over the block, and must not place its own straps there.
 
 Clocks
 ======
 
-The core clock enters at ``clk`` on the north edge at the northwest corner.
-The cluster's own tree reaches every flop within 600 ps of the pin (550 ps
-planned, 565.6 ps at SS and 370.1 ps at FF in flat timing of commit
-c5d7dbc), and the chip's tree only has to deliver clk to that pin. Inputs are
-constrained as driven by a BUFx4 of the kit and outputs as loaded with 5 fF.
+The core clock enters at ``clk``. The cluster's own tree reaches every flop
+of both levels within 600 ps of the pin (550 ps planned). Flat timing of the
+layout of commit fe520b0 reads 569.8 ps of insertion at SS and 44.1 ps of
+skew (47.4 ps at FF) (run record *Top hold buffers at their cause*, section
+Second round). The chip's tree only has to deliver clk to the pin. Inputs are
+constrained as driven by a BUFx4_ASAP7_75t_L and outputs as loaded with
+5 fF.
 
-The LLR and decision budgets (400 ps for ``llr_*`` in both directions, 450 ps
-for ``dec_*``) count from the mean clock arrival at the cluster's port
-registers, not from the pin. The channel emulator and the decision receiver
-must therefore be clocked so that their own registers see clk at that mean
-arrival, within the chip's skew budget. A neighbour clocked straight from the
-cluster's pin would be about 550 ps early and would use up the budget. The
-mean is taken over every clk register of the cluster, the engines' included.
-Sign-off reads it as 510.0 ps at SS on the layout of commit c5d7dbc (run
-record *Both levels: whole sign-off from a clean checkout*). The hand-off
-constraints of each mode name the register whose clock arrival is that mean
-(``-reference_pin``), so the chip's timing can take it from there.
+Arrival at the port registers
+-----------------------------
+
+The LLR, decision and scan budgets count from the mean clock arrival at the
+cluster's clk registers, not from the pin. The mean is taken over every clk
+register of the cluster, the engines' included. The constraints name it with
+``at_mean_arrival``, which after the tree is built becomes a reference pin,
+the register whose clock arrival is that mean. The SDC views written for the
+hand-off resolve it (``-reference_pin``), so the chip's timing takes the
+arrival from there at every corner.
+
+The channel emulator and the decision receiver must therefore be clocked so
+that their own registers see clk at that mean arrival, within the chip's
+skew budget. A neighbour clocked straight from the cluster's pin would be
+early by about the insertion delay and would use up the budget. On the
+layout of commit fe520b0 the reference register is
+``u_config_station2.ring_data[18]``, with 296.8 ps early and 340.7 ps late
+arrival at FF, and the packer's port registers are clocked within 8 ps of it
+at both corners (same record). The mean can move with every rebuild of the
+top, so the chip must take it from the SDC view of the build that it
+integrates, not from these notes.
+
+Note that an input delay on a reference pin gets no credit for the common
+part of the two clock paths. The 5% derate applies to the whole of both, so
+at FF a port register's late capture stands about 42 ps after the reference's
+early launch, and the cluster's own hold buffers cover that gap behind the
+0 ps minimum delay.
+
+AXI clock
+---------
 
 The AXI4-Lite master must be clocked by ``axi_clk_out``, which is the
 cluster's divided clock forwarded on a south pin, or by a tree balanced to
@@ -38,8 +112,8 @@ stays low while both resets are asserted, and that the start of an AXI reset
 may stretch one of its low phases to two clk periods.
 
 The slave's outputs change only at rising edges of ``axi_clk_out``. Its ready
-and valid outputs come through a clk register that changes on the clk edge
-at which ``axi_clk_out`` rises, and the cluster's constraints time those five
+and valid outputs come through a clk register that changes on the clk edge at
+which ``axi_clk_out`` rises, and the cluster's constraints time those five
 outputs with a multicycle of 2 from that register. The master must therefore
 sample them only on rising edges of ``axi_clk_out``, never on clk.
 
@@ -61,6 +135,96 @@ while either reset is asserted, because every flop is reset synchronously.
 - The AXI master should be reset with ``axi_rst_n``, because requests taken
   just as the reset starts get no response.
 
+What each reset clears and keeps, and when the ports respond again after it,
+is given in the interface document's Resets section.
+
+Port budgets
+============
+
+The cluster's own port constraints are the budgets that the chip must meet
+outside the block. Minimum delays are 0 ps on every port, so the chip's side
+of each path must also meet hold against the same reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock reference
+     - Outside, at most
+   * - ``llr_valid``, ``llr_first``, ``llr_last``, ``llr_data`` (in)
+     - func, shift
+     - mean clk arrival
+     - 400 ps
+   * - ``llr_ready`` (out)
+     - func, shift
+     - mean clk arrival
+     - 400 ps
+   * - ``dec_valid``, ``dec_last``, ``dec_data`` (out)
+     - func, shift
+     - mean clk arrival
+     - 450 ps
+   * - ``s_axi_*`` (in and out)
+     - func, shift
+     - ``axi_clk_out``
+     - 1.0 ns
+   * - ``scan_in``, ``scan_out``
+     - func
+     - mean clk arrival
+     - 400 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - mean clk arrival
+     - 4.0 ns
+   * - ``rst_n``, ``axi_rst_n``
+     - func
+     - none (asynchronous)
+     - 1.0 ns to the first synchronizer stage, hold not checked
+
+Partition budgets
+-----------------
+
+The partition ports are inside the block, and the chip never sees them. One
+set of budgets serves all four placements. It was revised once from flat
+timing (run record *Partition port budgets: the one revision*) and is handed
+over with the partition's constraints. Each budget is the part of the cycle
+that the top may take outside the partition, counted from the mean clock
+arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, outside at most
+     - Hold, outside at least
+   * - ``hin_*``
+     - 600 ps
+     - 0 ps
+   * - ``hout_*``
+     - 590 ps
+     - -15 ps
+   * - ``cfg_*`` inputs
+     - 490 ps
+     - 0 ps
+   * - ``cfg_*`` outputs
+     - 640 ps
+     - -15 ps
+   * - ``rst_n``
+     - 250 ps
+     - 0 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 620 ps
+     - 0 ps
+   * - ``scan_out``
+     - 540 ps
+     - 0 ps
+
+The flat port table (``make port-table``) judges every port of every
+placement against these budgets. On the layout of commit fe520b0 no port
+misses by more than the 10 ps allowed. The smallest setup margin is +32.3 ps,
+and the smallest hold margin is -0.6 ps, at ``u_engine1`` ``hout_data[349]``
+in func SS (run record *Flat slack at the partition ports*).
+
 Test
 ====
 
@@ -73,7 +237,7 @@ The cluster is signed off in two modes.
      - test_mode
      - scan_en
      - clk
-     - Port delays
+     - Resets
    * - func
      - 0
      - 0
@@ -83,38 +247,136 @@ The cluster is signed off in two modes.
      - 1
      - 1
      - 100 MHz
-     - 4.0 ns in and out on ``scan_in`` and ``scan_out``
+     - both held released
 
-There are 16 scan chains of about 3,300 flops, from ``scan_in[k]`` to
-``scan_out[k]``, each through about 278 of the top's flops and one chain of
-engine k div 4. In test mode the reset synchronizers are bypassed, so the
-reset pins act directly, and the AXI domain is clocked from clk. The tester
-holds both resets released while it shifts. Clock gates take ``scan_en`` as
-their test enable.
+There are 16 scan chains of 3,311 to 3,313 flops, from ``scan_in[k]`` to
+``scan_out[k]``, each through about 278 of the top's flops and chain k mod 4
+of engine k div 4 (``make scan-flush`` in the run record *Both levels: whole
+sign-off from a clean checkout*). In test mode the reset synchronizers are
+bypassed, so the reset pins act directly, and the AXI domain is clocked from
+clk. Clock gates take ``scan_en`` as their test enable.
 
 Power
 =====
 
-The supply pins are VDD and VSS on the top's M9 straps, and M8 and M9 over
-the cluster belong to its grid. The cluster's signals use M1 to M7, so the
-chip routes no signal over it. Static IR drop inside the cluster is held to
-3% of the supply, 0.75% in each engine and 2.25% at the top, assuming
-flip-chip bumps at 100 um pitch over the whole block with VDD and VSS
-alternating in both directions, each landing on M9. A sparser bump array, or
-the drop in the package and the chip grid above the bumps, comes on top of
-that figure. The bumps are taken as centred on the block, with 20 um pads
-joined to the M9 straps beneath them. The 42 memory macros are assumed to draw
-75 mW in all. The routed partition drops 0.56%. The top drops 2.95% on VSS
-and 2.38% on VDD, over its 2.25% share, with M8 and M9 already at the kit's
-widest straps (run record *Both levels: whole sign-off from a clean
-checkout*). A chip bump map at least as dense as the assumed array, or a
-lower macro power, is needed to stay within 3% in all.
+The supply pins are VDD and VSS on the top's M9 straps. The grid is built as
+follows:
+
+- The partition has the stock M1 and M2 rails, M5 straps and M6 straps, and
+  its M6 straps are its supply pins.
+- The top has the same rails and M5 and M6 straps for its own cells, and M7
+  straps of 0.544 um every 10.8 um.
+- Over each engine, M7 has 1.6 um straps of both nets at the partition's
+  5.4 um M6 pitch, so every engine M6 strap is joined every 5.4 um along its
+  length. They stop short of the engine's pin edge.
+- M8 and M9 have 2.0 um straps, the kit's widest, every 6.0 um, with VDD and
+  VSS alternating.
+
+Static IR drop is limited to 3% of the supply per rail, shared out as 0.75%
+inside the partition and 2.25% at the top, because the levels' drops add. The
+42 memory macros are assumed to draw 75 mW in all, on top of their Liberty
+power.
+
+Bump array assumed
+------------------
+
+The top's drop is judged from an assumed flip-chip bump array, which the chip
+must match or better:
+
+- 100 um pitch over the whole block, centred on the die, with every site
+  where a whole pad fits, 3 columns by 6 rows, so 9 VDD and 9 VSS bumps
+- VDD and VSS alternating in both directions
+- each pad 20 um square and joined to every M9 strap of its net beneath it
+
+``make bump-sources`` writes the feed points that sign-off uses, at 5 um
+steps along each strap under a pad, into signoff/ldpc_cluster_bumps.toml.
+The feed points are ideal, so the drop in the bumps, the package and any
+chip grid above them comes on top of every figure here. The position of the
+array matters: an array started 50 um from the southwest corner, with the
+north 93 um of the die left bare, gave 3.78% on VSS and 2.29% on VDD, where
+the centred one gives 2.95% and 2.38% (run record *Both levels: whole
+sign-off from a clean checkout*).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Drop
+     - Run
+   * - Partition alone, fed on all its M6 (sign-off ir)
+     - 0.75%
+     - 0.56% on the worse rail
+     - *Both levels: whole sign-off from a clean checkout*, c5d7dbc
+   * - Top alone, each engine at one node (sign-off ir)
+     - 2.25%
+     - 2.38% VDD, 2.95% VSS
+     - same
+   * - Both levels flat, from the bumps (``make flat-ir``)
+     - 3%
+     - 6.58% VDD, 4.98% VSS
+     - *Both levels: flat static IR drop*, layouts of c5d7dbc
+
+The partition meets its share. The top's and the flat drop are open, and
+both stand in signoff/pending. The flat run found the worst drop at the
+posterior memories on the engines' outer edges, whose M6 was then joined to
+the top only every 10.8 um, and at the engine corners farthest from the
+bumps. The wide M7 straps over the engines came
+after it. The commit that added them (9474a27) quotes 4.03% on VDD and 4.12%
+on VSS from ``make flat-ir`` on its layout. No run record holds that run yet,
+and sign-off's ir check has not been run on that layout.
+
+To stay within 3%, the chip must provide a bump array at least as dense as
+the assumed one, aligned as assumed, with its pads joined to M9, and keep its
+package and bump drop small against the figures above. A lower macro power
+would also help.
+
+Hold and derate caveats
+=======================
+
+- Timing uses 5% OCV (0.95 early, 1.05 late) on every cell and wire, and
+  clock uncertainty of 30 ps for setup and 8 ps for hold.
+- The memories carry a further 10% cell derate in both directions, because
+  their views are typical only (see below).
+- The hold margins are thin. On the latest layouts, sign-off's slack check
+  reads +4.4 ps at the top (shift, FF, commit fe520b0) and +2.0 ps in the
+  partition (FF, commit 03d810c). Flat hold reads +5.1 ps at FF (fe520b0 on
+  the partition of c5d7dbc) (run records *Top hold buffers at their cause*
+  and *Engine partition: pin-edge congestion and hold repair without
+  padding*).
+- Hold repair keeps a 5 ps margin and pads no end that already meets it.
+  The packer's registers behind ``llr_*`` and the scan steps keep their hold
+  buffers, which were shown to be needed.
+- The top's repair takes each engine pin's hold budget from the partition's
+  fast-corner view alone, so the slow corner can leave a port slightly under
+  its hold budget (-0.6 ps above, inside the 10 ps allowed).
+- Setup and hold are judged at SS and FF only, in sign-off and in flat
+  timing. The kit has one set of extraction rules, so each level has one
+  SPEF, which serves every corner.
+
+Typical-only memory views
+=========================
+
+The 42 macros have typical-only views, and the project uses its own
+behavioural model of each. These figures rest on them and are estimates:
+
+- every setup and hold figure on a path through a memory, including the
+  posterior loop (a 218 ps read, 240 ps with the derate)
+- the 50 ps of hold that each memory input asks at every corner, which sets
+  the hold buffers in front of the memories
+- the power of both levels and every IR-drop figure, since the memories
+  draw the specified macro power on top of their Liberty figure
+
+DRC and LVS take the memories as black boxes.
 
 Hand-off views
 ==============
 
-``make engine-views engine-gds`` builds these views for the engine partition
-and ``make cluster-views`` for the top, in build/engine/views,
+``make engine-views engine-gds`` builds these views for the partition and
+``make cluster-views`` for the top, in build/engine/views,
 build/engine/final, build/cluster/views and build/cluster/final:
 
 .. list-table::
@@ -125,36 +387,72 @@ build/engine/final, build/cluster/views and build/cluster/final:
    * - GDS
      - merge into the chip layout
    * - LEF
-     - placement and routing above the block
-   * - Liberty
-     - block timing at each sign-off corner
+     - placement and routing above the block, pin positions
+   * - Liberty at SS, TT and FF
+     - block timing at each corner
    * - Verilog netlist
      - gate-level simulation and equivalence
    * - SPEF
      - flat timing with extracted parasitics
-   * - SDC
-     - the block's constraints by mode, as read on the routed block, with
-       each budget's reference register named
+   * - SDC, func and shift
+     - the block's constraints as read on the routed block, with each
+       budget's reference register named
 
-The partition's constraints and port budgets, and the flat timing reports of
-the signed-off run, come with them. The block's Liberty leaves out paths
-inside the engines, so the chip's own timing of the interfaces above should
-use the flat reports or the netlist with its SPEF.
+The block's Liberty leaves out paths inside the engines, so the chip's own
+timing of the interfaces above should use the flat reports or the netlist
+with its SPEF.
 
 ``make handoff`` collects all of these from one build of both levels into
-build/handoff/, with the layout databases, the flat timing reports at SS and
-FF in both modes and the port table before and after the rebudget.
-MANIFEST.txt there lists every file with its size, SHA-256, the make target
-that wrote it and the checkout (``git describe``). Liberty is given at SS, TT
-and FF. The kit has one set of extraction rules, so each level has one SPEF,
-which serves every corner.
+build/handoff/, with the layout databases, the partition's constraints and
+budgets, the flat timing reports at SS and FF in both modes and the port
+table before and after the rebudget. MANIFEST.txt there lists every file
+with its size, SHA-256, the make target that wrote it and the checkout
+(``git describe``).
+
+Rerunning sign-off
+==================
+
+Every command runs from a clean checkout with a ``build`` link to a folder of
+its own. The README lists what the machine needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make signoff``
+     - rebuilds both levels to GDS and views, runs the sign-off command on the
+       partition and then the top, and runs the project's own checks (flat
+       timing, port table, clock tree, SLVT share, flat IR drop, scan flush,
+       four-state run, floorplan)
+   * - ``make handoff``
+     - gathers one build of both levels into build/handoff/ with its manifest
+   * - ``make engine-views engine-gds``
+     - the partition's views and GDS
+   * - ``make cluster-views``
+     - the top's views and GDS, built on the routed partition
+   * - ``make flat-ir``
+     - the flat IR drop of both levels, after both sign-off runs
+   * - ``make bump-sources``
+     - the feed points of the bump array, after a change to the top's M9
+   * - ``make drc-coverage LEVEL=engine SEEDS="1 2 3"``
+     - sign-off's DRC sample with further seeds, and the share of windows
+       that they check together
+
+After a change that moves the recorded figures, ``make signoff`` is run with
+``ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"``,
+and runs/signoff.csv is committed.
 
 Status
 ======
 
-Both levels are built from a clean checkout and passed by the sign-off
-command but for one item, which stands in signoff/pending: the top's IR drop
-from the assumed bump array (see Power). Every hold and setup check, the port
-budgets after their one revision, the clock tree, the SLVT share, the
-channels, the scan flush and the four-state run pass. The figures and the
-list of what was not checked are in the README and the run records.
+The last whole ``make signoff`` run, of commit c5d7dbc, passed the partition
+and passed every check of the top but its IR drop (run record *Both levels:
+whole sign-off from a clean checkout*). Since then the top's hold repair and
+clock taps, the partition's placement and hold repair, and the top's M7 over
+the engines have changed. Only some of sign-off's checks (slack, clocks,
+electrical, placement, power), flat timing, the port table and the flat IR
+drop have run on parts of that work, and the top has not been rebuilt on the
+latest partition. A whole run of the current checkout has not been made.
+The notes of release 1.0 list the figures that it will replace and the items
+that stay open.
