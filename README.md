@@ -129,6 +129,7 @@ make.
 | Path | Content |
 |---|---|
 | doc/ | specification.rst (the plan as specification, with floorplan and clocking), interface.rst (ports, beats, registers, resets), design_review.rst (review findings and the tests that cover them), integration.rst |
+| doc/release.rst | release 1.0: contents, results with the run behind each, open items, weaknesses and how to rebuild it |
 | model/ | bit-exact reference model, schedule search and checks, case generator |
 | rtl/ | RTL of both levels, one module per file; rtl/models/ holds the memories' behavioural models |
 | tb/ | top-level self-checking testbench; tb/unit/ the partition's beat-level bench; tb/scan/ and tb/xprop/ the scan flush and four-state runs |
