@@ -71,9 +71,11 @@ set clock_max_slew 60
 
 # REPAIR
 # The memories' views are typical only, so repair times hold at their clock pins
-# with 20 ps more uncertainty than the constraints' 8 ps, at both corners.
+# with 20 ps more uncertainty than the constraints' 8 ps, at both corners. Hold
+# is repaired only where an end misses its margin, so the margin itself covers
+# what sign-off's extraction and flat timing read below the stage's estimate.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 set memory_hold_uncertainty 28
 
 # ROUTING
