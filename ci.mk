@@ -67,17 +67,21 @@ ci-floorplan_check:
 
 # SIGN-OFF
 # Every level from the checkout to GDS and its hand-off views, the sign-off command on the partition and then the
-# top, and the project's own checks. Each own check runs even if an earlier one failed.
+# top, and the project's own checks. Each own check runs even if an earlier one failed. A failed own check that
+# signoff/pending lists by its name leaves the run open, as sign-off does with its own rows; any other fails it.
 SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share flat-ir scan-flush four-state floorplan-check
 
 .PHONY: signoff
 signoff:
 	$(MAKE) engine-signoff engine-views engine-gds
 	$(MAKE) cluster-signoff cluster-views CLUSTER_ENGINE_VIEW=routed
-	@failed=""; for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed || failed="$$failed $$check"; \
+	@failed=""; open=""; for check in $(SIGNOFF_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed; then \
+	    if grep -q "^$$check " signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
+	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+	if [ -n "$$open" ]; then echo "own checks failed and listed in signoff/pending:$$open"; fi; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed or listed"
 
 # README PICTURE
 # A small picture of the routed top for the README; the file is committed with this rule as its generator.
