@@ -374,5 +374,7 @@ $(ENGINE)/signoff/inputs.sha: $(ENGINE)/final/final.gds $(ENGINE)/final/func/rep
 
 $(ENGINE)/signoff/signoff.done: $(ENGINE)/signoff/inputs.sha
 	@rm -f $@
-	signoff run signoff/ldpc_engine.toml $(ENGINE_SIGNOFF_ARGS)
+	@echo "engine sign-off"
+	@signoff run signoff/ldpc_engine.toml $(ENGINE_SIGNOFF_ARGS) > $(@D)/signoff.log 2>&1; \
+	  status=$$?; grep -v "^        " $(@D)/signoff.log; exit $$status
 	@touch $@
