@@ -117,4 +117,16 @@ Run                                      Whole, VDD      Whole, VSS      Top's p
 =======================================  ==============  ==============  ======================  ======================  ============
 Layouts and power of d764b12 (c5d7dbc)   6.58% (fail)    4.98% (fail)    3.70% VDD, 4.02% VSS    3.32% VDD, 1.76% VSS    flat_ir.rst
 Same, M7 cut over u_engine2 (fault)      no path         no path         --                      --                      flat_ir.rst
+Fewer top hold buffers (02b226c)         6.58% (fail)    4.98% (fail)    3.70% VDD, 4.02% VSS    3.32% VDD, 1.76% VSS    ir_drop.rst
+Wide M7 over the engines (9474a27)       4.03% (fail)    4.12% (fail)    2.85% VDD, 3.04% VSS    1.30% VDD, 1.46% VSS    ir_drop.rst
+Wide M7 over the whole die (spliced)     3.87% (fail)    4.07% (fail)    2.70% VDD, 2.99% VSS    1.31% VDD, 1.46% VSS    ir_drop.rst
 =======================================  ==============  ==============  ======================  ======================  ============
+
+Sign-off's ir check of the top, with the partition's whole run beside it:
+
+=======================================  ==============  ==============  ============================
+Run                                      VDD             VSS             Record
+=======================================  ==============  ==============  ============================
+Whole run of d764b12 (c5d7dbc layouts)   2.38% (fail)    2.95% (fail)    ir_drop.rst
+Wide M7 over the engines (9474a27)       1.51%           1.64%           ir_drop.rst
+=======================================  ==============  ==============  ============================
