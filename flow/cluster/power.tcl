@@ -30,9 +30,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ENGINES
-# Each engine's supply pins are its M6 straps. Over the engines, which the top's signals do not cross, M7 takes wide
-# straps of both nets at the partition's M6 pitch, so that every M6 strap is joined every 5.4 um along its length and
-# M7 carries current north and south beside M9. They stop short of the pin edge, whose M6 wires they would crowd.
+# Each engine's supply pins are its M6 straps. Over the engines, which the top's signals do not cross, M7 takes the
+# widest straps that the deck allows, of both nets in turn every 1.08 um, so that every M6 strap is joined every
+# 2.16 um along its length and M7 carries current north and south beside M9. They stop short of the pin edge, whose
+# M6 wires they would crowd.
 define_pdn_grid -name engines -macro -cells ldpc_engine -voltage_domains CORE
 add_pdn_stripe -grid engines -layer M7 -width [dict get $strap_m7_engine width] \
   -spacing [dict get $strap_m7_engine spacing] -pitch [dict get $strap_m7_engine pitch] \

@@ -17,7 +17,7 @@ set clock_pin_window 12.0            ;# clk and rst_n from the northwest corner
 # VDD and VSS alternate every half pitch on the top three layers. M8 and M9 take the widest strap that the kit
 # allows (2 um) at the 1 um spacing that such wide metal needs, because the bumps feed them 100 um apart.
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.7}
-set strap_m7_engine {width 1.6 spacing 1.1 pitch 5.4 offset 1.5 count 19}
+set strap_m7_engine {width 0.608 spacing 0.472 pitch 2.16 offset 1.5 count 47}   ;# the deck's widest M7 is 0.64 um
 set strap_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
 set strap_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
 
