@@ -100,20 +100,6 @@ foreach x [list $west_x $east_x] {
     [expr {round(($x + $engine_width) * $dbu)}] [expr {round($north_y * $dbu)}]
 }
 
-# The spine keeps a band at low density in front of each engine's pin edge, where the wires of its 1,090 pins turn
-# along the edge. Without it about one placement in five left a gcell edge there one track over after repair.
-foreach inst $engines {
-  set box [$inst getBBox]
-  if {[microns [$box xMin]] < $spine_x} {
-    set near [expr {[microns [$box xMax]] + $macro_halo}]
-    set far [expr {$near + $pin_band}]
-  } else {
-    set far [expr {[microns [$box xMin]] - $macro_halo}]
-    set near [expr {$far - $pin_band}]
-  }
-  create_blockage -region [list $near [microns [$box yMin]] $far [microns [$box yMax]]] -max_density $pin_band_density
-}
-
 # ROWS AND TAPS
 # Row pieces under 14 um get no tap, so they are dropped, which also empties the channels.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
