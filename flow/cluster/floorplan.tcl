@@ -105,6 +105,59 @@ foreach x [list $west_x $east_x] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14 -row_min_height 14
 
+# PIN-EDGE BANDS
+# The spine keeps a band at low density in front of each engine's pin edge, where the wires of its 1,090 pins turn
+# along the edge. Without it about one placement in five left a gcell edge there one track over after repair. A
+# blockage may cover no tap or row-end cap, so the band is laid row by row in the gaps between them.
+set bands {}
+foreach inst $engines {
+  set box [$inst getBBox]
+  if {[microns [$box xMin]] < $spine_x} {
+    set near [expr {[microns [$box xMax]] + $macro_halo}]
+    lappend bands [list $near [expr {$near + $pin_band}] [microns [$box yMin]] [microns [$box yMax]]]
+  } else {
+    set far [expr {[microns [$box xMin]] - $macro_halo}]
+    lappend bands [list [expr {$far - $pin_band}] $far [microns [$box yMin]] [microns [$box yMax]]]
+  }
+}
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+}
+set band_boxes 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bottom [microns [$box yMin]]
+  set top [microns [$box yMax]]
+  set fixed [lsort -real -index 0 [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}]]
+  foreach band $bands {
+    lassign $band x1 x2 y1 y2
+    if {$bottom < $y1 || $top > $y2} {
+      continue
+    }
+    set start $x1
+    foreach span [concat $fixed [list [list $x2 $x2]]] {
+      lassign $span left right
+      if {$right <= $start} {
+        continue
+      }
+      set end [expr {min($left, $x2) - 0.108}]
+      if {$end - $start >= 0.5} {
+        create_blockage -region [list $start $bottom $end $top] -max_density $pin_band_density
+        incr band_boxes
+      }
+      set start [expr {max($start, $right + 0.108)}]
+      if {$start >= $x2} {
+        break
+      }
+    }
+  }
+}
+puts "Floorplan: $band_boxes low-density boxes in front of the engines' pin edges"
+
 # PINS
 # Each south group lies under the logic that it talks to: scan at the west corner, LLR between the input buffer and
 # the spine, decisions under the east half of the spine, and AXI4-Lite beyond the burst record.

@@ -10,6 +10,8 @@ set channel_width 10.8               ;# plain, between stacked engines
 set strip_height 54.0                ;# south strip above the pins
 set core_margin 1.08
 set macro_halo 2.16
+set pin_band 3.24                     ;# um of the spine at low density in front of each engine's pins
+set pin_band_density 50
 set pin_layer M5
 set clock_pin_window 12.0            ;# clk and rst_n from the northwest corner
 
