@@ -1,57 +1,57 @@
 check,instance,group,ports,slack,port,scene,outside,inside,budget,margin,over
-setup,u_engine0,hin_*,450,484.7,hin_data[191],func SS,279.5,155.6,600,320.5,0
-setup,u_engine0,hout_*,514,287.1,hout_valid,func SS,457.5,225.4,590,132.5,0
-setup,u_engine0,cfg_* in,14,551.6,cfg_freeze,func SS,238.0,180.5,490,252.0,0
-setup,u_engine0,cfg_* out,33,536.8,cfg_ring_valid,func SS,277.0,156.3,640,363.0,0
-setup,u_engine0,rst_n,1,627.7,rst_n,func SS,177.9,164.4,250,72.1,0
-setup,u_engine0,scan in,4,389.0,scan_in[0],func SS,385.9,166.6,620,234.1,0
-setup,u_engine0,scan_out,4,326.2,scan_out[3],func SS,403.5,240.3,540,136.5,0
-setup,u_engine1,hin_*,514,305.0,hin_data[7],func SS,426.5,225.0,600,173.5,0
-setup,u_engine1,hout_*,514,475.6,hout_valid,func SS,278.7,215.7,590,311.3,0
-setup,u_engine1,cfg_* in,14,493.5,cfg_freeze,func SS,273.2,203.3,490,216.8,0
-setup,u_engine1,cfg_* out,33,324.0,cfg_ring_valid,func SS,453.3,157.1,640,186.7,0
-setup,u_engine1,rst_n,1,637.6,rst_n,func SS,171.7,160.7,250,78.3,0
-setup,u_engine1,scan in,4,292.0,scan_in[3],func SS,469.4,208.6,620,150.6,0
-setup,u_engine1,scan_out,4,223.0,scan_out[3],func SS,507.7,239.4,540,32.3,0
-setup,u_engine2,hin_*,514,504.3,hin_data[393],func SS,278.7,182.9,600,321.3,0
-setup,u_engine2,hout_*,514,214.2,hout_valid,func SS,528.5,227.3,590,61.5,0
-setup,u_engine2,cfg_* in,14,429.9,cfg_freeze,func SS,369.0,171.1,490,121.0,0
-setup,u_engine2,cfg_* out,33,321.7,cfg_ring_data[29],func SS,451.4,188.9,640,188.6,0
-setup,u_engine2,rst_n,1,643.6,rst_n,func SS,171.1,155.3,250,78.9,0
-setup,u_engine2,scan in,4,310.8,scan_in[1],func SS,475.6,183.6,620,144.4,0
-setup,u_engine2,scan_out,4,385.3,scan_out[3],func SS,324.2,236.7,540,215.8,0
-setup,u_engine3,hin_*,514,298.4,hin_data[45],func SS,432.4,239.2,600,167.6,0
-setup,u_engine3,hout_*,450,352.4,hout_data[47],func SS,431.2,186.5,590,158.8,0
-setup,u_engine3,cfg_* in,14,615.0,cfg_offset[1],func SS,180.8,148.2,490,309.2,0
-setup,u_engine3,cfg_* out,33,661.3,cfg_ring_valid,func SS,156.5,152.2,640,483.5,0
-setup,u_engine3,rst_n,1,645.7,rst_n,func SS,176.8,147.5,250,73.2,0
-setup,u_engine3,scan in,4,350.8,scan_in[3],func SS,401.3,217.9,620,218.7,0
-setup,u_engine3,scan_out,4,383.3,scan_out[3],func SS,347.8,238.9,540,192.2,0
-hold,u_engine0,hin_*,450,45.9,hin_data[64],func FF,8.2,53.4,0,8.2,0
-hold,u_engine0,hout_*,514,59.0,hout_data[509],func SS,6.1,117.2,-15,21.1,0
-hold,u_engine0,cfg_* in,14,45.5,cfg_ring_address[5],func FF,10.8,43.9,0,10.8,0
-hold,u_engine0,cfg_* out,33,66.8,cfg_ring_data[0],func SS,16.2,92.4,-15,31.2,0
-hold,u_engine0,rst_n,1,55.9,rst_n,func FF,19.2,44.6,0,19.2,0
-hold,u_engine0,scan in,4,123.6,scan_in[2],func FF,80.8,50.8,0,80.8,0
-hold,u_engine0,scan_out,4,153.2,scan_out[2],func FF,92.9,68.3,0,92.9,0
-hold,u_engine1,hin_*,514,65.7,hin_data[69],func FF,21.1,53.0,0,21.1,0
-hold,u_engine1,hout_*,514,33.0,hout_data[349],func SS,-15.6,97.3,-15,-0.6,1
-hold,u_engine1,cfg_* in,14,62.2,cfg_ring_read,func FF,25.0,45.3,0,25.0,0
-hold,u_engine1,cfg_* out,33,66.0,cfg_ring_data[0],func FF,36.7,37.3,-15,51.7,0
-hold,u_engine1,rst_n,1,55.8,rst_n,func FF,21.3,42.5,0,21.3,0
-hold,u_engine1,scan in,4,166.3,scan_in[1],func FF,108.0,66.3,0,108.0,0
-hold,u_engine1,scan_out,4,201.0,scan_out[0],func FF,134.4,89.2,0,134.4,0
-hold,u_engine2,hin_*,514,49.3,hin_data[370],func FF,14.5,45.1,0,14.5,0
-hold,u_engine2,hout_*,514,62.2,hout_data[30],func FF,35.3,35.3,-15,50.3,0
-hold,u_engine2,cfg_* in,14,53.8,cfg_ring_address[6],func FF,19.0,42.8,0,19.0,0
-hold,u_engine2,cfg_* out,33,90.0,cfg_ring_data[1],func FF,53.9,44.1,-15,68.9,0
-hold,u_engine2,rst_n,1,53.3,rst_n,func FF,18.8,42.6,0,18.8,0
-hold,u_engine2,scan in,4,152.7,scan_in[3],func FF,91.4,69.3,0,91.4,0
-hold,u_engine2,scan_out,4,199.4,scan_out[0],func FF,130.6,85.1,0,130.6,0
-hold,u_engine3,hin_*,514,56.6,hin_valid,func FF,17.7,90.1,0,17.7,0
-hold,u_engine3,hout_*,450,38.6,hout_data[192],func SS,-11.3,73.5,-15,3.7,0
-hold,u_engine3,cfg_* in,14,49.6,cfg_ring_address[1],func FF,14.8,42.8,0,14.8,0
-hold,u_engine3,cfg_* out,33,37.4,cfg_ring_data[1],func SS,-13.9,80.4,-15,1.1,0
-hold,u_engine3,rst_n,1,55.8,rst_n,func FF,24.4,39.3,0,24.4,0
-hold,u_engine3,scan in,4,139.4,scan_in[2],func FF,99.2,48.2,0,99.2,0
-hold,u_engine3,scan_out,4,153.3,scan_out[2],func FF,92.6,68.7,0,92.6,0
+setup,u_engine0,hin_*,450,458.5,hin_data[446],func SS,332.5,179.0,600,267.5,0
+setup,u_engine0,hout_*,514,324.3,hout_data[65],func SS,458.5,187.2,590,131.5,0
+setup,u_engine0,cfg_* in,14,568.6,cfg_freeze,func SS,240.2,161.2,490,249.8,0
+setup,u_engine0,cfg_* out,33,479.0,cfg_ring_valid,func SS,339.2,151.9,640,300.8,0
+setup,u_engine0,rst_n,1,641.1,rst_n,func SS,163.2,165.6,250,86.8,0
+setup,u_engine0,scan in,4,360.2,scan_in[1],func SS,414.4,195.4,620,205.6,0
+setup,u_engine0,scan_out,4,373.1,scan_out[3],func SS,325.9,227.6,540,214.1,0
+setup,u_engine1,hin_*,514,341.9,hin_data[281],func SS,447.9,180.2,600,152.1,0
+setup,u_engine1,hout_*,514,494.8,hout_valid,func SS,289.4,185.8,590,300.6,0
+setup,u_engine1,cfg_* in,14,453.1,cfg_freeze,func SS,346.8,170.1,490,143.2,0
+setup,u_engine1,cfg_* out,33,333.0,cfg_ring_valid,func SS,475.1,161.9,640,164.9,0
+setup,u_engine1,rst_n,1,639.2,rst_n,func SS,170.9,159.9,250,79.1,0
+setup,u_engine1,scan in,4,326.3,scan_in[1],func SS,460.8,182.9,620,159.2,0
+setup,u_engine1,scan_out,4,229.4,scan_out[2],func SS,424.3,316.3,540,115.7,0
+setup,u_engine2,hin_*,514,508.9,hin_data[394],func SS,314.7,141.0,600,285.3,0
+setup,u_engine2,hout_*,514,313.1,hout_data[468],func SS,466.8,167.6,590,123.2,0
+setup,u_engine2,cfg_* in,14,492.3,cfg_freeze,func SS,290.6,187.1,490,199.4,0
+setup,u_engine2,cfg_* out,33,323.6,cfg_ring_valid,func SS,469.7,176.7,640,170.3,0
+setup,u_engine2,rst_n,1,638.2,rst_n,func SS,164.2,167.6,250,85.8,0
+setup,u_engine2,scan in,4,389.2,scan_in[0],func SS,425.6,148.6,620,194.4,0
+setup,u_engine2,scan_out,4,310.1,scan_out[2],func SS,330.3,329.7,540,209.7,0
+setup,u_engine3,hin_*,514,361.9,hin_data[142],func SS,457.5,142.6,600,142.5,0
+setup,u_engine3,hout_*,450,335.8,hout_data[15],func SS,458.0,174.4,590,132.0,0
+setup,u_engine3,cfg_* in,14,591.8,cfg_ring_address[4],func SS,200.6,147.1,490,289.4,0
+setup,u_engine3,cfg_* out,33,668.2,cfg_ring_valid,func SS,147.7,154.1,640,492.3,0
+setup,u_engine3,rst_n,1,622.0,rst_n,func SS,186.7,161.2,250,63.3,0
+setup,u_engine3,scan in,4,296.1,scan_in[3],func SS,463.5,210.4,620,156.5,0
+setup,u_engine3,scan_out,4,419.2,scan_out[1],func SS,251.0,261.8,540,289.0,0
+hold,u_engine0,hin_*,450,44.2,hin_data[14],func FF,13.4,43.7,0,13.4,0
+hold,u_engine0,hout_*,514,46.5,hout_data[73],func SS,-0.3,96.5,-15,14.7,0
+hold,u_engine0,cfg_* in,14,49.8,cfg_ring_address[2],func FF,19.2,38.7,0,19.2,0
+hold,u_engine0,cfg_* out,33,58.4,cfg_ring_data[0],func SS,29.1,79.8,-15,44.1,0
+hold,u_engine0,rst_n,1,54.5,rst_n,func FF,18.7,43.8,0,18.7,0
+hold,u_engine0,scan in,4,154.1,scan_in[3],func FF,81.4,82.1,0,81.4,0
+hold,u_engine0,scan_out,4,184.7,scan_out[2],func FF,104.5,101.0,0,104.5,0
+hold,u_engine1,hin_*,514,54.3,hin_data[14],func FF,15.5,53.3,0,15.5,0
+hold,u_engine1,hout_*,514,39.6,hout_data[395],func SS,-0.8,76.2,-15,14.2,0
+hold,u_engine1,cfg_* in,14,45.3,cfg_ring_read,func FF,17.0,36.3,0,17.0,0
+hold,u_engine1,cfg_* out,33,65.2,cfg_ring_data[0],func FF,40.8,32.4,-15,55.8,0
+hold,u_engine1,rst_n,1,53.1,rst_n,func FF,18.6,42.6,0,18.6,0
+hold,u_engine1,scan in,4,185.1,scan_in[2],func FF,152.8,40.3,0,152.8,0
+hold,u_engine1,scan_out,4,195.4,scan_out[0],func FF,128.7,74.6,0,128.7,0
+hold,u_engine2,hin_*,514,40.0,hin_data[350],func FF,7.9,41.8,0,7.9,0
+hold,u_engine2,hout_*,514,59.9,hout_data[5],func SS,31.3,76.5,-15,46.3,0
+hold,u_engine2,cfg_* in,14,43.5,cfg_ring_address[6],func FF,16.1,35.4,0,16.1,0
+hold,u_engine2,cfg_* out,33,76.1,cfg_ring_data[0],func FF,51.6,32.5,-15,66.6,0
+hold,u_engine2,rst_n,1,51.6,rst_n,func FF,16.2,43.5,0,16.2,0
+hold,u_engine2,scan in,4,146.5,scan_in[3],func FF,93.9,60.6,0,93.9,0
+hold,u_engine2,scan_out,4,196.6,scan_out[0],func FF,130.8,73.8,0,130.8,0
+hold,u_engine3,hin_*,514,56.6,hin_valid,func FF,20.8,99.7,0,20.8,0
+hold,u_engine3,hout_*,450,35.2,hout_data[201],func SS,-4.1,78.5,-15,10.9,0
+hold,u_engine3,cfg_* in,14,48.1,cfg_ring_address[1],func FF,19.3,36.8,0,19.3,0
+hold,u_engine3,cfg_* out,33,39.7,cfg_ring_data[3],func SS,2.5,71.7,-15,17.5,0
+hold,u_engine3,rst_n,1,65.1,rst_n,func FF,29.3,43.8,0,29.3,0
+hold,u_engine3,scan in,4,142.7,scan_in[0],func FF,87.4,63.3,0,87.4,0
+hold,u_engine3,scan_out,4,153.4,scan_out[0],func FF,95.7,75.5,0,95.7,0
