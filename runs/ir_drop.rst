@@ -117,28 +117,37 @@ partition layout under build/signoff/ldpc_engine, since a top run without it
 draws no current in the engines (run record *Both levels: whole sign-off from
 a clean checkout*), and by ``make flat-ir``.
 
-1. Wide M7 over the engines (commit 9474a27). The diagnosis puts the drop in
-   the partition's M6 pins between the top's M7 straps, which crossed them
-   every 10.8 um per net with 0.544 um straps. Over the engines, where no
-   signal of the top runs on M7 (27 um of M7 signal wire there, of 97.6 mm in
-   the top), the engines' grid now lays M7 straps 1.6 um wide of both nets
-   at the partition's 5.4 um M6 pitch, 19 of each per engine, joined to every
-   M6 pin they cross and to M8. They stop 2.2 um short of the pin edge: a
-   first try whose last strap overhung it left 190 router violations
-   (Lef58EolKeepOut on M6 beside the engine pins). Sign-off's drop fell from
-   2.38% to 1.51% on VDD and from 2.95% to 1.64% on VSS, where the worst node
-   is now the top's input buffer memory, and both pass. The flat drop fell
-   from 6.58% to 4.03% on VDD and from 4.98% to 4.12% on VSS.
+1. M7 over the engines (commits 9474a27 and ac1d6fe). The diagnosis puts
+   the drop in the partition's M6 pins between the top's M7 straps, which
+   crossed them every 10.8 um per net with 0.544 um straps. Over the engines,
+   where no signal of the top runs on M7 (27 um of M7 signal wire there, of
+   97.6 mm in the top), the engines' grid first laid M7 straps 1.6 um wide of
+   both nets at the partition's 5.4 um M6 pitch, joined to every M6 pin they
+   cross and to M8. A first try whose last strap overhung the pin edge left
+   190 router violations (Lef58EolKeepOut on M6 beside the engine pins), so
+   the straps stop short of it. Sign-off's drop fell from 2.38% to 1.51% on
+   VDD and from 2.95% to 1.64% on VSS, and the flat drop from 6.58% to 4.03%
+   and from 4.98% to 4.12%. Those runs checked power and ir alone, and the
+   DRC seeds of the release layout then failed every sample on
+   ``M7.W.2 : Max. horizontal width of M7 : 640nm``, 146 to 149 markers in
+   each, all on these straps. The deck also forbids widths that are even
+   multiples of 32 nm, so the straps became 0.608 um, the widest allowed,
+   with the nets in turn every 1.08 um: the same share of M7 for each net,
+   and every M6 pin joined every 2.16 um. Spliced into the routed top, that
+   grid read 3.95% on VDD and 3.86% on VSS in the flat check. The release
+   run's figures are in the table below.
 
-2. Wide M7 over the whole die. The same straps over the spine and the
-   channels, in place of the 0.544 um ones, were tried by the flat check on
-   the grid of a power stage spliced into the routed top, and read 3.87% on
-   VDD and 4.07% on VSS, 0.16 and 0.05 points better. It would take 59% of the
-   spine's M7 tracks, where the top routes its M7 signals, for too little, so
-   it was not built further and has no sign-off run.
+2. Wide M7 over the whole die. The same 1.6 um straps over the spine and
+   the channels, in place of the 0.544 um ones, were tried by the flat check
+   on the grid of a power stage spliced into the routed top, and read 3.87% on
+   VDD and 4.07% on VSS, 0.16 and 0.05 points better than over the engines
+   alone. It would take 59% of the spine's M7 tracks, where the top routes its
+   M7 signals, for too little, so it was not built further and has no sign-off
+   run (its straps also break M7.W.2).
 
 3. Fewer hold buffers. The top's hold buffers went from 5,747 to 1,216 and
-   the partition's from 4,975 to 3,679 (run records *Top hold buffers at their
+   the partition's from 4,975 to about 3,300 to 3,700, depending on the
+   placement draw (run records *Top hold buffers at their
    cause* and *Engine partition: pin-edge congestion and hold repair without
    padding*). Sign-off's power check gives the partition 76.35 mW for 76.43
    before, and the top's own cells 17.88 mW for 17.89. The flat drop of the
@@ -154,7 +163,8 @@ Layout                                  Sign-off VDD   Sign-off VSS   Flat VDD  
 ======================================  =============  =============  =============  =============
 c5d7dbc (d764b12 rebuilt)               2.38%          2.95%          6.58%          4.98%
 Fewer top hold buffers (02b226c)        --             --             6.58%          4.98%
-Wide M7 over the engines (9474a27)      1.51%          1.64%          4.03%          4.12%
+1.6 um M7 over the engines (9474a27)    1.51%          1.64%          4.03%          4.12%
+0.608 um M7 over the engines (spliced)  --             --             3.95%          3.86%
 Wide M7 over the whole die (spliced)    --             --             3.87%          4.07%
 ======================================  =============  =============  =============  =============
 
