@@ -67,9 +67,8 @@ Clocks
 
 The core clock enters at ``clk``. The cluster's own tree reaches every flop
 of both levels within 600 ps of the pin (550 ps planned). Flat timing of the
-layout of commit fe520b0 reads 569.8 ps of insertion at SS and 44.1 ps of
-skew (47.4 ps at FF) (run record *Top hold buffers at their cause*, section
-Second round). The chip's tree only has to deliver clk to the pin. Inputs are
+release run of commit fed7611 reads 569.4 ps of insertion at SS and 45.2 ps
+of skew (44.2 ps at FF) (run record *Release 1.0: whole sign-off*). The chip's tree only has to deliver clk to the pin. Inputs are
 constrained as driven by a BUFx4_ASAP7_75t_L and outputs as loaded with
 5 fF.
 
@@ -87,11 +86,12 @@ arrival from there at every corner.
 The channel emulator and the decision receiver must therefore be clocked so
 that their own registers see clk at that mean arrival, within the chip's
 skew budget. A neighbour clocked straight from the cluster's pin would be
-early by about the insertion delay and would use up the budget. On the
-layout of commit fe520b0 the reference register is
+early by about the insertion delay and would use up the budget. In the
+release run's SDC view the reference register is
+``u_link_station0.out_data[367]``; on the layout of commit fe520b0 it was
 ``u_config_station2.ring_data[18]``, with 296.8 ps early and 340.7 ps late
-arrival at FF, and the packer's port registers are clocked within 8 ps of it
-at both corners (same record). The mean can move with every rebuild of the
+arrival at FF, and the packer's port registers were clocked within 8 ps of
+it at both corners (run record *Top hold buffers at their cause*). The mean can move with every rebuild of the
 top, so the chip must take it from the SDC view of the build that it
 integrates, not from these notes.
 
@@ -220,10 +220,10 @@ arrival at the partition's registers.
      - 0 ps
 
 The flat port table (``make port-table``) judges every port of every
-placement against these budgets. On the layout of commit fe520b0 no port
-misses by more than the 10 ps allowed. The smallest setup margin is +32.3 ps,
-and the smallest hold margin is -0.6 ps, at ``u_engine1`` ``hout_data[349]``
-in func SS (run record *Flat slack at the partition ports*).
+placement against these budgets. In the release run of commit fed7611 no
+port misses its budget. The smallest setup margin is +63.3 ps (``u_engine3``
+``rst_n``, func SS), and the smallest hold margin +7.9 ps (``u_engine2``
+``hin_data[350]``, func FF) (run record *Release 1.0: whole sign-off*).
 
 Test
 ====
@@ -266,9 +266,9 @@ follows:
   its M6 straps are its supply pins.
 - The top has the same rails and M5 and M6 straps for its own cells, and M7
   straps of 0.544 um every 10.8 um.
-- Over each engine, M7 has 1.6 um straps of both nets at the partition's
-  5.4 um M6 pitch, so every engine M6 strap is joined every 5.4 um along its
-  length. They stop short of the engine's pin edge.
+- Over each engine, M7 has 0.608 um straps, the widest that the deck allows,
+  with VDD and VSS in turn every 1.08 um, so every engine M6 strap is joined
+  every 2.16 um along its length. They stop short of the engine's edges.
 - M8 and M9 have 2.0 um straps, the kit's widest, every 6.0 um, with VDD and
   VSS alternating.
 
@@ -309,25 +309,22 @@ Figures
      - Run
    * - Partition alone, fed on all its M6 (sign-off ir)
      - 0.75%
-     - 0.56% on the worse rail
-     - *Both levels: whole sign-off from a clean checkout*, c5d7dbc
-   * - Top alone, each engine at one node (sign-off ir)
+     - 0.52% on the worse rail
+     - *Release 1.0: whole sign-off*, fed7611
+   * - Top alone, each engine drawn at its M6 pins' centre nodes (sign-off ir)
      - 2.25%
-     - 2.38% VDD, 2.95% VSS
+     - 1.69% VDD, 1.57% VSS
      - same
    * - Both levels flat, from the bumps (``make flat-ir``)
      - 3%
-     - 6.58% VDD, 4.98% VSS
-     - *Both levels: flat static IR drop*, layouts of c5d7dbc
+     - 3.94% VDD, 3.86% VSS
+     - same
 
-The partition meets its share. The top's and the flat drop are open, and
-both stand in signoff/pending. The flat run found the worst drop at the
-posterior memories on the engines' outer edges, whose M6 was then joined to
-the top only every 10.8 um, and at the engine corners farthest from the
-bumps. The wide M7 straps over the engines came
-after it. The commit that added them (9474a27) quotes 4.03% on VDD and 4.12%
-on VSS from ``make flat-ir`` on its layout. No run record holds that run yet,
-and sign-off's ir check has not been run on that layout.
+Both levels meet their shares in sign-off's ir check. The flat drop is open
+and stands in signoff/pending: at its worst instances, the posterior
+memories on the engines' outer edges, the top's part alone is 3.01% on VDD
+and 3.19% on VSS, since they stand 80 to 100 um from the nearest bump of each
+net (run record *Top IR drop: diagnosis and attempts*).
 
 To stay within 3%, the chip must provide a bump array at least as dense as
 the assumed one, aligned as assumed, with its pads joined to M9, and keep its
@@ -341,18 +338,16 @@ Hold and derate caveats
   clock uncertainty of 30 ps for setup and 8 ps for hold.
 - The memories carry a further 10% cell derate in both directions, because
   their views are typical only (see below).
-- The hold margins are thin. On the latest layouts, sign-off's slack check
-  reads +4.4 ps at the top (shift, FF, commit fe520b0) and +2.0 ps in the
-  partition (FF, commit 03d810c). Flat hold reads +5.1 ps at FF (fe520b0 on
-  the partition of c5d7dbc) (run records *Top hold buffers at their cause*
-  and *Engine partition: pin-edge congestion and hold repair without
-  padding*).
-- Hold repair keeps a 5 ps margin and pads no end that already meets it.
+- The hold margins are thin. In the release run, sign-off's slack check
+  reads +4.6 ps at the top (shift, FF) and +7.3 ps in the partition (FF), and
+  flat hold +5.5 ps at FF (run record *Release 1.0: whole sign-off*).
+- Hold repair keeps a 5 ps margin at the top and 10 ps in the partition, and
+  pads no end that already meets it.
   The packer's registers behind ``llr_*`` and the scan steps keep their hold
   buffers, which were shown to be needed.
 - The top's repair takes each engine pin's hold budget from the partition's
-  fast-corner view alone, so the slow corner can leave a port slightly under
-  its hold budget (-0.6 ps above, inside the 10 ps allowed).
+  fast-corner view alone, so the slow corner can leave a port under its hold
+  budget; an earlier layout had one 0.6 ps under, inside the 10 ps allowed.
 - Setup and hold are judged at SS and FF only, in sign-off and in flat
   timing. The kit has one set of extraction rules, so each level has one
   SPEF, which serves every corner.
@@ -446,13 +441,8 @@ and runs/signoff.csv is committed.
 Status
 ======
 
-The last whole ``make signoff`` run, of commit c5d7dbc, passed the partition
-and passed every check of the top but its IR drop (run record *Both levels:
-whole sign-off from a clean checkout*). Since then the top's hold repair and
-clock taps, the partition's placement and hold repair, and the top's M7 over
-the engines have changed. Only some of sign-off's checks (slack, clocks,
-electrical, placement, power), flat timing, the port table and the flat IR
-drop have run on parts of that work, and the top has not been rebuilt on the
-latest partition. A whole run of the current checkout has not been made.
-The notes of release 1.0 list the figures that it will replace and the items
-that stay open.
+The release run, ``make signoff`` of commit fed7611, passed the partition
+(SIGNOFF PASS) and 28 checks of the top; the top's routing check stopped when
+its router ran out of memory on a machine shared with other runs (run record
+*Release 1.0: whole sign-off*). The flat IR drop stays open. The notes of
+release 1.0 give the figures and the items that stay open.

@@ -10,10 +10,11 @@ layered offset-min-sum iteration with 64 check-node lanes, one position every
 ``ldpc_cluster``. Release 1.0 hands both levels to chip integration, which
 places two clusters.
 
-The release is not signed off. The whole sign-off of the checkout that this
-release will be built from has not been run yet, and two IR-drop items are
-open (see Open items). The results below come from the latest run records and
-will be replaced by that run.
+The release is not signed off. In its release run the partition passes the
+sign-off command, and the top passes 28 checks but failed its routing check
+when the router ran out of memory on a machine shared with other runs. The
+flat IR drop of both levels, the project's own check, misses 3% per rail
+(see Open items).
 
 Contents
 ========
@@ -76,286 +77,128 @@ wrote it and the checkout (``git describe``), which identifies the release.
 Results
 =======
 
-.. note::
-
-   These are the latest recorded figures, not those of the release build.
-   They come from runs on several layouts, and no single run has given them
-   together. The final clean run replaces every row of the results table.
-
-The runs are named by the commit that built their layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Run
-     - What ran
-     - Run record
-   * - c5d7dbc, whole run
-     - ``make signoff`` from a clean checkout, both levels
-     - *Both levels: whole sign-off from a clean checkout*
-   * - d764b12
-     - five DRC seeds on the partition's layout, the same as that of
-       c5d7dbc, and the mutant checks of both levels
-     - *Engine partition: DRC sample with further seeds*, *Mutant survivors
-       of the default draw*
-   * - c5d7dbc, flat IR
-     - ``make flat-ir`` on the layouts and power reports of c5d7dbc
-     - *Both levels: flat static IR drop*
-   * - 03d810c
-     - partition with the pin-edge areas and hold repair without padding,
-       sign-off's placement, electrical, slack and power checks
-     - *Engine partition: pin-edge congestion and hold repair without
-       padding*
-   * - b64d2e9
-     - a rebuild of the 03d810c partition flow, sign-off's slack check
-     - same
-   * - fe520b0
-     - top with its hold repair and memory clock taps, on the partition of
-       c5d7dbc, sign-off's slack, clocks and electrical checks, flat timing,
-       the port table and the clock-tree check
-     - *Top hold buffers at their cause*, section Second round, and *Flat
-       slack at the partition ports*
-   * - 9474a27
-     - ``make flat-ir`` with wide M7 straps over the engines
-     - none, the figures are quoted by the commit
-
-Setup figures and power rest on the memories' typical-only views and are
-estimates.
+Every figure comes from the release run, ``make signoff`` of commit fed7611
+from a clean clone, with the partition's build and whole sign-off taken from
+the clean run of 07cfc2c, whose partition inputs are the same, and from the
+release and DRC runs on the same layouts (run record *Release 1.0: whole
+sign-off*). Setup figures, power and IR drop rest on the memories'
+typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 16 26 16
+   :widths: 34 22 22 22
 
    * - Figure
-     - Level
      - Limit
-     - Value
-     - Run
-   * - Whole sign-off of the release checkout
-     - both
-     - SIGNOFF PASS at each level
-     - not yet run
-     -
+     - Partition
+     - Top
    * - Sign-off command
-     - partition
      - SIGNOFF PASS
-     - SIGNOFF PASS, 27 checks
-     - c5d7dbc, whole run
-   * - Sign-off command
-     - top
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF FAIL, 28 checks passed, routing stopped for memory; routing alone passed on a rerun
+   * - Sign-off command, release bars
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 28 checks passed, ir open
-     - c5d7dbc, whole run
+     - SIGNOFF PASS, 29 checks, repeated with the recorded figures
+     - SIGNOFF FAIL (record, routing stopped for memory, levels); not repeated
    * - Throughput, workload run
-     - both
      - 32 cycles per position
      - 32
-     - c5d7dbc, whole run
-   * - Setup WNS at SS, sign-off slack check
-     - partition
+     - 32
+   * - Setup WNS at SS
      - >= 0
-     - +63.2 ps
-     - 03d810c
-   * - Hold WNS at FF, sign-off slack check
-     - partition
+     - +40.4 ps
+     - +42.1 ps
+   * - Hold WNS at FF
      - >= 0
-     - +2.0 ps
-     - 03d810c
-   * - Hold WNS at FF, sign-off slack check
-     - partition
+     - +7.3 ps
+     - +4.6 ps
+   * - Flat setup and hold WNS, SS and FF
      - >= 0
-     - +3.5 ps
-     - b64d2e9
-   * - Setup WNS at SS, sign-off slack check
-     - top
-     - >= 0
-     - +32.3 ps
-     - fe520b0
-   * - Hold WNS, sign-off slack check
-     - top
-     - >= 0
-     - +4.4 ps (shift, FF)
-     - fe520b0
-   * - Flat setup WNS at SS
-     - both
-     - >= 0
-     - +31.2 ps
-     - fe520b0
-   * - Flat hold WNS at FF
-     - both
-     - >= 0
-     - +5.1 ps
-     - fe520b0
+     - +28.6 ps, +5.5 ps
+     -
    * - Port budgets after the one rebudget
-     - partition ports
      - no miss over 10 ps
-     - none over 10 ps, smallest margins +32.3 ps setup and -0.6 ps hold
-     - fe520b0
-   * - Clock insertion delay, flat, SS
-     - both
-     - <= 600 ps
-     - 569.8 ps
-     - fe520b0
-   * - Clock skew, flat
-     - both
-     - <= 100 ps
-     - 44.1 ps at SS, 47.4 ps at FF
-     - fe520b0
+     - none over 10 ps; smallest margins +63.3 ps setup, +7.9 ps hold
+     -
+   * - Clock insertion delay and skew, flat, SS
+     - 600 ps, 100 ps
+     - 569.4 ps, 45.2 ps
+     -
    * - Worst clock-pin slew
-     - partition
      - 60 ps
-     - 44.7 ps
-     - c5d7dbc, whole run
-   * - Worst clock-pin slew
-     - top
-     - 60 ps
-     - 36.2 ps
-     - fe520b0
+     - 43.2 ps
+     - 38.2 ps
    * - SLVT share of cells
-     - partition, top
-     - <= 28% each
-     - 0.7%, 5.2%
-     - c5d7dbc, whole run
-   * - Outline
-     - partition, top
-     -
-     - 103.68 x 238.14 um, 289.656 x 543.510 um
-     - c5d7dbc, whole run
-   * - Plain channel between stacked engines
-     - top
-     - <= 12 um
-     - 10.88 um
-     - c5d7dbc, whole run (``make floorplan-check``)
+     - 28% each
+     - 0.7%
+     - 1.4%
+   * - Die area
+     - 24,700 and 157,500 um2
+     - 24,690 um2 (103.68 x 238.14 um)
+     - 157,431 um2 (289.656 x 543.510 um)
    * - Utilisation, routed
-     - partition
-     - 54%
-     - 52.9%
-     - 03d810c
-   * - Utilisation, routed
-     - top
-     -
-     - 67.2%
-     - c5d7dbc, whole run
+     - 54% (partition)
+     - 53.3%
+     - 67.0%
    * - Cells at synthesis
-     - partition, top
      - 52,000 and 28,000
-     - 37,324, 12,911
-     - c5d7dbc, whole run
-   * - Cells, routed, without fill and taps
-     - partition
+     - 37,324
+     - 12,976
+   * - Cells placed, of them hold buffers
      -
-     - 44,481, of them 2,162 hold buffers
-     - 03d810c
-   * - Cells, routed
-     - top
-     -
-     - 19,745, of them 1,216 hold buffers
-     - fe520b0
-   * - Router violations and DRC markers judged
-     - partition, top
+     - 45,609, 3,290
+     - 20,621, 858
+   * - Router violations, judged DRC markers
      - 0
-     - 0 and 0 at each level
-     - c5d7dbc, whole run
+     - 0, 0
+     - 0 in the routed database before the check stopped; 0 judged markers
    * - DRC windows checked
-     - partition
      -
-     - 152 of 264 over five seeds
-     - d764b12
-   * - DRC windows checked
-     - top
-     -
-     - 319 of 1,595, sign-off's own sample
-     - c5d7dbc, whole run
-   * - LVS
-     - partition, top
-     - pass
-     - passed, memories as black boxes
-     - c5d7dbc, whole run
-   * - Equivalence
-     - partition, top
-     - proven
-     - passed at both, 7 of the partition's 38,527 points on random
-       simulation
-     - c5d7dbc, whole run
-   * - Mutants
-     - partition, top
-     - sign-off's bars
-     - both met, 1 and 8 survivors
-     - d764b12
-   * - Scan flush
-     - both
-     - every chain shifts
-     - 4 partition chains and 16 top chains of 3,311 to 3,313 flops shift
-       through
-     - c5d7dbc, whole run
-   * - Four-state run
-     - top
-     - no control output unknown after reset
-     - RTL and netlist pass
-     - c5d7dbc, whole run
+     - 168 of 264 (63.6%)
+     - 831 of 1,595 (52.1%)
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 96.7%, 100%
+     - 86.7%, 80%
    * - Power, workload, typical corner
-     - partition
      -
-     - 76.35 mW
-     - 03d810c
-   * - Power, workload, typical corner
-     - top with engines
-     -
-     - 323.6 mW
-     - c5d7dbc, whole run
+     - 76.40 mW
+     - 323.41 mW with the four engines
    * - Static IR drop, sign-off ir
-     - partition
-     - 0.75%
-     - 0.56%
-     - c5d7dbc, whole run
-   * - Static IR drop, sign-off ir, from the bump array
-     - top
-     - 2.25%
-     - 2.38% VDD, 2.95% VSS (open)
-     - c5d7dbc, whole run
-   * - Static IR drop, flat, from the bump array
-     - both
+     - 0.75% and 2.25%
+     - 0.52%
+     - 1.69% VDD, 1.57% VSS
+   * - Static IR drop, flat from the bump array (own check)
      - 3% per rail
-     - 6.58% VDD, 4.98% VSS (open)
-     - c5d7dbc, flat IR
-   * - Static IR drop, flat, wide M7 over the engines
-     - both
-     - 3% per rail
-     - 4.03% VDD, 4.12% VSS (open)
-     - 9474a27
+     - part below M6 up to 1.07% VDD, 1.06% VSS
+     - whole 3.94% VDD, 3.86% VSS, top's part 3.01% VDD, 3.19% VSS (open)
 
-The fixed latencies are properties of the schedule, not of a layout, and are
-not replaced. The hand-off hop takes 2 cycles against 4, a posterior group is
-readable again 7 cycles after its layer's last read (8 for slot 1) against 8,
-and each lane's min1/min2 update takes 1 cycle (the specification's Budgets
-section, checked by the reference model).
+The own checks of the same run: flat timing, the port table, the clock-tree check, the SLVT share, the scan flush, the four-state run and the floorplan check pass, and the flat IR drop fails as listed below.
+
+The fixed latencies are properties of the schedule, not of a layout. The
+hand-off hop takes 2 cycles against 4, a posterior group is readable again 7
+cycles after its layer's last read (8 for slot 1) against 8, and each lane's
+min1/min2 update takes 1 cycle (the specification's Budgets section, checked
+by the reference model).
 
 Open items
 ==========
 
-- The top's static IR drop, fed from the assumed 100 um bump array, is 2.95%
-  on VSS and 2.38% on VDD against its 2.25% share, with M8 and M9 at the
-  kit's widest straps. Sign-off draws each engine's 76 mW at one node at its
-  centre, and how much of the drop that accounts for has not been measured.
-  The item stands in signoff/pending.
-- The flat IR drop of both levels, from the same bumps, was 6.58% on VDD
-  and 4.98% on VSS against 3%, worst at the posterior memories on the
-  engines' outer edges. The wide M7 straps over the engines took it to 4.03%
-  and 4.12% by the figures quoted with that change, still over. The item
-  stands in signoff/pending. Integration must provide a bump array at least
-  as dense as the assumed one (see the integration notes, section Power).
-- The top has not been rebuilt on the partition of 03d810c, so flat timing,
-  the port table and the top's hold have not been run with it. Hold inside
-  the partition reads 4 to 6 ps worse in flat timing than alone, so flat hold
-  may miss by a few ps.
-- The partition's hold at sign-off is +2.0 ps, where its layout's own report
-  gives +4.9 ps. The cause of the 3 ps was not looked for.
-- On the layouts after c5d7dbc, DRC, LVS, the sign-off IR drop of both
-  levels and the partition's equivalence check have not been run.
-- The smallest port hold margin is -0.6 ps, inside the 10 ps allowed. The
-  top's repair takes each engine pin's hold budget from the partition's
-  fast-corner view only, and nothing covers the slow corner.
+- The flat static IR drop of both levels, the project's own check, is
+  3.94% VDD, 3.86% VSS against 3% per rail, worst at the posterior memories on the
+  engines' outer edges, where the top's part alone is 3.01% VDD, 3.19% VSS. The item
+  stands in signoff/pending. Sign-off's ir check passes at both levels, with
+  a different model of the hardened partition (run record *Top IR drop:
+  diagnosis and attempts*). Integration must provide a bump array at least as
+  dense as the assumed one (integration notes, section Power).
+
+- The top's release run ended SIGNOFF FAIL: its routing check's router was
+  killed for memory on a shared machine, and its record and levels checks
+  compared against figures and a partition report from before the release
+  run recorded its own. The routing check alone passed on a rerun, and the
+  partition's release run passed when repeated, but no whole run of the top,
+  normal or release, has passed routing in one piece (run record *Release
+  1.0: whole sign-off*).
 
 Weaknesses and checks not made
 ==============================
@@ -363,32 +206,27 @@ Weaknesses and checks not made
 - Figures that time through the memories, the power and every IR-drop figure
   rest on typical-only views and are estimates. DRC and LVS take the
   memories as black boxes.
-- The DRC deck runs on a sample of 10 um windows. 112 of the partition's 264
-  windows, mostly over the memories and along the north and south edges,
-  and most of the top's windows have never been checked. The top's further
-  seeds have not been run.
+- The DRC deck runs on a sample of 10 um windows. 168 of 264 (63.6%) of the
+  partition's windows and 831 of 1,595 (52.1%) of the top's were checked; the rest,
+  mostly over the memories, were not.
 - The partition's equivalence check rests 7 of 38,527 compare points (ring
   counter bits) on random simulation, not proof.
 - Setup and hold are judged at SS and FF only. The kit has one set of
   extraction rules, so one SPEF serves every corner.
+- Layout results vary between builds of the same inputs (placement and the
+  routed repair), for a reason not found. The flow tolerates the draws seen,
+  but a rebuild does not repeat every figure exactly.
+- The partition routes at 53.3% against the specified 54%, since hold repair
+  no longer pads ends that meet their margin.
 - Mutant survivors that no bench can see stay, each with its reason in the
-  run record *Mutant survivors of the default draw*. Most change only when a
-  gated register loads and show only in its gated clock. Survivor 21 shows
-  only after 65,536 consecutive failed positions.
+  run record *Mutant survivors of the default draw*.
 - The ECO stage found nothing to repair on either level, so its change path
   has been seen only in runs with a tightened hold margin.
-- The same placement seed does not always give the same layout. A rebuild of
-  b64d2e9, whose settings differ from 03d810c only in a comment, routed with
-  2,450 hold buffers and read +3.5 ps of hold at sign-off. A synthesis of the
-  top once gave 12,880 cells where clean builds give 12,917, and the cause
-  was not found.
-- The worst setup path of the top, from ``llr_first``, carries a hold buffer
-  of the route stage on the port's net, which costs about 12 ps of setup.
-- No SDC limits clock-path slew, so the project has no check of its own on
-  it. Sign-off's clocks check measures clock-pin slew.
 - The flat IR-drop model leaves out bump and package resistance and dynamic
   drop. Its resistance inside the partition is higher than sign-off's, so its
   partition part may be pessimistic.
+- No SDC limits clock-path slew, so the project has no check of its own on
+  it. Sign-off's clocks check measures clock-pin slew.
 
 Rebuilding the release
 ======================
@@ -403,7 +241,8 @@ the synthesis, layout, simulation and equivalence tools.
    views, runs the sign-off command on the partition and then the top, and
    runs the project's own checks. It runs at the default thread count,
    because the stage stamps and the layout depend on it. The whole run of
-   c5d7dbc took 100 minutes on four cores.
+   fed7611 rebuilt the top and signed it off in about 95 minutes beside
+   other runs.
 #. ``make handoff`` gathers the hand-off set and its manifest from that
    build.
 #. ``make flat-excerpts readme-picture engine-layout-picture`` writes the

@@ -1003,13 +1003,13 @@ outline*.
      - 5,833 um2
    * - Cells and cell area, routed (no fill or taps)
      -
-     - 47,502 and 7,730 um2
+     - 45,609 and 7,549 um2 (release run)
    * - Outline
      - 90 x 238 um
      - 103.68 x 238.14 um
    * - Utilisation, routed
      - 54%
-     - 54.0%
+     - 53.3% (release run)
 
 The tree, hold buffers and repair add about 7% to the placed cell area, not
 the 15% that the outline was first sized for. At 106.92 um the routed
@@ -1074,7 +1074,11 @@ engines (about 58 each, 116 in all), and the clock trunk.
    * - Width planned, with the clock trunk and hold buffers
      - 80 um
 
-M3 is left to the stations' own wiring.
+M3 is left to the stations' own wiring. In front of each engine's pin edge,
+beyond the 2.16 um halo, the spine keeps a band 3.24 um wide at half
+placement density, where the pins' wires turn along the edge; without it two
+of eight top builds left a gcell edge there one track over after repair (run
+record *Release 1.0: whole sign-off*).
 
 Top
 ---
@@ -1116,7 +1120,7 @@ Pins
    * - partition, spine-facing edge
      - every port
 
-The south edge carries 380 pins on M5 and M7.
+The south edge carries 380 pins on M5.
 
 Routing layers
 --------------
@@ -1151,23 +1155,23 @@ axi_clk leaves are balanced to the same total.
      -
    * - Insertion delay, every flop of either clock
      - 550 ps
-     - 565.6 ps
+     - 569.4 ps
      - 600 ps
    * - Skew, flat across both levels, func
      - 60 ps
-     - 45.1 ps
+     - 45.2 ps
      - 100 ps
    * - Skew, flat across both levels, shift
      - 60 ps
-     - 45.1 ps
+     - 45.2 ps
      - 100 ps
    * - A link station's mean arrival against the port registers it talks to
      - within 20 ps
-     - -2.9 to +21.1 ps (-23.1 to -2.8 ps at FF)
+     - -0.9 to +36.8 ps (-13.0 to +2.3 ps at FF)
      -
 
-The built figures are those of the layouts of commit c5d7dbc (run record *Both
-levels: whole sign-off from a clean checkout*). Insertion, skew and the
+The built figures are those of the release run of commit fed7611 (run record
+*Release 1.0: whole sign-off*). Insertion, skew and the
 stations come from ``make check-clock-tree`` on flat timing, the partition's
 latest register from its slow timing view, and the engine pins from the top's
 clock-tree stage (each engine branch less the partition's own tree).
@@ -1195,7 +1199,9 @@ clock-tree stage (each engine branch less the partition's own tree).
 Hold on the long hops is closed by the wire of the half hop. The e1 to e2
 hop crosses only the spine, and the feeder and decision ends are short, so
 about 1,500 bits there need delay cells. The top's estimate allowed about
-3,000 hold cells. The routed top of commit c5d7dbc has 5,747 in its netlist.
+3,000 hold cells. The routed top of commit c5d7dbc had 5,747 in its netlist,
+most of them padding of ends that met hold; the release run of commit fed7611
+has 858 (run record *Top hold buffers at their cause*).
 The first routed top had the largest groups on the data inputs of stations 0
 and 2 and on the AXI registers (run record *Cluster top: clock tree, routing
 and GDS*).
@@ -1208,7 +1214,13 @@ straps, which are its supply pins. The top adds M7, M8 and M9 straps and joins
 the partition pins from M7. M8 and M9 straps are 2.0 um wide, the kit's
 widest, every 6.0 um with VDD and VSS alternating, because the bumps feed them
 100 um apart (run record *Both levels: whole sign-off from a clean
-checkout*). Static IR drop is shared out because the levels'
+checkout*). Over the spine and the channels M7 has 0.544 um straps every
+10.8 um, since the top routes signals there. Over the engines, where it routes
+none on M7, M7 has straps 0.608 um wide, the widest that the deck allows,
+with VDD and VSS in turn every 1.08 um, 47 of each per engine, ending 1.2 to
+1.4 um short of the engine's edges. They join every partition M6 pin every
+2.16 um and carry current north and south beside M9 (run record *Top IR
+drop: diagnosis and attempts*). Static IR drop is shared out because the levels'
 drops add. The partition may drop 0.75% of the supply and the top 2.25%, 3%
 per rail in all.
 
@@ -1285,11 +1297,11 @@ Budgets
      - Limit
    * - Partition cells
      - 37,000 after synthesis (26,000 first estimate)
-     - 37,334 synthesized, 47,502 routed
+     - 37,334 synthesized, 45,609 routed
      - 52,000 locked, size bar 78,000
    * - Top cells of its own
      - 14,000
-     - 12,917 synthesized, 24,232 routed
+     - 12,976 synthesized, 20,621 routed
      - 28,000 locked, size bar 42,000
    * - Hand-off hop
      - 2 cycles
@@ -1305,26 +1317,28 @@ Budgets
      - 1 cycle
    * - Insertion delay
      - 550 ps
-     - 565.6 ps
+     - 569.4 ps
      - 600 ps
    * - Skew, flat
      - 60 ps
-     - 45.1 ps func and shift
+     - 45.2 ps func and shift
      - 100 ps
    * - SLVT share
      - LVT first, SLVT in the partition's tree and in repair
-     - 0.7% partition, 5.2% top
+     - 0.7% partition, 1.4% top
      - 28% at each level
    * - Static IR drop
      - 0.75% + 2.25%
-     - 0.56% partition, 2.95% top (open)
+     - 0.52% partition, 1.69% top; flat 3.94% (open)
      - 3% per rail
    * - Throughput
      - 32 cycles per position
      - 32 cycles per position
      - 32 cycles per position
 
-The built figures are those of commit c5d7dbc, from the run record *Both
+The built figures are those of the release run of commit fed7611 (run
+record *Release 1.0: whole sign-off*) where they changed; the rest are those of
+commit c5d7dbc, from the run record *Both
 levels: whole sign-off from a clean checkout*: cells, utilisation and the IR
 drop from sign-off, insertion, skew and SLVT share from the project's own
 checks. The
@@ -1352,13 +1366,14 @@ which 12,133 are flops and 10,347 inverters:
 
 The cells are small, and cell area grew less than the count, to 5,810 um2.
 The locked cell limit stays at 52,000 (twice the first estimate) with its
-size bar at 78,000, and the routed partition's 47,502 cells are within it.
+size bar at 78,000, and the routed partition's 45,609 cells are within it.
 The revised port budgets (see Partition port budgets) took synthesis to
 37,334 cells.
 
-The top's own logic synthesizes to 12,917 cells (4,460 flops) against the
-planned 14,000. Scan, the tree and repair take it to 24,232 cells when
-routed, 5,747 of them hold buffers (commit c5d7dbc).
+The top's own logic synthesizes to 12,976 cells (4,460 flops) against the
+planned 14,000. Scan, the tree and repair take it to 20,621 cells when
+routed, 858 of them hold buffers (release run of commit fed7611; 24,232 and
+5,747 at commit c5d7dbc, before hold repair stopped padding).
 
 Partition port budgets
 ----------------------

@@ -12,57 +12,87 @@ the specification (section RTL freeze).
 <img src="runs/cluster_layout.png" alt="Routed top with the four engine placements" width="220">
 
 The picture is the routed top (runs/cluster_layout.png, drawn by `make readme-picture` with
-flow/common/picture.tcl from the layout of the commit named under the table below).
+flow/common/picture.tcl from the layout of the release run named below).
 
-## Targets and results
+## Release 1.0
 
-Figures come from one whole `make signoff` run from a clean checkout of commit c5d7dbc (run record
-runs/signoff_clean.rst), unless a row names another source. "Estimate" marks figures that rest on
-the memories' typical-only views.
+This is release 1.0 of the window-decoder cluster. Every figure below comes from the release run,
+`make signoff` of commit fed7611 in a clean clone, which took the partition's build and sign-off run
+from the clean run of commit 07cfc2c (whose partition inputs are the same) and rebuilt and signed off
+the top (run record runs/signoff_release.rst), unless a row names another source. doc/release.rst
+lists what the release holds and how to rebuild it. "Estimate" marks figures that rest on the memories' typical-only views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Throughput | 32 cycles per position | 32 | 32 | sign-off bench (workload run) |
-| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +50.1 ps (estimate) | +69.4 ps (estimate) | sign-off slack |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +8.1 ps at FF | +13.0 ps at FF | sign-off slack |
-| Flat setup / hold, both levels | >= 0 | +39.1 ps at SS / +7.8 ps at FF | | make flat-timing |
-| Insertion delay, flat | <= 600 ps | 565.6 ps at SS | | make check-clock-tree |
-| Skew, flat | <= 100 ps | 45.1 ps, function and shift, at SS | | make check-clock-tree |
-| SLVT share | <= 28% per level | 0.7% | 5.2% | make check-vt-share |
+| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +40.4 ps (estimate) | +42.1 ps (estimate) | sign-off slack |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +7.3 ps at FF | +4.6 ps at FF | sign-off slack |
+| Flat setup / hold, both levels | >= 0 | +28.6 ps at SS / +5.5 ps at FF | | make flat-timing |
+| Insertion delay, flat | <= 600 ps | 569.4 ps at SS | | make check-clock-tree |
+| Skew, flat | <= 100 ps | 45.2 ps, function and shift, at SS | | make check-clock-tree |
+| SLVT share | <= 28% per level | 0.7% | 1.4% | make check-vt-share |
 | Plain channels | <= 12 um | 10.88 um | | make floorplan-check |
-| Static IR drop, bump array at the top | 0.75% + 2.25% of 3% | 0.56% | 2.95% VSS, 2.38% VDD (open) | sign-off ir |
-| Static IR drop, flat from the bump array, both levels in one network | 3% per rail (parts against 0.75% and 2.25%) | part below M6 up to 3.32% VDD, 1.76% VSS | part above M6 up to 3.70% VDD, 4.02% VSS | make flat-ir: whole 6.58% VDD, 4.98% VSS (open, runs/flat_ir.rst) |
-| Partition port budgets after the one rebudget | misses <= 10 ps | every port within its budget; smallest margins +70.4 ps setup, +1.2 ps hold (before: 1,853 checks over by more than 10 ps) | | make port-table (runs/flat_port_table.rst) |
-| Partition utilisation, routed | 54% | 54.0% | | sign-off placement |
-| Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 12,911 | sign-off size |
+| Static IR drop, bump array at the top | 0.75% + 2.25% of 3% | 0.52% | 1.69% VDD, 1.57% VSS | sign-off ir |
+| Static IR drop, flat from the bump array, both levels in one network | 3% per rail | part below M6 up to 1.07% VDD, 1.06% VSS | 3.01% VDD, 3.19% VSS | make flat-ir: whole 3.94% VDD, 3.86% VSS (open, runs/ir_drop.rst) |
+| Partition port budgets after the one rebudget | misses <= 10 ps | every port within its budget; smallest margins +63.3 ps setup, +7.9 ps hold (before the rebudget: 1,853 checks over by more than 10 ps) | | make port-table (runs/flat_port_table.rst) |
+| Die area at RTL freeze | 24,700 / 157,500 um2 | 24,690 um2 | 157,431 um2 | sign-off goals |
+| Partition utilisation, routed | 54% | 53.3% | | sign-off placement |
+| Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 12,976 | sign-off size |
+| Hold buffers, routed | about 3,000 planned | 3,290 | 858 | routed netlists (runs/hold_at_cause.rst) |
 | Hand-off hop, posterior loop, min update | 4, 8, 1 cycles | 2, 7, 1 | | specification; model/check_schedule |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (ir) | runs/signoff_engine.txt, runs/signoff_cluster.txt |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, routing stopped when the router ran out of memory; routing alone passed on a rerun (runs/signoff_release.rst) | runs/signoff_engine.txt, runs/signoff_cluster.txt |
+| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, repeated with the recorded figures) | SIGNOFF FAIL (routing out of memory, record against the old figures, levels); not rerun | `signoff run --release` (runs/signoff_release.rst) |
 
 The partition is 103.68 x 238.14 um and the top's die 289.656 x 543.510 um.
 
 ## Status
 
-The design is not signed off: one item is open. In the whole run of commit c5d7dbc both levels
-build from a clean checkout to GDS and hand-off views with the same partition in all four places,
-the partition passes the sign-off command (`SIGNOFF PASS`), and the top passes every check but its
-IR drop (`SIGNOFF OPEN`, runs/signoff_engine.txt and runs/signoff_cluster.txt). The project's own
-checks pass, except the flat IR drop.
+The design is not signed off. In the release run both levels build from a clean checkout to GDS and
+hand-off views, and the partition passes the sign-off command (`SIGNOFF PASS`, 28 checks,
+runs/signoff_engine.txt). The top passed 28 checks and failed one: its routing check's router was
+killed by the kernel for memory (the machine also ran the release run and four DRC seeds), so the
+run's verdict is `SIGNOFF FAIL` (runs/signoff_cluster.txt). The routing check alone, rerun on the same
+layout, passed (6 of 6 items, `signoff run --only routing -j 2`, 989 s). make stopped at that verdict, so the
+hand-off views and the own checks were then run on the same build one by one: every own check passes
+except the flat IR drop, which is listed in signoff/pending. The release bars (`signoff run --release`) failed at both levels in runs made
+beside the release run: on the record check, because they compared against the figures committed
+before the release run recorded its own, at the top also on the memory-starved routing check and on
+levels. The partition's release run, repeated with the recorded figures in place, passed (`SIGNOFF PASS`, 29 checks). The top's release run was not repeated for lack of time.
 
 Open, in signoff/pending:
 
-- The top's static IR drop, fed from the assumed 100 um bump array, is 2.95% on VSS and 2.38% on VDD
-  against its 2.25% share, with M8 and M9 at the kit's widest straps. The worst node is each
-  engine's centre, where sign-off draws the engine's whole 76 mW; how much of the drop that
-  accounts for has not been measured (runs/signoff_clean.rst).
-- The flat IR drop of both levels in one network, from the same bumps and powers, is 6.58% on VDD
-  and 4.98% on VSS against 3% (`make flat-ir`, runs/flat_ir.rst). The worst instances are the
-  posterior memories on the engines' outer edges. Their M6 is fed only where a top M7 strap of the
-  same net crosses it, 6.5 to 7.8 um away on VDD, and the top's mesh drops 23 to 28 mV at the engine
-  corners farthest from the bumps. Across each engine's joins the current-weighted drop (15.4 to
-  17.0 mV) is close to sign-off's one-node figure.
+- The flat static IR drop of both levels in one network, fed from the same bump array and powers as
+  sign-off (`make flat-ir`, the project's own check), is 3.94% VDD, 3.86% VSS against 3% per rail. At its
+  worst instances, the posterior memories on the engines' outer edges, the top's part alone is
+  3.01% VDD, 3.19% VSS; those memories stand 80 to 100 um from the nearest bump of each net, M8 and M9 take
+  the kit's widest straps at their closest spacing, and M7 over the engines is as wide as the deck
+  allows. Three attempts are recorded in runs/ir_drop.rst. Sign-off's own ir check passes at both
+  levels: it feeds the partition on all its M6 pins and draws each engine at the centre nodes of its
+  M6 pins at the top, where the flat check draws every cell where it stands.
 
 Weaknesses and checks not made:
 
+- Layout results vary between builds of the same inputs: the partition's global placement and the
+  routed repair gave different layouts in builds of one commit on one day, for a reason not found.
+  The flow was made to tolerate the draws (the partition's pin-edge areas routed on 13 of 13 draws,
+  runs/engine_congestion.rst, and the top's pin-edge band), but a rebuild does not repeat every
+  figure to the picosecond, and the record check allows 2%.
+- The release run took the partition's build and sign-off run from the first clean run of 07cfc2c,
+  whose partition inputs are the same, and rebuilt the top from its floorplan
+  (runs/signoff_release.rst).
+- Figures that time through the memories, and the power and IR drop, rest on typical-only views
+  and are estimates. DRC and LVS take the memories as black boxes.
+- The DRC deck checks a sample of windows. With further seeds, 168 of 264 (63.6%) of the partition's
+  windows and 831 of 1,595 (52.1%) of the top's were checked on the final layouts, with no judged marker
+  (runs/signoff_release.rst); the rest were not checked.
+- The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
+  random simulation, not proof.
+- Flat timing runs at SS and FF only; the kit has one set of extraction rules.
+- The partition routes at 53.3% against the specified 54%: the outline was sized with the hold
+  repair's padding in it, which the flow no longer adds (runs/engine_congestion.rst).
+- The partition's hold budgets are given to the top's repair from its fast-corner view alone; the smallest port hold margin in the release run is +7.9 ps.
+- The ECO stage found nothing to repair on either level's routed layout, so its change path has been
+  seen only in runs with a tightened hold margin (runs/eco_stage.rst).
 - Mutant survivors that no bench can see, each with its reason in runs/mutant_survivors.rst. Both
   levels meet the mutant bars, the top with one mutant to spare.
   - Survivors 9 (partition), 4, 106, 19 and 95 (top) change only when a gated register loads, and
@@ -74,29 +104,20 @@ Weaknesses and checks not made:
     messages on hout_data, but the top passes on only engine 3's decisions and header.
   - Survivor 21 changes the burst length's saturation and shows only after 65,536 consecutive
     failed positions, about 2.1 million cycles, and the length cannot be preloaded.
-- Hold budgets at the partition ports are checked by the port table but not given to the top's
-  repair; the smallest hold margin is 1.2 ps (an earlier layout had 4 ports up to 1.3 ps over).
-- Figures that time through the memories, and the power and IR drop, rest on typical-only views
-  and are estimates; DRC and LVS take the memories as black boxes, and the DRC deck ran on a
-  sample of windows (53 of 264 in the partition). Five further seeds on the partition's current layout
-  checked 152 of its 264 windows with no judged marker (runs/drc_coverage.rst); the top's further seeds
-  have not been run.
-- The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
-  random simulation, not proof.
-- Flat timing runs at SS and FF only; the kit has one set of extraction rules.
-- The ECO stage found nothing to repair on either level's routed layout, so its change path has been
-  seen only in runs with a tightened hold margin (runs/eco_stage.rst).
-- A synthesis of the top in a working build once gave 12,880 cells where clean builds give
-  12,917; the cause was not found (runs/signoff_clean.rst).
+- The partition's unit bench passes in the sign-off simulator but, in the project's simulator, ends
+  with 1,140 failures of the `posterior_bound` assertion in rtl/check_lane.sv while the bench's own
+  checks pass; the simulator appears to sample the assertion's disable condition after the edge.
 - No SDC limits clock-path slew, so the project has no own check of it; sign-off's clocks check
-  measures clock-pin slew (54.4 ps worst at the top).
+  measures clock-pin slew (43.2 ps in the partition, 38.2 ps at the top).
+- The floorplan check's growth estimate (7% from placement to routing) now overstates the growth,
+  since hold repair no longer pads; the check still passes.
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan). After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
 | `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `flat-ir`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. `flat-ir` needs both levels' sign-off power reports under build/signoff/ and writes build/flat_ir/report.txt and worst_nodes.csv. |
