@@ -163,16 +163,19 @@ module check_lane (
 
   // ARITHMETIC BOUNDS
   // Clipping every message to 12 keeps |P| within 63, so neither sum may wrap or reach -64.
+  // The guards are antecedents, sampled at the edge as the sums are. A disable iff reads its
+  // condition's current values, which the edge's own updates may already have changed, so the
+  // check would then judge a flagged position's sum.
   int q_sum;
   int posterior_sum;
 
   assign q_sum = int'($signed(posterior)) + (old_negative ? int'(old_magnitude) : -int'(old_magnitude));
   assign posterior_sum = int'($signed(q_delayed[7])) + (new_negative ? -int'(new_magnitude) : int'(new_magnitude));
 
-  q_bound: assert property (@(posedge q_clk) disable iff (rst_n !== 1'b1 || q_flagged !== 1'b0)
-    q_sum <= 63 && q_sum >= -63);
+  q_bound: assert property (@(posedge q_clk)
+    (rst_n === 1'b1 && q_flagged === 1'b0) |-> (q_sum <= 63 && q_sum >= -63));
 
-  posterior_bound: assert property (@(posedge write_clk) disable iff (rst_n !== 1'b1 || write_flagged !== 1'b0 || write_incoming !== 1'b0)
-    posterior_sum <= 63 && posterior_sum >= -63);
+  posterior_bound: assert property (@(posedge write_clk)
+    (rst_n === 1'b1 && write_flagged === 1'b0 && write_incoming === 1'b0) |-> (posterior_sum <= 63 && posterior_sum >= -63));
 
 endmodule
