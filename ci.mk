@@ -8,6 +8,7 @@ CI_STEPS := \
   model_cases \
   cluster_bench \
   engine_bench \
+  engine_unit_bench \
   engine_place \
   engine_equivalence \
   engine_early \
@@ -43,6 +44,10 @@ ci-cluster_bench:
 
 ci-engine_bench:
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine
+
+ci-engine_unit_bench:
+	$(MAKE) unit-bench-fault
+	$(MAKE) unit-bench
 
 ci-engine_place:
 	$(MAKE) engine-place THREADS=$(CI_THREADS)

@@ -9,7 +9,7 @@ SIM_MACRO_MODELS := $(wildcard rtl/models/*.sv)
 SIM_ENGINE_NETLIST ?= $(ENGINE)/final/final.v
 SIM_TOP_NETLIST ?= $(CLUSTER)/final/final.v
 
-.PHONY: scan-flush four-state four-state-rtl four-state-netlist
+.PHONY: scan-flush four-state four-state-rtl four-state-netlist unit-bench unit-bench-fault
 
 # SCAN SHIFT
 # Every chain of both levels, traced in the netlists and shifted at 100 MHz.
@@ -32,3 +32,15 @@ four-state-netlist:
 	  --netlists $(SIM_ENGINE_NETLIST) $(SIM_TOP_NETLIST) \
 	  --liberty $(SIM_MODEL_LIBS) --kit $(SIM_KIT_MODELS) --macros $(SIM_MACRO_MODELS) \
 	  --out $(SIMCHECKS)/four_state/netlist
+
+# PARTITION UNIT BENCH
+# The cases that the partition's sign-off configuration lists for its unit bench, on the RTL, in the
+# project's simulator; an assertion failure fails the case. The fault run inverts the expected ring
+# entries and must fail every case.
+unit-bench:
+	@python3 scripts/unit_bench.py --simulator "$(SIM_COMMAND)" --kit $(SIM_KIT_MODELS) \
+	  --macros $(SIM_MACRO_MODELS) --out $(SIMCHECKS)/unit_bench
+
+unit-bench-fault:
+	@python3 scripts/unit_bench.py --simulator "$(SIM_COMMAND)" --kit $(SIM_KIT_MODELS) \
+	  --macros $(SIM_MACRO_MODELS) --out $(SIMCHECKS)/unit_bench_fault --fault
