@@ -5,7 +5,9 @@ Runs every case that the partition's sign-off configuration lists for its unit b
 ([[extra_bench]] in signoff/ldpc_engine.toml), on the partition's RTL as designs/ldpc_engine.json
 lists it, with the memory models and the kit's clock-gate model. A case passes only if the
 simulator exits 0, the bench prints BENCH PASS and no line reports an assertion failure or an
-error. With --fault, each case's expected ring entries are inverted first, and the run must fail.
+error. With --fault, each case's expected ring entries are inverted first, and every case must
+fail with the bench reporting a ring entry that differs; a case that fails for another reason,
+such as a simulator that cannot start, does not count.
 """
 
 import argparse
@@ -23,6 +25,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "signoff" / "ldpc_engine.toml"
 DESIGN = ROOT / "designs" / "ldpc_engine.json"
 FAILURE = re.compile(r"ERROR|FATAL|BENCH FAIL|assertion failed", re.IGNORECASE)
+RING_MISMATCH = re.compile(r"ring entry \d+ is \S+, want \S+")
 SCOPE = re.compile(r"Scope:\s*(\S+)")
 
 
@@ -59,7 +62,7 @@ def main():
     parser.add_argument("--fault", action="store_true", help="invert the expected ring entries; every case must fail")
     args = parser.parse_args()
 
-    out = Path(args.out)
+    out = Path(args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     rtl = [str(ROOT / name) for name in json.loads(DESIGN.read_text())["files"]]
@@ -93,14 +96,17 @@ def main():
                     name = match.group(1).rsplit(".", 1)[-1]
                     scopes[name] = scopes.get(name, 0) + 1
             passed = status == 0 and any("BENCH PASS" in line for line in text) and not failures
-            results.append(passed)
+            # A fault run counts as seen only where the bench itself reports the inverted ring entries.
+            seen = status != 0 and any(RING_MISMATCH.search(line) for line in text)
+            results.append(seen if args.fault else passed)
             where = ", ".join(f"{name} {count}" for name, count in sorted(scopes.items())) or "none"
-            print(f"{'PASS' if passed else 'FAIL'}  {bench['top']} {plusargs}: exit {status}, "
+            verdict = ("SEEN" if seen else "NOT SEEN") if args.fault else ("PASS" if passed else "FAIL")
+            print(f"{verdict}  {bench['top']} {plusargs}: exit {status}, "
                   f"{len(failures)} failure lines, assertion scopes: {where}, {seconds:.1f} s, log {log}")
 
     if args.fault:
-        if any(results):
-            print("UNIT BENCH FAULT NOT SEEN: a case passed with inverted expected ring entries")
+        if not all(results):
+            print("UNIT BENCH FAULT NOT SEEN: a case did not report the inverted expected ring entries")
             return 1
         print(f"UNIT BENCH FAULT SEEN: all {len(results)} cases failed with inverted expected ring entries")
         return 0

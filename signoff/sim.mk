@@ -36,7 +36,7 @@ four-state-netlist:
 # PARTITION UNIT BENCH
 # The cases that the partition's sign-off configuration lists for its unit bench, on the RTL, in the
 # project's simulator; an assertion failure fails the case. The fault run inverts the expected ring
-# entries and must fail every case.
+# entries, and every case must fail with the bench reporting a differing ring entry.
 unit-bench:
 	@python3 scripts/unit_bench.py --simulator "$(SIM_COMMAND)" --kit $(SIM_KIT_MODELS) \
 	  --macros $(SIM_MACRO_MODELS) --out $(SIMCHECKS)/unit_bench
