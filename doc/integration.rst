@@ -11,8 +11,9 @@ from the chip around it. Port meanings, handshakes and registers are in the
 Window-decoder cluster interface document, and the derivations behind the
 figures are in the Window-decoder cluster specification.
 
-The cluster is not signed off yet. Figures below name the run record and the
-layout commit that gave them, and figures that time through the memories or
+The sign-off command passes both levels; the flat IR drop, the project's own
+check, misses its target (see Status). Figures below name the run record and
+the layout commit that gave them, and figures that time through the memories or
 rest on their power are estimates (see Typical-only memory views).
 
 Pins
@@ -435,14 +436,16 @@ its own. The README lists what the machine needs.
        that they check together
 
 After a change that moves the recorded figures, ``make signoff`` is run with
-``ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"``,
-and runs/signoff.csv is committed.
+``ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"``,
+and runs/signoff.csv is committed. The top's routing check holds about 14 GB
+in its router; the closing run peaked at 21 GB of memory in use.
 
 Status
 ======
 
-The release run, ``make signoff`` of commit fed7611, passed the partition
-(SIGNOFF PASS) and 28 checks of the top; the top's routing check stopped when
-its router ran out of memory on a machine shared with other runs (run record
+The closing run, ``make signoff`` of commit 6cb6f21 in a clean clone, gave
+SIGNOFF PASS on the partition (28 checks) and on the top (29 checks), and
+made the release run's layouts of fed7611 again byte for byte (run records
+*Both levels: whole sign-off from a clean checkout, SIGNOFF PASS* and
 *Release 1.0: whole sign-off*). The flat IR drop stays open. The notes of
 release 1.0 give the figures and the items that stay open.

@@ -10,11 +10,10 @@ layered offset-min-sum iteration with 64 check-node lanes, one position every
 ``ldpc_cluster``. Release 1.0 hands both levels to chip integration, which
 places two clusters.
 
-The release is not signed off. In its release run the partition passes the
-sign-off command, and the top passes 28 checks but failed its routing check
-when the router ran out of memory on a machine shared with other runs. The
-flat IR drop of both levels, the project's own check, misses 3% per rail
-(see Open items).
+The sign-off command passes both levels (SIGNOFF PASS) in a whole run from a
+clean checkout. One target of the requirements is missed: the flat IR drop
+of both levels, the project's own check, misses 3% per rail (see Open
+items).
 
 Contents
 ========
@@ -77,12 +76,13 @@ wrote it and the checkout (``git describe``), which identifies the release.
 Results
 =======
 
-Every figure comes from the release run, ``make signoff`` of commit fed7611
-from a clean clone, with the partition's build and whole sign-off taken from
-the clean run of 07cfc2c, whose partition inputs are the same, and from the
-release and DRC runs on the same layouts (run record *Release 1.0: whole
-sign-off*). Setup figures, power and IR drop rest on the memories'
-typical-only views and are estimates.
+Every figure comes from the closing run, ``make signoff`` of commit 6cb6f21
+in a clean clone with an empty build folder (run record *Both levels: whole
+sign-off from a clean checkout, SIGNOFF PASS*), and from the release-bar runs
+on its layouts. Those layouts, netlists and recorded figures are the release
+run's of commit fed7611 byte for byte (run record *Release 1.0: whole
+sign-off*), on whose layouts the DRC seeds ran. Setup figures, power and IR
+drop rest on the memories' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +95,11 @@ typical-only views and are estimates.
    * - Sign-off command
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF FAIL, 28 checks passed, routing stopped for memory; routing alone passed on a rerun
+     - SIGNOFF PASS, 29 checks
    * - Sign-off command, release bars
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks, repeated with the recorded figures
-     - SIGNOFF FAIL (record, routing stopped for memory, levels); not repeated
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
    * - Throughput, workload run
      - 32 cycles per position
      - 32
@@ -151,7 +151,7 @@ typical-only views and are estimates.
    * - Router violations, judged DRC markers
      - 0
      - 0, 0
-     - 0 in the routed database before the check stopped; 0 judged markers
+     - 0, 0
    * - DRC windows checked
      -
      - 168 of 264 (63.6%)
@@ -192,14 +192,6 @@ Open items
   diagnosis and attempts*). Integration must provide a bump array at least as
   dense as the assumed one (integration notes, section Power).
 
-- The top's release run ended SIGNOFF FAIL: its routing check's router was
-  killed for memory on a shared machine, and its record and levels checks
-  compared against figures and a partition report from before the release
-  run recorded its own. The routing check alone passed on a rerun, and the
-  partition's release run passed when repeated, but no whole run of the top,
-  normal or release, has passed routing in one piece (run record *Release
-  1.0: whole sign-off*).
-
 Weaknesses and checks not made
 ==============================
 
@@ -213,9 +205,10 @@ Weaknesses and checks not made
   counter bits) on random simulation, not proof.
 - Setup and hold are judged at SS and FF only. The kit has one set of
   extraction rules, so one SPEF serves every corner.
-- Layout results vary between builds of the same inputs (placement and the
-  routed repair), for a reason not found. The flow tolerates the draws seen,
-  but a rebuild does not repeat every figure exactly.
+- Layout results varied between builds of the same inputs (placement and the
+  routed repair), for a reason not found. The flow tolerates the draws seen.
+  The closing run repeated the release run's layouts byte for byte, but one
+  repeat does not show that every rebuild does.
 - The partition routes at 53.3% against the specified 54%, since hold repair
   no longer pads ends that meet their margin.
 - Mutant survivors that no bench can see stay, each with its reason in the
@@ -237,12 +230,17 @@ that the machine needs, and the Tools notes in tools/ give the versions of
 the synthesis, layout, simulation and equivalence tools.
 
 #. ``make signoff ENGINE_SIGNOFF_ARGS="-j 4 --record"
-   CLUSTER_SIGNOFF_ARGS="-j 4 --record"`` rebuilds both levels to GDS and
+   CLUSTER_SIGNOFF_ARGS="-j 3 --record"`` rebuilds both levels to GDS and
    views, runs the sign-off command on the partition and then the top, and
    runs the project's own checks. It runs at the default thread count,
-   because the stage stamps and the layout depend on it. The whole run of
-   fed7611 rebuilt the top and signed it off in about 95 minutes beside
-   other runs.
+   because the stage stamps and the layout depend on it. The closing run of
+   6cb6f21 took 94 minutes on an otherwise idle machine and peaked at 21 GB
+   of memory in use; the top's routing check holds about 14 GB in its
+   router, and a run beside other sign-off runs was stopped for memory.
+#. ``signoff run signoff/ldpc_engine.toml --release --out
+   build/release/ldpc_engine``, then the same for the top with the engine
+   views given as ``make cluster-signoff`` gives them, applies the release
+   bars; the committed runs/signoff.csv must hold that build's figures.
 #. ``make handoff`` gathers the hand-off set and its manifest from that
    build.
 #. ``make flat-excerpts readme-picture engine-layout-picture`` writes the

@@ -36,6 +36,8 @@ Read corners, no padding (03d810c)       sign-off slack  +63.2      0         +2
 Hold margin 10 ps (9eeb31c)              sign-off slack  +89.4      0         +5.6            --        --     3,679 hold buffers      signoff_release.rst
 Release run (07cfc2c, fed7611)           sign-off        +40.4      0         +7.3            0         0      7,549 um2, 53.3%        signoff_release.rst
 DRC seeds 2 to 7, release layout         sign-off drc    --         --        --              --        0      --                      signoff_release.rst
+Closing run, clean clone (6cb6f21)       sign-off        +40.4      0         +7.3            0         0      7,549 um2, 53.3%        signoff_closing.rst
+Release bars, closing layout (bfac8c4)   sign-off        +40.4      0         +7.3            0         0      7,549 um2, 53.3%        signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -63,6 +65,8 @@ No routed padding, node taps (fe520b0)   route           +30.6      0         +5
 No routed padding, node taps (fe520b0)   sign-off slack  +32.3      0         +4.4            --        --     --                      hold_at_cause.rst
 Release run (fed7611)                    sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_release.rst
 DRC seeds 2 to 5, release layout         sign-off drc    --         --        --              --        0      --                      signoff_release.rst
+Closing run, clean clone (6cb6f21)       sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
+Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Both levels flat
@@ -90,6 +94,8 @@ No routed padding, node taps (fe520b0)   func SS / FF    +31.2      0         +5
                                                                                               port 0.6 ps over; insertion 569.8      flat_port_table.rst
                                                                                               ps, skew 44.1 ps
 Release run (fed7611)                    func SS / FF    +28.6      0         +5.5 (FF)       0 over by more than 10 ps; insertion   signoff_release.rst
+                                                                                              569.4 ps, skew 45.2 ps
+Closing run (6cb6f21)                    func SS / FF    +28.6      0         +5.5 (FF)       0 over by more than 10 ps; insertion   signoff_closing.rst
                                                                                               569.4 ps, skew 45.2 ps
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
@@ -127,6 +133,7 @@ Same, M7 cut over u_engine2 (fault)      no path         no path         --     
 Fewer top hold buffers (02b226c)         6.58% (fail)    4.98% (fail)    3.70% VDD, 4.02% VSS    3.32% VDD, 1.76% VSS    ir_drop.rst
 Wide M7 over the engines (9474a27)       4.03% (fail)    4.12% (fail)    2.85% VDD, 3.04% VSS    1.30% VDD, 1.46% VSS    ir_drop.rst
 0.608 um M7, release run (fed7611)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_release.rst
+0.608 um M7, closing run (6cb6f21)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_closing.rst
 Wide M7 over the whole die (spliced)     3.87% (fail)    4.07% (fail)    2.70% VDD, 2.99% VSS    1.31% VDD, 1.46% VSS    ir_drop.rst
 =======================================  ==============  ==============  ======================  ======================  ============
 
@@ -138,4 +145,5 @@ Run                                      VDD             VSS             Record
 Whole run of d764b12 (c5d7dbc layouts)   2.38% (fail)    2.95% (fail)    ir_drop.rst
 Wide M7 over the engines (9474a27)       1.51%           1.64%           ir_drop.rst
 0.608 um M7, release run (fed7611)       1.69%           1.57%           signoff_release.rst
+0.608 um M7, closing run (6cb6f21)       1.69%           1.57%           signoff_closing.rst
 =======================================  ==============  ==============  ============================

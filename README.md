@@ -12,15 +12,18 @@ the specification (section RTL freeze).
 <img src="runs/cluster_layout.png" alt="Routed top with the four engine placements" width="220">
 
 The picture is the routed top (runs/cluster_layout.png, drawn by `make readme-picture` with
-flow/common/picture.tcl from the layout of the release run named below).
+flow/common/picture.tcl from the layout of the release run named below, which the closing run
+made again byte for byte).
 
 ## Release 1.0
 
-This is release 1.0 of the window-decoder cluster. Every figure below comes from the release run,
-`make signoff` of commit fed7611 in a clean clone, which took the partition's build and sign-off run
-from the clean run of commit 07cfc2c (whose partition inputs are the same) and rebuilt and signed off
-the top (run record runs/signoff_release.rst), unless a row names another source. doc/release.rst
-lists what the release holds and how to rebuild it. "Estimate" marks figures that rest on the memories' typical-only views.
+This is release 1.0 of the window-decoder cluster. Every figure below comes from the closing run,
+`make signoff` of commit 6cb6f21 in a clean clone with an empty build folder, which rebuilt both
+levels from synthesis and signed them off (run record runs/signoff_closing.rst), unless a row names
+another source. Its layouts, netlists and recorded figures are those of the release run, `make
+signoff` of commit fed7611 (runs/signoff_release.rst), byte for byte; commits after 6cb6f21 change
+no input of a build or sign-off run. doc/release.rst lists what the release holds and how to
+rebuild it. "Estimate" marks figures that rest on the memories' typical-only views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -40,24 +43,22 @@ lists what the release holds and how to rebuild it. "Estimate" marks figures tha
 | Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 12,976 | sign-off size |
 | Hold buffers, routed | about 3,000 planned | 3,290 | 858 | routed netlists (runs/hold_at_cause.rst) |
 | Hand-off hop, posterior loop, min update | 4, 8, 1 cycles | 2, 7, 1 | | specification; model/check_schedule |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, routing stopped when the router ran out of memory; routing alone passed on a rerun (runs/signoff_release.rst) | runs/signoff_engine.txt, runs/signoff_cluster.txt |
-| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, repeated with the recorded figures) | SIGNOFF FAIL (routing out of memory, record against the old figures, levels); not rerun | `signoff run --release` (runs/signoff_release.rst) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | runs/signoff_engine.txt, runs/signoff_cluster.txt |
+| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | `signoff run --release` (runs/signoff_closing.rst) |
 
 The partition is 103.68 x 238.14 um and the top's die 289.656 x 543.510 um.
 
 ## Status
 
-The design is not signed off. In the release run both levels build from a clean checkout to GDS and
-hand-off views, and the partition passes the sign-off command (`SIGNOFF PASS`, 28 checks,
-runs/signoff_engine.txt). The top passed 28 checks and failed one: its routing check's router was
-killed by the kernel for memory (the machine also ran the release run and four DRC seeds), so the
-run's verdict is `SIGNOFF FAIL` (runs/signoff_cluster.txt). The routing check alone, rerun on the same
-layout, passed (6 of 6 items, `signoff run --only routing -j 2`, 989 s). make stopped at that verdict, so the
-hand-off views and the own checks were then run on the same build one by one: every own check passes
-except the flat IR drop, which is listed in signoff/pending. The release bars (`signoff run --release`) failed at both levels in runs made
-beside the release run: on the record check, because they compared against the figures committed
-before the release run recorded its own, at the top also on the memory-starved routing check and on
-levels. The partition's release run, repeated with the recorded figures in place, passed (`SIGNOFF PASS`, 29 checks). The top's release run was not repeated for lack of time.
+The sign-off command passes both levels, and one target of the requirements is missed: the flat IR
+drop below. The closing run (`make signoff` of 6cb6f21 in a
+clean clone, runs/signoff_closing.rst) rebuilt both levels from a clean checkout to GDS and hand-off
+views, and gave `SIGNOFF PASS` on the partition (28 checks, runs/signoff_engine.txt) and on the top
+(29 checks, the goals included, runs/signoff_cluster.txt); the top's routing check, stopped for
+memory in the release run, passed within the whole run. Every own check passes except the flat IR
+drop, which signoff/pending lists as missed (below), so the run ended "own checks passed or
+listed". The release bars (`signoff run --release`) pass on the partition (29 checks, in a clone of
+bfac8c4) and on the top (30 checks, on the closing run's layouts, in the same clone).
 
 Open, in signoff/pending:
 
@@ -76,10 +77,9 @@ Weaknesses and checks not made:
   routed repair gave different layouts in builds of one commit on one day, for a reason not found.
   The flow was made to tolerate the draws (the partition's pin-edge areas routed on 13 of 13 draws,
   runs/engine_congestion.rst, and the top's pin-edge band), but a rebuild does not repeat every
-  figure to the picosecond, and the record check allows 2%.
-- The release run took the partition's build and sign-off run from the first clean run of 07cfc2c,
-  whose partition inputs are the same, and rebuilt the top from its floorplan
-  (runs/signoff_release.rst).
+  figure to the picosecond, and the record check allows 2%. The closing run did repeat the
+  release run's layouts byte for byte at both levels; that one repeat does not show that every
+  build does.
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
   and are estimates. DRC and LVS take the memories as black boxes.
 - The DRC deck checks a sample of windows. With further seeds, 168 of 264 (63.6%) of the partition's
@@ -114,7 +114,7 @@ Weaknesses and checks not made:
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench in the project's simulator with its fault run, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps. |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS and its hand-off views, runs the sign-off command on the partition and then the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; with `-j 3` the closing run peaked at 21 GB of memory in use, and a run that shared the machine with other sign-off runs was stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
 | `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `flat-ir`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. `flat-ir` needs both levels' sign-off power reports under build/signoff/ and writes build/flat_ir/report.txt and worst_nodes.csv. |
