@@ -14,3 +14,4 @@ include signoff/flat.mk
 include signoff/sim.mk
 include ci.mk
 include flow/handoff.mk
+include eco/eco.mk
