@@ -7,6 +7,8 @@ it. Each finding below came with a concrete failing case, and the plan was
 fixed before the RTL. Findings R1 to R15 are from the review of the plan, S1 to
 S6 from the second review of the refined design, A1 to A4 were found while
 the specification was written, and B1 to B9 while the design was built.
+E1 to E9 are from the review of the release 1.1 change (freeze at a burst
+length), made against the requirements and the released design.
 Bench runs are named by their test, model tests are under model/tests,
 timing checks are named by the sign-off check, and runs by their record. Each
 fix states whether the finding is fixed or open.
@@ -298,3 +300,83 @@ fix states whether the finding is fixed or open.
      - Fixed. M8 and M9 straps are 2.0 um, the kit's widest, every 6.0 um.
      - sign-off ir, run record *Both levels: whole sign-off from a clean
        checkout*
+   * - E1
+     - The top is synthesized flat with generated names, so a name-based
+       difference of the patched and frozen netlists lists most of the top's
+       14,000 gates as removed and added, and the placement exceptions and
+       cell ceiling lose their meaning.
+     - serious
+     - Planned, open until the ECO run. The new logic is synthesized as its
+       own module and joined to named nets of the routed netlist by query.
+     - the ECO record's list of added and removed cells, the ECO
+       configuration's goals, sign-off equiv and rtl of the ECO'd netlist
+       against the patched RTL
+   * - E2
+     - The nearest leaf to the new register can be a clk leaf or the burst
+       record's capture gate. A FREEZE_LENGTH write is then taken only while a
+       ring read opens the gate, and the threshold stays 0. Extra sinks also
+       add delay where insertion is 569.4 ps of 600.
+     - serious
+     - Planned, open until the ECO run. Each new flop joins an ungated axi_clk
+       leaf beside the register block, a grown leaf is split, and insertion
+       and skew are measured again.
+     - sign-off equiv (clock and edge of each register), bench case that
+       writes FREEZE_LENGTH with no ring read in flight, make
+       check-clock-tree on the ECO'd top
+   * - E3
+     - With freeze_length in CONTROL[23:8], software that writes ones to
+       unused bits (the bench writes 0xFFFFFFFE) sets the threshold to 65535,
+       and single failures stop freezing.
+     - serious
+     - Fixed. The threshold is a new register, FREEZE_LENGTH at 0x0018, reset
+       0. No other address, field or reset value changes.
+     - release 1.0's bench runs on the patched RTL and netlists, 0x0018
+       access checked by the patched bench
+   * - E4
+     - A stream whose last four positions fail ends, and software writes a new
+       threshold once STATUS[1] clears. Those positions are decided hundreds of
+       cycles later against the new value, which hides the burst or freezes
+       below the old threshold.
+     - serious
+     - Fixed. FREEZE_LENGTH follows the rule for OFFSET and changes only
+       between streams, once the last stream's decisions have ended.
+     - bench case that changes FREEZE_LENGTH after the last decision of a
+       stream
+   * - E5
+     - The ECO's repair locked only unchanged cells, so legalization could
+       shift a resized cell, and repair could remove a buffer, which breaks
+       the kept placement.
+     - serious
+     - Planned, open until the ECO run. The repair locks every start cell,
+       resized ones included, resizes only within a site and removes no
+       buffer.
+     - the ECO configuration's frozen check and its cells_moved goal of 0
+   * - E6
+     - The register needs its own write-data holding flops and a read-back
+       mux, which the first size estimate left out.
+     - minor
+     - Planned. 29 new flops with their muxes, still within 300 cells.
+     - the ECO record's cell count
+   * - E7
+     - The write-data and strobe bits that the new register reads were still
+       listed as unread inputs.
+     - minor
+     - Fixed. The ECO configuration no longer lists ``s_axi_wdata[15:4]`` and
+       ``s_axi_wstrb[1]``.
+     - the ECO configuration's structure allowances
+   * - E8
+     - A freeze command in the same cycle as a failed position below the
+       threshold had no stated outcome.
+     - minor
+     - Fixed. It freezes at the last position decided before the failed one,
+       as the interface document states (section Requests that meet).
+     - bench case of a freeze command in the same cycle as a failed position
+       below the threshold
+   * - E9
+     - Above a threshold of about 244 the rings no longer hold the burst's
+       first position, since engine 0's ring runs up to 12 positions ahead of
+       the decisions.
+     - minor
+     - Fixed. The interface document gives the useful range, 0 to 244
+       (section Freeze).
+     - the interface document's useful range

@@ -10,6 +10,10 @@ partition ``ldpc_engine`` pass positions along a 512-bit hand-off link. The
 schedule behind these ports is given in the Window-decoder cluster
 specification.
 
+Release 1.1 adds the FREEZE_LENGTH register and a burst-length threshold to
+the freeze on failure. Both are marked as release 1.1 below. Everything else
+is as in release 1.0.
+
 Clock cycles at the top are clk cycles unless they are called axi_clk
 cycles. A transfer happens at a rising edge of its clock.
 
@@ -332,6 +336,12 @@ addresses are served by the clk domain through one request at a time.
      - RO, core
      - 0x00000000
      - [15:0] index of the position at the last freeze
+   * - 0x0018
+     - FREEZE_LENGTH
+     - RW, local
+     - 0x00000000
+     - [15:0] freeze_length, burst length at which a failure freezes the
+       rings. Release 1.1. In release 1.0 this address answers SLVERR.
    * - 0x0020
      - POSITIONS
      - RO, core
@@ -371,6 +381,11 @@ addresses are served by the clk domain through one request at a time.
 Unused bits read 0 and ignore writes. The reset values of core registers are
 those after a core reset, and of local ones those after an AXI reset.
 
+FREEZE_LENGTH is the only register with a field in byte 1. A write sets bits
+7:0 when ``s_axi_wstrb[0]`` is high and bits 15:8 when ``s_axi_wstrb[1]`` is
+high. While FREEZE_LENGTH holds 0 or 1, every other address behaves exactly as
+in release 1.0.
+
 Counters
 --------
 
@@ -388,6 +403,13 @@ OFFSET and CONTROL are sampled by the clk domain at arbitrary cycles. A
 position in flight when OFFSET changes may be decoded with either value in
 each engine, so software changes OFFSET only between streams, once the last
 stream's decisions have ended.
+
+FREEZE_LENGTH (release 1.1) is sampled by the clk domain at arbitrary cycles
+in the same way. A failed position decided around a change may be judged
+against either value. STATUS[1] clears when a stream's last beat is taken,
+long before its last positions are decided, so it does not show that a change
+is safe. Software changes FREEZE_LENGTH under the rule for OFFSET, only
+between streams and once the last stream's decisions have ended.
 
 Burst ring
 ----------
@@ -463,12 +485,29 @@ stream and position it belongs to.
 Freeze
 ------
 
-The rings freeze when a position fails while CONTROL[0] is 1 and they are not
-frozen, or on a freeze command while they are not frozen. FROZEN_POSITION is
-then the failed position, or for the command the last position decided (0 if
-none since the core reset). A freeze command while frozen does nothing. The
-re-arm command clears the freeze, and writing resumes with the next step's
-entry. FROZEN_POSITION keeps its value until the next freeze.
+The rings freeze on a failure or on a freeze command.
+
+- With CONTROL[0] = 1 and the rings not frozen, a real failed position
+  freezes the rings when the length of its burst, counting this position and
+  stopping at 65535, is at least max(freeze_length, 1). FROZEN_POSITION is
+  then that position.
+- A freeze command while the rings are not frozen freezes them.
+  FROZEN_POSITION is then the last position decided (0 if none since the
+  core reset).
+
+The burst length is the one that the burst ring counts, under its rules (see
+Burst ring). A burst begins at a failed position whose predecessor in the
+stream did not fail, or at the first position of a stream. It ends at a
+position that does not fail or at a known-zero position. A clear command
+does not end an open burst, so its length runs on. The threshold is new in
+release 1.1. With freeze_length at 0 or 1 every failed position freezes the
+rings, as in release 1.0.
+
+A freeze command while frozen does nothing. The re-arm command clears the
+freeze, and writing resumes with the next step's entry. FROZEN_POSITION keeps
+its value until the next freeze. A re-arm inside a burst that is already at or
+over the threshold lets the next failed position of that burst freeze the
+rings again.
 
 Let q be FROZEN_POSITION after a freeze. Engine k's ring then holds the entry
 of every position up to q + 10 - 3k that is among its last 256 writes, may or
@@ -477,8 +516,18 @@ relies on the freeze reaching every engine within 24 clk cycles of the failed
 position's last decision beat, or of the command reaching the clk domain.
 
 A COMMAND write with both freeze and re-arm set re-arms and then freezes. A
-failure in the same clk cycle as a freeze or re-arm command acts after it, so
-the rings end frozen at the failed position.
+failure that reaches the threshold in the same clk cycle as a freeze or re-arm
+command acts after it, so the rings end frozen at the failed position. The
+outcome when the failure does not reach the threshold is given in Requests
+that meet.
+
+The useful range of freeze_length is 0 to 244. A freeze at the threshold L
+puts the burst's first position at q - L + 1. Engine 0's ring may already
+hold q + 12, and its last 256 writes then reach back only to q - 243, so
+every ring holds the burst's first position for L up to 244. Larger values
+are accepted and act as stated, but the rings may have lost the start of the
+burst. The same holds after a re-arm inside a long burst, whose next freeze
+comes later than the threshold.
 
 Requests that meet
 ==================
@@ -511,12 +560,19 @@ Requests that meet
      - SLVERR at once, no effect, and it never acts later
    * - Core request outstanding when the AXI reset starts
      - no response, but a write that had reached the core acts
-   * - Freeze command and a failure in the same clk cycle
+   * - Freeze command and a failure in the same clk cycle, CONTROL[0] = 1
+       and the failure's burst at or over the threshold
      - one freeze, at the failed position
+   * - Freeze command and a failure in the same clk cycle, the failure's
+       burst below the threshold (release 1.1)
+     - one freeze, at the last position decided before the failed one, not
+       at the failed position
    * - Clear command and a counter update in the same clk cycle
      - the clear wins
    * - OFFSET or CONTROL write while positions are in flight
      - each engine takes the new value at an arbitrary cycle
+   * - FREEZE_LENGTH write while positions are in flight (release 1.1)
+     - a failed position may be judged against either value
 
 Resets
 ======
@@ -537,10 +593,10 @@ asserted together.
      - The decoder chain, input buffer, packer, feeder, checker, counters,
        burst pointer and freeze state. The chain refills with known-zero
        positions.
-     - The AXI slave, CONTROL, OFFSET, the burst snapshot and the
-       outstanding request.
+     - The AXI slave, CONTROL, OFFSET, FREEZE_LENGTH (to 0), the burst
+       snapshot and the outstanding request.
    * - Keeps
-     - Macro contents, CONTROL and OFFSET. The AXI slave and
+     - Macro contents, CONTROL, OFFSET and FREEZE_LENGTH. The AXI slave and
        ``axi_clk_out`` run on.
      - The decoder, counters and rings.
    * - During the reset
@@ -550,7 +606,7 @@ asserted together.
        registers answer normally.
      - Every s_axi ready and valid output is low from at most 8 clk cycles
        after ``axi_rst_n`` falls. The decoder runs with the reset values of
-       OFFSET and CONTROL.
+       OFFSET, CONTROL and FREEZE_LENGTH.
    * - After release
      - ``llr_ready`` stays low for at least 2 cycles after ``rst_n`` rises
        and is high within 8, so a beat offered from the first cycle is taken

@@ -673,7 +673,9 @@ around a failure at leisure (256 positions wrap every 8.2 us). The freeze is
 set by the first failed real position while ``freeze_on_failure`` is set, or
 by a command, and cleared by a re-arm command. It reaches the engines as the
 level ``cfg_freeze`` through the stations, and an engine writes no ring entry
-while it is high. The burst ring does not freeze.
+while it is high. The burst ring does not freeze. In release 1.1 a failure
+freezes the rings only once its burst reaches a set length (see Release 1.1:
+freeze at a burst length).
 
 Registers and crossings
 -----------------------
@@ -1468,3 +1470,123 @@ Risks
 - The schedule has no slack. A hazard in the base matrices, the slot order or
   the hand-off timetable costs function, so the model checks the rules before
   the RTL and the testbench asserts them at run time.
+
+Release 1.1: freeze at a burst length
+=====================================
+
+Error-propagation measurements need the engine rings to hold the history
+around a long burst. At error-floor rates an isolated failed position comes
+far more often than a long burst, so the freeze on the first failure of
+release 1.0 almost never catches one. Release 1.1 adds a burst-length
+threshold to the freeze. It is made as a functional ECO on the routed top of
+release 1.0. The partition is not touched, and its netlist, layout and views
+stay those of release 1.0.
+
+Function
+--------
+
+A new local register, FREEZE_LENGTH at 0x0018, holds the threshold. A real
+failed position freezes the rings only when its burst, counted as the burst
+ring counts it and including that position, has reached max(freeze_length,
+1). The reset value is 0, and at 0 or 1 the cluster behaves exactly as
+release 1.0. The register, the freeze rule, the outcome where a freeze
+command meets a failure, the rule for changing the value and its useful range
+are given in the interface document (sections Registers, Freeze and Requests
+that meet).
+
+In the RTL the burst record brings out its open flag and length registers.
+The decision checker adds the position that finishes to that length, stopping
+at 65535, compares the sum with the threshold and lets the freeze on failure
+act only when it is reached. This decision is combinational in front of the
+existing ``frozen`` and ``frozen_position`` registers, so no clk-domain flop
+is added. The register block keeps write-data bits 15:4 and strobe 1 beside
+the bits that it already holds, decodes word 6 and returns FREEZE_LENGTH on
+reads. Like OFFSET, the value reaches the clk domain over a timed path with
+no synchronizer, which is safe because software changes it only between
+streams.
+
+rtl/ and tb/ stay as release 1.0 froze them, so that make still rebuilds
+release 1.0. The RTL change, and the bench and model changes that go with it,
+are patches in eco/ that ``make eco-sources`` applies to a copy of the frozen
+sources.
+
+ECO method
+----------
+
+The top is synthesized flat, and synthesis draws its generated gate names
+anew after any edit. A difference of the release 1.0 netlist and a netlist
+synthesized from the patched RTL would therefore list most of the top's
+gates as removed and added. The ECO is instead a gate-level patch on the
+routed database:
+
+- The start is the release 1.0 top as make rebuilds it from the frozen RTL and
+  scripts. Its final DEF must have the same SHA-256 as the release run's
+  before the ECO goes on.
+- The new logic is synthesized as a small module of its own and joined by
+  query to named nets of the routed netlist. These are the ``s_axi_wdata``
+  and ``s_axi_wstrb`` ports, the register block's held address, service state
+  and response registers, the D pins of the read-data, read-response and
+  write-response registers, the D pins of ``frozen`` and
+  ``frozen_position``, and the burst record's open and length registers.
+- The ECO adds 29 axi_clk flops: 16 for FREEZE_LENGTH, 12 that hold write-data
+  bits 15:4 and one that holds strobe 1. No clk-domain flop is added, because
+  the freeze decision is combinational in front of registers that exist.
+- Every new flop is a scan flop, stitched into the nearest scan chain. Each is
+  clocked from an ungated axi_clk leaf beside the register block. A leaf
+  behind a clock gate would take a write only while that gate happened to be
+  open, and a clk leaf would give the register the wrong clock. A leaf whose
+  fanout grows too far is split, and insertion and skew are measured again.
+- ``s_axi_wdata[15:4]`` and ``s_axi_wstrb[1]``, which release 1.0 left
+  unread, get input buffers at the south edge.
+- New cells are placed legally beside the logic that they join, in the south
+  strip near the register block and the decision checker. No existing cell
+  moves.
+- The ECO's repair locks every start cell, resized ones included, resizes only
+  to sizes that fit their site and removes no buffer. Only the changed nets
+  are routed, incrementally.
+- The ECO'd netlist is proved equal to the patched RTL by sign-off's equiv
+  and rtl checks.
+
+The ECO has its own sign-off configuration, ``ldpc_cluster_eco``. It takes the
+top's locked limits and bump array unchanged. Its frozen table starts from
+release 1.0's final database and keeps the outline, the pins, the pin order
+and the placement, with each removed cell excepted by name and reason. Its
+goals are that no existing cell moves and that at most 300 cells are added
+and removed in all. Its structure allowances no longer list the write-data
+and strobe bits that the new register reads. ``make signoff`` builds
+release 1.0, applies the ECO, and signs off the partition, the release 1.0
+top and the ECO'd top.
+
+The ECO record gives the cells added and removed, the chain that gains the
+flops, the clock leaf that takes them and the density of the south region
+after the change.
+
+Budgets
+-------
+
+- The ECO adds and removes under 300 cells in all. The 29 flops take about
+  three cells each (the flop, its hold mux and the inverter behind the kit's
+  inverting scan flop), about 90 cells. The 13 input buffers, the read-back
+  into the local read mux, the word-6 decode and the 16-bit increment and
+  compare leave room within 300 for hold buffers and resized cells.
+- ``s_axi_wdata[15:0]`` and ``s_axi_wstrb[1:0]`` have the 1.0 ns input delay
+  from ``axi_clk_out`` in the 2.0 ns axi_clk period. With 30 ps uncertainty
+  the input buffer, the wire from the south pins and the holding flop share
+  970 ps, the budget that ``s_axi_wdata[3:0]`` already meets in release 1.0.
+- FREEZE_LENGTH is launched on an axi_clk edge, which is also a clk edge, and
+  ``frozen`` and ``frozen_position`` capture on the next clk edge. The wire
+  from the register block to the checker, the threshold's zero test and the
+  16-bit compare therefore have one clk period less uncertainty, 970 ps,
+  because the clocks are related and the path is timed with no exception.
+- The path from the burst record's open and length registers through the
+  increment and the compare into the freeze enable is a clk path of one
+  period, 970 ps, inside the south strip.
+- Release 1.0 reaches an insertion delay of 569.4 ps at its latest flop
+  against the 600 ps limit, and its axi_clk registers arrive at 536 to
+  537 ps. The leaf that takes the 29 flops keeps the top within the limit
+  while it slows by less than 63 ps, and within release 1.0's worst while it
+  slows by less than 32 ps.
+
+Every new path must meet the same setup and hold targets as release 1.0, and
+flat timing, insertion delay and the port table must stay within their
+limits.
