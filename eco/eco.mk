@@ -23,3 +23,104 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	done
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_SRC)"
 	@touch $@
+
+# PATCHED TOP, SYNTHESIZED WHOLE
+# Sign-off proves the ECO'd netlist equal to this netlist of the patched RTL. The layout never reads it.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(CLUSTER_SYNTH_RTL))
+
+.PHONY: eco-synth eco-patch
+
+eco-synth: $(ECO)/synth/synth.v
+
+$(ECO)/synth/inputs.sha: $(ECO_SRC)/applied FORCE
+	@flow/common/stamp.sh $@ "$(SYNTHESIZE) $(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_VTS)" \
+	  tools/synth.tcl $(ECO_RTL) $(CLUSTER_SDC_FUNC) $(CLUSTER_ENGINE_LIB)
+
+$(ECO)/synth/synth.v: export SYNTH_OUT := $(ECO)/synth
+$(ECO)/synth/synth.v: export RTL_FILES := $(ECO_RTL)
+$(ECO)/synth/synth.v: export SYNTH_SDC := $(CLUSTER_SDC_FUNC)
+$(ECO)/synth/synth.v: export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
+$(ECO)/synth/synth.v: export DESIGN_TOP := $(CLUSTER_TOP)
+$(ECO)/synth/synth.v: export MACRO_LIBS := $(CLUSTER_MACRO_LIBS)
+$(ECO)/synth/synth.v: export DONT_USE := $(DONT_USE)
+$(ECO)/synth/synth.v: export THREADS := $(THREADS)
+$(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
+	@rm -rf $(@D)/stages
+	@echo "eco synthesis of the patched top"
+	@$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^area" $(@D)/synth_results.txt
+
+# GATE-LEVEL PATCH
+# The new logic alone, mapped as its own module, which the ECO stage joins to the routed top.
+ECO_PATCH_RTL := eco/freeze_length_patch.sv
+ECO_PATCH_SDC := constraints/freeze_length_patch.sdc
+
+eco-patch: $(ECO)/patch/synth.v
+
+$(ECO)/patch/inputs.sha: FORCE
+	@flow/common/stamp.sh $@ "$(SYNTHESIZE_PATCH) $(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_VTS)" \
+	  tools/synth_patch.tcl $(ECO_PATCH_RTL) $(ECO_PATCH_SDC)
+
+$(ECO)/patch/synth.v: export SYNTH_OUT := $(ECO)/patch
+$(ECO)/patch/synth.v: export RTL_FILES := $(ECO_PATCH_RTL)
+$(ECO)/patch/synth.v: export SYNTH_SDC := $(ECO_PATCH_SDC)
+$(ECO)/patch/synth.v: export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
+$(ECO)/patch/synth.v: export DESIGN_TOP := freeze_length_patch
+$(ECO)/patch/synth.v: export MACRO_LIBS :=
+$(ECO)/patch/synth.v: export DONT_USE := $(DONT_USE)
+$(ECO)/patch/synth.v: export THREADS := $(THREADS)
+$(ECO)/patch/synth.v: $(ECO)/patch/inputs.sha
+	@rm -rf $(@D)/stages
+	@echo "eco synthesis of the patch"
+	@$(SYNTHESIZE_PATCH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^area" $(@D)/synth_results.txt
+
+# ECO'D TOP
+# The start is release 1.0's final top as make builds it. Its DEF is held to the release run's by SHA-256, and a
+# difference is reported; the ECO still runs on it.
+ECO_TOP := $(ECO)/top
+ECO_RELEASE_SHA := eco/release_1.0.sha256
+ECO_LATE := flow/cluster/eco_freeze_length.tcl flow/common/eco.tcl $(CLUSTER_LATE) $(RCX_RULES)
+
+$(ECO_TOP)/%: export THREADS := $(THREADS)
+$(ECO_TOP)/%: export DESIGN_TOP := $(CLUSTER_TOP)
+$(ECO_TOP)/%: export TECH_LEF := $(TECH_LEF)
+$(ECO_TOP)/%: export CELL_LEFS := $(CELL_LEFS)
+$(ECO_TOP)/%: export RC_TCL := $(RC_TCL)
+$(ECO_TOP)/%: export MACRO_LEFS := $(CLUSTER_MACRO_LEFS)
+$(ECO_TOP)/%: export MACRO_LIBS := $(CLUSTER_MACRO_LIBS)
+$(ECO_TOP)/%: export LAYOUT_LIBS := $(call corner_libs,SS,$(LAYOUT_VTS))
+$(ECO_TOP)/%: export FAST_LIBS := $(call corner_libs,FF,$(LAYOUT_VTS))
+$(ECO_TOP)/%: export MEMORY_LIBS := $(CLUSTER_MEMORY_LIBS)
+$(ECO_TOP)/%: export ENGINE_LIB := $(CLUSTER_ENGINE_LIB)
+$(ECO_TOP)/%: export ENGINE_LIB_FAST := $(CLUSTER_ENGINE_LIB_FAST)
+$(ECO_TOP)/%: export DONT_USE := $(DONT_USE)
+$(ECO_TOP)/%: export SDC_FUNC := $(CLUSTER_SDC_FUNC)
+$(ECO_TOP)/%: export SDC_SHIFT := $(CLUSTER_SDC_SHIFT)
+$(ECO_TOP)/%: export ENGINE_TOP := $(ENGINE_TOP)
+$(ECO_TOP)/%: export ENGINE_PORT_SLACK := $(CLUSTER_ENGINE_PORT_SLACK)
+$(ECO_TOP)/%: export ENGINE_PORT_HOLD_SLACK := $(CLUSTER_ENGINE_PORT_HOLD_SLACK)
+
+.PHONY: eco-top
+
+eco-top: $(ECO_TOP)/final/final.odb
+
+$(ECO_TOP)/final/start.sha256: $(CLUSTER)/final/final.odb $(ECO_RELEASE_SHA)
+	@mkdir -p $(@D)
+	@sha256sum $(CLUSTER)/final/final.def | cut -d' ' -f1 > $@
+	@if cmp -s $@ $(ECO_RELEASE_SHA); then echo "eco: the start DEF is release 1.0's ($$(cut -c1-16 $@))"; \
+	  else echo "eco: the start DEF differs from release 1.0's: $$(cat $@) against $$(cat $(ECO_RELEASE_SHA))"; fi
+
+$(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/final/start.sha256 $(ECO)/patch/synth.v FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" $(ECO_LATE) $(ECO)/patch/synth.v $(CLUSTER)/final/final.def
+
+$(ECO_TOP)/final/final.odb: export IN := $(CLUSTER)/final/final.odb
+$(ECO_TOP)/final/final.odb: export OUT := $(ECO_TOP)/final
+$(ECO_TOP)/final/final.odb: export RCX_RULES := $(RCX_RULES)
+$(ECO_TOP)/final/final.odb: export PATCH_NETLIST := $(ECO)/patch/synth.v
+$(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/inputs.sha
+	@echo "eco top"
+	@start=$$(date +%s); \
+	  $(LAYOUT) -log $(@D)/eco.log flow/cluster/eco_freeze_length.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }; \
+	  echo "eco top: $$(($$(date +%s) - start)) s"
+	@grep -h "^ECO" $(@D)/eco.log
