@@ -124,3 +124,77 @@ $(ECO_TOP)/final/final.odb: $(ECO_TOP)/final/inputs.sha
 	  $(LAYOUT) -log $(@D)/eco.log flow/cluster/eco_freeze_length.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }; \
 	  echo "eco top: $$(($$(date +%s) - start)) s"
 	@grep -h "^ECO" $(@D)/eco.log
+
+# ECO'D TOP: REPORTS, GDS AND VIEWS
+# The same scripts as release 1.0's top, on the ECO'd database.
+ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_TOP)/final/$(mode)_$(corner)/report.done))
+
+.PHONY: eco-reports eco-gds eco-views
+
+eco-reports: $(ECO_REPORTS)
+
+$(ECO_TOP)/final/report.sha: $(ECO_TOP)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/signoff_report.tcl $(CLUSTER_LATE) \
+	  $(RCX_RULES) $(ECO_TOP)/final/final.def
+
+$(ECO_REPORTS): export IN := $(ECO_TOP)/final/final.odb
+$(ECO_REPORTS): export RCX_RULES := $(RCX_RULES)
+$(ECO_TOP)/final/%/report.done: export OUT = $(@D)
+$(ECO_TOP)/final/%/report.done: export MODE = $(word 1,$(subst _, ,$*))
+$(ECO_TOP)/final/%/report.done: export CORNER = $(word 2,$(subst _, ,$*))
+$(ECO_TOP)/final/%/report.done: export SDC = constraints/ldpc_cluster_$(MODE).sdc
+$(ECO_TOP)/final/%/report.done: export LAYOUT_LIBS = $(call corner_libs,$(CORNER),$(LAYOUT_VTS))
+$(ECO_TOP)/final/%/report.done: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) \
+  $(if $(filter FF,$(CORNER)),$(CLUSTER_ENGINE_LIB_FAST),$(CLUSTER_ENGINE_LIB))
+$(ECO_TOP)/final/%/report.done: $(ECO_TOP)/final/report.sha
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(LAYOUT) -log $(@D)/report.log flow/cluster/signoff_report.tcl > /dev/null || { tail -20 $(@D)/report.log; exit 1; }
+	@echo "eco report $*: $$(grep -h "^Timing" $(@D)/report.log | tr '\n' ' ')"
+	@touch $@
+
+eco-gds: $(ECO_TOP)/final/final.gds
+
+$(ECO_TOP)/final/gds.sha: $(ECO_TOP)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$$(klayout -v) $(GDS_ALLOW_EMPTY)" flow/cluster/stream.py $(LAYOUT_TECH) $(CELL_GDS) \
+	  $(CLUSTER_ENGINE_GDS) $(CLUSTER_ENGINE_LEF) $(ECO_TOP)/final/final.def
+
+$(ECO_TOP)/final/final.gds: $(ECO_TOP)/final/gds.sha
+	@echo "eco gds"
+	@klayout -zz -r flow/cluster/stream.py -rd def=$(ECO_TOP)/final/final.def -rd out=$@ -rd lyt=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS)" -rd layouts="$(CELL_GDS) $(CLUSTER_ENGINE_GDS)" \
+	  -rd empty="$(GDS_ALLOW_EMPTY)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -h "^Stream" $(@D)/gds.log
+
+ECO_VIEWS := $(ECO_TOP)/views
+eco-views: $(foreach corner,$(CLUSTER_CORNERS),$(ECO_VIEWS)/$(CLUSTER_TOP)_$(corner).lib) \
+  $(foreach mode,func shift,$(ECO_VIEWS)/$(CLUSTER_TOP)_$(mode).sdc) $(ECO_TOP)/final/final.gds
+
+$(ECO_VIEWS)/inputs.sha: $(ECO_TOP)/final/final.odb FORCE
+	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/common/views.tcl flow/common/timing_view.tcl \
+	  flow/common/sdc_view.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) \
+	  $(ECO_TOP)/final/final.def
+
+$(ECO_VIEWS)/$(CLUSTER_TOP).spef: export IN := $(ECO_TOP)/final/final.odb
+$(ECO_VIEWS)/$(CLUSTER_TOP).spef: export OUT := $(ECO_VIEWS)
+$(ECO_VIEWS)/$(CLUSTER_TOP).spef: export RCX_RULES := $(RCX_RULES)
+$(ECO_VIEWS)/$(CLUSTER_TOP).spef: $(ECO_VIEWS)/inputs.sha
+	@$(LAYOUT) -log $(@D)/views.log flow/common/views.tcl > /dev/null || { tail -20 $(@D)/views.log; exit 1; }
+
+$(ECO_VIEWS)/%.lib: export IN := $(ECO_TOP)/final/final.odb
+$(ECO_VIEWS)/%.lib: export OUT := $(ECO_VIEWS)
+$(ECO_VIEWS)/%.lib: export SPEF := $(ECO_VIEWS)/$(CLUSTER_TOP).spef
+$(ECO_VIEWS)/%.lib: export SDC_NO_DRIVERS := 1
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.lib: export CORNER = $*
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.lib: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) $(call cluster_engine_lib,$*)
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.lib: $(ECO_VIEWS)/$(CLUSTER_TOP).spef
+	@$(LAYOUT) -log $(@D)/timing_view_$*.log flow/common/timing_view.tcl > /dev/null || { tail -20 $(@D)/timing_view_$*.log; exit 1; }
+
+$(ECO_VIEWS)/%.sdc: export IN := $(ECO_TOP)/final/final.odb
+$(ECO_VIEWS)/%.sdc: export OUT := $(ECO_VIEWS)
+$(ECO_VIEWS)/%.sdc: export SPEF := $(ECO_VIEWS)/$(CLUSTER_TOP).spef
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.sdc: export MODE = $*
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.sdc: export SDC = constraints/$(CLUSTER_TOP)_$*.sdc
+$(ECO_VIEWS)/$(CLUSTER_TOP)_%.sdc: $(ECO_VIEWS)/$(CLUSTER_TOP).spef
+	@$(LAYOUT) -log $(@D)/sdc_view_$*.log flow/common/sdc_view.tcl > /dev/null || { tail -20 $(@D)/sdc_view_$*.log; exit 1; }

@@ -547,6 +547,7 @@ if {[eco_worst $scenes max] < $setup_margin || [eco_worst $scenes min] < $hold_m
     repair_timing -hold -hold_margin $hold_margin
     lappend repairs hold
   }
+  unset_dont_touch [get_cells *]
   remove_fillers
   eco_legalise $start_cells
   set repaired [lindex [eco_write_changes $start_cells [eco_cells $fill_cells] $reports/eco_changes.csv] 1]
