@@ -198,3 +198,14 @@ $(ECO_VIEWS)/$(CLUSTER_TOP)_%.sdc: export MODE = $*
 $(ECO_VIEWS)/$(CLUSTER_TOP)_%.sdc: export SDC = constraints/$(CLUSTER_TOP)_$*.sdc
 $(ECO_VIEWS)/$(CLUSTER_TOP)_%.sdc: $(ECO_VIEWS)/$(CLUSTER_TOP).spef
 	@$(LAYOUT) -log $(@D)/sdc_view_$*.log flow/common/sdc_view.tcl > /dev/null || { tail -20 $(@D)/sdc_view_$*.log; exit 1; }
+
+# ECO PICTURE
+# The region of the added cells, for the ECO's run record; the file is committed with this rule as its generator.
+# Highlighting needs the viewer, which runs without a display.
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/final/final.def
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
+	  DEF=$(ECO_TOP)/final/final.def CHANGES=$(ECO_TOP)/final/eco_changes.csv PICTURE=runs/eco_region.png \
+	  RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui flow/cluster/eco_picture.tcl > $(ECO_TOP)/final/picture.log 2>&1 \
+	  || { tail -5 $(ECO_TOP)/final/picture.log; exit 1; }
+	@grep -h "^ECO picture" $(ECO_TOP)/final/picture.log
