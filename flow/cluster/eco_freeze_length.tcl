@@ -14,6 +14,40 @@ set dbu [$block getDbUnitsPerMicron]
 set log [open $reports/eco_connections.csv w]
 puts $log "change,instance,pin,net_before,net_after"
 
+# TIMING
+# Every mode is timed at SS and FF on extracted wires, first on the start layout and again after routing.
+set scenes {func SS SS func FF FF shift SS shift_SS shift FF shift_FF}
+set_mode func
+set_mode shift
+define_scene shift_SS -mode shift -liberty [concat $::env(LAYOUT_LIBS) $::env(MEMORY_LIBS) $::env(ENGINE_LIB)]
+define_scene shift_FF -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MEMORY_LIBS) $::env(ENGINE_LIB_FAST)]
+set_mode func
+set ::clock_tree_built 1
+
+proc time_layout {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  foreach mode {shift func} {
+    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  read_spef $spef
+}
+
+
+# Setup and hold slack in function mode at the D pin of each named register.
+proc endpoint_slacks {registers} {
+  set_mode func
+  set slacks {}
+  foreach name $registers {
+    set pin [get_pins -quiet "[get_full_name [get_cells [[register $name] getName]]]/D"]
+    dict set slacks $name [list [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $slacks
+}
+
 # START LAYOUT
 set start_cells [eco_cells $fill_cells]
 set start_fill [eco_cells $fill_cells fill]
@@ -85,6 +119,16 @@ proc new_cell {master name x y} {
   puts $log "added,$name,$master,,"
   return $inst
 }
+
+# ENDPOINTS
+# The registers whose inputs the ECO changes, timed on the start layout for the run record.
+set endpoints {u_register_block.rresp_error u_register_block.bresp_error u_decision_checker.frozen}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend endpoints "u_register_block.s_axi_rdata\[$bit\]" "u_decision_checker.frozen_position\[$bit\]"
+}
+time_layout $reports/eco_start.spef
+set start_timing [eco_timing $scenes]
+set start_slacks [endpoint_slacks $endpoints]
 
 set changed_nets {}
 set new_cells {}
@@ -507,27 +551,6 @@ global_route -start_incremental
 global_route -end_incremental
 set rerouted [eco_route_in_detail $reports/eco_drc.rpt $route_time_limit]
 
-# TIMING
-set scenes {func SS SS func FF FF shift SS shift_SS shift FF shift_FF}
-set_mode func
-set_mode shift
-define_scene shift_SS -mode shift -liberty [concat $::env(LAYOUT_LIBS) $::env(MEMORY_LIBS) $::env(ENGINE_LIB)]
-define_scene shift_FF -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MEMORY_LIBS) $::env(ENGINE_LIB_FAST)]
-set_mode func
-set ::clock_tree_built 1
-
-proc time_layout {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-  foreach mode {shift func} {
-    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
-  read_spef $spef
-}
-
 time_layout $reports/eco_route.spef
 set routed_timing [eco_timing $scenes]
 
@@ -594,3 +617,19 @@ report_checks -path_delay max -through [get_pins eco_freeze_length.*/*] -format 
 report_checks -path_delay min -through [get_pins eco_freeze_length.*/*] -format full_clock_expanded \
   -scene FF > $reports/eco_paths_hold.rpt
 puts "ECO: slew, capacitance and fanout violations [dict get $final_timing electrical]"
+
+set final_slacks [endpoint_slacks $endpoints]
+set file [open $reports/eco_endpoints.csv w]
+puts $file "register,setup_start_ps,setup_eco_ps,hold_start_ps,hold_eco_ps"
+foreach name $endpoints {
+  lassign [dict get $start_slacks $name] setup_start hold_start
+  lassign [dict get $final_slacks $name] setup_eco hold_eco
+  puts $file [format "%s,%.1f,%.1f,%.1f,%.1f" $name $setup_start $setup_eco $hold_start $hold_eco]
+}
+close $file
+foreach {mode corner scene} $scenes {
+  lassign [dict get $start_timing "$mode $corner"] setup_start hold_start
+  lassign [dict get $final_timing "$mode $corner"] setup hold
+  puts [format "ECO (%s, %s) against the start: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" $mode $corner \
+    $setup_start $setup $hold_start $hold]
+}
