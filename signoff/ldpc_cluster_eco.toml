@@ -10,11 +10,38 @@ engine_lib = "build/engine/views/ldpc_engine_SS.lib"
 engine_lib_typical = "build/engine/views/ldpc_engine_TT.lib"
 engine_lib_fast = "build/engine/views/ldpc_engine_FF.lib"
 engine_gds = "build/engine/final/final.gds"
+release_top = "build/cluster/final"
+eco_top = "build/eco/top/final"
+eco_synth = "build/eco/synth/synth.v"
 
 [files]
-synth = "build/eco/synth/synth.v"
-def = "build/eco/top/final/final.def"
-gds = "build/eco/top/final/final.gds"
+synth = "$eco_synth"
+def = "$eco_top/final.def"
+gds = "$eco_top/final.gds"
+
+# RELEASE 1.0 START
+# The ECO is made on release 1.0's routed top, which make rebuilds from the frozen sources. New cells go in beside
+# the logic that they join, and the ECO's repair locks every start cell.
+[frozen]
+start = "$release_top/final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_removed"
+max = 300
 
 [[mode]]
 name = "func"
