@@ -16,6 +16,7 @@ PARTITION_TOP_LAYER = "M6"
 TOP_SIGNAL_LAYER = "M7"
 POWER_LAYERS = ("M8", "M9")
 TOP_CHAINS = 16
+REPEATERS = ("BUF", "INV", "HB")   # cell name prefixes that a scan path may pass through
 ENGINE_CHAINS = 4
 ENGINES = {"u_engine0": ("west", "south", "N"), "u_engine1": ("west", "north", "N"),
            "u_engine2": ("east", "north", "FN"), "u_engine3": ("east", "south", "FN")}
@@ -200,7 +201,6 @@ def trace_chain(design, start, ends):
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
-    repeaters = ("BUF", "INV", "HB")
     net = start
     flops = 0
     engines = []
@@ -217,7 +217,7 @@ def trace_chain(design, start, ends):
                         continue
                     if pin == "SI" or pin.startswith("scan_in["):
                         found = found or (instance, pin)
-                    elif pin == "A" and design["components"].get(instance, {}).get("master", "").startswith(repeaters):
+                    elif pin == "A" and design["components"].get(instance, {}).get("master", "").startswith(REPEATERS):
                         following.append(net_of.get((instance, "Y")))
             frontier = [item for item in following if item is not None]
             if found or not frontier:
@@ -402,13 +402,17 @@ def read_settings(path):
 
 
 def main():
+    global REPEATERS
     parser = argparse.ArgumentParser(description="Holds placed DEFs and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--engine", help="placed DEF of the partition")
     parser.add_argument("--top", help="placed DEF of the top")
     parser.add_argument("--engine-settings", default="flow/engine/settings.tcl")
     parser.add_argument("--cluster-settings", default="flow/cluster/settings.tcl")
+    parser.add_argument("--repeaters", nargs="+", default=REPEATERS,
+                        help="cell name prefixes that a scan path may pass through; a routed top needs CKINV too")
     arguments = parser.parse_args()
+    REPEATERS = tuple(arguments.repeaters)
 
     macros, layers = read_lefs(arguments.lef)
     settings = {"engine": read_settings(arguments.engine_settings), "cluster": read_settings(arguments.cluster_settings)}

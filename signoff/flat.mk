@@ -1,13 +1,18 @@
 # FLAT TIMING
 # Both levels are timed as one design: the top's routed netlist with the partition's routed netlist in each of its
 # instances, and each level's extracted parasitics. Every mode and corner is a session of its own.
-FLAT := build/flat
+# CHECK_TOP is the routed top that the checks read, release 1.0's unless the ECO variants below point it at
+# the ECO'd top, and FLAT is where they write.
+CHECK_TOP ?= $(CLUSTER)/final
+CHECK_TOP_CONFIG ?= signoff/ldpc_cluster.toml
+CHECK_TOP_SIGNOFF ?= build/signoff/$(CLUSTER_TOP)
+FLAT ?= build/flat
 FLAT_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_SCENES := func_SS func_FF shift_SS shift_FF
 FLAT_FOLDERS := $(addprefix $(FLAT)/,$(FLAT_SCENES))
 FLAT_SUMMARIES := $(addsuffix /summary.csv,$(FLAT_FOLDERS))
-FLAT_TOP_NETLIST := $(CLUSTER)/final/final.v
-FLAT_TOP_SPEF := $(CLUSTER)/final/func_SS/final.spef
+FLAT_TOP_NETLIST := $(CHECK_TOP)/final.v
+FLAT_TOP_SPEF := $(CHECK_TOP)/func_SS/final.spef
 FLAT_BLOCK_NETLIST := $(ENGINE_VIEWS)/$(ENGINE_TOP).v
 FLAT_BLOCK_SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 
@@ -24,7 +29,7 @@ SLVT_MAX_SHARE ?= 28
 flat_scene = MODE=$(1) CORNER=$(2) SDC=constraints/ldpc_cluster_$(1).sdc OUT=$(FLAT)/$(1)_$(2) \
   CELL_LIBS="$(call corner_libs,$(2),$(LAYOUT_VTS))"
 
-$(FLAT)/inputs.sha: $(CLUSTER)/final/func_SS/report.done $(ENGINE_VIEWS)/$(ENGINE_TOP).spef FORCE
+$(FLAT)/inputs.sha: $(CHECK_TOP)/func_SS/report.done $(ENGINE_VIEWS)/$(ENGINE_TOP).spef FORCE
 	@flow/common/stamp.sh $@ "$(TOOL_VERSIONS)" scripts/flat_timing.tcl $(CLUSTER_SDC) \
 	  $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_NETLIST) $(FLAT_BLOCK_SPEF)
 
@@ -53,10 +58,11 @@ flat-timing: $(FLAT_SUMMARIES)
 # The table is kept in runs/. Once the budgets are revised, the group rows of the run before are kept as
 # runs/flat_port_table_before.csv, and the table then shows their margins beside the new ones.
 FLAT_BEFORE := $(wildcard runs/flat_port_table_before.csv)
+PORT_TABLE ?= runs/flat_port_table
 
 port-table: $(FLAT_SUMMARIES)
 	@python3 scripts/flat_port_table.py --config signoff/ldpc_engine.toml --setup $(FLAT)/func_SS --hold $(FLAT_FOLDERS) \
-	  --out runs/flat_port_table.rst --csv runs/flat_port_table.csv --ports $(FLAT)/port_budgets.csv \
+	  --out $(PORT_TABLE).rst --csv $(PORT_TABLE).csv --ports $(FLAT)/port_budgets.csv \
 	  --tolerance $(PORT_TOLERANCE) $(if $(FLAT_BEFORE),--before $(FLAT_BEFORE))
 
 # CLOCK TREE
@@ -65,24 +71,24 @@ check-clock-tree: $(FLAT_SUMMARIES)
 	  --max-skew $(CLOCK_MAX_SKEW)
 
 # THRESHOLD VOLTAGE
-check-vt-share: $(ENGINE)/final/final.odb $(CLUSTER)/final/final.odb
-	@python3 scripts/check_vt_share.py $(ENGINE_TOP)=$(ENGINE)/final/final.v $(CLUSTER_TOP)=$(CLUSTER)/final/final.v \
+check-vt-share: $(ENGINE)/final/final.odb $(CHECK_TOP)/final.odb
+	@python3 scripts/check_vt_share.py $(ENGINE_TOP)=$(ENGINE)/final/final.v $(CLUSTER_TOP)=$(CHECK_TOP)/final.v \
 	  --max-share $(SLVT_MAX_SHARE)
 
 # FLAT IR DROP
 # Both levels' supply grids as one network, fed from the assumed bump array and loaded with each instance's power
 # from the two sign-off power runs, so the sign-off runs of both levels must have been made first. The check reads
 # the kit's extraction rules and via resistances as the flow's files state them.
-FLAT_IR := build/flat_ir
+FLAT_IR ?= build/flat_ir
 FLAT_IR_LIMIT ?= 3
 FLAT_IR_FAULT_STRAPS ?= M7 u_engine2
 
 # Sign-off's power check runs at the typical corner, since neither configuration names another.
 POWER_CORNER := TT
-FLAT_IR_ARGS = --top-def $(CLUSTER)/final/final.def --block-def $(ENGINE)/final/final.def \
-  --top-power build/signoff/$(CLUSTER_TOP)/power/instances.tsv \
+FLAT_IR_ARGS = --top-def $(CHECK_TOP)/final.def --block-def $(ENGINE)/final/final.def \
+  --top-power $(CHECK_TOP_SIGNOFF)/power/instances.tsv \
   --block-power build/signoff/$(ENGINE_TOP)/power/instances.tsv \
-  --top-config signoff/ldpc_cluster.toml --block-config signoff/ldpc_engine.toml \
+  --top-config $(CHECK_TOP_CONFIG) --block-config signoff/ldpc_engine.toml \
   --tech-lef $(TECH_LEF) --lefs $(CELL_LEFS) $(foreach macro,$(sort $(ENGINE_MACROS) $(CLUSTER_MACROS)),$(call macro_lef,$(macro))) \
   --rcx-rules $(RCX_RULES) --rc-tcl $(RC_TCL) --liberty $(firstword $(call cell_libs,$(POWER_CORNER),RVT))
 

@@ -1,13 +1,14 @@
 # SIMULATION CHECKS
 # The simulator's command comes from the tool include. The netlists are read as the layout
 # stages left them, and a missing one fails the check.
-SIMCHECKS := build/simchecks
+SIMCHECKS ?= build/simchecks
 SIM_COMMAND = $(or $(SIMULATE),$(error SIMULATE, the simulator's command, is not set))
 SIM_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SIM_MODEL_LIBS := $(call corner_libs,TT,LVT SLVT)
 SIM_MACRO_MODELS := $(wildcard rtl/models/*.sv)
 SIM_ENGINE_NETLIST ?= $(ENGINE)/final/final.v
 SIM_TOP_NETLIST ?= $(CLUSTER)/final/final.v
+SIM_TOP_RTL ?= $(CLUSTER_RTL)
 
 .PHONY: scan-flush four-state four-state-rtl four-state-netlist unit-bench unit-bench-fault
 
@@ -24,7 +25,7 @@ four-state: four-state-rtl four-state-netlist
 
 four-state-rtl:
 	@python3 scripts/four_state.py --simulator "$(SIM_COMMAND)" \
-	  --rtl $(CLUSTER_RTL) --kit $(SIM_KIT_MODELS) --macros $(SIM_MACRO_MODELS) \
+	  --rtl $(SIM_TOP_RTL) --kit $(SIM_KIT_MODELS) --macros $(SIM_MACRO_MODELS) \
 	  --out $(SIMCHECKS)/four_state/rtl
 
 four-state-netlist:
