@@ -1,10 +1,16 @@
 # HAND-OVER
-# make handoff gathers one build of both levels into build/handoff/ with a manifest. It first brings the partition's
-# views and then the top and its flat timing up to date, in separate runs of make, so that the top is built on the
-# routed partition. Nothing in the folder is committed.
+# make handoff gathers release 1.1 into build/handoff/ with a manifest: release 1.0's partition, unchanged, and the
+# ECO'd top with its flat timing. It first brings the partition's views and then the ECO'd top and its flat timing up
+# to date, in separate runs of make, so that the top is built on the routed partition. Nothing in the folder is
+# committed.
 HANDOFF := build/handoff
-HANDOFF_TABLES := $(FLAT)/handoff
+HANDOFF_TOP := build/eco/top
+HANDOFF_FLAT := build/eco_checks/flat
+HANDOFF_FLAT_FOLDERS := $(addprefix $(HANDOFF_FLAT)/,$(FLAT_SCENES))
+HANDOFF_TABLES := $(HANDOFF_FLAT)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_START := $(HANDOFF_TOP)/final/start.sha256
+HANDOFF_RELEASE := eco/release_1.0.sha256
 
 # $(call handoff_level,TOP,FINAL,VIEWS,ROUTE STAGE,GDS STAGE,VIEWS STAGE): a level's database, layout and views
 handoff_level = $(1)/$(1).odb=$(2)/final.odb=$(4) $(1)/$(1).def=$(2)/final.def=$(4) $(1)/$(1).gds=$(2)/final.gds=$(5) \
@@ -16,9 +22,10 @@ HANDOFF_FILES := \
   $(ENGINE_TOP)/$(ENGINE_TOP)_port_slack.csv=$(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv=engine-views \
   $(foreach file,$(ENGINE_SDC),$(ENGINE_TOP)/constraints/$(notdir $(file))=$(file)=checkout) \
   $(ENGINE_TOP)/budgets/ldpc_engine.toml=signoff/ldpc_engine.toml=checkout \
-  $(call handoff_level,$(CLUSTER_TOP),$(CLUSTER)/final,$(CLUSTER_VIEWS),cluster-route,cluster-gds,cluster-views) \
+  $(call handoff_level,$(CLUSTER_TOP),$(HANDOFF_TOP)/final,$(HANDOFF_TOP)/views,eco-top,eco-gds,eco-views) \
+  $(CLUSTER_TOP)/eco_changes.csv=$(HANDOFF_TOP)/final/eco_changes.csv=eco-top \
   $(foreach scene,$(FLAT_SCENES),$(foreach file,setup.rpt hold.rpt boundary_setup.rpt boundary_hold.rpt ports.csv \
-    summary.csv,flat/$(scene)/$(file)=$(FLAT)/$(scene)/$(file)=flat-timing)) \
+    summary.csv,flat/$(scene)/$(file)=$(HANDOFF_FLAT)/$(scene)/$(file)=flat-timing-eco)) \
   flat/port_table_before.csv=runs/flat_port_table_before.csv=checkout \
   $(foreach file,port_table.rst port_table.csv port_budgets.csv,flat/$(file)=$(HANDOFF_TABLES)/$(file)=handoff)
 
@@ -32,18 +39,27 @@ flat/port_budgets.csv gives each port's budget and flat margin." \
   --note "The port table was revised once from flat timing: flat/port_table_before.csv is the run before the \
 rebudget, flat/port_table.csv and .rst this build's."
 
+# The manifest names the ECO's start by the SHA-256 of the DEF that it was made on, and the package is refused when
+# that is not release 1.0's recorded final DEF.
+HANDOFF_ECO_NOTE = ldpc_cluster is release 1.1, the FREEZE_LENGTH ECO made on release 1.0's routed top \
+(eco_changes.csv lists the cells that it added). Its start DEF has SHA-256 $$(cat $(HANDOFF_START)), equal to \
+release 1.0's recorded final DEF. ldpc_engine is release 1.0's partition, unchanged.
+
 .PHONY: handoff
 handoff:
 	@$(MAKE) -s --no-print-directory engine-views engine-gds
-	@$(MAKE) -s --no-print-directory cluster-views $(FLAT_SUMMARIES) CLUSTER_ENGINE_VIEW=routed
+	@$(MAKE) -s --no-print-directory eco-views eco-gds CLUSTER_ENGINE_VIEW=routed
+	@$(MAKE) -s --no-print-directory $(addsuffix /summary.csv,$(HANDOFF_FLAT_FOLDERS)) $(ECO_CHECK_VARS) CLUSTER_ENGINE_VIEW=routed
+	@cmp -s $(HANDOFF_START) $(HANDOFF_RELEASE) || { echo "hand-over: the ECO started from a DEF with SHA-256" \
+	  "$$(cat $(HANDOFF_START)), not release 1.0's $$(cat $(HANDOFF_RELEASE))"; exit 1; }
 	@mkdir -p $(HANDOFF_TABLES)
-	@python3 scripts/flat_port_table.py --config signoff/ldpc_engine.toml --setup $(FLAT)/func_SS --hold $(FLAT_FOLDERS) \
+	@python3 scripts/flat_port_table.py --config signoff/ldpc_engine.toml --setup $(HANDOFF_FLAT)/func_SS --hold $(HANDOFF_FLAT_FOLDERS) \
 	  --out $(HANDOFF_TABLES)/port_table.rst --csv $(HANDOFF_TABLES)/port_table.csv \
 	  --ports $(HANDOFF_TABLES)/port_budgets.csv --tolerance $(PORT_TOLERANCE) --before runs/flat_port_table_before.csv \
 	  > $(HANDOFF_TABLES)/port_table.log 2>&1; status=$$?; cat $(HANDOFF_TABLES)/port_table.log; \
 	  grep -q "^Port table:" $(HANDOFF_TABLES)/port_table.log && test $$status -le 1
 	@python3 scripts/handoff_manifest.py $(HANDOFF_FILES) --out $(HANDOFF) --commit $$(git describe --always --dirty) \
-	  $(HANDOFF_NOTES) --note "$$(grep "^Port table:" $(HANDOFF_TABLES)/port_table.log)"
+	  --note "$(HANDOFF_ECO_NOTE)" $(HANDOFF_NOTES) --note "$$(grep "^Port table:" $(HANDOFF_TABLES)/port_table.log)"
 
 # PICTURE OF THE PARTITION
 # The routed partition with the wires of its ports alone, beside the top's picture in runs/; the file is committed
