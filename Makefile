@@ -15,3 +15,4 @@ include signoff/sim.mk
 include ci.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/bench.mk

@@ -1526,16 +1526,27 @@ routed database:
   query to named nets of the routed netlist. These are the ``s_axi_wdata``
   and ``s_axi_wstrb`` ports, the register block's held address, service state
   and response registers, the D pins of the read-data, read-response and
-  write-response registers, the D pins of ``frozen`` and
-  ``frozen_position``, and the burst record's open and length registers.
+  write-response registers, ``finish_failed``, and the burst record's open
+  and length registers.
+- The freeze logic of release 1.0 reads ``finish_failed`` at a few gate
+  inputs that feed only ``frozen`` and ``frozen_position``. The ECO finds them
+  by tracing the fan-out of ``finish_failed`` through buffers and inverters,
+  and moves each to the patch's ``finish_failed`` AND ``length_reached``, in
+  the polarity that the input had. A gate input that also feeds other
+  registers would stop the ECO. The register block's response registers keep
+  their release 1.0 input logic, and the patch ORs FREEZE_LENGTH into the
+  read data (word 6 gave zero data before) and clears the error bit of a
+  word 6 response.
 - The ECO adds 29 axi_clk flops: 16 for FREEZE_LENGTH, 12 that hold write-data
   bits 15:4 and one that holds strobe 1. No clk-domain flop is added, because
   the freeze decision is combinational in front of registers that exist.
-- Every new flop is a scan flop, stitched into the nearest scan chain. Each is
-  clocked from an ungated axi_clk leaf beside the register block. A leaf
+- Every new flop is a scan flop, stitched into the scan chain of the nearest
+  register block flop, just before it. The new flops are clocked from a leaf
+  buffer of their own, a copy of the register block's nearest ungated axi_clk
+  leaf buffer on the same input net, so that no existing leaf grows. A leaf
   behind a clock gate would take a write only while that gate happened to be
-  open, and a clk leaf would give the register the wrong clock. A leaf whose
-  fanout grows too far is split, and insertion and skew are measured again.
+  open, and a clk leaf would give the register the wrong clock. Insertion and
+  skew are measured again on the ECO'd top.
 - ``s_axi_wdata[15:4]`` and ``s_axi_wstrb[1]``, which release 1.0 left
   unread, get input buffers at the south edge.
 - New cells are placed legally beside the logic that they join, in the south

@@ -98,8 +98,13 @@ proc rewire {iterm net} {
   }
 }
 
+# Brackets in a new name are escaped, as in the names that the layout already holds.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] [escaped $name]]
   if {$net eq "NULL"} {
     error "ECO: net $name exists"
   }
@@ -109,7 +114,7 @@ proc new_net {name} {
 
 proc new_cell {master name x y} {
   global db log
-  set inst [odb::dbInst_create [ord::get_db_block] [$db findMaster $master] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [$db findMaster $master] [escaped $name]]
   if {$inst eq "NULL"} {
     error "ECO: cell $name exists"
   }
@@ -383,7 +388,7 @@ foreach cell $patch_cells {
     if {[dict exists $patch_nets $net_name]} {
       set net [dict get $patch_nets $net_name]
     } else {
-      set net [$block findNet eco_freeze_length.$net_name]
+      set net [$block findNet [escaped eco_freeze_length.$net_name]]
       if {$net eq "NULL"} {
         set net [new_net eco_freeze_length.$net_name]
       }
@@ -395,7 +400,7 @@ foreach cell $patch_cells {
 
 # PATCH OUTPUTS
 dict for {port loads} $patch_loads {
-  set net [$block findNet eco_freeze_length.$port]
+  set net [$block findNet [escaped eco_freeze_length.$port]]
   if {$net eq "NULL"} {
     error "ECO: the patch netlist does not drive $port"
   }

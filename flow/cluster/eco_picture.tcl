@@ -54,7 +54,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
 }
 foreach name $added {
-  select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight 1
+  select -type Inst -name [string map {\\ {} [ \\[ ] \\]} $name] -highlight 1
 }
 
 save_image -area $area -resolution $::env(RESOLUTION) \
