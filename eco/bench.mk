@@ -10,3 +10,29 @@ eco-cases: $(ECO_SRC)/applied
 
 eco-cases-check: $(ECO_SRC)/applied
 	@cd $(ECO_SRC) && python3 -m model.gen_cases --check --cases $(CURDIR)/tests/cases
+
+# FREEZE DECISION UNIT BENCH
+# The decision checker and the burst record alone, in the simulator, where a burst can pass the
+# 65535 limit. The fault run gives the design a threshold one below the bench's at the limit, and
+# counts only where the bench reports the early freeze there, so a simulator that cannot start fails it.
+ECO_UNIT ?= $(ECO)/freeze_unit
+ECO_UNIT_FILES = $(addprefix $(ECO_SRC)/rtl/,decision_checker.sv burst_record.sv burst_ram.sv clock_gate.sv) \
+  rtl/models/fakeram_256x64.sv $(ECO_SRC)/tb/unit/freeze_decision_tb.sv
+
+.PHONY: eco-unit-bench eco-unit-bench-fault eco-unit-files
+
+eco-unit-files: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_UNIT)
+	@{ for file in $(abspath $(ECO_UNIT_FILES)); do echo $$file; done; \
+	  for kit in $(SIM_KIT_MODELS); do echo "-v $$kit"; done; } > $(ECO_UNIT)/files.f
+
+eco-unit-bench: eco-unit-files
+	@cd $(ECO_UNIT) && $(SIM_COMMAND) -f files.f --top freeze_decision_tb > unit.log 2>&1; status=$$?; \
+	  grep -h "^ERROR\|^BENCH" unit.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" unit.log && ! grep -q "^ERROR" unit.log
+
+eco-unit-bench-fault: eco-unit-files
+	@cd $(ECO_UNIT) && $(SIM_COMMAND) -f files.f --top freeze_decision_tb +fault > fault.log 2>&1; status=$$?; \
+	  grep -h -m 2 "^ERROR\|^BENCH" fault.log; \
+	  if test $$status -ne 0 && grep -q "^ERROR .* limit: frozen 1" fault.log; then \
+	    echo "freeze decision fault seen"; else echo "freeze decision fault not seen"; exit 1; fi
