@@ -560,21 +560,32 @@ time_layout $reports/eco_route.spef
 set routed_timing [eco_timing $scenes]
 
 # REPAIR
-# Only the new cells may change: every start cell is untouchable, so the repair can size a new cell or buffer a
-# net, but never resizes, moves or removes a cell of release 1.0.
+# Only the new cells and nets may change: every start cell and net is untouchable, so the repair can size a new
+# cell or buffer a new net, but never resizes, moves or removes a cell of release 1.0. Setup is repaired up to the
+# start layout's worst slack where that is above the stage's margin, so that the ECO does not lower the top's worst
+# setup slack where new cells can avoid it.
+set start_worst 0
+foreach {mode corner scene} $scenes {
+  lassign [dict get $start_timing "$mode $corner"] setup
+  set start_worst [expr {$start_worst == 0 ? $setup : min($start_worst, $setup)}]
+}
+set setup_target [expr {max($setup_margin, floor($start_worst))}]
 set repairs {}
-if {[eco_worst $scenes max] < $setup_margin || [eco_worst $scenes min] < $hold_margin} {
+if {[eco_worst $scenes max] < $setup_target || [eco_worst $scenes min] < $hold_margin} {
   set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
   unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
+  unset_dont_touch [get_nets [lmap net $changed_nets {$net getName}]]
   global_route -start_incremental
-  if {[eco_worst $scenes max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-    lappend repairs setup
+  if {[eco_worst $scenes max] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning
+    lappend repairs "setup to $setup_target ps"
   }
   if {[eco_worst $scenes min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     lappend repairs hold
   }
+  unset_dont_touch [get_nets *]
   unset_dont_touch [get_cells *]
   remove_fillers
   eco_legalise $start_cells
