@@ -345,7 +345,7 @@ diff -ruN a/tb/ldpc_cluster_tb.sv b/tb/ldpc_cluster_tb.sv
 diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 --- a/tb/unit/freeze_decision_tb.sv
 +++ b/tb/unit/freeze_decision_tb.sv
-@@ -0,0 +1,387 @@
+@@ -0,0 +1,412 @@
 +// Unit testbench of the freeze decision: the decision checker with the burst record that measures its bursts.
 +`timescale 1ns/1ps
 +
@@ -378,6 +378,8 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +  logic        command_rearm;
 +  logic        command_clear;
 +  logic        burst_open;
++  logic        read_request;
++  logic [7:0]  read_index;
 +  logic [15:0] burst_length;
 +  logic        frozen;
 +  logic [15:0] frozen_position;
@@ -428,8 +430,8 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +    .bursts        (bursts),
 +    .burst_open    (burst_open),
 +    .burst_length  (burst_length),
-+    .read_request  (1'b0),
-+    .read_index    (8'd0),
++    .read_request  (read_request),
++    .read_index    (read_index),
 +    .read_valid    (read_valid),
 +    .read_data     (read_data)
 +  );
@@ -577,6 +579,18 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +    command_clear = 1'b0;
 +  endtask
 +
++  task automatic read_entry(input logic [7:0] index, output logic [56:0] entry);
++    read_request = 1'b1;
++    read_index = index;
++    @(negedge clk);
++    read_request = 1'b0;
++    for (int waited = 0; read_valid !== 1'b1 && waited < 8; waited++)
++      @(negedge clk);
++    if (read_valid !== 1'b1)
++      fail($sformatf("no response to a read of burst entry %0d", index));
++    entry = read_data;
++  endtask
++
 +  task automatic drain();
 +    repeat (8)
 +      @(negedge clk);
@@ -599,6 +613,8 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +
 +  // SEQUENCE
 +  initial begin
++    logic [15:0] first;
++    logic [56:0] entry;
 +    fault = $test$plusargs("fault");
 +    dec_valid = 1'b0;
 +    dec_data = '0;
@@ -609,6 +625,8 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +    command_freeze = 1'b0;
 +    command_rearm = 1'b0;
 +    command_clear = 1'b0;
++    read_request = 1'b0;
++    read_index = '0;
 +    freezes = 0;
 +    set_threshold(0);
 +    @(negedge clk);
@@ -713,6 +731,7 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +    burst(LIMIT - 1);
 +    expect_freezes(0);
 +    clean(1);
++    first = next_index;
 +    burst(LIMIT);
 +    expect_freezes(1);
 +    burst(2);
@@ -722,6 +741,12 @@ diff -ruN a/tb/unit/freeze_decision_tb.sv b/tb/unit/freeze_decision_tb.sv
 +    if (frozen_position !== next_index - 16'd1 || burst_length !== 16'(LIMIT))
 +      fail($sformatf("frozen at %0d with a burst length of %0d after a re-arm past the limit", frozen_position,
 +                     burst_length));
++
++    // The open entry is rewritten once, when its length reaches the limit
++    read_entry(8'(bursts - 1), entry);
++    if (entry !== {1'b1, 24'(LIMIT), 16'(LIMIT), first})
++      fail($sformatf("open burst entry %014h past the limit, expected %014h", entry,
++                     {1'b1, 24'(LIMIT), 16'(LIMIT), first}));
 +
 +    if (errors == 0) begin
 +      $display("BENCH PASS");
