@@ -10,6 +10,9 @@ CI_STEPS := \
   engine_bench \
   engine_unit_bench \
   eco_sources \
+  eco_model_tests \
+  eco_cases \
+  eco_unit_bench \
   cluster_eco_bench \
   engine_place \
   engine_equivalence \
@@ -53,6 +56,16 @@ ci-engine_unit_bench:
 
 ci-eco_sources:
 	$(MAKE) eco-sources
+
+ci-eco_model_tests:
+	$(MAKE) eco-model-tests
+
+ci-eco_cases:
+	$(MAKE) eco-cases-check
+
+ci-eco_unit_bench:
+	$(MAKE) eco-unit-bench-fault
+	$(MAKE) eco-unit-bench
 
 ci-cluster_eco_bench:
 	$(MAKE) eco-sources

@@ -36,3 +36,15 @@ eco-unit-bench-fault: eco-unit-files
 	  grep -h -m 2 "^ERROR\|^BENCH" fault.log; \
 	  if test $$status -ne 0 && grep -q "^ERROR .* limit: frozen 1" fault.log; then \
 	    echo "freeze decision fault seen"; else echo "freeze decision fault not seen"; exit 1; fi
+
+# PATCHED MODEL TESTS
+# The patched model's tests read rtl/, tests/ and scripts/ beside model/, so they run in a copy that holds the
+# patched model and RTL with the checkout's cases and scripts.
+ECO_MODEL_TESTS := $(ECO)/model_tests
+
+.PHONY: eco-model-tests
+eco-model-tests: $(ECO_SRC)/applied
+	@rm -rf $(ECO_MODEL_TESTS)
+	@mkdir -p $(ECO_MODEL_TESTS)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model tests scripts $(ECO_MODEL_TESTS)/
+	@cd $(ECO_MODEL_TESTS) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/tests tests
