@@ -486,7 +486,31 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-set scan_enable [pin_net [register u_register_block.freeze_on_failure] SE]
+# The register block's scan-enable net already drives a buffer's worth of pins, so the new registers take a buffer
+# of their own on that buffer's input net.
+set scan_enable_leaf [pin_net [register u_register_block.freeze_on_failure] SE]
+set scan_enable_driver ""
+foreach iterm [$scan_enable_leaf getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set scan_enable_driver [$iterm getInst]
+  }
+}
+if {$scan_enable_driver eq "" || ![string match BUF* [[$scan_enable_driver getMaster] getName]]} {
+  error "ECO: the register block's scan enable does not come from a buffer"
+}
+set sum_x 0
+set sum_y 0
+foreach inst $new_registers {
+  lassign [inst_xy $inst] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set scan_enable_buffer [new_cell BUFx4_ASAP7_75t_R eco_freeze_length_scan_enable_buf \
+  [expr {$sum_x / [llength $new_registers]}] [expr {$sum_y / [llength $new_registers]}]]
+[$scan_enable_buffer findITerm A] connect [pin_net $scan_enable_driver A]
+lappend changed_nets [pin_net $scan_enable_driver A]
+set scan_enable [new_net eco_freeze_length_scan_enable]
+[$scan_enable_buffer findITerm Y] connect $scan_enable
 lassign $centre centre_x centre_y
 set anchor ""
 foreach inst [$block getInsts] {
