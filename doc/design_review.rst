@@ -306,8 +306,9 @@ fix states whether the finding is fixed or open.
        14,000 gates as removed and added, and the placement exceptions and
        cell ceiling lose their meaning.
      - serious
-     - Planned, open until the ECO run. The new logic is synthesized as its
-       own module and joined to named nets of the routed netlist by query.
+     - Fixed. The new logic is synthesized as its own module and joined to
+       named nets of the routed netlist by query. The ECO adds 225 cells and
+       removes none.
      - the ECO record's list of added and removed cells, the ECO
        configuration's goals, sign-off equiv and rtl of the ECO'd netlist
        against the patched RTL
@@ -317,9 +318,10 @@ fix states whether the finding is fixed or open.
        ring read opens the gate, and the threshold stays 0. Extra sinks also
        add delay where insertion is 569.4 ps of 600.
      - serious
-     - Planned, open until the ECO run. Each new flop joins an ungated axi_clk
-       leaf beside the register block, a grown leaf is split, and insertion
-       and skew are measured again.
+     - Fixed. The new flops take a leaf buffer of their own on the input net
+       of the register block's nearest ungated axi_clk leaf buffer, so no
+       leaf grows. Insertion (569.4 ps) and skew (45.2 ps) are measured again
+       on the ECO'd top.
      - sign-off equiv (clock and edge of each register), bench case that
        writes FREEZE_LENGTH with no ring read in flight, make
        check-clock-tree on the ECO'd top
@@ -347,15 +349,16 @@ fix states whether the finding is fixed or open.
        shift a resized cell, and repair could remove a buffer, which breaks
        the kept placement.
      - serious
-     - Planned, open until the ECO run. The repair locks every start cell,
-       resized ones included, resizes only within a site and removes no
-       buffer.
+     - Fixed. The repair marks every start cell and net untouchable, so it
+       can size or buffer only new cells and nets, and the new cells alone
+       are legalised. No start cell moved, changed size or went.
      - the ECO configuration's frozen check and its cells_moved goal of 0
    * - E6
      - The register needs its own write-data holding flops and a read-back
        mux, which the first size estimate left out.
      - minor
-     - Planned. 29 new flops with their muxes, still within 300 cells.
+     - Fixed. 29 new flops, each with a hold mux and an inverter, 225 cells
+       in all.
      - the ECO record's cell count
    * - E7
      - The write-data and strobe bits that the new register reads were still

@@ -11,6 +11,13 @@ from the chip around it. Port meanings, handshakes and registers are in the
 Window-decoder cluster interface document, and the derivations behind the
 figures are in the Window-decoder cluster specification.
 
+Release 1.1 adds the FREEZE_LENGTH register (interface document, sections
+Registers and Freeze) by a functional ECO on release 1.0's routed top. The
+partition, the top's outline, pins, grid and every cell of release 1.0 stay
+as they were, so the block's pins, budgets and power are release 1.0's unless
+a section says otherwise. The hand-off set of release 1.1 is the ECO'd top
+with release 1.0's partition.
+
 The sign-off command passes both levels; the flat IR drop, the project's own
 check, misses its target (see Status). Figures below name the run record and
 the layout commit that gave them, and figures that time through the memories or
@@ -253,7 +260,9 @@ The cluster is signed off in two modes.
 There are 16 scan chains of 3,311 to 3,313 flops, from ``scan_in[k]`` to
 ``scan_out[k]``, each through about 278 of the top's flops and chain k mod 4
 of engine k div 4 (``make scan-flush`` in the run record *Both levels: whole
-sign-off from a clean checkout*). In test mode the reset synchronizers are
+sign-off from a clean checkout*). In release 1.1 chain 0 also takes the
+ECO's 29 flops, 3,340 flops in all and 307 of them in the top (run record
+*Release 1.1: FREEZE_LENGTH ECO on the routed top*). In test mode the reset synchronizers are
 bypassed, so the reset pins act directly, and the AXI domain is clocked from
 clk. Clock gates take ``scan_en`` as their test enable.
 
@@ -398,8 +407,11 @@ The block's Liberty leaves out paths inside the engines, so the chip's own
 timing of the interfaces above should use the flat reports or the netlist
 with its SPEF.
 
+In release 1.1 the top's views come from the ECO'd top, ``make eco-views``
+in build/eco/top/views and build/eco/top/final.
+
 ``make handoff`` collects all of these from one build of both levels into
-build/handoff/, with the layout databases, the partition's constraints and
+build/handoff/ (the ECO'd top with release 1.0's partition), with the layout databases, the partition's constraints and
 budgets, the flat timing reports at SS and FF in both modes and the port
 table before and after the rebudget. MANIFEST.txt there lists every file
 with its size, SHA-256, the make target that wrote it and the checkout
@@ -417,10 +429,11 @@ its own. The README lists what the machine needs.
    * - Command
      - What it does
    * - ``make signoff``
-     - rebuilds both levels to GDS and views, runs the sign-off command on the
-       partition and then the top, and runs the project's own checks (flat
-       timing, port table, clock tree, SLVT share, flat IR drop, scan flush,
-       four-state run, floorplan)
+     - rebuilds both levels of release 1.0 to GDS and views, applies the
+       release 1.1 ECO to the top, runs the sign-off command on the
+       partition, on release 1.0's top and then on the ECO'd top, and runs
+       the project's own checks on both tops (flat timing, port table, clock
+       tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan)
    * - ``make handoff``
      - gathers one build of both levels into build/handoff/ with its manifest
    * - ``make engine-views engine-gds``
