@@ -79,6 +79,13 @@ flat-excerpts:
 	@python3 scripts/flat_excerpt.py $(FLAT_FOLDERS) --rule "make flat-excerpts" --commit $$(git describe --always --dirty) \
 	  --out runs/flat_timing_excerpt.txt
 
+# The same excerpt of the ECO'd top of release 1.1, from the flat runs of its own check.
+.PHONY: flat-excerpts-eco
+flat-excerpts-eco:
+	@$(MAKE) -s --no-print-directory flat-timing-eco CLUSTER_ENGINE_VIEW=routed
+	@python3 scripts/flat_excerpt.py $(addprefix $(ECO_CHECKS_OUT)/flat/,$(FLAT_SCENES)) --rule "make flat-excerpts-eco" \
+	  --commit $$(git describe --always --dirty) --out runs/flat_timing_excerpt_eco.txt
+
 # DRC COVERAGE
 # Sign-off's deck checks a sample of about a fifth of the die's 10 um windows, and each seed draws another sample.
 # make drc-coverage LEVEL=engine SEEDS="1 2 3" runs the drc check once for each seed on the final layout, side by
