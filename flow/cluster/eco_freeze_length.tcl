@@ -141,24 +141,20 @@ set new_cells {}
 # PORT NETS
 # The new register reads write-data bits 15:4 and strobe 1, which had no load in release 1.0, so each gets an input
 # buffer beside its pin, as the other AXI inputs have.
-proc port_load_net {port} {
+# The net on the core side of a port's buffer: its output for an input port, its input for an output port.
+proc port_core_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm Y] getNet]
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    switch [[$iterm getMTerm] getIoType] {
+      INPUT {return [[$buffer findITerm Y] getNet]}
+      OUTPUT {return [[$buffer findITerm A] getNet]}
     }
   }
-  error "ECO: port $port has no input buffer"
-}
-
-proc port_driver_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  error "ECO: port $port has no output buffer"
+  error "ECO: port $port has no buffer"
 }
 
 set input_buffer [[lindex [[[$block findBTerm s_axi_wvalid] getNet] getITerms] 0] getInst]
@@ -187,8 +183,8 @@ dict set patch_nets write_strobe1 [buffer_port {s_axi_wstrb[1]} eco_input_wstrb1
 for {set bit 4} {$bit < 16} {incr bit} {
   dict set patch_nets "write_data\[$bit\]" [buffer_port "s_axi_wdata\[$bit\]" eco_input_wdata$bit]
 }
-dict set patch_nets write_valid [port_load_net s_axi_wvalid]
-dict set patch_nets write_ready [port_driver_net s_axi_wready]
+dict set patch_nets write_valid [port_core_net s_axi_wvalid]
+dict set patch_nets write_ready [port_core_net s_axi_wready]
 
 # REGISTER BLOCK
 foreach {port name} {axi_reset_n axi_reset busy_n busy read_address_held_n read_address_held
