@@ -129,11 +129,14 @@ ECO_SIGNOFF_ARGS ?= -j 3
 .PHONY: eco-signoff
 eco-signoff: $(ECO_SIGNOFF)/verdict.txt
 
-# The ECO leaves the grid as it was, so the committed feed points must still match the ECO'd top's straps.
+# The ECO leaves the grid as it was, so the committed feed points must still match the ECO'd top's straps. The
+# first line names the DEF that the points came from, which is release 1.0's, so it is left out of the comparison.
 $(ECO_SIGNOFF)/bumps.done: $(ECO_SIGNOFF_TOP)/final.def $(BUMP_SOURCES) scripts/bump_sources.py
 	@mkdir -p $(@D)
 	@python3 scripts/bump_sources.py $< --out $(@D)/bumps.toml > /dev/null
-	@cmp -s $(@D)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) does not match the ECO'd top's straps"; exit 1; }
+	@tail -n +2 $(@D)/bumps.toml > $(@D)/bumps_points.toml
+	@tail -n +2 $(BUMP_SOURCES) | cmp -s - $(@D)/bumps_points.toml \
+	  || { echo "$(BUMP_SOURCES) does not match the ECO'd top's straps"; exit 1; }
 	@touch $@
 
 $(ECO_SIGNOFF)/inputs.sha: $(ECO_SIGNOFF_TOP)/final.gds $(ECO_SIGNOFF_REPORTS) $(ECO_SIGNOFF)/bumps.done FORCE
