@@ -1569,8 +1569,9 @@ release 1.0, applies the ECO, and signs off the partition, the release 1.0
 top and the ECO'd top.
 
 The ECO record gives the cells added and removed, the chain that gains the
-flops, the clock leaf that takes them and the density of the south region
-after the change.
+flops (chain 0, from 3,311 to 3,340 flops), the clock leaf that takes them
+and the density of the south region after the change (17.2% of the window
+around the new logic, against 15.5% before).
 
 Budgets
 -------
@@ -1579,7 +1580,10 @@ Budgets
   three cells each (the flop, its hold mux and the inverter behind the kit's
   inverting scan flop), about 90 cells. The 13 input buffers, the read-back
   into the local read mux, the word-6 decode and the 16-bit increment and
-  compare leave room within 300 for hold buffers and resized cells.
+  compare leave room within 300 for hold buffers and resized cells. As
+  built, the ECO adds 225 cells (181 patch gates, 29 flops, 13 input
+  buffers, a clock leaf buffer and a scan-enable buffer) and removes none
+  (run record *Release 1.1: FREEZE_LENGTH ECO on the routed top*).
 - ``s_axi_wdata[15:0]`` and ``s_axi_wstrb[1:0]`` have the 1.0 ns input delay
   from ``axi_clk_out`` in the 2.0 ns axi_clk period. With 30 ps uncertainty
   the input buffer, the wire from the south pins and the holding flop share
