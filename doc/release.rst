@@ -1,4 +1,187 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 adds a burst-length threshold to the freeze of the engine
+rings. A new local register, FREEZE_LENGTH at 0x0018, makes a real failed
+position freeze the rings only once its burst, counted as the burst ring
+counts it, has reached max(FREEZE_LENGTH, 1). At error-floor rates the freeze
+on the first failure of release 1.0 almost always caught an isolated failure;
+with the threshold the rings hold the history around a long burst. At its
+reset value of 0, and at 1, every other address behaves as in release 1.0.
+The interface document gives the register, the rule, the outcome where a
+freeze command meets a failure and the useful range (0 to 244).
+
+The change is a functional ECO on release 1.0's routed top, and the
+partition is not touched. Release 1.0 stays buildable as it was released.
+
+Contents
+--------
+
+Release 1.1 is release 1.0's repository with these additions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Content
+   * - eco/patches/
+     - the RTL change (register block, burst record, decision checker and
+       their wiring), the model's freeze rule and tests, the bench's new run
+       and the changed registers run, the freeze-decision unit bench and the
+       case generator's new cases, each a patch that ``make eco-sources``
+       applies to a copy of the frozen rtl/, tb/ and model/
+   * - eco/freeze_length_patch.sv, constraints/freeze_length_patch.sdc
+     - the patch logic that the ECO joins to the routed top, synthesized on
+       its own
+   * - eco/eco.mk, eco/bench.mk, eco/release_1.0.sha256
+     - make rules of the ECO and its tests, and the SHA-256 of release 1.0's
+       final DEF that the ECO's start is held to
+   * - flow/cluster/eco_freeze_length.tcl, flow/cluster/eco_picture.tcl
+     - the ECO stage and the picture of its region
+   * - tests/cases/length_*
+     - six cases of the patched generator (thresholds 2 to 1000)
+   * - signoff/ldpc_cluster_eco.toml, designs/ldpc_cluster_eco.json
+     - the ECO'd top's sign-off configuration, with the top's locked limits,
+       a frozen table on release 1.0's final layout and goals of its own
+
+``make handoff`` builds the hand-off set of release 1.1: the partition as in
+release 1.0 and the ECO'd top in place of release 1.0's, with the flat timing
+of both levels on the ECO'd top. MANIFEST.txt names the ECO and the SHA-256
+of its start DEF, and ``make handoff`` stops if that start is not release
+1.0's recorded final DEF.
+
+Results
+-------
+
+Every figure comes from the release 1.1 run, ``make signoff`` in a clean
+clone of cb7bbd1 continued at 818e955 (run record *Release 1.1: whole
+sign-off*), which rebuilt release 1.0 byte for byte, applied the ECO and
+signed off the partition, release 1.0's top and the ECO'd top. The
+partition's figures are release 1.0's (below). Setup figures, power and IR
+drop rest on the memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Limit
+     - ECO'd top
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, frozen and goals included
+   * - Sign-off command, release bars
+     - SIGNOFF PASS
+     - @@RELEASE@@
+   * - ECO start
+     - release 1.0's final DEF
+     - SHA-256 equal to the recorded one
+   * - Cells added, removed, resized, moved
+     - at most 300 added and removed, none moved
+     - 225, 0, 0, 0
+   * - Throughput, workload run
+     - 32 cycles per position
+     - 32
+   * - Setup WNS at SS, hold WNS at FF
+     - >= 0
+     - +42.1 ps, +4.6 ps
+   * - Flat setup and hold WNS, SS and FF, both levels
+     - >= 0
+     - +28.6 ps, +5.5 ps
+   * - Port budgets after the one rebudget
+     - no miss over 10 ps
+     - none over 10 ps; smallest margins +63.3 ps setup, +7.9 ps hold
+   * - Clock insertion delay and skew, flat, SS
+     - 600 ps, 100 ps
+     - 569.4 ps, 45.2 ps
+   * - Worst clock-pin slew
+     - 60 ps
+     - 38.2 ps
+   * - SLVT share of cells
+     - 28%
+     - 1.4%
+   * - Cells at synthesis (the patched top, whole)
+     - 28,000
+     - 13,078
+   * - Coverage, lines and branches
+     - 90%
+     - 99.9%, 98.2%
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 86.7% (26 of 30), 80% (16 of 20)
+   * - Power, workload, typical corner
+     -
+     - 323.44 mW with the four engines
+   * - Static IR drop, sign-off ir
+     - 2.25%
+     - 1.69% VDD, 1.57% VSS
+   * - Static IR drop, flat from the bump array (own check)
+     - 3% per rail
+     - whole 3.94% VDD, 3.86% VSS, top's part 3.01% VDD, 3.19% VSS (open)
+
+The own checks of the same run pass on the ECO'd top (flat timing, the
+port table, the clock tree, the SLVT share, the scan flush through every
+chain, the four-state run and the floorplan and scan check), and the flat
+IR drop fails as listed below. The ECO's own record (run record *Release
+1.1: FREEZE_LENGTH ECO on the routed top*) gives where the cells went, the
+chain and clock leaf that they joined and the slack through the new logic
+before and after.
+
+Open items
+----------
+
+- The flat static IR drop, the project's own check, is 3.94% VDD, 3.86% VSS against 3% per
+  rail on the ECO'd top, as on release 1.0's: the ECO keeps the grid, the
+  bump array and the partition, and its cells add 0.03 mW in the south
+  strip, far from the worst nodes (signoff/pending, row flat-ir-eco).
+
+Weaknesses and checks not made
+------------------------------
+
+Release 1.0's weaknesses hold for release 1.1 (below). In addition:
+
+- The threshold at 65,535 and the burst length's saturation (mutant
+  survivor 21) are seen only by the freeze-decision unit bench (``make
+  eco-unit-bench``, in CI), which sign-off's mutant and coverage bars do not
+  count. The top's bench cannot reach 65,536 failed positions in its time.
+- The ECO'd top meets the mutant bar of the default draw with no mutant to
+  spare (26 of 30). Its eight survivors are release 1.0's eight, with the
+  reasons of the run record *Mutant survivors of the default draw*.
+- The ECO stage's own count of slew violations gave none where sign-off
+  found the new registers' scan-enable net over its limit (fixed by a buffer
+  of their own). Slew, capacitance and fanout of the ECO'd top rest on
+  sign-off's electrical check alone.
+- The ECO's repair may change only new cells and nets, so a release 1.0 path
+  that the ECO slows could be mended only by the new cells on it. None
+  missed its margin.
+- The density of the ECO region is one query of a window around the new
+  logic, not a check of the flow.
+
+Rebuilding the releases
+-----------------------
+
+A clean checkout rebuilds both releases in one run. The build link must
+point to an empty folder under /var/cache.
+
+#. ``make signoff ENGINE_SIGNOFF_ARGS="-j 4" CLUSTER_SIGNOFF_ARGS="-j 3"
+   ECO_SIGNOFF_ARGS="-j 3 --record"`` rebuilds release 1.0 from synthesis,
+   signs off its partition and top, applies the ECO, signs off the ECO'd top
+   and runs every own check on both tops. The release 1.1 run took 94 min up to the ECO'd top and 76 min from there, as two parts of one run (see its record).
+   Release 1.0 alone is ``make engine-signoff engine-views engine-gds`` and
+   then ``make cluster-signoff cluster-views CLUSTER_ENGINE_VIEW=routed``.
+#. ``signoff run signoff/ldpc_cluster_eco.toml --release --out
+   build/release/ldpc_cluster_eco`` applies the release bars to the ECO'd
+   top; runs/signoff.csv must hold that build's figures.
+#. ``make handoff`` gathers the hand-off set of release 1.1.
+#. ``make flat-excerpts-eco eco-picture`` writes the committed excerpt and
+   picture of the ECO'd top.
+
+
 Release 1.0
 ===========
 
@@ -16,7 +199,7 @@ of both levels, the project's own check, misses 3% per rail (see Open
 items).
 
 Contents
-========
+--------
 
 The repository holds the source of both levels, and make builds every
 other file from it. Generated files are committed only with their
@@ -74,7 +257,7 @@ MANIFEST.txt lists each file with its size, SHA-256, the make target that
 wrote it and the checkout (``git describe``), which identifies the release.
 
 Results
-=======
+-------
 
 Every figure comes from the closing run, ``make signoff`` of commit 6cb6f21
 in a clean clone with an empty build folder (run record *Both levels: whole
@@ -182,7 +365,7 @@ min1/min2 update takes 1 cycle (the specification's Budgets section, checked
 by the reference model).
 
 Open items
-==========
+----------
 
 - The flat static IR drop of both levels, the project's own check, is
   3.94% VDD, 3.86% VSS against 3% per rail, worst at the posterior memories on the
@@ -193,7 +376,7 @@ Open items
   dense as the assumed one (integration notes, section Power).
 
 Weaknesses and checks not made
-==============================
+------------------------------
 
 - Figures that time through the memories, the power and every IR-drop figure
   rest on typical-only views and are estimates. DRC and LVS take the
@@ -222,7 +405,7 @@ Weaknesses and checks not made
   it. Sign-off's clocks check measures clock-pin slew.
 
 Rebuilding the release
-======================
+----------------------
 
 The release is rebuilt from a clean checkout, whose ``build`` link points
 to an empty folder under /var/cache. The README lists the tools and packages

@@ -69,6 +69,23 @@ Closing run, clean clone (6cb6f21)       sign-off        +42.1      0         +4
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
+ECO'd top (ldpc_cluster_eco, release 1.1)
+-----------------------------------------
+
+The ECO stage's figures are from its own timing on extracted wires, function
+mode, against the start layout's +40.8 ps setup and +5.5 ps hold.
+
+=======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
+Run                                      Stage           WNS (ps)   TNS (ps)  Hold (ps)       Overflow  DRC    Area (cells added)      Record
+=======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
+Mux before the response registers        ECO             -21.3      --        +5.5            --        0      231                     eco_freeze_length.rst
+OR into the read data, area mapping      ECO             +9.6       0         +5.5            --        0      224                     eco_freeze_length.rst
+Repair of new cells to 10 ps             ECO             +40.8      0         +5.5            --        0      225                     eco_freeze_length.rst
+Layout and timing groups (dev build)     sign-off        +41.9      0         +4.6            0         0      224; electrical fails   eco_freeze_length.rst
+Own scan-enable buffer, repair to start  ECO             +39.2      0         +5.5            --        0      225                     eco_freeze_length.rst
+Release 1.1 run (cb7bbd1, 818e955)       sign-off        +42.1      0         +4.6            0         0      225, 20,846 cells       signoff_release_1_1.rst
+=======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
+
 Both levels flat
 ----------------
 
@@ -97,6 +114,8 @@ Release run (fed7611)                    func SS / FF    +28.6      0         +5
                                                                                               569.4 ps, skew 45.2 ps
 Closing run (6cb6f21)                    func SS / FF    +28.6      0         +5.5 (FF)       0 over by more than 10 ps; insertion   signoff_closing.rst
                                                                                               569.4 ps, skew 45.2 ps
+Release 1.1 run, ECO'd top (818e955)     func SS / FF    +28.6      0         +5.5 (FF)       0 over by more than 10 ps; insertion   signoff_release_1_1.rst,
+                                                                                              569.4 ps, skew 45.2 ps                 flat_port_table_eco.rst
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
 Generated files
@@ -116,6 +135,10 @@ flat_timing_excerpt.txt         ``make flat-excerpts`` (scripts/flat_excerpt.py)
 signoff_engine.txt              ``make signoff`` (its partition step), the result line of
                                 every check with the lines of its failures and notes
 signoff_cluster.txt             ``make signoff`` (its top step), likewise
+signoff_cluster_eco.txt         ``make signoff`` (its ECO'd top step), likewise
+flat_port_table_eco.rst, .csv   ``make port-table-eco`` (scripts/flat_port_table.py), copied from build/eco_checks/flat/
+flat_timing_excerpt_eco.txt     ``make flat-excerpts-eco`` (scripts/flat_excerpt.py)
+eco_region.png                  ``make eco-picture`` (flow/cluster/eco_picture.tcl)
 ==============================  =======================================================
 
 Both levels flat, static IR drop
@@ -134,6 +157,7 @@ Fewer top hold buffers (02b226c)         6.58% (fail)    4.98% (fail)    3.70% V
 Wide M7 over the engines (9474a27)       4.03% (fail)    4.12% (fail)    2.85% VDD, 3.04% VSS    1.30% VDD, 1.46% VSS    ir_drop.rst
 0.608 um M7, release run (fed7611)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_release.rst
 0.608 um M7, closing run (6cb6f21)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_closing.rst
+ECO'd top, release 1.1 run (818e955)     3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_release_1_1.rst
 Wide M7 over the whole die (spliced)     3.87% (fail)    4.07% (fail)    2.70% VDD, 2.99% VSS    1.31% VDD, 1.46% VSS    ir_drop.rst
 =======================================  ==============  ==============  ======================  ======================  ============
 

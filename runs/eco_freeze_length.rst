@@ -33,7 +33,7 @@ Scan registers             29     SDFHx1 (15 RVT, 14 LVT): FREEZE_LENGTH,     x 
                                   write_upper_bits[15:4], write_byte1         y 7.8 to 20.5
 Input buffers              13     BUFx2 on ``s_axi_wdata[15:4]`` and          x 280.1 to 286.3, y 1.1
                                   ``s_axi_wstrb[1]``                          (beside their pins)
-axi_clk leaf buffer        1      BUFx16f, a copy of ``clkbuf_leaf_5_net220``  x 210.9, y 4.9
+axi_clk leaf buffer        1      BUFx16f, as ``clkbuf_leaf_5_net220``         x 210.9, y 4.9
 Scan-enable buffer         1      BUFx4                                       x 233.9, y 14.3
 =========================  =====  ==========================================  =============================
 
@@ -113,11 +113,12 @@ Runs that decided something
 - The first ECO took the response registers' D pins into a 2-to-1 mux and
   missed setup by 21.3 ps on ``s_axi_rdata[15]``, whose late core response
   passes release 1.0's two hold buffers. Word 6 gave zero data in release
-  1.0, so the patch now ORs FREEZE_LENGTH in after that input: +9.6 ps.
-- The patch was then mapped for area (210 cells against 217), and the
-  repair, which may size only new cells, lifted the worst path to +40.8 ps.
-  The repair now aims at the start's worst setup slack, so that the new
-  cells do not set the top's worst path where sizing can avoid it.
+  1.0, so the patch now ORs FREEZE_LENGTH in after that input, and the patch
+  is mapped for area (210 cells): +9.6 ps.
+- A repair that may size and buffer only new cells then lifted the worst
+  path to +40.8 ps. It now aims at the start's worst setup slack rather than
+  the stage's 10 ps margin, so that the new cells do not set the top's worst
+  path where sizing can avoid it.
 - Sign-off's power check could not match the parasitics to the layout:
   the new names held bare brackets where the layout's own are escaped. The
   stage escapes them now.
