@@ -456,9 +456,10 @@ in its router; the closing run peaked at 21 GB of memory in use.
 Status
 ======
 
-The closing run, ``make signoff`` of commit 6cb6f21 in a clean clone, gave
-SIGNOFF PASS on the partition (28 checks) and on the top (29 checks), and
-made the release run's layouts of fed7611 again byte for byte (run records
-*Both levels: whole sign-off from a clean checkout, SIGNOFF PASS* and
-*Release 1.0: whole sign-off*). The flat IR drop stays open. The notes of
-release 1.0 give the figures and the items that stay open.
+The release 1.1 run, ``make signoff`` begun in a clean clone of cb7bbd1 and
+continued at 818e955, gave SIGNOFF PASS on the partition (29 checks), on
+release 1.0's top (30 checks) and on the ECO'd top (30 checks, the frozen
+check and the goals included), and made release 1.0's layouts again byte for
+byte (run record *Release 1.1: whole sign-off*). The flat IR drop stays open
+on both tops. The release notes give the figures of both releases and the
+items that stay open.

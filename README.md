@@ -35,16 +35,16 @@ incrementally (runs/eco_freeze_length.rst, runs/eco_region.png). The partition i
 ECO'd top has its own sign-off configuration, signoff/ldpc_cluster_eco.toml, with the top's locked
 limits, a frozen table on release 1.0's final layout and goals of its own.
 
-Every figure below comes from the release 1.1 run, `make signoff` of commit cb7bbd1 in a clean
-clone with an empty build folder (runs/signoff_release_1_1.rst), which rebuilt release 1.0 from
-synthesis, applied the ECO and signed off the partition, release 1.0's top and the ECO'd top, unless
-a row names another source. doc/release.rst gives the contents of both releases and how to rebuild
+Every figure below comes from the release 1.1 run, `make signoff` begun in a clean clone of
+cb7bbd1 with an empty build folder and continued at 818e955 (runs/signoff_release_1_1.rst), which
+rebuilt release 1.0 from synthesis, applied the ECO and signed off the partition, release 1.0's top
+and the ECO'd top, unless a row names another source. doc/release.rst gives the contents of both releases and how to rebuild
 each. "Estimate" marks figures that rest on the memories' typical-only views.
 
 | Target | Limit | Partition | Top, release 1.1 | Run |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen and goals included) | runs/signoff_engine.txt, runs/signoff_cluster_eco.txt |
-| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, release 1.0) | @@RELEASE@@ | `signoff run --release` (runs/signoff_release_1_1.rst) |
+| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, on the same layout in release 1.0, runs/signoff_closing.rst) | @@RELEASE@@ | `signoff run --release` (runs/signoff_release_1_1.rst) |
 | Release 1.0's top in the same run | SIGNOFF PASS | | SIGNOFF PASS (30 checks), layout byte for byte release 1.0's | runs/signoff_cluster.txt |
 | ECO: cells added, removed, moved | at most 300 added and removed, none moved | | 225, 0, 0 | sign-off frozen and goals |
 | ECO start | release 1.0's final DEF | | SHA-256 035d0d0c...732a, equal | eco-top (eco/release_1.0.sha256) |
