@@ -1568,10 +1568,15 @@ and strobe bits that the new register reads. ``make signoff`` builds
 release 1.0, applies the ECO, and signs off the partition, the release 1.0
 top and the ECO'd top.
 
-The ECO record gives the cells added and removed, the chain that gains the
-flops (chain 0, from 3,311 to 3,340 flops), the clock leaf that takes them
-and the density of the south region after the change (17.2% of the window
-around the new logic, against 15.5% before).
+As built, the new cells stand on both sides of the burst record's memory,
+beside the register block, the burst record and the decision checker (x 186
+to 236 um, y 0 to 46 um), and the input buffers beside their pins near
+x 280 um on the south edge. The 29 flops join chain 0, just before the
+register block's ``snapshot_index[7]``, which grows from 3,311 to 3,340
+flops. They are clocked by a copy of the leaf buffer ``clkbuf_leaf_5_net220``
+on its input net ``clknet_2_0__f_net220``. The ECO record gives the cells
+added and removed and the density of the south region after the change
+(17.2% of the window around the new logic, against 15.5% before).
 
 Budgets
 -------
