@@ -149,7 +149,7 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench in the project's simulator with its fault run, release 1.1's patches applied with the patched model's tests, the case check against the patched generator, the freeze-decision unit bench with its fault run and the ECO'd top's lock, design and bench checks, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps (17 steps, 12 min 41 s on a clone of c2f27c6). |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench in the project's simulator with its fault run, release 1.1's patches applied with the patched model's tests, the case check against the patched generator, the freeze-decision unit bench with its fault run and the ECO'd top's lock, design and bench checks, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan and scan check. The last line counts passed and failed steps (17 steps, 13 min 17 s on a clone of 0076f2b). |
 | `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS and its hand-off views, applies the release 1.1 ECO to its top, runs the sign-off command on the partition, on release 1.0's top and then on the ECO'd top, and runs the project's own checks on both tops (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan; the ECO'd top's under names ending in `-eco`, writing to build/eco_checks/). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record" ECO_SIGNOFF_ARGS="-j 3 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; with `-j 3` the closing run peaked at 21 GB of memory in use, and a run that shared the machine with other sign-off runs was stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
