@@ -77,7 +77,7 @@ drop rest on the memories' typical-only views and are estimates.
      - SIGNOFF PASS, 30 checks, frozen and goals included
    * - Sign-off command, release bars
      - SIGNOFF PASS
-     - @@RELEASE@@
+     - SIGNOFF PASS (31 checks, record included)
    * - ECO start
      - release 1.0's final DEF
      - SHA-256 equal to the recorded one

@@ -84,6 +84,7 @@ Repair of new cells to 10 ps             ECO             +40.8      0         +5
 Layout and timing groups (dev build)     sign-off        +41.9      0         +4.6            0         0      224; electrical fails   eco_freeze_length.rst
 Own scan-enable buffer, repair to start  ECO             +39.2      0         +5.5            --        0      225                     eco_freeze_length.rst
 Release 1.1 run (cb7bbd1, 818e955)       sign-off        +42.1      0         +4.6            0         0      225, 20,846 cells       signoff_release_1_1.rst
+Release bars, release 1.1 layout         sign-off        +42.1      0         +4.6            0         0      225, 20,846 cells       signoff_release_1_1.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Both levels flat

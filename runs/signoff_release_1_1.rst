@@ -102,8 +102,22 @@ runs/signoff.csv as ``--record`` wrote it, and says::
    equal to release 1.0's recorded final DEF. ldpc_engine is release 1.0's
    partition, unchanged.
 
+Release 1.1: release bars
+-------------------------
+
+``signoff run signoff/ldpc_cluster_eco.toml --release -j 3 --out
+build/release/ldpc_cluster_eco``, in the same clone on the same layout,
+after the ECO'd top's run had recorded its figures, took 71 min 52 s and
+ended::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ldpc_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition and release 1.0's top were not put to the release bars again:
+their layouts are release 1.0's byte for byte, which passed them in the
+closing run of release 1.0 (29 and 30 checks).
+
 Not run here
 ------------
 
-The DRC seeds beyond the default sample were not run on the ECO'd top. The
-release bars are recorded below.
+The DRC seeds beyond the default sample were not run on the ECO'd top.

@@ -44,7 +44,7 @@ each. "Estimate" marks figures that rest on the memories' typical-only views.
 | Target | Limit | Partition | Top, release 1.1 | Run |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen and goals included) | runs/signoff_engine.txt, runs/signoff_cluster_eco.txt |
-| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, on the same layout in release 1.0, runs/signoff_closing.rst) | @@RELEASE@@ | `signoff run --release` (runs/signoff_release_1_1.rst) |
+| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, on the same layout in release 1.0, runs/signoff_closing.rst) | SIGNOFF PASS (31 checks, record included) | `signoff run --release` (runs/signoff_release_1_1.rst) |
 | Release 1.0's top in the same run | SIGNOFF PASS | | SIGNOFF PASS (30 checks), layout byte for byte release 1.0's | runs/signoff_cluster.txt |
 | ECO: cells added, removed, moved | at most 300 added and removed, none moved | | 225, 0, 0 | sign-off frozen and goals |
 | ECO start | release 1.0's final DEF | | SHA-256 035d0d0c...732a, equal | eco-top (eco/release_1.0.sha256) |
@@ -82,6 +82,8 @@ the run ended "own checks passed or listed". The run began in a clean clone of c
 when the ECO'd top's bump check compared the first line of the feed-point file, which names its
 source DEF, and went on in the same clone at 818e955, which changed only that comparison; the
 partition's and release 1.0's top's sign-off stamps were then up to date and were not run again.
+The release bars (`signoff run --release`) then passed on the ECO'd top in the same clone (31
+checks, the record check included).
 
 Open, in signoff/pending:
 
