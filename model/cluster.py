@@ -43,6 +43,7 @@ class Stream:
 class Config:
     offset: int = 1
     freeze_on_failure: bool = True
+    freeze_length: int = 0
 
 
 @dataclass
@@ -54,6 +55,13 @@ class Burst:
 
     def entry(self):
         return (self.first & 0xFFFF) | (self.length << 16) | (self.errors << 32) | (int(self.open) << 56)
+
+
+def length_reached(open_length, freeze_length):
+    # The open burst's length is taken before this failed position is added
+    # (0 with no burst open), and the count stops at the burst ring's limit.
+    length = min(open_length + 1, BURST_LENGTH_LIMIT)
+    return length >= max(freeze_length, 1)
 
 
 def decide(posteriors):
@@ -187,6 +195,8 @@ class Cluster:
             counters["bit_errors"] = min(counters["bit_errors"] + errors, COUNTER_LIMIT)
             if errors:
                 counters["failed_positions"] = min(counters["failed_positions"] + 1, COUNTER_LIMIT)
+                open_length = 0 if open_burst is None else open_burst.length
+                reached = length_reached(open_length, self.config.freeze_length)
                 if open_burst is None:
                     open_burst = Burst(header.index, 1, min(errors, BURST_ERRORS_LIMIT), True)
                     bursts.append(open_burst)
@@ -194,7 +204,7 @@ class Cluster:
                 else:
                     open_burst.length = min(open_burst.length + 1, BURST_LENGTH_LIMIT)
                     open_burst.errors = min(open_burst.errors + errors, BURST_ERRORS_LIMIT)
-                if self.config.freeze_on_failure and not counters["frozen"]:
+                if self.config.freeze_on_failure and reached and not counters["frozen"]:
                     counters["frozen"] = 1
                     counters["frozen_position"] = header.index
                     frozen_step = step

@@ -14,6 +14,10 @@ module burst_record (
   input  logic        command_clear,
   output logic [31:0] bursts,
 
+  // BURST IN PROGRESS
+  output logic        burst_open,
+  output logic [15:0] burst_length,
+
   // RING READS
   input  logic        read_request,
   input  logic [7:0]  read_index,
@@ -37,6 +41,9 @@ module burst_record (
   logic [24:0] errors_sum;
   logic [23:0] errors_next;
   logic        saturates;
+
+  assign burst_open = open;
+  assign burst_length = length;
 
   assign begins = finish_valid & finish_failed & ~open;
   assign continues = finish_valid & finish_failed & open;

@@ -18,9 +18,14 @@ module decision_checker (
 
   // CONTROL
   input  logic        freeze_on_failure,
+  input  logic [15:0] freeze_length,
   input  logic        command_freeze,
   input  logic        command_rearm,
   input  logic        command_clear,
+
+  // BURST IN PROGRESS
+  input  logic        burst_open,
+  input  logic [15:0] burst_length,
 
   // STATUS AND COUNTERS
   output logic        frozen,
@@ -136,8 +141,19 @@ module decision_checker (
   // the same cycle as either acts after it, so the freeze is at the failure.
   logic [15:0] last_decided;
   logic        frozen_after_rearm;
+  logic [15:0] length_with_position;
+  logic [15:0] length_threshold;
+  logic        length_reached;
 
   assign frozen_after_rearm = frozen & ~command_rearm;
+
+  // The burst ring has not yet counted the position that finishes now, so it is
+  // added here, saturating as the ring does. A threshold of 0 acts as 1.
+  assign length_with_position = ~burst_open ? 16'd1
+                              : (burst_length == 16'hFFFF) ? burst_length
+                              : burst_length + 16'd1;
+  assign length_threshold = (freeze_length == 16'd0) ? 16'd1 : freeze_length;
+  assign length_reached = length_with_position >= length_threshold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -149,7 +165,7 @@ module decision_checker (
         last_decided <= finish_index;
       end
 
-      if (finish_failed & freeze_on_failure & ~frozen_after_rearm) begin
+      if (finish_failed & freeze_on_failure & length_reached & ~frozen_after_rearm) begin
         frozen <= 1'b1;
         frozen_position <= finish_index;
       end else if (command_freeze & ~frozen_after_rearm) begin

@@ -260,6 +260,7 @@ module ldpc_cluster
 
   // CONFIGURATION STATIONS
   logic [3:0]   offset;
+  logic [15:0]  freeze_length;
   logic         freeze_on_failure;
   logic         frozen;
   logic [3:0]   ring_read;
@@ -471,6 +472,8 @@ module ldpc_cluster
   logic [31:0] failed_positions;
   logic [31:0] bit_errors;
   logic [31:0] bursts;
+  logic        burst_open;
+  logic [15:0] burst_length;
 
   decision_checker u_decision_checker (
     .clk               (clk),
@@ -485,9 +488,12 @@ module ldpc_cluster
     .finish_errors     (finish_errors),
     .finish_index      (finish_index),
     .freeze_on_failure (freeze_on_failure),
+    .freeze_length     (freeze_length),
     .command_freeze    (command_freeze),
     .command_rearm     (command_rearm),
     .command_clear     (command_clear),
+    .burst_open        (burst_open),
+    .burst_length      (burst_length),
     .frozen            (frozen),
     .frozen_position   (frozen_position),
     .positions         (positions),
@@ -510,6 +516,8 @@ module ldpc_cluster
     .finish_index  (finish_index),
     .command_clear (command_clear),
     .bursts        (bursts),
+    .burst_open    (burst_open),
+    .burst_length  (burst_length),
     .read_request  (burst_read),
     .read_index    (burst_index),
     .read_valid    (burst_valid),
@@ -549,6 +557,7 @@ module ldpc_cluster
     .s_axi_rresp       (s_axi_rresp),
     .freeze_on_failure (freeze_on_failure),
     .offset            (offset),
+    .freeze_length     (freeze_length),
     .request_toggle    (request_toggle),
     .request_address   (request_address),
     .request_command   (request_command),

@@ -29,6 +29,7 @@ module register_block (
   // LOCAL REGISTERS
   output logic        freeze_on_failure,
   output logic [3:0]  offset,
+  output logic [15:0] freeze_length,
 
   // CORE REQUESTS
   output logic        request_toggle,
@@ -59,11 +60,11 @@ module register_block (
 
   // ADDRESS MAP (word addresses)
   function automatic logic local_read(logic [13:0] word);
-    return word <= 14'h0002;
+    return (word <= 14'h0002) | (word == 14'h0006);
   endfunction
 
   function automatic logic local_write(logic [13:0] word);
-    return (word == 14'h0001) | (word == 14'h0002);
+    return (word == 14'h0001) | (word == 14'h0002) | (word == 14'h0006);
   endfunction
 
   function automatic logic burst_entry(logic [13:9] word_high);
@@ -93,13 +94,15 @@ module register_block (
   assign s_axi_rvalid = rvalid_q & ~output_hold;
 
   // HELD ADDRESS AND DATA
-  // Only byte 0 holds writable bits, so only wdata[3:0] and wstrb[0] are kept.
+  // Only bytes 0 and 1 hold writable bits, so only wdata[15:0] and wstrb[1:0] are kept.
   logic        write_address_held;
   logic        write_data_held;
   logic        read_address_held;
   logic [13:0] write_word;
   logic [3:0]  write_bits;
+  logic [15:4] write_upper_bits;
   logic        write_byte0;
+  logic        write_byte1;
   logic [13:0] read_word;
 
   // SERVICE STATE
@@ -142,12 +145,17 @@ module register_block (
   assign complete = busy & response_arrived;
   assign abandon = busy & core_reset;
 
+  // Word 6 shares its low address bits with OFFSET, so it is decoded first.
   always_comb begin
-    case (read_word[1:0])
-      2'd0:    local_value = ID;
-      2'd1:    local_value = {31'd0, freeze_on_failure};
-      default: local_value = {28'd0, offset};
-    endcase
+    if (read_word == 14'h0006) begin
+      local_value = {16'd0, freeze_length};
+    end else begin
+      case (read_word[1:0])
+        2'd0:    local_value = ID;
+        2'd1:    local_value = {31'd0, freeze_on_failure};
+        default: local_value = {28'd0, offset};
+      endcase
+    end
   end
 
   assign write_handshake = s_axi_bvalid & s_axi_bready;
@@ -197,7 +205,9 @@ module register_block (
     end
     if (s_axi_wvalid & s_axi_wready) begin
       write_bits <= s_axi_wdata[3:0];
+      write_upper_bits <= s_axi_wdata[15:4];
       write_byte0 <= s_axi_wstrb[0];
+      write_byte1 <= s_axi_wstrb[1];
     end
     if (s_axi_arvalid & s_axi_arready) begin
       read_word <= s_axi_araddr[15:2];
@@ -215,6 +225,19 @@ module register_block (
       end
       if (write_word == 14'h0002) begin
         offset <= write_bits;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      freeze_length <= 16'd0;
+    end else if (serve_write & (write_word == 14'h0006)) begin
+      if (write_byte0) begin
+        freeze_length[7:0] <= {write_upper_bits[7:4], write_bits};
+      end
+      if (write_byte1) begin
+        freeze_length[15:8] <= write_upper_bits[15:8];
       end
     end
   end
