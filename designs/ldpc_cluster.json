@@ -78,7 +78,8 @@
       "+test=axi_reset",
       "+test=both_resets",
       "+test=clean",
-      "+test=registers"
+      "+test=registers",
+      "+test=freeze_length"
     ]
   },
   "spec": "doc/specification.rst",

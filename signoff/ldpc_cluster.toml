@@ -73,6 +73,21 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# FREEZE DECISION UNIT BENCH
+# The decision checker and the burst record alone, where a burst passes the 65535 stop of its length count, which
+# the top's bench cannot reach in its time.
+[[extra_bench]]
+top = "freeze_decision_tb"
+files = ["tb/unit/freeze_decision_tb.sv"]
+
+# PARTITION UNIT BENCH
+# One engine alone against the model, which compares its check messages and ring data port by port where the top's
+# bench sees only the last engine's decisions.
+[[extra_bench]]
+top = "ldpc_engine_tb"
+files = ["tb/unit/ldpc_engine_tb.sv"]
+plusargs = ["+case=tests/cases/short +engine=0", "+case=tests/cases/gaps +engine=2 +gap=40"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
@@ -113,14 +128,11 @@ reason = "Scan flops replace the plain ones after the floorplan, and the chains 
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
-  "s_axi_wstrb[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]",
-  "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
-  "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
-  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
-  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
-  "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "Registers are addressed by 32-bit word, and every writable bit lies in byte 0, so the byte offset, the upper write data and their strobes are not read."
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+  "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "Registers are addressed by 32-bit word, and every writable bit lies in bytes 0 and 1 (FREEZE_LENGTH is the only register with bits in byte 1), so the byte offset, the upper two bytes of write data and their strobes are not read."
 
 [[allow]]
 what = "constant_output"
