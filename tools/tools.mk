@@ -1,8 +1,6 @@
 # SYNTHESIS
 # gatesyn runs tools/synth.tcl on the variables that the stage exports.
 SYNTHESIZE = gatesyn tools/synth.tcl
-# A gate-level patch is mapped for area, since its cells count against the ECO's ceiling.
-SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
 
 # LAYOUT
 # laypnr takes OpenROAD's Tcl; every stage script runs in a fresh session.
