@@ -12,7 +12,6 @@ include flow/engine/engine.mk
 include flow/cluster.mk
 include signoff/flat.mk
 include signoff/sim.mk
+include signoff/spares.mk
 include ci.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/bench.mk

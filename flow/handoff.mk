@@ -1,16 +1,12 @@
 # HAND-OVER
-# make handoff gathers release 1.1 into build/handoff/ with a manifest: release 1.0's partition, unchanged, and the
-# ECO'd top with its flat timing. It first brings the partition's views and then the ECO'd top and its flat timing up
-# to date, in separate runs of make, so that the top is built on the routed partition. Nothing in the folder is
-# committed.
+# make handoff gathers both levels into build/handoff/ with a manifest: each level's database, GDS and views, the
+# spare tables, the partition's constraints and budgets, and the flat timing. It first brings the partition's views
+# and then the top, its flat timing and the spare tables up to date, in separate runs of make, so that the top is
+# built on the routed partition. Nothing in the folder is committed.
 HANDOFF := build/handoff
-HANDOFF_TOP := build/eco/top
-HANDOFF_FLAT := build/eco_checks/flat
-HANDOFF_FLAT_FOLDERS := $(addprefix $(HANDOFF_FLAT)/,$(FLAT_SCENES))
-HANDOFF_TABLES := $(HANDOFF_FLAT)/handoff
+HANDOFF_FLAT_FOLDERS := $(addprefix $(FLAT)/,$(FLAT_SCENES))
+HANDOFF_TABLES := $(FLAT)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_START := $(HANDOFF_TOP)/final/start.sha256
-HANDOFF_RELEASE := eco/release_1.0.sha256
 
 # $(call handoff_level,TOP,FINAL,VIEWS,ROUTE STAGE,GDS STAGE,VIEWS STAGE): a level's database, layout and views
 handoff_level = $(1)/$(1).odb=$(2)/final.odb=$(4) $(1)/$(1).def=$(2)/final.def=$(4) $(1)/$(1).gds=$(2)/final.gds=$(5) \
@@ -20,46 +16,42 @@ handoff_level = $(1)/$(1).odb=$(2)/final.odb=$(4) $(1)/$(1).def=$(2)/final.def=$
 HANDOFF_FILES := \
   $(call handoff_level,$(ENGINE_TOP),$(ENGINE)/final,$(ENGINE_VIEWS),engine-route,engine-gds,engine-views) \
   $(ENGINE_TOP)/$(ENGINE_TOP)_port_slack.csv=$(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv=engine-views \
+  $(ENGINE_TOP)/$(ENGINE_TOP)_spares.csv=$(SPARES)/$(ENGINE_TOP)_spares.csv=check-spares \
   $(foreach file,$(ENGINE_SDC),$(ENGINE_TOP)/constraints/$(notdir $(file))=$(file)=checkout) \
   $(ENGINE_TOP)/budgets/ldpc_engine.toml=signoff/ldpc_engine.toml=checkout \
-  $(call handoff_level,$(CLUSTER_TOP),$(HANDOFF_TOP)/final,$(HANDOFF_TOP)/views,eco-top,eco-gds,eco-views) \
-  $(CLUSTER_TOP)/eco_changes.csv=$(HANDOFF_TOP)/final/eco_changes.csv=eco-top \
+  $(call handoff_level,$(CLUSTER_TOP),$(CLUSTER)/final,$(CLUSTER_VIEWS),cluster-route,cluster-gds,cluster-views) \
+  $(CLUSTER_TOP)/$(CLUSTER_TOP)_spares.csv=$(SPARES)/$(CLUSTER_TOP)_spares.csv=check-spares \
   $(foreach scene,$(FLAT_SCENES),$(foreach file,setup.rpt hold.rpt boundary_setup.rpt boundary_hold.rpt ports.csv \
-    summary.csv,flat/$(scene)/$(file)=$(HANDOFF_FLAT)/$(scene)/$(file)=flat-timing-eco)) \
+    summary.csv,flat/$(scene)/$(file)=$(FLAT)/$(scene)/$(file)=flat-timing)) \
   flat/port_table_before.csv=runs/flat_port_table_before.csv=checkout \
   $(foreach file,port_table.rst port_table.csv port_budgets.csv,flat/$(file)=$(HANDOFF_TABLES)/$(file)=handoff)
 
 HANDOFF_NOTES := \
-  --note "Each .odb is the final stage's database of the layout tool, and the .def beside it is the same layout." \
+  --note "Each .odb is the final stage's database of the layout tool, and the .def beside it is the same layout. The \
+SHA-256 of each level's .def and .gds pins the base of a metal-only change." \
   --note "Liberty is given for every corner that sign-off reads: SS, TT and FF." \
   --note "The kit has one set of extraction rules ($(notdir $(RCX_RULES))), so each level has one SPEF from one \
 extraction, and it serves every corner." \
   --note "The partition's port budgets are the [[timing.port]] tables of budgets/ldpc_engine.toml, and \
 flat/port_budgets.csv gives each port's budget and flat margin." \
   --note "The port table was revised once from flat timing: flat/port_table_before.csv is the run before the \
-rebudget, flat/port_table.csv and .rst this build's."
-
-# The manifest names the ECO's start by the SHA-256 of the DEF that it was made on, and the package is refused when
-# that is not release 1.0's recorded final DEF.
-HANDOFF_ECO_NOTE = ldpc_cluster is release 1.1, the FREEZE_LENGTH ECO made on release 1.0's routed top \
-(eco_changes.csv lists the cells that it added). Its start DEF has SHA-256 $$(cat $(HANDOFF_START)), equal to \
-release 1.0's recorded final DEF. ldpc_engine is release 1.0's partition, unchanged.
+rebudget, flat/port_table.csv and .rst this build's." \
+  --note "Each level's _spares.csv lists its spare cells (instance, cell, group, x, y, clock) as placed in its final \
+database."
 
 .PHONY: handoff
 handoff:
 	@$(MAKE) -s --no-print-directory engine-views engine-gds
-	@$(MAKE) -s --no-print-directory eco-views eco-gds CLUSTER_ENGINE_VIEW=routed
-	@$(MAKE) -s --no-print-directory $(addsuffix /summary.csv,$(HANDOFF_FLAT_FOLDERS)) $(ECO_CHECK_VARS) CLUSTER_ENGINE_VIEW=routed
-	@cmp -s $(HANDOFF_START) $(HANDOFF_RELEASE) || { echo "hand-over: the ECO started from a DEF with SHA-256" \
-	  "$$(cat $(HANDOFF_START)), not release 1.0's $$(cat $(HANDOFF_RELEASE))"; exit 1; }
+	@$(MAKE) -s --no-print-directory cluster-views cluster-gds CLUSTER_ENGINE_VIEW=routed
+	@$(MAKE) -s --no-print-directory $(addsuffix /summary.csv,$(HANDOFF_FLAT_FOLDERS)) check-spares CLUSTER_ENGINE_VIEW=routed
 	@mkdir -p $(HANDOFF_TABLES)
-	@python3 scripts/flat_port_table.py --config signoff/ldpc_engine.toml --setup $(HANDOFF_FLAT)/func_SS --hold $(HANDOFF_FLAT_FOLDERS) \
+	@python3 scripts/flat_port_table.py --config signoff/ldpc_engine.toml --setup $(FLAT)/func_SS --hold $(HANDOFF_FLAT_FOLDERS) \
 	  --out $(HANDOFF_TABLES)/port_table.rst --csv $(HANDOFF_TABLES)/port_table.csv \
 	  --ports $(HANDOFF_TABLES)/port_budgets.csv --tolerance $(PORT_TOLERANCE) --before runs/flat_port_table_before.csv \
 	  > $(HANDOFF_TABLES)/port_table.log 2>&1; status=$$?; cat $(HANDOFF_TABLES)/port_table.log; \
 	  grep -q "^Port table:" $(HANDOFF_TABLES)/port_table.log && test $$status -le 1
 	@python3 scripts/handoff_manifest.py $(HANDOFF_FILES) --out $(HANDOFF) --commit $$(git describe --always --dirty) \
-	  --note "$(HANDOFF_ECO_NOTE)" $(HANDOFF_NOTES) --note "$$(grep "^Port table:" $(HANDOFF_TABLES)/port_table.log)"
+	  $(HANDOFF_NOTES) --note "$$(grep "^Port table:" $(HANDOFF_TABLES)/port_table.log)"
 
 # PICTURE OF THE PARTITION
 # The routed partition with the wires of its ports alone, beside the top's picture in runs/; the file is committed
@@ -78,13 +70,6 @@ flat-excerpts:
 	@$(MAKE) -s --no-print-directory $(FLAT_SUMMARIES) CLUSTER_ENGINE_VIEW=routed
 	@python3 scripts/flat_excerpt.py $(FLAT_FOLDERS) --rule "make flat-excerpts" --commit $$(git describe --always --dirty) \
 	  --out runs/flat_timing_excerpt.txt
-
-# The same excerpt of the ECO'd top of release 1.1, from the flat runs of its own check.
-.PHONY: flat-excerpts-eco
-flat-excerpts-eco:
-	@$(MAKE) -s --no-print-directory flat-timing-eco CLUSTER_ENGINE_VIEW=routed
-	@python3 scripts/flat_excerpt.py $(addprefix $(ECO_CHECKS_OUT)/flat/,$(FLAT_SCENES)) --rule "make flat-excerpts-eco" \
-	  --commit $$(git describe --always --dirty) --out runs/flat_timing_excerpt_eco.txt
 
 # DRC COVERAGE
 # Sign-off's deck checks a sample of about a fifth of the die's 10 um windows, and each seed draws another sample.

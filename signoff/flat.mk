@@ -1,8 +1,7 @@
 # FLAT TIMING
 # Both levels are timed as one design: the top's routed netlist with the partition's routed netlist in each of its
 # instances, and each level's extracted parasitics. Every mode and corner is a session of its own.
-# CHECK_TOP is the routed top that the checks read, release 1.0's unless the ECO variants below point it at
-# the ECO'd top, and FLAT is where they write.
+# CHECK_TOP is the routed top that the checks read, and FLAT is where they write.
 CHECK_TOP ?= $(CLUSTER)/final
 CHECK_TOP_CONFIG ?= signoff/ldpc_cluster.toml
 CHECK_TOP_SIGNOFF ?= build/signoff/$(CLUSTER_TOP)

@@ -45,3 +45,29 @@ unit-bench:
 unit-bench-fault:
 	@python3 scripts/unit_bench.py --simulator "$(SIM_COMMAND)" --kit $(SIM_KIT_MODELS) \
 	  --macros $(SIM_MACRO_MODELS) --out $(SIMCHECKS)/unit_bench_fault --fault
+
+# FREEZE DECISION UNIT BENCH
+# The decision checker and the burst record alone, where a burst can pass the 65535 stop of its length count. The
+# fault run gives the design a threshold one below the bench's at the stop, and counts only where the bench reports
+# the early freeze there, so a simulator that cannot start fails it.
+FREEZE_UNIT ?= $(SIMCHECKS)/freeze_unit
+FREEZE_UNIT_FILES := $(addprefix rtl/,decision_checker.sv burst_record.sv burst_ram.sv clock_gate.sv) \
+  rtl/models/fakeram_256x64.sv tb/unit/freeze_decision_tb.sv
+
+.PHONY: freeze-unit-bench freeze-unit-bench-fault freeze-unit-files
+
+freeze-unit-files:
+	@mkdir -p $(FREEZE_UNIT)
+	@{ for file in $(abspath $(FREEZE_UNIT_FILES)); do echo $$file; done; \
+	  for kit in $(SIM_KIT_MODELS); do echo "-v $$kit"; done; } > $(FREEZE_UNIT)/files.f
+
+freeze-unit-bench: freeze-unit-files
+	@cd $(FREEZE_UNIT) && $(SIM_COMMAND) -f files.f --top freeze_decision_tb > unit.log 2>&1; status=$$?; \
+	  grep -h "^ERROR\|^BENCH" unit.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" unit.log && ! grep -q "^ERROR" unit.log
+
+freeze-unit-bench-fault: freeze-unit-files
+	@cd $(FREEZE_UNIT) && $(SIM_COMMAND) -f files.f --top freeze_decision_tb +fault > fault.log 2>&1; status=$$?; \
+	  grep -h -m 2 "^ERROR\|^BENCH" fault.log; \
+	  if test $$status -ne 0 && grep -q "^ERROR .* limit: frozen 1" fault.log; then \
+	    echo "freeze decision fault seen"; else echo "freeze decision fault not seen"; exit 1; fi

@@ -1,1 +1,0 @@
-035d0d0c3e2208b6412de043bff6f9e45935ca380dce6e58d3388460f0dc732a
