@@ -153,7 +153,7 @@ $(CLUSTER)/power/power.odb: $(CLUSTER)/power/inputs.sha
 # GLOBAL PLACEMENT
 $(CLUSTER)/place/inputs.sha: $(CLUSTER)/power/power.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(CLUSTER_SCAN_CHAINS)" flow/cluster/place.tcl \
-	  flow/cluster/engine_chains.tcl flow/common/scan_chains.tcl $(CLUSTER_COMMON) $(CLUSTER)/power/power.def
+	  flow/cluster/engine_chains.tcl flow/common/scan_chains.tcl flow/common/spares.tcl $(CLUSTER_COMMON) $(CLUSTER)/power/power.def
 
 $(CLUSTER)/place/place.odb: export IN := $(CLUSTER)/power/power.odb
 $(CLUSTER)/place/place.odb: export OUT := $(CLUSTER)/place

@@ -28,6 +28,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 
+# SPARE CELLS
+# Grid groups as in the partition, and four bank groups of eight flops beside the register block for a new
+# register.
+set spare_pitch 34.0
+set spare_reach 20.0
+set spare_bank_groups 4
+
 # CLOCK TREE
 # The flow places the trunk and the H, and the tree builder adds the trees below their taps. Clock wires are
 # estimated on M5, which has 19 ohm/um against the platform's 51.

@@ -102,7 +102,7 @@ $(ENGINE)/power/power.odb: $(ENGINE)/power/inputs.sha
 # GLOBAL PLACEMENT
 $(ENGINE)/place/inputs.sha: $(ENGINE)/power/power.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_SCAN_CHAINS)" \
-	  flow/engine/place.tcl flow/common/scan_chains.tcl $(ENGINE_COMMON) $(ENGINE)/power/power.def
+	  flow/engine/place.tcl flow/common/scan_chains.tcl flow/common/spares.tcl $(ENGINE_COMMON) $(ENGINE)/power/power.def
 
 $(ENGINE)/place/place.odb: export IN := $(ENGINE)/power/power.odb
 $(ENGINE)/place/place.odb: export OUT := $(ENGINE)/place

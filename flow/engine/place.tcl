@@ -14,6 +14,13 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+# Groups go in before the stitch, so that their flops join the chains by location.
+source flow/common/spares.tcl
+set clock_roots [dict create [[[[ord::get_db_block] findBTerm clk] getNet] getName] clk]
+puts "Spares: [insert_spare_grid $spare_pitch $spare_reach $clock_roots] cells added"
+global_connect
+
 # SCAN CHAINS
 # The chains are joined again in the order of the placed flops.
 source flow/common/scan_chains.tcl

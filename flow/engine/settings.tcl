@@ -58,6 +58,12 @@ set clock_layers M4-M6
 set place_density 0.62
 set cell_padding 1
 
+# SPARE CELLS
+# Sites start one to a tile of at most 34 um and are then placed to reach all logic within 20 um. The other 5 um
+# of the 25 um reach go to the group's own size, to legalisation and to the cells that later repairs add.
+set spare_pitch 34.0
+set spare_reach 20.0
+
 # CLOCK TREE
 # BUFx12-class cells on an M5 estimate. The skew bound keeps the builder from
 # spending skew on timing. The tree is built of SLVT cells, because LVT ones
