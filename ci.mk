@@ -16,7 +16,8 @@ CI_STEPS := \
   engine_views \
   cluster_place \
   cluster_early \
-  floorplan_check
+  floorplan_check \
+  spare_check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -74,6 +75,11 @@ ci-cluster_early:
 
 ci-floorplan_check:
 	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
+
+ci-spare_check:
+	$(MAKE) engine-place THREADS=$(CI_THREADS)
+	$(MAKE) check-spares-fault
+	$(MAKE) check-spares-placed
 
 # SIGN-OFF
 # Every level from the checkout to GDS and its hand-off views, the sign-off command on the partition and then on the
