@@ -66,6 +66,9 @@ def loads(instances):
     found = {}
     for cell, instance, pins in instances:
         if BUFFERS.match(cell) or INVERTERS.match(cell):
+            # Spare buffers and inverters have their input on a tie cell and no output.
+            if "Y" not in pins:
+                continue
             kind = "inverter" if INVERTERS.match(cell) else "buffer"
             found.setdefault(pins["A"][0], []).append((kind, instance, pins["Y"][0], 0))
         elif SCAN_FLOP.match(cell):
