@@ -309,17 +309,20 @@ def check_chains(design, level, count):
             if instance == "PIN" and match:
                 (starts if match.group(1) == "in" else ends)[net] = int(match.group(2))
     stitched = 0
+    lengths = []
     for net, chain in sorted(starts.items(), key=lambda item: item[1]):
         end, flops, engines = trace_chain(design, net, ends)
         if end is None:
             continue
         stitched += 1
+        lengths.append(flops)
         check(ends.get(end) == chain, f"{level}: chain {chain} ends on scan_out[{ends.get(end)}]")
         notes.append(f"{level}: chain {chain} has {flops} flops" + (f" and runs through {', '.join(engines)}" if engines else ""))
     if stitched == 0:
         notes.append(f"{level}: scan chains are not stitched yet, so the count of {count} chains is pending")
     else:
         check(stitched == count, f"{level}: {stitched} of {count} scan chains run from scan_in to scan_out")
+        notes.append(f"{level}: shortest chain {min(lengths)} flops, longest {max(lengths)} flops of its own")
 
 
 def check_top(path, macros, layers, settings):
