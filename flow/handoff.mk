@@ -63,6 +63,22 @@ engine-layout-picture: $(ENGINE)/final/final.odb
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(ENGINE)/final/layout_picture.log 2>&1 \
 	  || { tail -5 $(ENGINE)/final/layout_picture.log; exit 1; }
 
+# PICTURES OF THE SPARES
+# Each level's final layout with its spare cells highlighted, for runs/; the files are committed with this rule as
+# their generator.
+.PHONY: spare-pictures
+spare-pictures: $(ENGINE)/final/final.def $(CLUSTER)/final/final.def
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach macro,$(ENGINE_MACROS),$(call macro_lef,$(macro)))" \
+	  DEF=$(ENGINE)/final/final.def PICTURE=runs/engine_spares.png RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui flow/common/spare_picture.tcl > $(ENGINE)/final/spare_picture.log 2>&1 \
+	  || { tail -5 $(ENGINE)/final/spare_picture.log; exit 1; }
+	@grep -h "^Spare picture" $(ENGINE)/final/spare_picture.log
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
+	  DEF=$(CLUSTER)/final/final.def PICTURE=runs/cluster_spares.png RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui flow/common/spare_picture.tcl > $(CLUSTER)/final/spare_picture.log 2>&1 \
+	  || { tail -5 $(CLUSTER)/final/spare_picture.log; exit 1; }
+	@grep -h "^Spare picture" $(CLUSTER)/final/spare_picture.log
+
 # FLAT TIMING EXCERPT
 # The worst setup and hold path of every flat run, for runs/; the top is brought up to date on the routed partition.
 .PHONY: flat-excerpts
