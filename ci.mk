@@ -10,6 +10,7 @@ CI_STEPS := \
   engine_bench \
   engine_unit_bench \
   freeze_unit_bench \
+  long_burst_bench \
   engine_place \
   engine_equivalence \
   engine_early \
@@ -54,6 +55,10 @@ ci-engine_unit_bench:
 ci-freeze_unit_bench:
 	$(MAKE) freeze-unit-bench-fault
 	$(MAKE) freeze-unit-bench
+
+ci-long_burst_bench:
+	$(MAKE) long-burst-bench-fault
+	$(MAKE) long-burst-bench
 
 ci-engine_place:
 	$(MAKE) engine-place THREADS=$(CI_THREADS)

@@ -73,20 +73,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# FREEZE DECISION UNIT BENCH
-# The decision checker and the burst record alone, where a burst passes the 65535 stop of its length count, which
-# the top's bench cannot reach in its time.
+# LONG BURST BENCH
+# One burst of the whole cluster runs past the 65535 stop of its length, which takes about 2.1 million cycles and is
+# out of reach of the top's bench. It checks that the open entry is written once at the stop and not again.
 [[extra_bench]]
-top = "freeze_decision_tb"
-files = ["tb/unit/freeze_decision_tb.sv"]
-
-# PARTITION UNIT BENCH
-# One engine alone against the model, which compares its check messages and ring data port by port where the top's
-# bench sees only the last engine's decisions.
-[[extra_bench]]
-top = "ldpc_engine_tb"
-files = ["tb/unit/ldpc_engine_tb.sv"]
-plusargs = ["+case=tests/cases/short +engine=0", "+case=tests/cases/gaps +engine=2 +gap=40"]
+top = "long_burst_tb"
+files = ["tb/axi_lite_master.sv", "tb/long_burst_tb.sv"]
 
 # MACROS
 [[macro]]

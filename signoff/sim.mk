@@ -71,3 +71,28 @@ freeze-unit-bench-fault: freeze-unit-files
 	  grep -h -m 2 "^ERROR\|^BENCH" fault.log; \
 	  if test $$status -ne 0 && grep -q "^ERROR .* limit: frozen 1" fault.log; then \
 	    echo "freeze decision fault seen"; else echo "freeze decision fault not seen"; exit 1; fi
+
+# LONG BURST BENCH
+# The whole cluster with one burst that runs past the 65535 stop of its length, at full rate, about 2.1 million
+# cycles. The fault run expects the open entry one failed position after the stop, and counts only where the bench
+# reports that entry.
+LONG_BURST ?= $(SIMCHECKS)/long_burst
+LONG_BURST_FILES := $(SIM_TOP_RTL) $(SIM_MACRO_MODELS) tb/axi_lite_master.sv tb/long_burst_tb.sv
+
+.PHONY: long-burst-bench long-burst-bench-fault long-burst-files
+
+long-burst-files:
+	@mkdir -p $(LONG_BURST)
+	@{ for file in $(abspath $(LONG_BURST_FILES)); do echo $$file; done; \
+	  for kit in $(SIM_KIT_MODELS); do echo "-v $$kit"; done; } > $(LONG_BURST)/files.f
+
+long-burst-bench: long-burst-files
+	@cd $(LONG_BURST) && $(SIM_COMMAND) -f files.f --top long_burst_tb > bench.log 2>&1; status=$$?; \
+	  grep -h "^ERROR\|^BENCH\|^NOTE" bench.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" bench.log && ! grep -q "^ERROR" bench.log
+
+long-burst-bench-fault: long-burst-files
+	@cd $(LONG_BURST) && $(SIM_COMMAND) -f files.f --top long_burst_tb +fault > fault.log 2>&1; status=$$?; \
+	  grep -h -m 2 "^ERROR\|^BENCH" fault.log; \
+	  if test $$status -ne 0 && grep -q "^ERROR .* open burst entry in the pause is" fault.log; then \
+	    echo "long burst fault seen"; else echo "long burst fault not seen"; exit 1; fi
