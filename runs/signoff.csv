@@ -16,24 +16,6 @@ ldpc_cluster,setup_slack_ns,0.04207
 ldpc_cluster,synth_cells,12976
 ldpc_cluster,timed_endpoints,22908
 ldpc_cluster,wire_length_um,565183
-ldpc_cluster_eco,bench_cycles_per_position,32
-ldpc_cluster_eco,bench_workload_end_ns,2938.5
-ldpc_cluster_eco,bench_workload_start_ns,762.5
-ldpc_cluster_eco,cell_area_um2,2998.3
-ldpc_cluster_eco,cells_changed,225
-ldpc_cluster_eco,core_area_um2,155636
-ldpc_cluster_eco,die_area_um2,157431
-ldpc_cluster_eco,excepted_endpoints,20
-ldpc_cluster_eco,exceptions,10
-ldpc_cluster_eco,hold_slack_ns,0.004639
-ldpc_cluster_eco,max_delays_ns,1
-ldpc_cluster_eco,multicycles,3
-ldpc_cluster_eco,period_ns,1
-ldpc_cluster_eco,power_mw,323.436
-ldpc_cluster_eco,setup_slack_ns,0.042064
-ldpc_cluster_eco,synth_cells,13078
-ldpc_cluster_eco,timed_endpoints,23024
-ldpc_cluster_eco,wire_length_um,568434
 ldpc_engine,bench_cycles_per_position,32
 ldpc_engine,bench_workload_end_ns,2938.5
 ldpc_engine,bench_workload_start_ns,762.5
