@@ -393,10 +393,12 @@ def check_flops(netlist, spares, tie_nets, arguments, failures):
             else:
                 failures.add("SI", name, f"{name}: SI on {pins['SI']} traces to {problem or describe(netlist, driver)}, "
                                          f"not to a scan flop's QN or a scan input")
+        # QN may reach only scan inputs, so that with scan_en low no compared output depends on the flop.
         if pins["QN"] is not None:
-            loads = [connection for connection in netlist.design["nets"].get(pins["QN"], [])
-                     if connection != (name, "QN")]
-            if loads:
+            loads, problem = scan_loads(netlist, pins["QN"], name)
+            if problem:
+                failures.add("QN", name, f"{name}: QN on {pins['QN']} {problem}")
+            elif loads:
                 figures["QN"] += 1
             else:
                 failures.add("QN", name, f"{name}: QN on {pins['QN']} drives nothing, so the flop ends no chain")
@@ -411,6 +413,41 @@ def check_flops(netlist, spares, tie_nets, arguments, failures):
                 figures["CLK"] += 1
                 roots[root] = roots.get(root, 0) + 1
     return figures, roots
+
+
+def scan_loads(netlist, net, owner):
+    """The scan inputs that a net reaches through repeaters, or what else it reaches."""
+    found = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in netlist.design["nets"].get(current, []):
+            if (instance, pin) == (owner, "QN"):
+                continue
+            if instance == "PIN":
+                if not pin.startswith("scan_out"):
+                    return found, f"reaches port {pin}, not only scan inputs"
+                found.append((instance, pin))
+                continue
+            master = netlist.master(instance)
+            if pin == "SI" and master.startswith("SDF"):
+                found.append((instance, pin))
+            elif pin.startswith("scan_in") and (netlist.cell_of(instance) is None
+                                                or not netlist.cell_of(instance)["class"].startswith("CORE")):
+                found.append((instance, pin))
+            elif master.startswith(SCAN_REPEATERS) and pin == "A":
+                output = netlist.design["net_of"].get((instance, "Y"))
+                if output is not None:
+                    frontier.append(output)
+            elif netlist.design["net_of"].get((instance, pin)) == current and pin in ("Y", "QN", "L", "H"):
+                continue
+            else:
+                return found, f"reaches {instance}/{pin} ({master}), not only scan inputs"
+    return found, None
 
 
 def describe(netlist, driver):
@@ -531,7 +568,7 @@ def run_check(design, cells, arguments):
     gates = sum(totals[kind] for kind in TYPES if kind not in ("flop", "tie"))
     lines.append(f"Gates: {gates}, {inputs} inputs on their group's tie net, {outputs} with the output open")
     lines.append(f"Flops: {flops}, D on the tie net {figures['D']}, SE on {arguments.scan_enable} {figures['SE']}, "
-                 f"SI in a chain {figures['SI']}, QN driving {figures['QN']}, "
+                 f"SI in a chain {figures['SI']}, QN to scan inputs only {figures['QN']}, "
                  f"CLK on {'a clock net' if arguments.placed else 'a clock leaf'} {figures['CLK']} ("
                  + ", ".join(f"{root} {count}" for root, count in sorted(roots.items())) + ")")
 
