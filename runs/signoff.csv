@@ -2,32 +2,32 @@ name,figure,value
 ldpc_cluster,bench_cycles_per_position,32
 ldpc_cluster,bench_workload_end_ns,2938.5
 ldpc_cluster,bench_workload_start_ns,762.5
-ldpc_cluster,cell_area_um2,2969.93
+ldpc_cluster,cell_area_um2,3148.32
 ldpc_cluster,core_area_um2,155636
 ldpc_cluster,die_area_um2,157431
 ldpc_cluster,excepted_endpoints,20
 ldpc_cluster,exceptions,10
-ldpc_cluster,hold_slack_ns,0.004648
+ldpc_cluster,hold_slack_ns,0.003379
 ldpc_cluster,max_delays_ns,1
 ldpc_cluster,multicycles,3
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,323.407
-ldpc_cluster,setup_slack_ns,0.04207
-ldpc_cluster,synth_cells,12976
-ldpc_cluster,timed_endpoints,22908
-ldpc_cluster,wire_length_um,565183
+ldpc_cluster,power_mw,324.768
+ldpc_cluster,setup_slack_ns,0.065883
+ldpc_cluster,synth_cells,13165
+ldpc_cluster,timed_endpoints,23364
+ldpc_cluster,wire_length_um,568995
 ldpc_engine,bench_cycles_per_position,32
 ldpc_engine,bench_workload_end_ns,2938.5
 ldpc_engine,bench_workload_start_ns,762.5
-ldpc_engine,cell_area_um2,7549.45
+ldpc_engine,cell_area_um2,7699.26
 ldpc_engine,core_area_um2,23956.7
 ldpc_engine,die_area_um2,24690.4
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,4
-ldpc_engine,hold_slack_ns,0.007264
+ldpc_engine,hold_slack_ns,0.006893
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,76.3986
-ldpc_engine,setup_slack_ns,0.040378
+ldpc_engine,power_mw,76.6609
+ldpc_engine,setup_slack_ns,0.069482
 ldpc_engine,synth_cells,37324
-ldpc_engine,timed_endpoints,51880
-ldpc_engine,wire_length_um,470349
+ldpc_engine,timed_endpoints,52000
+ldpc_engine,wire_length_um,491967
