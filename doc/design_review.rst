@@ -8,7 +8,11 @@ fixed before the RTL. Findings R1 to R15 are from the review of the plan, S1 to
 S6 from the second review of the refined design, A1 to A4 were found while
 the specification was written, and B1 to B9 while the design was built.
 E1 to E9 are from the review of the release 1.1 change (freeze at a burst
-length), made against the requirements and the released design.
+length), made against the requirements and the released design. F1 to F7 are
+from the review of the release 1.2 change (spare cells in the base layers of
+both levels, with release 1.1's change taken into the RTL), made against the
+requirements, the flow scripts of release 1.1 and the sign-off command's
+notes.
 Bench runs are named by their test, model tests are under model/tests,
 timing checks are named by the sign-off check, and runs by their record. Each
 fix states whether the finding is fixed or open.
@@ -383,3 +387,91 @@ fix states whether the finding is fixed or open.
      - Fixed. The interface document gives the useful range, 0 to 244
        (section Freeze).
      - the interface document's useful range
+   * - F1
+     - Spare flops had every input tied low, SE included, and the location
+       stitch rewires only SI. In shift mode a spare with SE low reloads its
+       tied D, so every bit shifted in ahead of it is lost and its chain fails
+       the flush, while a chain check that traces SI to QN still passes.
+     - serious
+     - Fixed. Spares are created before the chains are stitched, and a spare
+       flop has only D on its group's tie cell, with SE on the scan enable and
+       SI and QN in the chain (specification, section Spare cells).
+     - make scan-flush through every chain of both levels, and make
+       check-spares-fault, in which a flop with its SE tied must fail the spare
+       check
+   * - F2
+     - 20 to 30 groups at the top left a station flop at the spine's edge 31
+       to 38 um from a group. A partition grid counted from the core corner
+       put two columns inside memory halos and none beside the link
+       registers, which were left about 60 um from a group. Release 1.1's
+       change alone needed 29 flops beside the register block.
+     - serious
+     - Fixed. The count is derived from each level's row area and the 25 um
+       reach: groups are sited for 20 um on tiles of at most 34 um, which
+       gives 30 groups in the partition, one column of them between the
+       memory stack's halo and the link region, and 69 at the top over the
+       spine and the south strip, with a bank of 32 flops and 60 gates beside
+       the register block (specification, section Spare cells).
+     - make check-spares (reach of each type) on both routed levels, and make
+       check-clock-tree for insertion and skew with the spare flops on their
+       leaves
+   * - F3
+     - With the lock holding release 1.2's sources, a rebuild of the commit of
+       release 1.1, or of release 1.0, inside the working checkout fails the
+       lock check at every level.
+     - serious as written
+     - Fixed. Earlier releases are rebuilt from their commits in a clone of
+       their own outside the working checkout, which has no lock beside it.
+     - the rebuild command in the release notes (section Release 1.2,
+       Rebuilding earlier releases), whose steps up to ``make signoff`` were
+       run in a clone of each commit, where the lock check had nothing to
+       compare
+   * - F4
+     - Placement has varied between builds of one commit, and the post-route
+       stage places fill again. A metal-only change on release 1.2 as make
+       rebuilds it could start from other places and fill than the released
+       masks, and its base_layers check would pass against the wrong base.
+     - serious
+     - Fixed. The release records the SHA-256 of both levels' final DEF and
+       GDS, and the hand-over carries both databases. A metal-only change
+       checks its start's hash, keeps base_layers, ports, pins, pin_order and
+       outline in its [frozen] table, and runs no fill removal and no repair
+       that adds cells (integration notes, section Metal-only changes).
+     - the hashes recorded in runs/ and in the hand-over manifest, and the
+       start check of the next change
+   * - F5
+     - The freeze-decision unit bench, the only bench that reaches the 65,535
+       threshold and the burst length's saturation, had its make rules with
+       the ECO stage that leaves the build, the top's configuration had no
+       extra bench, and the top's design file lacked the ``freeze_length``
+       test. A mutant in that compare or saturation would pass CI and
+       sign-off.
+     - serious
+     - Fixed otherwise than planned. Sign-off mutates the top as one
+       flattened design, so a bench of the decision checker and burst record
+       alone never runs a mutant, and sign-off's mutant build of the
+       freeze-decision bench also fails in its simulator. A long-burst bench
+       of the whole cluster, 65,567 failed positions in one burst, is the
+       top's extra bench instead. The freeze-decision bench and its fault
+       run stay landing checks (``make freeze-unit-bench``), and the top's
+       design file runs ``freeze_length``.
+     - sign-off mutants at the top, where the long-burst bench catches the
+       saturation mutant (21), and ``make long-burst-bench-fault`` and
+       ``make freeze-unit-bench-fault`` in CI
+   * - F6
+     - The first estimate gave the partition's groups 0.4 to 0.5 points of
+       utilisation. A group is under 2 um2 (1.84 um2 by the kit's LEF), so
+       even the 30 groups as built add 55 um2, about 0.2 points.
+     - minor
+     - Fixed. The specification gives the estimate from the group's area, and
+       the routed partition's utilisation is measured again against the
+       specified 54% (53.9% in the release 1.2 run).
+     - sign-off placement on the routed partition
+   * - F7
+     - Legalisation, the clock tree and repair move spares after they are
+       created, so a table written at insertion gives wrong places.
+     - minor
+     - Fixed. The spare check writes the spare table (instance, cell, group,
+       x and y, clock) from each level's final database.
+     - make check-spares on the final DEF of each level, and the table in the
+       hand-over package

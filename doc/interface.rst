@@ -10,10 +10,6 @@ partition ``ldpc_engine`` pass positions along a 512-bit hand-off link. The
 schedule behind these ports is given in the Window-decoder cluster
 specification.
 
-Release 1.1 adds the FREEZE_LENGTH register and a burst-length threshold to
-the freeze on failure. Both are marked as release 1.1 below. Everything else
-is as in release 1.0.
-
 Clock cycles at the top are clk cycles unless they are called axi_clk
 cycles. A transfer happens at a rising edge of its clock.
 
@@ -341,7 +337,7 @@ addresses are served by the clk domain through one request at a time.
      - RW, local
      - 0x00000000
      - [15:0] freeze_length, burst length at which a failure freezes the
-       rings. Release 1.1. In release 1.0 this address answers SLVERR.
+       rings
    * - 0x0020
      - POSITIONS
      - RO, core
@@ -383,8 +379,7 @@ those after a core reset, and of local ones those after an AXI reset.
 
 FREEZE_LENGTH is the only register with a field in byte 1. A write sets bits
 7:0 when ``s_axi_wstrb[0]`` is high and bits 15:8 when ``s_axi_wstrb[1]`` is
-high. While FREEZE_LENGTH holds 0 or 1, every other address behaves exactly as
-in release 1.0.
+high.
 
 Counters
 --------
@@ -404,9 +399,9 @@ position in flight when OFFSET changes may be decoded with either value in
 each engine, so software changes OFFSET only between streams, once the last
 stream's decisions have ended.
 
-FREEZE_LENGTH (release 1.1) is sampled by the clk domain at arbitrary cycles
-in the same way. A failed position decided around a change may be judged
-against either value. STATUS[1] clears when a stream's last beat is taken,
+FREEZE_LENGTH is sampled by the clk domain at arbitrary cycles in the same
+way. A failed position decided around a change may be judged against either
+value. STATUS[1] clears when a stream's last beat is taken,
 long before its last positions are decided, so it does not show that a change
 is safe. Software changes FREEZE_LENGTH under the rule for OFFSET, only
 between streams and once the last stream's decisions have ended.
@@ -499,9 +494,8 @@ The burst length is the one that the burst ring counts, under its rules (see
 Burst ring). A burst begins at a failed position whose predecessor in the
 stream did not fail, or at the first position of a stream. It ends at a
 position that does not fail or at a known-zero position. A clear command
-does not end an open burst, so its length runs on. The threshold is new in
-release 1.1. With freeze_length at 0 or 1 every failed position freezes the
-rings, as in release 1.0.
+does not end an open burst, so its length runs on. With freeze_length at 0
+or 1 every failed position freezes the rings.
 
 A freeze command while frozen does nothing. The re-arm command clears the
 freeze, and writing resumes with the next step's entry. FROZEN_POSITION keeps
@@ -564,14 +558,14 @@ Requests that meet
        and the failure's burst at or over the threshold
      - one freeze, at the failed position
    * - Freeze command and a failure in the same clk cycle, the failure's
-       burst below the threshold (release 1.1)
+       burst below the threshold
      - one freeze, at the last position decided before the failed one, not
        at the failed position
    * - Clear command and a counter update in the same clk cycle
      - the clear wins
    * - OFFSET or CONTROL write while positions are in flight
      - each engine takes the new value at an arbitrary cycle
-   * - FREEZE_LENGTH write while positions are in flight (release 1.1)
+   * - FREEZE_LENGTH write while positions are in flight
      - a failed position may be judged against either value
 
 Resets

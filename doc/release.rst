@@ -2,6 +2,302 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is a new base for both levels. The partition and the top are
+laid out again with spare cells in their base layers, so that the next change
+can be made in metal alone, and the burst-length freeze of release 1.1 is now
+part of the RTL. The function is release 1.1's: FREEZE_LENGTH at 0x0018 makes
+a real failed position freeze the rings only once its burst has reached
+max(FREEZE_LENGTH, 1) (interface document, sections Registers and Freeze).
+
+What changed
+------------
+
+- rtl/ and tb/ take release 1.1's patched sources byte for byte: the
+  register block, the burst record, the decision checker and the top's
+  wiring, the top's testbench with its ``freeze_length`` run, and the
+  freeze-decision unit bench. model/ and the generated cases take the model
+  and case patches in the same way. No other RTL or bench file changes, and
+  one bench is added (below).
+- Both levels carry spare cells: groups of 14 cells within 25 um of every
+  standard cell, and at the top a bank of 32 scan flops and 60 gates beside
+  the register block (specification, section Spare cells). ``make
+  check-spares`` checks them on each level's final DEF and writes the spare
+  table.
+- The base is pinned. runs/ and the hand-over manifest record the SHA-256 of
+  both levels' final DEF and GDS, and the hand-over carries both databases
+  and the spare table. The integration notes say how a metal-only change
+  starts from them (section Metal-only changes).
+- The ECO stage of release 1.1 leaves the build, with its patches, make
+  rules and sign-off configuration (eco/, flow/cluster/eco_freeze_length.tcl,
+  signoff/ldpc_cluster_eco.toml, designs/ldpc_cluster_eco.json). The top's
+  own configuration signs off the new top, with the structure allowances
+  that the ECO's configuration had.
+- Sign-off counts a new long-burst bench of the whole cluster
+  (tb/long_burst_tb.sv) as an extra bench of the top. It runs one burst of
+  65,567 failed positions at full rate and checks that the open burst's
+  entry is written once, when its length reaches 65535. The freeze-decision
+  unit bench could not take that place: sign-off mutates the top as one
+  flattened design, so a bench of two of its modules never runs a mutant,
+  and sign-off's mutant build of that bench fails in its simulator
+  (``__Vfork_4__sync`` undeclared). It stays a landing check with its fault
+  run (``make freeze-unit-bench``, ``make freeze-unit-bench-fault``), as
+  does the long-burst bench (``make long-burst-bench``, ``make
+  long-burst-bench-fault``).
+- The location stitch balances the chains again with the spare flops in
+  them. In release 1.1 the ECO's 29 flops had made chain 0 the longest, at
+  3,340 flops.
+
+Contents
+--------
+
+Release 1.2 is release 1.1's repository with these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Content
+   * - rtl/register_block.sv, rtl/burst_record.sv,
+       rtl/decision_checker.sv, rtl/ldpc_cluster.sv
+     - FREEZE_LENGTH and the freeze at a burst length
+   * - tb/ldpc_cluster_tb.sv, tb/unit/freeze_decision_tb.sv
+     - the bench's ``freeze_length`` run and changed registers run, and the
+       freeze-decision unit bench
+   * - model/
+     - the freeze rule, its tests and the case generator's six cases at
+       thresholds 2 to 1000
+   * - flow/common/spares.tcl
+     - creation of the spare groups and the bank in each level's placement
+       stage
+   * - scripts/check_spares.py
+     - the spare check and the spare table
+   * - tb/long_burst_tb.sv
+     - the long-burst bench of the whole cluster
+   * - signoff/ldpc_cluster.toml, signoff/sim.mk
+     - the top's configuration with the long-burst bench as an extra bench,
+       and the make rules of both unit-level benches
+   * - signoff/spares.mk, flow/common/spare_picture.tcl
+     - the spare check's make rules, and the pictures of the spares
+   * - eco/, flow/cluster/eco_freeze_length.tcl,
+       signoff/ldpc_cluster_eco.toml, designs/ldpc_cluster_eco.json
+     - removed
+
+``make handoff`` builds the hand-off set of release 1.2 from one build of
+both levels: each level's final database and DEF, GDS, LEF, netlist, SPEF,
+Liberty and SDC, the spare table of each level, the partition's constraints
+and budgets, and the flat timing of both levels. MANIFEST.txt gives every
+file's SHA-256, those of the final DEF and GDS of both levels among them.
+
+Results
+-------
+
+Every figure comes from the release 1.2 run, ``make signoff`` of commit
+fdc08b4 in a fresh clone (run record *Release 1.2: whole sign-off*), unless
+the row says otherwise. Setup figures, power and IR drop rest on the
+memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit
+     - Partition
+     - Top
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF OPEN, 27 checks passed, equivalence open (a fault of the tool, listed)
+   * - Sign-off command, release bars
+     - SIGNOFF PASS
+     - not run
+     - not run
+   * - Spare groups
+     - about 15 to 20 and 50 to 55
+     - 30
+     - 69, and the bank of 4, and the bank of 4
+   * - Spare cells, of them flops
+     -
+     - 420, 60
+     - 1,062, 170
+   * - Worst reach of any spare type
+     - 25 um
+     - 18.93 um
+     - 20.19 um
+   * - Throughput, workload run
+     - 32 cycles per position
+     - 32
+     - 32
+   * - Setup WNS at SS
+     - >= 0
+     - +69.5 ps
+     - +65.9 ps
+   * - Hold WNS at FF
+     - >= 0
+     - +6.9 ps
+     - +3.4 ps
+   * - Flat setup and hold WNS, SS and FF
+     - >= 0
+     - +55.8 ps, +5.3 ps
+     -
+   * - Port budgets after the one rebudget
+     - no miss over 10 ps
+     - 8,416 checks, none over by more than 10 ps; smallest margins +67.8 ps setup, -2.4 ps hold
+     -
+   * - Clock insertion delay and skew, flat, SS
+     - 600 ps, 100 ps
+     - 563.4 ps, 44.0 ps
+     -
+   * - Longest and shortest scan chain
+     -
+     - 3,340 and 3,338 flops (partition alone 3,049 and 3,048)
+     -
+   * - SLVT share of cells
+     - 28% each
+     - 0.7%
+     - 2.7%
+   * - Utilisation, routed
+     - 54% (partition)
+     - 53.9%
+     - 67.1%
+   * - Cells at synthesis
+     - 52,000 and 28,000
+     - 37,324
+     - 13,165
+   * - Coverage, lines and branches
+     - 90%
+     - 100%, 100% (100%, 98.7% by the design's own bench)
+     - 100%, 98.8% (99.9%, 98.2% by the design's own bench)
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 96.7%, 100%
+     - 90% (27 of 30, 2 proved equivalent), 80%; 86.7% with mutant 13 counted as a survivor
+   * - Power, workload, typical corner
+     -
+     - 76.66 mW
+     - 324.77 mW with the four engines
+   * - Static IR drop, sign-off ir
+     - 0.75% and 2.25%
+     - 0.47%
+     - 1.69% VDD, 1.58% VSS
+   * - Static IR drop, flat from the bump array (own check)
+     - 3% per rail
+     - 3.94% VDD, 3.86% VSS (open)
+     -
+   * - SHA-256 of the final DEF
+     -
+     - d04be8ec...646f
+     - c72ec734...7875
+   * - SHA-256 of the GDS
+     -
+     - bb29ead4...fbcd
+     - 9931c4fd...0b7d
+
+Open items
+----------
+
+- Sign-off's equivalence check of the top leaves the next states of 11 of
+  the 40 spare flops on axi_clk undecided. Each has D on its tie cell, SE on
+  scan_en and QN into scan inputs alone, and the check passed with the same
+  flops moved onto a clk leaf in a scratch copy of the DEF, so the fault is
+  the tool's. signoff/pending lists it with a reason that starts with
+  'tool:', the top's verdict is SIGNOFF OPEN, and ``make check-spares``
+  stands in (run record *Release 1.2: spare cells in both levels*). The
+  release is therefore not signed off at the top.
+- The flat static IR drop, the project's own check, was 3.94% VDD and
+  3.86% VSS against 3% per rail in releases 1.0 and 1.1. Release 1.2 keeps
+  the grid, the bump array and the macro powers, so the item stays in
+  signoff/pending while it is over 3% (release 1.2: 3.94% VDD, 3.86% VSS).
+- No metal-only change has been made on this base yet. The spares' counts,
+  reach and flop connections are checked by ``make check-spares``, but no
+  spare has been wired into a function.
+
+Release 1.0's weaknesses (below) apply to release 1.2 as well, with the
+figures of the release 1.2 run where they differ. Those of release 1.1 that
+concern the ECO stage no longer apply, and the burst length's stop is now
+seen by sign-off's mutant bar through the long-burst bench.
+
+Rebuilding the release
+----------------------
+
+The release is rebuilt from a clean clone whose ``build`` link points to an
+empty folder under /var/cache.
+
+#. ``make signoff ENGINE_SIGNOFF_ARGS="-j 4 --record"
+   CLUSTER_SIGNOFF_ARGS="-j 3 --record"`` rebuilds both levels from
+   synthesis to GDS and views with their spares, runs the sign-off command
+   on the partition and then on the top, and runs the project's own checks,
+   the spare check among them.
+#. ``signoff run signoff/ldpc_engine.toml --release --out
+   build/release/ldpc_engine``, then the same for the top, applies the
+   release bars. runs/signoff.csv must hold that build's figures.
+#. ``make handoff`` gathers the hand-off set. The SHA-256 of each level's
+   final DEF and GDS in MANIFEST.txt must equal the ones recorded in runs/.
+#. ``make flat-excerpts readme-picture engine-layout-picture`` writes the
+   committed excerpts and pictures, and ``make drc-coverage LEVEL=engine
+   SEEDS="1 2 3 4 5"`` and the same with ``LEVEL=cluster`` check further DRC
+   windows on the final layouts.
+
+Rebuilding earlier releases
+---------------------------
+
+Releases 1.0 and 1.1 are rebuilt from their own commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Build inputs
+   * - 1.0
+     - 8aade8e
+     - those of 6cb6f21, whose closing run made the layouts of the release
+       run of fed7611 again byte for byte
+   * - 1.1
+     - 718abf2
+     - release 1.0's, with the ECO's patches and stage applied by make
+
+Each is rebuilt in a clone of its own outside the working checkout, because
+the lock of the working checkout holds release 1.2's sources, so a rebuild
+of an earlier commit inside it fails the lock check, while in a clone with
+no lock beside it the lock check has nothing to compare:
+
+.. code-block:: sh
+
+   git clone <repository> /var/cache/luxor-1.0 && cd /var/cache/luxor-1.0 &&
+     git checkout 8aade8e && mkdir -p /var/cache/luxor-1.0-build &&
+     ln -s /var/cache/luxor-1.0-build build && make signoff
+
+   git clone <repository> /var/cache/luxor-1.1 && cd /var/cache/luxor-1.1 &&
+     git checkout 718abf2 && mkdir -p /var/cache/luxor-1.1-build &&
+     ln -s /var/cache/luxor-1.1-build build && make signoff
+
+Each release section below gives that release's own steps after the clone.
+The commands up to ``make signoff`` were run for both commits, in clones
+under /var/cache with an empty build folder linked. There ``signoff run
+signoff/ldpc_cluster.toml --only lock --out build/signoff/lockcheck``
+reported the lock check not applicable, with nothing compared, and ``signoff
+lock`` printed ``LOCK N/A`` and exited 0. The first command's verdict line
+read SIGNOFF FAIL only because a run that judges no check fails, and the
+lock was the only check asked for. ``make signoff`` was not run in those clones. The
+later whole run of 718abf2 in a fresh clone (see Release 1.1) also found the
+lock check not applicable at every level.
+
+In the clone of 8aade8e the layout stages were then run from synthesis to
+the top's ECO stage (``make engine-views engine-gds`` and ``make cluster-eco
+CLUSTER_ENGINE_VIEW=routed``). Both levels built, and synthesis, floorplan,
+scan and power grid came out byte for byte as in the release 1.1 run, but
+the partition's global placement did not, so the top's final DEF had SHA-256
+9e83a6fe... where release 1.0's is 035d0d0c.... Two further placements in
+the same clone agreed with each other and with neither. A rebuild of an
+earlier release therefore gives a layout of the same sources and flow, not
+its released masks, which is why release 1.2 records its hashes and ships
+its databases (integration notes, section Metal-only changes).
+
 Release 1.1
 ===========
 
@@ -17,6 +313,61 @@ freeze command meets a failure and the useful range (0 to 244).
 
 The change is a functional ECO on release 1.0's routed top, and the
 partition is not touched. Release 1.0 stays buildable as it was released.
+Release 1.1 is commit 718abf2, and the paths and make rules below are those
+of that commit. Release 1.2 took the change into the RTL and removed the ECO
+stage.
+
+Method
+------
+
+The top is synthesized flat, and synthesis draws its generated gate names
+anew after any edit, so a difference of the release 1.0 netlist and one
+synthesized from the patched RTL would list most of the top's gates as
+removed and added. The ECO was therefore a gate-level patch on the routed
+database:
+
+- rtl/ and tb/ stayed as release 1.0 froze them, so that make still rebuilt
+  release 1.0. The RTL change and the bench and model changes that went with
+  it were patches that make applied to a copy of the frozen sources.
+- The start was release 1.0's top as make rebuilt it, and its final DEF had
+  to have the release run's SHA-256 before the ECO went on.
+- The new logic was synthesized as a module of its own and joined by query
+  to named nets of the routed netlist: the ``s_axi_wdata`` and
+  ``s_axi_wstrb`` ports, the register block's held address, service state
+  and response registers, ``finish_failed`` and the burst record's open and
+  length registers. The gate inputs through which ``finish_failed`` reached
+  ``frozen`` and ``frozen_position`` were found by tracing its fan-out and
+  moved to ``finish_failed`` AND ``length_reached``.
+- 29 axi_clk scan flops were added: 16 for FREEZE_LENGTH, 12 that hold
+  write-data bits 15:4 and one that holds strobe 1. They were stitched into
+  the chain of the nearest register block flop and clocked from a leaf
+  buffer of their own, a copy of the register block's nearest ungated
+  axi_clk leaf buffer on the same input net, so that no existing leaf grew.
+  The ports that the register newly reads got input buffers at the south
+  edge.
+- New cells were legalised beside the logic that they joined, with every start
+  cell locked. The ECO's repair could size or buffer only new cells and nets,
+  and only the changed nets were routed, incrementally.
+- The ECO'd netlist was proved equal to the patched RTL by sign-off's equiv
+  and rtl checks. Its own sign-off configuration took the top's locked
+  limits and bump array, a frozen table on release 1.0's final database
+  (outline, pins, pin order and placement) and goals of no existing cell
+  moved and at most 300 cells added and removed.
+
+As built, the ECO added 225 cells (181 patch gates, 29 flops, 13 input
+buffers, a clock leaf buffer and a scan-enable buffer) and removed, resized
+or moved none. The cells stand on both sides of the burst record's memory,
+beside the register block, the burst record and the decision checker (x 186
+to 236 um, y 0 to 46 um), where the cells fill 17.2% of that window against
+15.5% before. The 29 flops joined chain 0 just before the register block's
+``snapshot_index[7]``, and the chain grew from 3,311 to 3,340 flops. They
+were clocked by a copy of ``clkbuf_leaf_5_net220`` on
+``clknet_2_0__f_net220``. Release
+1.0's axi_clk registers arrive at 536 to 537 ps at SS, so the new leaf could
+have been up to 63 ps slower before insertion reached the 600 ps limit.
+Flat insertion on the ECO'd top stayed at 569.4 ps. The run record *Release
+1.1: FREEZE_LENGTH ECO on the routed top* gives the joins and the slack
+through the new logic before and after.
 
 Contents
 --------
@@ -132,6 +483,33 @@ IR drop fails as listed below. The ECO's own record (run record *Release
 chain and clock leaf that they joined and the slack through the new logic
 before and after.
 
+A later whole run
+-----------------
+
+A later single, uninterrupted, clean ``make signoff`` of 718abf2, in a fresh
+clone with the default arguments (``-j 4``, ``-j 4``, ``-j 3``) on an
+otherwise idle machine of 15 cores and 47 GB, took 3 h 27 min and ended in
+SIGNOFF FAIL on the ECO'd top's mutants::
+
+   SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ldpc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   FAIL  mutants      1 of 2 items passed, 5056 s
+   SIGNOFF FAIL ldpc_cluster_eco (not signed off): 29 passed; failed: mutants; not applicable: lock, antenna, rebuilt, faults
+
+The ECO'd top caught 25 of 30 mutants (83.3% against at least 85%) with 1
+proved equivalent, where the release 1.1 run caught 26 of 30. The
+difference is mutant 13 (``message_store.sv:149``, ``u_engine3.reset_n``
+stuck at 1 in ``record_beat <= 1'b0``). Release 1.0's top in the same clone
+proved it equivalent, but on the ECO'd top its proof ran into its CPU
+limit, after which the mutant survived simulation. The ECO'd top's mutant
+verdict therefore depended on one proof finishing in time.
+
+Everything else repeated. Release 1.0's final top DEF (035d0d0c...) and the
+ECO'd DEF (2ae712db...) came out byte for byte. Setup was +40.4, +42.1 and
++42.1 ps, hold +7.3, +4.6 and +4.6 ps and power 76.40, 323.41 and 323.44 mW
+for the partition, release 1.0's top and the ECO'd top. make stopped at the
+failure, so the ECO'd top's own checks were not reached in that run.
+
 Open items
 ----------
 
@@ -151,7 +529,8 @@ Release 1.0's weaknesses hold for release 1.1 (below). In addition:
   count. The top's bench cannot reach 65,536 failed positions in its time.
 - The ECO'd top meets the mutant bar of the default draw with no mutant to
   spare (26 of 30). Its eight survivors are release 1.0's eight, with the
-  reasons of the run record *Mutant survivors of the default draw*.
+  reasons of the run record *Mutant survivors of the default draw*. The
+  later whole run above missed the bar by mutant 13.
 - The ECO stage's own count of slew violations gave none where sign-off
   found the new registers' scan-enable net over its limit (fixed by a buffer
   of their own). Slew, capacitance and fanout of the ECO'd top rest on
@@ -165,8 +544,9 @@ Release 1.0's weaknesses hold for release 1.1 (below). In addition:
 Rebuilding the releases
 -----------------------
 
-A clean checkout rebuilds both releases in one run. The build link must
-point to an empty folder under /var/cache.
+A clean clone of 718abf2 rebuilds both releases in one run, outside the
+working checkout of a later release (see Release 1.2, Rebuilding earlier
+releases). The build link must point to an empty folder under /var/cache.
 
 #. ``make signoff ENGINE_SIGNOFF_ARGS="-j 4" CLUSTER_SIGNOFF_ARGS="-j 3"
    ECO_SIGNOFF_ARGS="-j 3 --record"`` rebuilds release 1.0 from synthesis,
@@ -407,8 +787,10 @@ Weaknesses and checks not made
 Rebuilding the release
 ----------------------
 
-The release is rebuilt from a clean checkout, whose ``build`` link points
-to an empty folder under /var/cache. The README lists the tools and packages
+Release 1.0 is commit 8aade8e. It is rebuilt from a clean clone of that
+commit, outside the working checkout of a later release (see Release 1.2,
+Rebuilding earlier releases), whose ``build`` link points to an empty folder
+under /var/cache. The README lists the tools and packages
 that the machine needs, and the Tools notes in tools/ give the versions of
 the synthesis, layout, simulation and equivalence tools.
 

@@ -670,24 +670,49 @@ Freeze
 
 The four engine rings freeze together, so software can read the window
 around a failure at leisure (256 positions wrap every 8.2 us). The freeze is
-set by the first failed real position while ``freeze_on_failure`` is set, or
-by a command, and cleared by a re-arm command. It reaches the engines as the
-level ``cfg_freeze`` through the stations, and an engine writes no ring entry
-while it is high. The burst ring does not freeze. In release 1.1 a failure
-freezes the rings only once its burst reaches a set length (see Release 1.1:
-freeze at a burst length).
+set by a failed real position while ``freeze_on_failure`` is set, or by a
+command, and cleared by a re-arm command. It reaches the engines as the level
+``cfg_freeze`` through the stations, and an engine writes no ring entry while
+it is high. The burst ring does not freeze.
+
+A failure freezes the rings only once its burst is long enough. At
+error-floor rates an isolated failed position comes far more often than a
+long burst, so a freeze on every failure would almost never keep the history
+around a long one. The threshold is FREEZE_LENGTH at 0x0018, a local
+register of 16 bits in the axi_clk domain, reset to 0 by the AXI reset and
+kept through a core reset. A real failed position freezes the rings when its
+burst, counted as the burst ring counts it and including that position, has
+reached max(freeze_length, 1), so at 0 and 1 every failure freezes. The
+useful range is 0 to 244. Engine 0's ring runs up to 12 positions ahead of
+the decisions, so at a larger threshold the rings may no longer hold the
+burst's first position when they freeze. The interface document gives the
+rule, the range and the outcome where a freeze command meets a failure
+(sections Registers, Freeze and Requests that meet).
+
+The burst record brings out its open flag and length registers. The decision
+checker adds the position that finishes to the open burst's length, stopping
+at 65535, and compares the sum with the threshold. The compare sits in front
+of the ``frozen`` and ``frozen_position`` registers, so the threshold adds no
+clk-domain flop. The register block holds write-data bits 15:0 and both
+strobes of a write until it is served, decodes word 6 and returns
+FREEZE_LENGTH on reads.
 
 Registers and crossings
 -----------------------
 
-The AXI4-Lite slave and the local registers (CONTROL, OFFSET) are in the
-axi_clk domain. Counters, the freeze state and the rings stay in the clk
-domain, and the AXI side reads held copies, so no clk-domain strobe is ever
-sampled on alternate edges. An AXI request to a core address crosses as a
+The AXI4-Lite slave and the local registers (CONTROL, OFFSET,
+FREEZE_LENGTH) are in the axi_clk domain. Counters, the freeze state and the
+rings stay in the clk domain, and the AXI side reads held copies, so no
+clk-domain strobe is ever sampled on alternate edges. An AXI request to a core address crosses as a
 toggle with its address, write data and a 2-bit tag, so it acts exactly once.
 One core request is outstanding at a time. The core answers with a response
 toggle, the tag and the data, held stable until the AXI side has taken them.
-OFFSET and CONTROL are read by the core as static values over timed paths.
+OFFSET, CONTROL and FREEZE_LENGTH are read by the core as static values over
+timed paths, with no synchronizer, which is safe because software changes
+them only between streams. FREEZE_LENGTH is launched on an axi_clk edge,
+which is also a clk edge, and ``frozen`` and ``frozen_position`` capture on
+the next clk edge, so the wire to the checker, the zero test and the 16-bit
+compare share one clk period less uncertainty (970 ps).
 
 Crossings between clk and axi_clk are synchronous and timed. There are no
 false paths between them.
@@ -817,15 +842,15 @@ register on its own ``rst_n`` port and registers it once more at the port,
 like every other input, so the engines act on it two cycles after the rest
 of the core. While it is asserted ``llr_ready`` and ``dec_valid`` are low and
 core addresses answer SLVERR at once. The AXI domain and axi_clk keep
-running, and OFFSET and CONTROL keep their values.
+running, and OFFSET, CONTROL and FREEZE_LENGTH keep their values.
 
 AXI reset alone
 ---------------
 
-The AXI reset clears the AXI slave, OFFSET and CONTROL (to their reset
-values), the snapshot of a burst entry and any outstanding request, and holds
-every ready and valid output of the slave low. The decoder keeps running,
-and it sees OFFSET and CONTROL return to their reset values.
+The AXI reset clears the AXI slave, OFFSET, CONTROL and FREEZE_LENGTH (to
+their reset values), the snapshot of a burst entry and any outstanding
+request, and holds every ready and valid output of the slave low. The decoder
+keeps running, and it sees the three registers return to their reset values.
 
 The divider is cleared for one clk cycle at the start of an AXI reset and
 then runs again, so axi_clk keeps its edges through the reset and the AXI
@@ -1285,7 +1310,147 @@ record *Cluster top: placement on the complete RTL*). With 12,133 flops in
 each engine, the 16 chains hold about 3,300 flops each. Chains are stitched
 by location after global placement, and the project shifts a pattern
 through every chain in simulation. All flops are scanned except the
-synchronizer stages and the divider.
+synchronizer stages and the divider, and the spare flops (see Spare cells)
+are stitched with the rest.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a late fix or a
+small feature can be made as a change of metal alone. The spares stand in
+small groups spread over each level's logic, and the top has a bank beside
+the register block, where new registers land. They are created by query in
+each level's placement stage (flow/common/spares.tcl), after global
+placement and before detailed placement and the location stitch, so that
+legalisation, the stitch, the clock tree, hold repair and routing treat them
+as ordinary cells.
+
+Groups
+------
+
+A group holds 14 RVT cells of the kit's smallest drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type in the name
+     - Cell
+     - Per group
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - 2
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 1
+   * - aoi22
+     - AOI22x1_ASAP7_75t_R
+     - 1
+   * - oai22
+     - OAI22x1_ASAP7_75t_R
+     - 1
+   * - ao21
+     - AO21x1_ASAP7_75t_R
+     - 1
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+   * - flop
+     - SDFHx1_ASAP7_75t_R
+     - 2
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - 1
+
+By the kit's LEF a group takes 6.8 um of row, 1.84 um2. Instances are named
+``spare_<group>_<type>_<k>``, for example ``spare_g07_nand2_1`` and
+``spare_g07_tie_0``. The bank is four groups, ``bank0`` to ``bank3``, each of
+8 flops, 15 gates (two of each gate type but one buffer) and a tie cell, so
+32 flops and 60 gates in all (``spare_bank2_flop_5``). That is enough for a
+16-bit register with its write-data holding flops and decode, as
+FREEZE_LENGTH took.
+
+- Every gate input is tied low through the group's tie cell, never straight
+  to a rail, and every gate output is left open. The gates are dont_touch, so
+  that no repair sizes or removes them.
+- A spare flop has D on the tie cell, SE on the scan enable, SI and QN in the
+  chain where the location stitch puts it, and CLK on the ungated clock of
+  the logic around it. In the partition that is clk. At the top a group's
+  flops take the clock that most of the 16 nearest registers take, through
+  any clock gate, so clk or axi_clk by region, and the bank takes axi_clk
+  like the register block.
+- A flop with SE tied low would reload its D in shift mode and lose every
+  bit shifted in ahead of it, so SE is never tied. The flops are not
+  dont_touch, because the clock-tree builder stops on such a sink, and repair
+  may size them.
+- A spare flop is an ordinary timed endpoint with a constant D. No check sees
+  it as unconstrained, and no exception names a spare.
+
+A change that uses a spare flop rewires its D alone, so its clock and its
+place in the chain stay. A change that uses a spare gate moves its inputs
+from the tie net and connects its output. The integration notes give the
+rules of such a change (section Metal-only changes).
+
+Count and pitch
+---------------
+
+Every standard cell must lie within 25 um of a spare of each type. On a
+square grid of pitch p the farthest point is p/sqrt(2) from a group, so a
+bare grid needs a pitch of 35 um at most and leaves nothing over. The reach
+is measured to each spare cell, not to the group's centre, and cells move
+after the groups are placed: a group spans about 2.4 um in its block of
+short rows, legalisation moves it and its neighbours by a micron or two, and
+the clock tree and repair add cells where no logic stood at placement. We
+therefore site the groups for 20 um and keep 5 um for all of that.
+
+The groups cover the standard-cell area, not only the logic that placement
+has put down, so that a clock or hold buffer added later is in reach too.
+The flow takes the rows outside the macros and their hard halos as 2 um
+points. It cuts the core into the fewest tiles of at most 34 um a side whose
+corners lie within 20 um of their centre, and gives each tile that holds
+row area a group in the middle of that area. A group is added at the
+farthest point while any lies more than 20 um from one, and a group goes
+again where the others reach all of its points.
+
+- Partition. The core is 101.5 x 236.0 um, so four columns and eight rows
+  of 25.4 x 29.5 um tiles keep every corner within 19.5 um. Two of the 32
+  tiles lie wholly over the memory stack and its halos, so the partition has
+  30 groups (420 cells). One column stands in the
+  gap between the memory stack's halo and the link region, beside the link
+  registers.
+- Top. The spine and the south strip take 70 tiles of 26.1 x 30.1 um that
+  hold rows: three columns down the spine's 80 um and two rows across the
+  strip outside its memories. With one group dropped this gives 69 groups,
+  and the bank of 4 groups comes on top (1,062 cells).
+
+The plan had estimated 15 to 20 groups in the partition and 50 to 55 at the
+top from a 35 um grid over the logic alone. The counts above are higher
+because of the 20 um siting and because every row is covered.
+
+A group adds 1.84 um2, so the partition's 30 groups add 55 um2, 0.23 points
+of its 23,957 um2 core (utilisation 53.9% in the release 1.2 run, against the specified
+54%). The top's spares add 140 um2, under 0.1 point of its utilisation. The
+outline and the die area stay as they are. The partition's 60 spare flops
+and the top's 170 join clock leaves, so insertion and skew are measured
+again with them (see Clock tree).
+
+Spare check
+-----------
+
+``make check-spares`` reads the final DEF of each level and checks the count
+of each spare type, the reach of each type from every standard cell against
+25 um, and that every spare flop has SE on the scan enable and CLK on a clock
+leaf. It writes the spare table (instance, cell, group, x and y, clock) that
+the hand-over carries, from the final database, because legalisation, the
+tree and repair move spares after they are created. ``make
+check-spares-fault`` runs the same check on a copy with one group removed and
+one flop's SE tied, and must fail. The worst reach as built is 18.9 um in
+the partition and 20.2 um at the top.
 
 Budgets
 =======
@@ -1470,143 +1635,3 @@ Risks
 - The schedule has no slack. A hazard in the base matrices, the slot order or
   the hand-off timetable costs function, so the model checks the rules before
   the RTL and the testbench asserts them at run time.
-
-Release 1.1: freeze at a burst length
-=====================================
-
-Error-propagation measurements need the engine rings to hold the history
-around a long burst. At error-floor rates an isolated failed position comes
-far more often than a long burst, so the freeze on the first failure of
-release 1.0 almost never catches one. Release 1.1 adds a burst-length
-threshold to the freeze. It is made as a functional ECO on the routed top of
-release 1.0. The partition is not touched, and its netlist, layout and views
-stay those of release 1.0.
-
-Function
---------
-
-A new local register, FREEZE_LENGTH at 0x0018, holds the threshold. A real
-failed position freezes the rings only when its burst, counted as the burst
-ring counts it and including that position, has reached max(freeze_length,
-1). The reset value is 0, and at 0 or 1 the cluster behaves exactly as
-release 1.0. The register, the freeze rule, the outcome where a freeze
-command meets a failure, the rule for changing the value and its useful range
-are given in the interface document (sections Registers, Freeze and Requests
-that meet).
-
-In the RTL the burst record brings out its open flag and length registers.
-The decision checker adds the position that finishes to that length, stopping
-at 65535, compares the sum with the threshold and lets the freeze on failure
-act only when it is reached. This decision is combinational in front of the
-existing ``frozen`` and ``frozen_position`` registers, so no clk-domain flop
-is added. The register block keeps write-data bits 15:4 and strobe 1 beside
-the bits that it already holds, decodes word 6 and returns FREEZE_LENGTH on
-reads. Like OFFSET, the value reaches the clk domain over a timed path with
-no synchronizer, which is safe because software changes it only between
-streams.
-
-rtl/ and tb/ stay as release 1.0 froze them, so that make still rebuilds
-release 1.0. The RTL change, and the bench and model changes that go with it,
-are patches in eco/ that ``make eco-sources`` applies to a copy of the frozen
-sources.
-
-ECO method
-----------
-
-The top is synthesized flat, and synthesis draws its generated gate names
-anew after any edit. A difference of the release 1.0 netlist and a netlist
-synthesized from the patched RTL would therefore list most of the top's
-gates as removed and added. The ECO is instead a gate-level patch on the
-routed database:
-
-- The start is the release 1.0 top as make rebuilds it from the frozen RTL and
-  scripts. Its final DEF must have the same SHA-256 as the release run's
-  before the ECO goes on.
-- The new logic is synthesized as a small module of its own and joined by
-  query to named nets of the routed netlist. These are the ``s_axi_wdata``
-  and ``s_axi_wstrb`` ports, the register block's held address, service state
-  and response registers, the D pins of the read-data, read-response and
-  write-response registers, ``finish_failed``, and the burst record's open
-  and length registers.
-- The freeze logic of release 1.0 reads ``finish_failed`` at a few gate
-  inputs that feed only ``frozen`` and ``frozen_position``. The ECO finds them
-  by tracing the fan-out of ``finish_failed`` through buffers and inverters,
-  and moves each to the patch's ``finish_failed`` AND ``length_reached``, in
-  the polarity that the input had. A gate input that also feeds other
-  registers would stop the ECO. The register block's response registers keep
-  their release 1.0 input logic, and the patch ORs FREEZE_LENGTH into the
-  read data (word 6 gave zero data before) and clears the error bit of a
-  word 6 response.
-- The ECO adds 29 axi_clk flops: 16 for FREEZE_LENGTH, 12 that hold write-data
-  bits 15:4 and one that holds strobe 1. No clk-domain flop is added, because
-  the freeze decision is combinational in front of registers that exist.
-- Every new flop is a scan flop, stitched into the scan chain of the nearest
-  register block flop, just before it. The new flops are clocked from a leaf
-  buffer of their own, a copy of the register block's nearest ungated axi_clk
-  leaf buffer on the same input net, so that no existing leaf grows. A leaf
-  behind a clock gate would take a write only while that gate happened to be
-  open, and a clk leaf would give the register the wrong clock. Insertion and
-  skew are measured again on the ECO'd top.
-- ``s_axi_wdata[15:4]`` and ``s_axi_wstrb[1]``, which release 1.0 left
-  unread, get input buffers at the south edge.
-- New cells are placed legally beside the logic that they join, in the south
-  strip near the register block and the decision checker. No existing cell
-  moves.
-- The ECO's repair locks every start cell, resized ones included, resizes only
-  to sizes that fit their site and removes no buffer. Only the changed nets
-  are routed, incrementally.
-- The ECO'd netlist is proved equal to the patched RTL by sign-off's equiv
-  and rtl checks.
-
-The ECO has its own sign-off configuration, ``ldpc_cluster_eco``. It takes the
-top's locked limits and bump array unchanged. Its frozen table starts from
-release 1.0's final database and keeps the outline, the pins, the pin order
-and the placement, with each removed cell excepted by name and reason. Its
-goals are that no existing cell moves and that at most 300 cells are added
-and removed in all. Its structure allowances no longer list the write-data
-and strobe bits that the new register reads. ``make signoff`` builds
-release 1.0, applies the ECO, and signs off the partition, the release 1.0
-top and the ECO'd top.
-
-As built, the new cells stand on both sides of the burst record's memory,
-beside the register block, the burst record and the decision checker (x 186
-to 236 um, y 0 to 46 um), and the input buffers beside their pins near
-x 280 um on the south edge. The 29 flops join chain 0, just before the
-register block's ``snapshot_index[7]``, which grows from 3,311 to 3,340
-flops. They are clocked by a copy of the leaf buffer ``clkbuf_leaf_5_net220``
-on its input net ``clknet_2_0__f_net220``. The ECO record gives the cells
-added and removed and the density of the south region after the change
-(17.2% of the window around the new logic, against 15.5% before).
-
-Budgets
--------
-
-- The ECO adds and removes under 300 cells in all. The 29 flops take about
-  three cells each (the flop, its hold mux and the inverter behind the kit's
-  inverting scan flop), about 90 cells. The 13 input buffers, the read-back
-  into the local read mux, the word-6 decode and the 16-bit increment and
-  compare leave room within 300 for hold buffers and resized cells. As
-  built, the ECO adds 225 cells (181 patch gates, 29 flops, 13 input
-  buffers, a clock leaf buffer and a scan-enable buffer) and removes none
-  (run record *Release 1.1: FREEZE_LENGTH ECO on the routed top*).
-- ``s_axi_wdata[15:0]`` and ``s_axi_wstrb[1:0]`` have the 1.0 ns input delay
-  from ``axi_clk_out`` in the 2.0 ns axi_clk period. With 30 ps uncertainty
-  the input buffer, the wire from the south pins and the holding flop share
-  970 ps, the budget that ``s_axi_wdata[3:0]`` already meets in release 1.0.
-- FREEZE_LENGTH is launched on an axi_clk edge, which is also a clk edge, and
-  ``frozen`` and ``frozen_position`` capture on the next clk edge. The wire
-  from the register block to the checker, the threshold's zero test and the
-  16-bit compare therefore have one clk period less uncertainty, 970 ps,
-  because the clocks are related and the path is timed with no exception.
-- The path from the burst record's open and length registers through the
-  increment and the compare into the freeze enable is a clk path of one
-  period, 970 ps, inside the south strip.
-- Release 1.0 reaches an insertion delay of 569.4 ps at its latest flop
-  against the 600 ps limit, and its axi_clk registers arrive at 536 to
-  537 ps. The leaf that takes the 29 flops keeps the top within the limit
-  while it slows by less than 63 ps, and within release 1.0's worst while it
-  slows by less than 32 ps.
-
-Every new path must meet the same setup and hold targets as release 1.0, and
-flat timing, insertion delay and the port table must stay within their
-limits.

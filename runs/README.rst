@@ -38,6 +38,9 @@ Release run (07cfc2c, fed7611)           sign-off        +40.4      0         +7
 DRC seeds 2 to 7, release layout         sign-off drc    --         --        --              --        0      --                      signoff_release.rst
 Closing run, clean clone (6cb6f21)       sign-off        +40.4      0         +7.3            0         0      7,549 um2, 53.3%        signoff_closing.rst
 Release bars, closing layout (bfac8c4)   sign-off        +40.4      0         +7.3            0         0      7,549 um2, 53.3%        signoff_closing.rst
+Spare groups, development build          ECO             +61.9      0         +10.2           0         0      420 spares              spare_cells.rst
+Release 1.2 run (fdc08b4)                sign-off        +69.5      0         +6.9            0         0      7,699 um2, 53.9%        signoff_release_1_2.rst
+DRC seeds 2 to 6, release 1.2 layout     sign-off drc    --         --        --              --        0      --                      signoff_release_1_2.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -66,6 +69,8 @@ No routed padding, node taps (fe520b0)   sign-off slack  +32.3      0         +4
 Release run (fed7611)                    sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_release.rst
 DRC seeds 2 to 5, release layout         sign-off drc    --         --        --              --        0      --                      signoff_release.rst
 Closing run, clean clone (6cb6f21)       sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
+Spare groups, development build          ECO             +55.7      0         +5.2            0         0      1,062 spares            spare_cells.rst
+Release 1.2 run (fdc08b4), OPEN equiv    sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
@@ -117,6 +122,9 @@ Closing run (6cb6f21)                    func SS / FF    +28.6      0         +5
                                                                                               569.4 ps, skew 45.2 ps
 Release 1.1 run, ECO'd top (818e955)     func SS / FF    +28.6      0         +5.5 (FF)       0 over by more than 10 ps; insertion   signoff_release_1_1.rst,
                                                                                               569.4 ps, skew 45.2 ps                 flat_port_table_eco.rst
+Release 1.2 run (fdc08b4)                func SS / FF    +55.8      0         +5.3 (FF)       0 over by more than 10 ps; one hold    signoff_release_1_2.rst,
+                                                                                              port 2.4 ps over; insertion 563.4      flat_port_table.rst
+                                                                                              ps, skew 44.0 ps
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
 Generated files
@@ -131,16 +139,20 @@ File                            Written by
 ==============================  =======================================================
 cluster_layout.png              ``make readme-picture`` (flow/common/picture.tcl)
 engine_layout.png               ``make engine-layout-picture`` (flow/common/picture.tcl)
+engine_spares.png,              ``make spare-pictures`` (flow/common/spare_picture.tcl)
+cluster_spares.png
 flat_port_table.rst, .csv       ``make port-table`` (scripts/flat_port_table.py)
 flat_timing_excerpt.txt         ``make flat-excerpts`` (scripts/flat_excerpt.py)
 signoff_engine.txt              ``make signoff`` (its partition step), the result line of
                                 every check with the lines of its failures and notes
 signoff_cluster.txt             ``make signoff`` (its top step), likewise
-signoff_cluster_eco.txt         ``make signoff`` (its ECO'd top step), likewise
-flat_port_table_eco.rst, .csv   ``make port-table-eco`` (scripts/flat_port_table.py), copied from build/eco_checks/flat/
-flat_timing_excerpt_eco.txt     ``make flat-excerpts-eco`` (scripts/flat_excerpt.py)
-eco_region.png                  ``make eco-picture`` (flow/cluster/eco_picture.tcl)
 ==============================  =======================================================
+
+Files of release 1.1 that stay as its record, with generators that have left
+the build at release 1.2: signoff_cluster_eco.txt, flat_port_table_eco.rst and
+.csv, flat_timing_excerpt_eco.txt and eco_region.png (written by release 1.1's
+``make signoff``, ``make port-table-eco``, ``make flat-excerpts-eco`` and
+``make eco-picture``, which rebuild from commit 718abf2).
 
 Both levels flat, static IR drop
 --------------------------------
@@ -159,6 +171,7 @@ Wide M7 over the engines (9474a27)       4.03% (fail)    4.12% (fail)    2.85% V
 0.608 um M7, release run (fed7611)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_release.rst
 0.608 um M7, closing run (6cb6f21)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_closing.rst
 ECO'd top, release 1.1 run (818e955)     3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_release_1_1.rst
+Release 1.2 run (fdc08b4)                3.94% (fail)    3.86% (fail)    3.02% VDD, 3.20% VSS    1.07% VDD, 1.06% VSS    signoff_release_1_2.rst
 Wide M7 over the whole die (spliced)     3.87% (fail)    4.07% (fail)    2.70% VDD, 2.99% VSS    1.31% VDD, 1.46% VSS    ir_drop.rst
 =======================================  ==============  ==============  ======================  ======================  ============
 
@@ -171,4 +184,5 @@ Whole run of d764b12 (c5d7dbc layouts)   2.38% (fail)    2.95% (fail)    ir_drop
 Wide M7 over the engines (9474a27)       1.51%           1.64%           ir_drop.rst
 0.608 um M7, release run (fed7611)       1.69%           1.57%           signoff_release.rst
 0.608 um M7, closing run (6cb6f21)       1.69%           1.57%           signoff_closing.rst
+Release 1.2 run (fdc08b4)                1.69%           1.58%           signoff_release_1_2.rst
 =======================================  ==============  ==============  ============================

@@ -155,3 +155,48 @@ Not done
   disable condition after the edge's updates. Verilator passes the same runs.
 - The scratch copies and the feeder comparison are not kept in the
   repository.
+
+Release 1.2
+-----------
+
+Release 1.2's top has release 1.1's RTL, so its draw is release 1.1's, with
+release 1.0's survivors 97 and 106 numbered 98 and 107. Mutant 21
+(``burst_record.sv:55``, bit 13 of the length stuck at 0 in the compare that
+stops it at 65535) shows only after the 65,535th failed position of one
+burst, when the open entry is written again on every further failure. Sign-off
+mutates the top as one flattened design, so a bench of the burst record
+alone never runs a mutant, and the freeze-decision unit bench, which reaches
+the stop, does not count. The long-burst bench (tb/long_burst_tb.sv) drives
+the whole cluster through one burst of 65,567 failed positions at full rate,
+with OFFSET at 15 so that each position fails on one to three bits, and
+reads the open entry in a pause of the stream. It now catches mutant 21::
+
+   21,all,caught,long_burst_tb.default,"rtl/burst_record.sv:55: u_burst_record.length[13] stuck at 0 ..."
+
+By hand, the same change in a copy of burst_record.sv fails the bench in the
+project's simulator (``open burst entry in the pause is 01020023ffff0005,
+expected 0101fffeffff0005``).
+
+Mutant 13 (``message_store.sv:149``, engine 3's reset stuck at 1 at
+``record_beat <= 1'b0``) is proved equivalent when its proof ends within its
+CPU limit, which it did in every release 1.2 run, and survives simulation
+when it does not, as in a later whole run of release 1.1.
+
+==================  ======================  ========================  ===============================
+Top, default draw   Release 1.1 run         Release 1.2 run           Release 1.2, mutant 13
+                                                                      counted as a survivor
+==================  ======================  ========================  ===============================
+All (bar 85%)       26 of 30, 86.7%         27 of 30, 90% (2 proved   26 of 30, 86.7%
+                                            equivalent)
+Control (bar 70%)   16 of 20, 80%           16 of 20, 80%             16 of 20, 80%
+Survivors           4, 17, 19, 21, 91,      4, 17, 19, 91, 95, 98,    the same and 13
+                    95, 98, 107             107
+==================  ======================  ========================  ===============================
+
+By the design's own bench alone, which binds at a release (``signoff run
+--release``), the top catches 26 of 30 (86.7%), and 25 of 30 (83.3%) with
+mutant 13 a survivor.
+
+Survivors 4, 17, 19, 91, 95, 98 and 107 keep the reasons in the table above
+(there numbered as in release 1.0). The partition's draw and its survivor 9
+are unchanged.
