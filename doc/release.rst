@@ -114,7 +114,7 @@ memories' typical-only views and are estimates.
      - SIGNOFF OPEN, 27 checks passed, equivalence open (a fault of the tool, listed)
    * - Sign-off command, release bars
      - SIGNOFF PASS
-     - not run
+     - SIGNOFF PASS, 28 checks, record included
      - not run
    * - Spare groups
      - about 15 to 20 and 50 to 55
@@ -188,6 +188,10 @@ memories' typical-only views and are estimates.
      - 3% per rail
      - 3.94% VDD, 3.86% VSS (open)
      -
+   * - DRC windows checked, with further seeds, and judged markers
+     - every window
+     - 160 of 264 (60.6%), none
+     - 833 of 1,595 (52.2%), none
    * - SHA-256 of the final DEF
      -
      - d04be8ec...646f

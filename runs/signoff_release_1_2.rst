@@ -99,7 +99,7 @@ DRC coverage
 Level      Runs                                  Windows checked, markers
 =========  ====================================  =============================
 Partition  seeds 2 to 6 and the whole run's      160 of 264 (60.6%), none
-Top        seeds 2 and 3 and the whole run's     628 of 1,595 (39.4%), none
+Top        seeds 2 to 5 and the whole run's      833 of 1,595 (52.2%), none
 =========  ====================================  =============================
 
 The rest of the windows were not checked.
@@ -109,5 +109,13 @@ Hand-over
 
 ``make handoff`` in the same clone gathered 57 files (775 MB), and its
 MANIFEST.txt gives the final DEF and GDS of both levels with the SHA-256
-that runs/spare_cells.rst records. The release bars (``signoff run
---release``) were not run on these layouts.
+that runs/spare_cells.rst records.
+
+The release bars (``signoff run signoff/ldpc_engine.toml --release``) passed
+on the partition in the same clone, with the record check comparing the
+run's figures (17 of 17)::
+
+   SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+They were not run on the top, whose equivalence item is open and whose
+mutant figure by the design's own bench alone is 86.7%.

@@ -76,7 +76,9 @@ Release 1.2 is not signed off at the top. The release 1.2 run gave `SIGNOFF PASS
 (27 checks, runs/signoff_engine.txt) and `SIGNOFF OPEN` on the top (27 checks passed,
 runs/signoff_cluster.txt), where equivalence is the one item open, as a fault of the sign-off
 command that signoff/pending lists. Every own check passed except the flat IR drop, which stays
-listed as before, and the run ended "own checks passed or listed".
+listed as before, and the run ended "own checks passed or listed". The release bars
+(`signoff run --release`) passed on the partition in the same clone (28 checks, the record check
+included) and were not run on the top.
 
 Open, in signoff/pending:
 
@@ -108,8 +110,8 @@ Weaknesses and checks not made:
   that bench fails in its simulator (`__Vfork_4__sync` undeclared). It stays a landing check with
   its fault run, and the long-burst bench of the whole cluster stands in its place in sign-off.
 - The long-burst bench runs about 90 s in sign-off's simulator, over the 40 s that the design file
-  gives for the bench's runs together, and it lengthens the landing checks to 21 min 22 s (15 steps
-  on a clone of fdc08b4), where release 1.1's 17 steps took 13 min 17 s.
+  gives for the bench's runs together, and the landing checks now take 21 to 24 min (15 steps on
+  clones of fdc08b4 and 22cbcf2), where release 1.1's 17 steps took 13 min 17 s.
 - The top's mutant bar: with the long-burst bench counted, 27 of 30 (90%, mutants 12 and 13 proved
   equivalent), and 26 of 30 (86.7%) with mutant 13 counted as a survivor, which still meets the
   85% bar. Mutant 13's proof ended within its CPU limit in every release 1.2 run; in a later whole
@@ -132,9 +134,9 @@ Weaknesses and checks not made:
   therefore records its hashes and ships its databases.
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
   and are estimates. DRC and LVS take the memories as black boxes.
-- The DRC deck checks a sample of windows. With further seeds, 160 of 264 (60.6%) of the partition's
-  windows and 628 of 1,595 (39.4%, seeds 2 and 3 and the whole run's sample) of the top's were checked on the release 1.2 layouts, with no judged marker;
-  the rest were not checked.
+- The DRC deck checks a sample of windows. With further seeds, 160 of 264 (60.6%) of the
+  partition's windows and 833 of 1,595 (52.2%) of the top's (seeds 2 to 5 and the whole run's
+  sample) were checked on the release 1.2 layouts, with no judged marker; the rest were not checked.
 - The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
   random simulation, not proof.
 - Flat timing runs at SS and FF only; the kit has one set of extraction rules.
@@ -152,7 +154,7 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, and the spare check on the placed partition with its fault runs. The last line counts passed and failed steps (15 steps, 21 min 22 s on a clone of fdc08b4). |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, and the spare check on the placed partition with its fault runs. The last line counts passed and failed steps (15 steps, 23 min 36 s on a clone of 22cbcf2). |
 | `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
