@@ -144,7 +144,8 @@ cluster_spares.png
 flat_port_table.rst, .csv       ``make port-table`` (scripts/flat_port_table.py)
 flat_timing_excerpt.txt         ``make flat-excerpts`` (scripts/flat_excerpt.py)
 signoff_engine.txt              ``make signoff`` (its partition step), the result line of
-                                every check with the lines of its failures and notes
+                                every check with the lines of its failures and notes; the
+                                lock check's line, not applicable in a clone, is left out
 signoff_cluster.txt             ``make signoff`` (its top step), likewise
 ==============================  =======================================================
 
