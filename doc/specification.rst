@@ -1070,7 +1070,7 @@ one placement in three left 1 or 2 tracks over at such a corner.
    :width: 220
    :alt: Routed partition with the posterior column, the check-message and record macros, the link strip and the pins
 
-   The routed partition of commit d764b12, drawn by ``make engine-layout-picture``
+   The routed partition of the release 1.2 run (fdc08b4), drawn by ``make engine-layout-picture``
    with only the wires of its ports. The posterior column is on the west edge, the
    check-message and record macros stand beside the link strip (the darker band on
    the east side), and the pins line the east edge, with ``clk`` at its middle.
@@ -1125,7 +1125,7 @@ It is bound by tracks in the spine, not by area.
    :width: 220
    :alt: Routed top with the four engine placements around the spine
 
-   The routed top of commit d764b12, drawn by ``make readme-picture``, with the
+   The routed top of the release 1.2 run (fdc08b4), drawn by ``make readme-picture``, with the
    four engine placements, the spine and the south strip.
 
 Pins
