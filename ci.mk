@@ -1,40 +1,45 @@
 # LANDING CHECKS
-# Each step runs even if an earlier one failed; the summary line counts them.
+# The steps run in three lanes side by side: the top's bench, coverage and mutants (the longest step, with its
+# own cores); the other benches; the partition's and the top's flow steps, in their order. Steps of different
+# lanes share no built file. Each step runs even if an earlier one failed; once all lanes have ended, every
+# step's verdict is printed in the order below, with the last lines of a failed step's log, and the summary
+# line counts them.
 CI_OUT := build/ci
 CI_THREADS := 4
+CI_SIGNOFF_CORES := 8
 
-CI_STEPS := \
-  model_tests \
-  model_cases \
-  cluster_bench \
-  engine_bench \
-  engine_unit_bench \
-  freeze_unit_bench \
-  long_burst_bench \
-  engine_place \
-  engine_equivalence \
-  engine_early \
-  engine_views \
-  cluster_place \
-  cluster_early \
-  floorplan_check \
-  spare_check
+CI_LANE_BENCH_TOP := cluster_bench
+CI_LANE_BENCHES := model_tests model_cases engine_bench engine_unit_bench freeze_unit_bench long_burst_bench
+CI_LANE_FLOW := engine_place engine_equivalence engine_early engine_views cluster_place cluster_early \
+  floorplan_check spare_check
+CI_STEPS := $(CI_LANE_BENCH_TOP) $(CI_LANE_BENCHES) $(CI_LANE_FLOW)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
+# $(call ci_lane,STEPS): the steps one after another, each verdict in CI_OUT/STEP.verdict
+define ci_lane
+for step in $(1); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" > $(CI_OUT)/$$step.verdict; \
+done
+endef
+
 ci:
-	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/passed $(CI_OUT)/failed
-	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    echo "PASS $$step"; echo $$step >> $(CI_OUT)/passed; \
-	  else \
-	    echo "FAIL $$step (last lines of $(CI_OUT)/$$step.log)"; tail -n 25 $(CI_OUT)/$$step.log; echo $$step >> $(CI_OUT)/failed; \
-	  fi; \
-	done
-	@passed=$$(cat $(CI_OUT)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_OUT)/failed 2>/dev/null | wc -l); \
-	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	  { $(call ci_lane,$(CI_LANE_BENCH_TOP)); } & \
+	  { $(call ci_lane,$(CI_LANE_BENCHES)); } & \
+	  { $(call ci_lane,$(CI_LANE_FLOW)); } & \
+	  wait; \
+	  passed=0; failed=0; for step in $(CI_STEPS); do \
+	    if grep -q "^PASS " $(CI_OUT)/$$step.verdict 2>/dev/null; then \
+	      cat $(CI_OUT)/$$step.verdict; passed=$$((passed + 1)); \
+	    else \
+	      echo "FAIL $$step (last lines of $(CI_OUT)/$$step.log)"; tail -n 25 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
 
 ci-model_tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests tests
@@ -43,7 +48,7 @@ ci-model_cases:
 	python3 -m model.gen_cases --check
 
 ci-cluster_bench:
-	signoff run signoff/ldpc_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster
+	signoff run signoff/ldpc_cluster.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster
 
 ci-engine_bench:
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine
