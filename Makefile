@@ -13,5 +13,6 @@ include flow/cluster.mk
 include signoff/flat.mk
 include signoff/sim.mk
 include signoff/spares.mk
+include signoff/views.mk
 include ci.mk
 include flow/handoff.mk

@@ -76,6 +76,8 @@ ci-engine_early:
 
 ci-engine_views:
 	$(MAKE) engine-views THREADS=$(CI_THREADS)
+	$(MAKE) check-views-fault
+	$(MAKE) check-views-engine
 
 ci-cluster_place:
 	$(MAKE) cluster-place CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
@@ -96,7 +98,7 @@ ci-spare_check:
 # top, and the project's own checks. Each own check runs even if an earlier one failed. A failed own check that
 # signoff/pending lists by its name leaves the run open, as sign-off does with its own rows; any other fails it.
 SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share flat-ir scan-flush four-state floorplan-check \
-  check-spares
+  check-spares check-views
 
 .PHONY: signoff
 signoff:
