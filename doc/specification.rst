@@ -1292,10 +1292,17 @@ M9 strap of its net beneath it, and sign-off feeds those straps at 5 um steps
 under the pad (``make bump-sources`` writes the points). The partition is fed
 at its M6 pins.
 
-The partition drops 0.56%. The top, fed from the bump array, drops 2.95% on
-VSS and 2.38% on VDD, over its 2.25% share, worst at the engines' centres,
-where sign-off draws each engine's 76 mW at one node (run record *Both levels:
-whole sign-off from a clean checkout*). This is open.
+In the release 1.2 run (run record *Release 1.2: whole sign-off*), sign-off
+gives the partition 0.47%, within its 0.75% share, and the top, fed from the
+bump array, 1.69% on VDD and 1.58% on VSS, within its 2.25% share. Sign-off
+draws each engine's power at its placement, so the project's own flat check
+solves both levels in one network from the same bumps: 3.94% on VDD and 3.86%
+on VSS, over the 3% limit, worst at the posterior memories on the engines'
+outer edges (run record *Top IR drop: diagnosis and attempts*). This is open.
+An earlier grid gave the top 2.95% on VSS and 2.38% on VDD (run record *Both
+levels: whole sign-off from a clean checkout*); the wider M7 straps over the
+engines, the first attempt of the run record on the diagnosis, brought it
+within its share.
 
 Scan
 ====

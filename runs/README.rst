@@ -127,6 +127,22 @@ Release 1.2 run (fdc08b4)                func SS / FF    +55.8      0         +5
                                                                                               ps, skew 44.0 ps
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
+Timing views, corner order
+--------------------------
+
+``make check-views`` on each level's views: every output delay arc, the
+clock's insertion and the minimum period, fast below typical below slow.
+
+=======================================  ==============  ======  ============  ============================
+Run                                      Views           Arcs    Out of order  Record
+=======================================  ==============  ======  ============  ============================
+Release 1.2 run's views (fdc08b4)        partition       1,108   0             timing_views.rst
+Release 1.2 run's views (fdc08b4)        top             250     0             timing_views.rst
+Slow view as the fast one (fault)        partition       1,108   1,108         timing_views.rst
+Fast view, two corners loaded (fault)    partition       1,108   2 (minimum    timing_views.rst
+                                                                 period)
+=======================================  ==============  ======  ============  ============================
+
 Generated files
 ---------------
 

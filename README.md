@@ -110,8 +110,9 @@ Weaknesses and checks not made:
   that bench fails in its simulator (`__Vfork_4__sync` undeclared). It stays a landing check with
   its fault run, and the long-burst bench of the whole cluster stands in its place in sign-off.
 - The long-burst bench runs about 90 s in sign-off's simulator, over the 40 s that the design file
-  gives for the bench's runs together, and the landing checks now take 21 to 24 min (15 steps on
-  clones of fdc08b4 and 22cbcf2), where release 1.1's 17 steps took 13 min 17 s.
+  gives for the bench's runs together. It made the landing checks take 21 to 24 min one step
+  after another (15 steps on clones of fdc08b4 and 22cbcf2); in three lanes side by side they took
+  14 min 48 s on a clone of dca1421, with a 4-core sign-off run on the same machine.
 - The top's mutant bar: with the long-burst bench counted, 27 of 30 (90%, mutants 12 and 13 proved
   equivalent), and 26 of 30 (86.7%) with mutant 13 counted as a survivor, which still meets the
   85% bar. Mutant 13's proof ended within its CPU limit in every release 1.2 run; in a later whole
@@ -154,14 +155,15 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, and the spare check on the placed partition with its fault runs. The last line counts passed and failed steps (15 steps, 23 min 36 s on a clone of 22cbcf2). |
-| `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, and the spare check on the placed partition with its fault runs. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (15 steps, 14 min 48 s on a clone of dca1421 while a 4-core sign-off run shared the machine, where one after another they took 21 to 24 min). |
+| `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
 | `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `flat-ir`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. `flat-ir` needs both levels' sign-off power reports under build/signoff/ and writes build/flat_ir/report.txt and worst_nodes.csv. |
 | `make unit-bench`, `unit-bench-fault` | The partition's unit-bench cases that its sign-off configuration lists, on the RTL in the project's simulator; a case fails on any assertion failure. The fault run inverts the expected ring entries and passes only if every case then fails. |
 | `make freeze-unit-bench`, `long-burst-bench` and their `-fault` runs | The freeze decision's unit bench (decision checker and burst record, past the 65535 stop) and the long-burst bench of the whole cluster (one burst of 65,567 failed positions, also an extra bench of the top's sign-off), in the project's simulator. Each fault run expects a wrong value and passes only if the bench then fails. |
 | `make check-spares`, `check-spares-placed`, `check-spares-fault` | The spare check on each level's final DEF (count of each type in each group, reach of each type from every logic cell against 25 um, tie connections, and each spare flop's D, SE, SI, QN and clock leaf), which writes the spare tables to build/spares/; the same on the placed partition; and its fault runs (one group removed, one flop's SE on its tie). |
+| `make check-views`, `check-views-fault`, `check-views-two-corners` | The corner order of each level's timing views: every output delay arc, the clock's insertion and the minimum period must grow from the fast to the typical to the slow view (runs/timing_views.rst). The fault runs give the partition's slow view as its fast one, and write a fast view in one session with two corners loaded; each passes only if the check fails. |
 | `make handoff` | Gathers one build of both levels into build/handoff/ (databases, GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, the spare tables, the partition's constraints and budgets, the flat timing reports and the port table before and after the rebudget), with MANIFEST.txt giving each file's size, SHA-256, the make target that wrote it and the checkout. |
 | `make engine-layout-picture`, `readme-picture`, `spare-pictures` | Draw the routed partition (runs/engine_layout.png, with only its ports' wires so that macros, link strip and pins show), the routed top (runs/cluster_layout.png), and both levels with their spares highlighted (runs/engine_spares.png, runs/cluster_spares.png). |
 | `make flat-excerpts` | Writes runs/flat_timing_excerpt.txt, the worst setup and hold path of the flat timing at SS and FF in both modes. |
@@ -196,6 +198,7 @@ make.
 | rtl/ | RTL of both levels, one module per file; rtl/models/ holds the memories' behavioural models |
 | tb/ | top-level self-checking testbench and the long-burst bench; tb/unit/ the partition's beat-level bench and the freeze decision's unit bench; tb/scan/ and tb/xprop/ the scan flush and four-state runs |
 | tests/cases/ | generated test cases (model/gen_cases.py) |
+| tests/faults/ | fault inputs of the project's own checks (a timing view written with two corners loaded) |
 | constraints/ | SDC by level and mode |
 | flow/ | stage scripts and settings of both levels |
 | tools/ | tool-specific commands, synthesis script and hooks |
