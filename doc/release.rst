@@ -211,7 +211,13 @@ Open items
   the tool's. signoff/pending lists it with a reason that starts with
   'tool:', the top's verdict is SIGNOFF OPEN, and ``make check-spares``
   stands in (run record *Release 1.2: spare cells in both levels*). The
-  release is therefore not signed off at the top.
+  release is therefore not signed off at the top. Run again later on the
+  release build with the same sign-off command, the check left the same 11
+  undecided; they are the axi_clk spare flops whose QN reaches the scan
+  input of a functional register of the AXI clock (11 of the 14 such
+  flops, and none of the other 26), and the release bars on the top failed
+  on this item alone, with 28 checks passed (run record *Release 1.2: whole
+  sign-off*, sections Hand-over and Equivalence tried again).
 - The flat static IR drop, the project's own check, was 3.94% VDD and
   3.86% VSS against 3% per rail in releases 1.0 and 1.1. Release 1.2 keeps
   the grid, the bump array and the macro powers, so the item stays in

@@ -71,6 +71,7 @@ DRC seeds 2 to 5, release layout         sign-off drc    --         --        --
 Closing run, clean clone (6cb6f21)       sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 Spare groups, development build          ECO             +55.7      0         +5.2            0         0      1,062 spares            spare_cells.rst
 Release 1.2 run (fdc08b4), OPEN equiv    sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
+Release bars (fdc08b4), FAIL equiv      sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 

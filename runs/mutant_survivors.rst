@@ -197,6 +197,11 @@ By the design's own bench alone, which binds at a release (``signoff run
 --release``), the top catches 26 of 30 (86.7%), and 25 of 30 (83.3%) with
 mutant 13 a survivor.
 
+The release bars' run on the top, later in the same clone, gave that figure:
+4, 17, 19 and 21 survived, 12 and 13 were proved equivalent, 26 of 30 and
+16 of 20 were caught, and the mutant check passed (run record *Release 1.2:
+whole sign-off*, section Hand-over).
+
 Survivors 4, 17, 19, 91, 95, 98 and 107 keep the reasons in the table above
 (there numbered as in release 1.0). The partition's draw and its survivor 9
 are unchanged.

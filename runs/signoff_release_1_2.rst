@@ -117,5 +117,43 @@ run's figures (17 of 17)::
 
    SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-They were not run on the top, whose equivalence item is open and whose
-mutant figure by the design's own bench alone is 86.7%.
+The release bars on the top (``signoff run signoff/ldpc_cluster.toml
+--release -j 4``) ran later in the same clone, on the same build, in
+62 min 51 s; the equivalence item, open in the whole run, fails there as
+the release bars require::
+
+   ERROR equiv        5 of 6 items passed, 51 s
+           error registers: 11 of 4548 registers' next states are undecided: spare_bank0_flop_1, spare_bank0_flop_7, spare_bank1_flop_1, spare_bank1_flop_2, spare_bank1_flop_4 and 6 more [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 3299 s
+   PASS  drc          3 of 3 items passed, 3766 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL ldpc_cluster (not signed off): 28 passed; failed: equiv; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other check passed, the record check comparing the run's figures with
+runs/signoff.csv (19 of 19). By the design's own bench alone the top caught
+26 of 30 mutants (4, 17, 19 and 21 survived; 12 and 13 were proved
+equivalent, mutant 13's proof ending within its CPU limit once more) and 16
+of 20 in control logic. With mutant 13 a survivor it would have caught 25 of
+30, one short of the bar; that case did not arise in any release 1.2 run.
+
+Equivalence tried again
+-----------------------
+
+The equivalence check was run again alone on this build
+(``signoff run signoff/ldpc_cluster.toml --only equiv``) with the same
+sign-off command, 1.6d, and once with ``patience = 8`` in a scratch copy of
+the configuration: both left the same 11 next states undecided, in 22 and
+23 s. The final netlist shows what the 11 share. Each is an axi_clk spare
+flop whose QN reaches the scan input of a functional register of the AXI
+clock, directly or through one hold buffer: eight registers of the register
+block (write_word[7], read_word[7], [9], [10] and [11], freeze_length[0],
+[1] and [6]), wready_q, and two of the burst record's read_data. Of the
+other 29 axi_clk spare flops, 24 feed only other spares' scan inputs, two
+a scan output port (one through repair buffers), and three a functional
+register's scan input (write_word[1], freeze_length[2] and [4]): 11 of the
+14 whose QN reaches a functional register are undecided, and none of the
+others. No spare flop
+on clk is undecided, though many feed functional registers' scan inputs.
+With scan_en held at 0 as the check holds it, no scan input is read, so the
+item stays listed as the tool's.
+

@@ -78,7 +78,9 @@ runs/signoff_cluster.txt), where equivalence is the one item open, as a fault of
 command that signoff/pending lists. Every own check passed except the flat IR drop, which stays
 listed as before, and the run ended "own checks passed or listed". The release bars
 (`signoff run --release`) passed on the partition in the same clone (28 checks, the record check
-included) and were not run on the top.
+included). On the top they ended in `SIGNOFF FAIL` on the equivalence item alone, which the release
+bars do not leave open: 28 checks passed, the mutant bar among them by the design's own bench
+(runs/signoff_release_1_2.rst, section Hand-over).
 
 Open, in signoff/pending:
 
@@ -87,7 +89,10 @@ Open, in signoff/pending:
   and QN into scan inputs alone, so that it holds 0 in function mode and no compared output depends
   on it. The check passed on an earlier build of the same flow, and on a scratch copy of the
   release DEF with only those 11 flops moved onto a clk leaf; its own notes say that spares need no
-  entry. The row's reason starts with 'tool:', and `make check-spares` stands in: it checks D, SE,
+  entry. Run again on the release build with the same command (1.6d), alone and with a larger
+  patience, it left the same 11 undecided: each is an axi_clk spare flop whose QN reaches the scan
+  input of a functional register of the AXI clock, and 11 of the 14 such flops are undecided, none
+  of the others (runs/signoff_release_1_2.rst, section Equivalence tried again). The row's reason starts with 'tool:', and `make check-spares` stands in: it checks D, SE,
   SI, QN and the clock leaf of every spare flop on the final DEF (runs/spare_cells.rst).
 - The flat static IR drop of both levels in one network, fed from the same bump array and powers as
   sign-off (`make flat-ir`, the project's own check), is 3.94% VDD, 3.86% VSS against 3% per rail. At its
@@ -118,7 +123,9 @@ Weaknesses and checks not made:
   85% bar. Mutant 13's proof ended within its CPU limit in every release 1.2 run; in a later whole
   run of release 1.1 it did not. By the design's own bench alone, which binds at a release, the top
   catches 86.7%, and 83.3% with mutant 13 a survivor, below the 85% that `signoff run --release`
-  asks; the release bars were not run on the top. The other survivors are release 1.1's, with their
+  asks. The release bars' run on the top passed its mutant bar with mutant 13 proved equivalent
+  once more (26 of 30 by the bench alone), so a release run whose proof of mutant 13 does not end
+  would fail it. The other survivors are release 1.1's, with their
   reasons in runs/mutant_survivors.rst: 4 and 19 (top) and 9 (partition) change only when a gated
   register loads and nothing reads it then; 91 and 98 make an engine's ring data register load while
   idle, which the top's station takes only with its valid; 17 stops half of engine 3's
