@@ -190,8 +190,8 @@ memories' typical-only views and are estimates.
      -
    * - DRC windows checked, with further seeds, and judged markers
      - every window
-     - 160 of 264 (60.6%), none
-     - 833 of 1,595 (52.2%), none
+     - 191 of 264 (72.3%), none (seeds 2 to 10 and the run's own)
+     - 1,100 of 1,595 (69.0%), none (seeds 2 to 9 and the run's own)
    * - SHA-256 of the final DEF
      -
      - d04be8ec...646f

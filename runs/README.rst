@@ -41,6 +41,7 @@ Release bars, closing layout (bfac8c4)   sign-off        +40.4      0         +7
 Spare groups, development build          ECO             +61.9      0         +10.2           0         0      420 spares              spare_cells.rst
 Release 1.2 run (fdc08b4)                sign-off        +69.5      0         +6.9            0         0      7,699 um2, 53.9%        signoff_release_1_2.rst
 DRC seeds 2 to 6, release 1.2 layout     sign-off drc    --         --        --              --        0      --                      signoff_release_1_2.rst
+DRC seeds 2 to 10, release 1.2 layout    sign-off drc    --         --        --              --        0      191 of 264 windows      signoff_release_1_2.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -71,7 +72,8 @@ DRC seeds 2 to 5, release layout         sign-off drc    --         --        --
 Closing run, clean clone (6cb6f21)       sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 Spare groups, development build          ECO             +55.7      0         +5.2            0         0      1,062 spares            spare_cells.rst
 Release 1.2 run (fdc08b4), OPEN equiv    sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
-Release bars (fdc08b4), FAIL equiv      sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
+Release bars (fdc08b4), FAIL equiv       sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
+DRC seeds 2 to 9, release 1.2 layout     sign-off drc    --         --        --              --        0      1,100 of 1,595 windows  signoff_release_1_2.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 

@@ -100,9 +100,16 @@ Level      Runs                                  Windows checked, markers
 =========  ====================================  =============================
 Partition  seeds 2 to 6 and the whole run's      160 of 264 (60.6%), none
 Top        seeds 2 to 5 and the whole run's      833 of 1,595 (52.2%), none
+Partition  seeds 2 to 10 and the whole run's     191 of 264 (72.3%), none
+Top        seeds 2 to 9 and the whole run's      1,100 of 1,595 (69.0%), none
 =========  ====================================  =============================
 
-The rest of the windows were not checked.
+The first two rows are the runs made right after the release run; seeds 7
+to 10 of the partition and 6 to 9 of the top ran later in the same clone on
+the same layouts (``make drc-coverage`` with ``DRC_MORE`` naming the earlier
+runs' folders), each passing with no judged marker. The release bars' run on
+the top drew the whole run's windows again and adds none. The rest of the
+windows were not checked.
 
 Hand-over
 ---------
