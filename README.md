@@ -117,7 +117,8 @@ Weaknesses and checks not made:
 - The long-burst bench runs about 90 s in sign-off's simulator, over the 40 s that the design file
   gives for the bench's runs together. It made the landing checks take 21 to 24 min one step
   after another (15 steps on clones of fdc08b4 and 22cbcf2); in three lanes side by side they took
-  14 min 48 s on a clone of dca1421, with a 4-core sign-off run on the same machine.
+  13 min 24 s on a clone of 89aab32 on an otherwise idle machine, the top's bench, coverage and
+  mutants (801 s) being the longest lane.
 - The top's mutant bar: with the long-burst bench counted, 27 of 30 (90%, mutants 12 and 13 proved
   equivalent), and 26 of 30 (86.7%) with mutant 13 counted as a survivor, which still meets the
   85% bar. Mutant 13's proof ended within its CPU limit in every release 1.2 run; in a later whole
@@ -163,7 +164,7 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, and the spare check on the placed partition with its fault runs. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (15 steps, 14 min 48 s on a clone of dca1421 while a 4-core sign-off run shared the machine, where one after another they took 21 to 24 min). |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, and the spare check on the placed partition with its fault runs. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (15 steps, 13 min 24 s on a clone of 89aab32 on an otherwise idle machine, and 14 min 48 s on a clone of dca1421 while a 4-core sign-off run shared it; one after another they took 21 to 24 min). |
 | `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
