@@ -152,9 +152,9 @@ sign-off command, 1.6d, and once with ``patience = 8`` in a scratch copy of
 the configuration: both left the same 11 next states undecided, in 22 and
 23 s. The final netlist shows what the 11 share. Each is an axi_clk spare
 flop whose QN reaches the scan input of a functional register of the AXI
-clock, directly or through one hold buffer: eight registers of the register
+clock, directly or through one hold buffer: nine registers of the register
 block (write_word[7], read_word[7], [9], [10] and [11], freeze_length[0],
-[1] and [6]), wready_q, and two of the burst record's read_data. Of the
+[1] and [6], and wready_q) and two of the burst record's read_data. Of the
 other 29 axi_clk spare flops, 24 feed only other spares' scan inputs, two
 a scan output port (one through repair buffers), and three a functional
 register's scan input (write_word[1], freeze_length[2] and [4]): 11 of the
