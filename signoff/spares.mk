@@ -42,3 +42,22 @@ check-spares-fault:
 	    --report $(SPARES)/fault/$$fault.txt > /dev/null || status=1; \
 	  sed -n '/^Spares: /,$$p' $(SPARES)/fault/$$fault.txt; \
 	done; test $$status -eq 0
+
+# SPARE ORDER TRIAL
+# The chains of a finished top (TRIAL_ODB) joined again with the stitch's own procedures, each chain's spare flops at
+# its end, and the result through sign-off's equivalence check alone, on the partition views in TRIAL_ENGINE_VIEWS.
+# The written DEF is a netlist for that check, not a layout.
+SPARE_TRIAL := build/trials/spare_order
+TRIAL_ODB ?= $(CLUSTER)/final/final.odb
+TRIAL_ENGINE_VIEWS ?= $(ENGINE)/views
+.PHONY: spare-order-trial
+spare-order-trial:
+	@rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)
+	@IN=$(TRIAL_ODB) OUT=$(SPARE_TRIAL) SCAN_CHAINS=$(CLUSTER_SCAN_CHAINS) \
+	  $(call run_layout,$(SPARE_TRIAL)/trial.log,tests/trials/spare_order.tcl) || { tail -20 $(SPARE_TRIAL)/trial.log; exit 1; }
+	@grep -h "^Scan: chain" $(SPARE_TRIAL)/trial.log
+	@sed 's#^def = .*#def = "$(SPARE_TRIAL)/final.def"#' signoff/ldpc_cluster.toml > $(SPARE_TRIAL)/spare_order.toml
+	@signoff run $(SPARE_TRIAL)/spare_order.toml --only equiv --out $(SPARE_TRIAL)/equiv \
+	  -D engine_lef=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP).lef \
+	  -D engine_lib=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib -D engine_lib_typical=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_TT.lib \
+	  -D engine_lib_fast=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib

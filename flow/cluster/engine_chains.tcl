@@ -1,12 +1,17 @@
-# Top chain k runs from scan_in[k] through its share of the top's flops, then through chain (k mod 4) of engine
-# (k div 4), and ends on one more top flop beside scan_out[k]. That last flop keeps the port's function-mode path
-# short, because an engine's scan_out may stand 500 um from the south pins.
+# Top chain k runs from scan_in[k] through its share of the top's functional flops, then through chain (k mod 4) of
+# engine (k div 4), then through one more functional flop beside scan_out[k], and last through its spare flops, the
+# final one beside scan_out[k]. The flops beside the port keep its function-mode path short, because an engine's
+# scan_out may stand 500 um from the south pins, and the spares at the end keep every unused spare's QN off the
+# functional flops' scan inputs.
+
+# Each chain is a pair of lists: the flops ahead of the engine and those after it.
 proc stitch_top_chains {chains} {
   set block [ord::get_db_block]
   set chain 0
-  foreach flops $chains {
+  foreach pair $chains {
+    lassign $pair front back
     set previous [chain_start $chain]
-    foreach name [lrange $flops 0 end-1] {
+    foreach name $front {
       set previous [join_scan_input [[$block findInst $name] findITerm SI] $previous]
       set previous [output_net [$block findInst $name] QN]
     }
@@ -22,10 +27,10 @@ proc stitch_top_chains {chains} {
       $engine_out connect $previous
     }
 
-    # Last flop
-    set tail [$block findInst [lindex $flops end]]
-    join_scan_input [$tail findITerm SI] $previous
-    set previous [output_net $tail QN]
+    foreach name $back {
+      join_scan_input [[$block findInst $name] findITerm SI] $previous
+      set previous [output_net [$block findInst $name] QN]
+    }
 
     set end [chain_end $chain]
     set old [$end getNet]
@@ -36,7 +41,9 @@ proc stitch_top_chains {chains} {
       }
       $end connect $previous
     }
-    puts "Scan: chain $chain has [llength $flops] flops and passes through [$engine getName] chain $engine_chain"
+    set flops [concat $front $back]
+    puts "Scan: chain $chain has [llength $flops] flops, [llength [spare_flops $flops]] of them spares at its end,\
+      and passes through [$engine getName] chain $engine_chain"
     incr chain
   }
 }
@@ -53,50 +60,33 @@ proc join_scan_input {input net} {
   $input connect $net
 }
 
-# Splits flops into count chains of nearly equal length, in the order given.
-proc split_chains {flops count} {
-  set total [llength $flops]
+# Chains in name order, for the first stitch: the last flop of each share follows the engine.
+proc named_chains {flops count} {
   set chains {}
-  for {set chain 0} {$chain < $count} {incr chain} {
-    lappend chains [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+  foreach share [split_chains $flops $count] {
+    lappend chains [list [lrange $share 0 end-1] [lrange $share end end]]
   }
   return $chains
 }
 
-# The placed flop nearest to a port, among those not yet taken.
-proc nearest_flop {port flops} {
-  set block [ord::get_db_block]
-  set box [[$block findBTerm $port] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach name $flops {
-    lassign [[$block findInst $name] getLocation] x y
-    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Chains in the order of the placed flops: the flop nearest scan_in[k] leads chain k, the one nearest scan_out[k]
-# closes it, and the rest go by location_order.
+# Chains in the order of the placed flops: the functional flop nearest scan_in[k] leads chain k, the functional flop
+# nearest scan_out[k] follows the engine, and the spare nearest scan_out[k] closes the chain. The rest go by
+# location_order, each band's functional flops ahead of the engine and its spares at the end.
 proc placed_chains {flops count} {
+  lassign [spare_ends $flops $count] ends flops
   set heads {}
   set tails {}
   for {set chain 0} {$chain < $count} {incr chain} {
     foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] list {heads tails} {
-      set name [nearest_flop $port $flops]
+      set name [nearest_flop $port [functional_flops $flops]]
       lappend $list $name
       set flops [lsearch -all -inline -not -exact $flops $name]
     }
   }
   set chains {}
-  foreach body [split_chains [location_order $flops $count] $count] head $heads tail $tails {
-    lappend chains [list $head {*}$body $tail]
+  foreach band [split_chains [location_order $flops $count] $count] head $heads tail $tails end $ends {
+    set segment [spare_segment [spare_flops $band] $tail $end]
+    lappend chains [list [concat [list $head] [functional_flops $band]] [concat [list $tail] $segment]]
   }
   return $chains
 }

@@ -43,7 +43,7 @@ puts "Scan: [llength $swapped] flops swapped for scan flops"
 # Chains are joined in name order so that the netlist is whole, and again by location after global placement.
 source flow/common/scan_chains.tcl
 source flow/cluster/engine_chains.tcl
-stitch_top_chains [split_chains [lsort -dictionary $swapped] $::env(SCAN_CHAINS)]
+stitch_top_chains [named_chains [lsort -dictionary $swapped] $::env(SCAN_CHAINS)]
 
 write_db $::env(OUT)/scan.odb
 write_def $::env(OUT)/scan.def

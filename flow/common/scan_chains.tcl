@@ -1,5 +1,8 @@
 # Joins scan flops into chains from scan_in[k] to scan_out[k]. Each chain takes a
 # run of the list in its order, and the list is split into chains of equal length.
+# After placement each chain visits its functional flops first and its spare flops
+# last, so that an unused spare's QN reaches only another spare's scan input or the
+# scan output.
 
 proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
@@ -88,13 +91,16 @@ proc remove_dead_net {net} {
 }
 
 proc stitch_chains {flops count} {
+  stitch_chain_list [split_chains $flops $count]
+}
+
+# Joins chain k of the list from scan_in[k] to scan_out[k], in the order given.
+proc stitch_chain_list {chains} {
   set block [ord::get_db_block]
-  set total [llength $flops]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
+  set chain 0
+  foreach flops $chains {
     set previous [chain_start $chain]
-    foreach name [lrange $flops $first $last] {
+    foreach name $flops {
       set inst [$block findInst $name]
       set input [$inst findITerm SI]
       if {[$input getNet] ne "NULL"} {
@@ -114,8 +120,19 @@ proc stitch_chains {flops count} {
       }
       $end connect $previous
     }
-    puts "Scan: chain $chain has [expr {$last - $first + 1}] flops"
+    puts "Scan: chain $chain has [llength $flops] flops, [llength [spare_flops $flops]] of them spares at its end"
+    incr chain
   }
+}
+
+# Splits flops into count chains of nearly equal length, in the order given.
+proc split_chains {flops count} {
+  set total [llength $flops]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+  }
+  return $chains
 }
 
 proc scan_flops {} {
@@ -169,4 +186,100 @@ proc location_order {flops count {column 2.0}} {
     }
   }
   return $order
+}
+
+# SPARE SEGMENTS
+# Spare flops are named spare_<group>_flop_<k>.
+proc is_spare_flop {name} {
+  string match spare_*_flop_* $name
+}
+
+proc spare_flops {flops} {
+  lsearch -all -inline -glob $flops spare_*_flop_*
+}
+
+proc functional_flops {flops} {
+  lsearch -all -inline -not -glob $flops spare_*_flop_*
+}
+
+proc flop_location {name} {
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+  return [list $x $y]
+}
+
+# The placed flop nearest to a port, among those given.
+proc nearest_flop {port flops} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach name $flops {
+    lassign [flop_location $name] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Orders spare flops by location as a path from a point: each step goes to the
+# nearest flop not yet visited, ties going to the first in the list's name order.
+proc spare_path {spares x y} {
+  set left [lsort -dictionary $spares]
+  set order {}
+  while {[llength $left]} {
+    set best {}
+    set best_distance {}
+    foreach name $left {
+      lassign [flop_location $name] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    lassign [flop_location $best] x y
+    set left [lsearch -all -inline -not -exact $left $best]
+  }
+  return $order
+}
+
+# Takes, for each chain, the spare flop nearest its scan_out port, out of the list:
+# returns the ends and the rest.
+proc spare_ends {flops count} {
+  set ends {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set name [nearest_flop "scan_out\[$chain\]" [spare_flops $flops]]
+    if {$name eq {}} {
+      error "no spare flop is left to end chain $chain"
+    }
+    lappend ends $name
+    set flops [lsearch -all -inline -not -exact $flops $name]
+  }
+  return [list $ends $flops]
+}
+
+# A chain's spare segment: its spares on a path from where the functional part
+# ends, closed by the spare nearest the scan output.
+proc spare_segment {spares after end} {
+  lassign [flop_location $after] x y
+  return [concat [spare_path $spares $x $y] [list $end]]
+}
+
+# Chains of the partition in the order of the placed flops: each chain keeps its
+# band of location_order, takes its functional flops in that order and then its
+# spares, and ends on the spare nearest its scan output.
+proc location_chains {flops count} {
+  lassign [spare_ends $flops $count] ends flops
+  set chains {}
+  foreach band [split_chains [location_order $flops $count] $count] end $ends {
+    set functional [functional_flops $band]
+    lappend chains [concat $functional [spare_segment [spare_flops $band] [lindex $functional end] $end]]
+  }
+  return $chains
 }

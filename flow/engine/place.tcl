@@ -24,7 +24,7 @@ global_connect
 # SCAN CHAINS
 # The chains are joined again in the order of the placed flops.
 source flow/common/scan_chains.tcl
-stitch_chains [location_order [scan_flops] $::env(SCAN_CHAINS)] $::env(SCAN_CHAINS)
+stitch_chain_list [location_chains [scan_flops] $::env(SCAN_CHAINS)]
 
 # REPAIR
 estimate_parasitics -placement
