@@ -108,12 +108,14 @@ def next_stop(graph, net, end):
 
 
 def trace(graph, start, end, engine_chains=None):
-    """Follows one chain from port bit start to port bit end: (length, inverted, engine chains passed, own flops)."""
+    """Follows one chain from port bit start to port bit end: (length, inverted, engine chains passed, own flops, own
+    flops ahead of the first engine chain)."""
     net = start
     length = 0
     inversions = 0
     segments = []
     flops = []
+    ahead = None
     seen = set()
     while True:
         if net in seen:
@@ -122,7 +124,7 @@ def trace(graph, start, end, engine_chains=None):
         kind, instance, output, bit, parity = next_stop(graph, net, end)
         inversions += parity
         if kind == "port":
-            return length, inversions % 2, segments, flops
+            return length, inversions % 2, segments, flops, len(flops) if ahead is None else ahead
         if kind == "flop":
             length += 1
             inversions += 1
@@ -134,6 +136,7 @@ def trace(graph, start, end, engine_chains=None):
             length += engine_length
             inversions += engine_inverted
             segments.append(f"{instance}.{bit}")
+            ahead = len(flops) if ahead is None else ahead
         net = output
 
 
@@ -216,8 +219,10 @@ def main():
         print(f"Scan: engine {failure}")
     if failures:
         raise SystemExit("Scan: FAIL, the engine's chains are broken in the netlist")
-    for chain, (length, inverted, *_) in enumerate(engine_chains):
-        print(f"Scan: engine chain {chain}: {length} flops, {'inverted' if inverted else 'not inverted'}")
+    for chain, (length, inverted, segments, own, ahead) in enumerate(engine_chains):
+        spares = sum(instance.startswith("spare_") for instance in own)
+        print(f"Scan: engine chain {chain}: {length} flops with {spares} spares, "
+              f"{'inverted' if inverted else 'not inverted'}")
     if not flush("engine", arguments.simulator, sources, ROOT / "tb/scan/engine_scan_tb.sv", engine_chains, out):
         failed.append("engine")
 
@@ -229,9 +234,10 @@ def main():
             print(f"Scan: top {failure}")
         if failures:
             raise SystemExit("Scan: FAIL, the top's chains are broken in the netlist")
-        for chain, (length, inverted, segments, own) in enumerate(top_chains):
-            print(f"Scan: top chain {chain}: {length} flops ({len(own)} of the top's, then {segments[0]}), "
-                  f"{'inverted' if inverted else 'not inverted'}")
+        for chain, (length, inverted, segments, own, ahead) in enumerate(top_chains):
+            spares = sum(instance.startswith("spare_") for instance in own)
+            print(f"Scan: top chain {chain}: {length} flops ({ahead} of the top's, then {segments[0]}, then "
+                  f"{len(own) - ahead} of the top's with {spares} spares), {'inverted' if inverted else 'not inverted'}")
         if not flush("cluster", arguments.simulator, sources + [arguments.top], ROOT / "tb/scan/cluster_scan_tb.sv",
                      top_chains, out):
             failed.append("top")
