@@ -356,21 +356,33 @@ def check_flops(netlist, spares, tie_nets, arguments, failures):
     net_of = netlist.design["net_of"]
     figures = {"D": 0, "SE": 0, "SI": 0, "QN": 0, "CLK": 0}
     roots = {}
-    for name, spare in sorted(spares.items()):
-        if spare["type"] != "flop" or netlist.cell_of(name) is None:
-            continue
+    flops = {name for name, spare in spares.items() if spare["type"] == "flop" and netlist.cell_of(name) is not None}
+    unused = {name for name in flops if net_of.get((name, "D")) in (tie_nets.get(spares[name]["group"]), None)}
+
+    # Used flops
+    for name in sorted(set(arguments.used)):
+        if name not in flops:
+            failures.add("used", name, f"{name} is listed as used but is no spare flop of this level")
+        elif name in unused:
+            failures.add("used", name, f"{name} is listed as used but D is still on the tie net of "
+                                       f"{spares[name]['group']}")
+    used = sorted(flops - unused)
+
+    for name in sorted(flops):
+        spare = spares[name]
         group = spare["group"]
         pins = {pin: net_of.get((name, pin)) for pin in ("D", "SE", "SI", "QN", "CLK")}
         for pin, net in pins.items():
-            if net is None:
+            if net is None and not (pin == "QN" and name in used):
                 failures.add(pin, name, f"{name}: {pin} is on no net")
 
         # Data
         if pins["D"] is not None:
-            if pins["D"] == tie_nets.get(group):
+            if name in unused:
                 figures["D"] += 1
-            else:
-                failures.add("D", name, f"{name}: D is on {pins['D']}, not on the tie net of {group}")
+            elif name not in arguments.used:
+                failures.add("D", name, f"{name}: D is on {pins['D']}, not on the tie net of {group}, "
+                                        f"and the flop is not listed as used")
 
         # Scan enable
         if pins["SE"] is not None:
@@ -393,11 +405,12 @@ def check_flops(netlist, spares, tie_nets, arguments, failures):
             else:
                 failures.add("SI", name, f"{name}: SI on {pins['SI']} traces to {problem or describe(netlist, driver)}, "
                                          f"not to a scan flop's QN or a scan input")
-        # QN may reach only scan inputs, so that with scan_en low no compared output depends on the flop.
-        if pins["QN"] is not None:
-            loads, problem = scan_loads(netlist, pins["QN"], name)
+        # An unused flop's QN may reach only unused spares' scan inputs and scan_out, because equivalence has left
+        # spares undecided whose QN loaded a functional flop's scan input.
+        if pins["QN"] is not None and name in unused:
+            loads, kind, problem = scan_loads(netlist, pins["QN"], name, unused)
             if problem:
-                failures.add("QN", name, f"{name}: QN on {pins['QN']} {problem}")
+                failures.add(kind, name, f"{name}: QN on {pins['QN']} {problem}")
             elif loads:
                 figures["QN"] += 1
             else:
@@ -412,11 +425,12 @@ def check_flops(netlist, spares, tie_nets, arguments, failures):
             else:
                 figures["CLK"] += 1
                 roots[root] = roots.get(root, 0) + 1
-    return figures, roots
+    return figures, roots, used
 
 
-def scan_loads(netlist, net, owner):
-    """The scan inputs that a net reaches through repeaters, or what else it reaches."""
+def scan_loads(netlist, net, owner, unused):
+    """The unused spares' scan inputs and the scan outputs that a net reaches through repeaters; on anything else,
+    the kind of failure and what it reaches."""
     found = []
     frontier = [net]
     seen = set()
@@ -430,15 +444,19 @@ def scan_loads(netlist, net, owner):
                 continue
             if instance == "PIN":
                 if not pin.startswith("scan_out"):
-                    return found, f"reaches port {pin}, not only scan inputs"
+                    return found, "QN", f"reaches port {pin}, not only scan inputs"
                 found.append((instance, pin))
                 continue
             master = netlist.master(instance)
             if pin == "SI" and master.startswith("SDF"):
+                if instance not in unused:
+                    role = "a used spare" if SPARE_NAME.fullmatch(instance) else "a functional flop"
+                    return found, "QN-spare", f"reaches {instance}/SI, {role}, not only unused spares or scan_out"
                 found.append((instance, pin))
             elif pin.startswith("scan_in") and (netlist.cell_of(instance) is None
                                                 or not netlist.cell_of(instance)["class"].startswith("CORE")):
-                found.append((instance, pin))
+                return found, "QN-spare", f"reaches {instance}/{pin}, a partition's chain, not only unused spares " \
+                                          f"or scan_out"
             elif master.startswith(SCAN_REPEATERS) and pin == "A":
                 output = netlist.design["net_of"].get((instance, "Y"))
                 if output is not None:
@@ -446,8 +464,8 @@ def scan_loads(netlist, net, owner):
             elif netlist.design["net_of"].get((instance, pin)) == current and pin in ("Y", "QN", "L", "H"):
                 continue
             else:
-                return found, f"reaches {instance}/{pin} ({master}), not only scan inputs"
-    return found, None
+                return found, "QN", f"reaches {instance}/{pin} ({master}), not only scan inputs"
+    return found, None, None
 
 
 def describe(netlist, driver):
@@ -537,6 +555,31 @@ def tie_scan_enable(design, spares, tie_nets):
     return None
 
 
+def move_scan_input(design, cells, spares, tie_nets):
+    """Moves the scan input of the functional flop nearest the first unused grid flop onto that spare's QN net;
+    returns the spare and the functional flop."""
+    functional = [(name, centre(component, cells[component["master"]]))
+                  for name, component in sorted(design["components"].items())
+                  if FLOP_CELL.fullmatch(component["master"]) and name not in spares and component["x"] is not None
+                  and component["master"] in cells and (name, "SI") in design["net_of"]]
+    if not functional:
+        return None
+    for name, spare in sorted(spares.items()):
+        if spare["type"] != "flop" or not spare["group"].startswith("g") or spare["x"] is None:
+            continue
+        net = design["net_of"].get((name, "QN"))
+        if net is None or design["net_of"].get((name, "D")) != tie_nets.get(spare["group"]):
+            continue
+        x, y = centre(design["components"][name], cells[spare["master"]])
+        flop = min(functional, key=lambda item: abs(item[1][0] - x) + abs(item[1][1] - y))[0]
+        old = design["net_of"][(flop, "SI")]
+        design["nets"][old] = [pin for pin in design["nets"][old] if pin != (flop, "SI")]
+        design["nets"][net].append((flop, "SI"))
+        design["net_of"][(flop, "SI")] = net
+        return name, flop
+    return None
+
+
 # CHECK
 def run_check(design, cells, arguments):
     failures = Failures()
@@ -563,21 +606,24 @@ def run_check(design, cells, arguments):
     worst = check_reach(design, cells, spares, names, points, arguments, failures, lines)
 
     inputs, outputs = check_gates(netlist, spares, tie_nets, failures)
-    figures, roots = check_flops(netlist, spares, tie_nets, arguments, failures)
+    figures, roots, used = check_flops(netlist, spares, tie_nets, arguments, failures)
     flops = totals["flop"]
     gates = sum(totals[kind] for kind in TYPES if kind not in ("flop", "tie"))
     lines.append(f"Gates: {gates}, {inputs} inputs on their group's tie net, {outputs} with the output open")
-    lines.append(f"Flops: {flops}, D on the tie net {figures['D']}, SE on {arguments.scan_enable} {figures['SE']}, "
-                 f"SI in a chain {figures['SI']}, QN to scan inputs only {figures['QN']}, "
+    lines.append(f"Flops: {flops}, {len(used)} used, D on the tie net {figures['D']}, "
+                 f"SE on {arguments.scan_enable} {figures['SE']}, SI in a chain {figures['SI']}, "
+                 f"QN to unused spares or scan_out only {figures['QN']}, "
                  f"CLK on {'a clock net' if arguments.placed else 'a clock leaf'} {figures['CLK']} ("
                  + ", ".join(f"{root} {count}" for root, count in sorted(roots.items())) + ")")
+    if used:
+        lines.append(f"Used flops: {' '.join(used)}")
 
     for (kind, subject), message in failures.items[:LISTED_FAILURES]:
         lines.append(f"FAIL {message}")
     if len(failures) > LISTED_FAILURES:
         lines.append(f"FAIL ... and {len(failures) - LISTED_FAILURES} more")
     summary = (f"{len(grid)} grid groups, {len(groups) - len(grid)} bank groups, {len(spares)} spares "
-               f"({flops} flops), worst reach {worst:.2f} um")
+               f"({flops} flops, {len(used)} used), worst reach {worst:.2f} um")
     if failures:
         lines.append(f"Spares: FAIL {plural(len(failures), 'failure')}, {summary}")
     else:
@@ -621,7 +667,9 @@ def main():
     parser.add_argument("--placed", action="store_true", help="a placed database, before the clock tree")
     parser.add_argument("--table", help="spare table CSV")
     parser.add_argument("--report", help="text report")
-    parser.add_argument("--fault", choices=("remove-group", "tie-se"))
+    parser.add_argument("--used", nargs="+", default=[], metavar="INSTANCE",
+                        help="spare flops that a change has put to use, with D off the tie net")
+    parser.add_argument("--fault", choices=("remove-group", "tie-se", "qn-functional"))
     arguments = parser.parse_args()
 
     try:
@@ -651,10 +699,15 @@ def main():
         target = remove_group(design, cells, result["spares"], result["names"], result["points"])
         kinds = ("reach", "groups")
         action = f"removed grid group {target}"
-    else:
+    elif arguments.fault == "tie-se":
         target = tie_scan_enable(design, result["spares"], result["tie_nets"])
         kinds = ("SE",)
         action = f"moved SE of {target} onto its group's tie net"
+    else:
+        moved = move_scan_input(design, cells, result["spares"], result["tie_nets"])
+        target, flop = moved or (None, None)
+        kinds = ("QN-spare",)
+        action = f"moved SI of the functional flop {flop} onto the QN net of {target}"
     if target is None:
         lines = result["lines"] + [f"Spares fault {arguments.fault}: not applied, no spare to apply it to"]
         write_report(arguments.report, lines)
