@@ -17,6 +17,7 @@ TOP_SIGNAL_LAYER = "M7"
 POWER_LAYERS = ("M8", "M9")
 TOP_CHAINS = 16
 REPEATERS = ("BUF", "INV", "HB")   # cell name prefixes that a scan path may pass through
+SPARE_FLOP = re.compile(r"spare_(g\d+|bank\d+)_flop_\d+")
 ENGINE_CHAINS = 4
 ENGINES = {"u_engine0": ("west", "south", "N"), "u_engine1": ("west", "north", "N"),
            "u_engine2": ("east", "north", "FN"), "u_engine3": ("east", "south", "FN")}
@@ -196,15 +197,14 @@ def check_facing(design, macros, level, middle):
 
 def trace_chain(design, start, ends):
     """Follows a scan path from a net through flops (SI to QN) and engines (scan_in to scan_out), across the
-    buffers and inverters that repair puts on it; returns the last net, the flop count and the engines passed."""
+    buffers and inverters that repair puts on it; returns the last net and the scan inputs passed, in order."""
     net_of = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
     net = start
-    flops = 0
-    engines = []
-    while flops < 1_000_000:
+    passed = []
+    while len(passed) < 1_000_000:
         found = None
         end = None
         frontier = [net]
@@ -223,17 +223,16 @@ def trace_chain(design, start, ends):
             if found or not frontier:
                 break
         if found is None:
-            return end, flops, engines
+            return end, passed
         instance, pin = found
+        passed.append(found)
         if pin == "SI":
-            flops += 1
             net = net_of.get((instance, "QN"))
         else:
-            engines.append(instance)
             net = net_of.get((instance, pin.replace("scan_in", "scan_out")))
         if net is None:
-            return None, flops, engines
-    return None, flops, engines
+            return None, passed
+    return None, passed
 
 
 # LEVELS
@@ -310,19 +309,48 @@ def check_chains(design, level, count):
                 (starts if match.group(1) == "in" else ends)[net] = int(match.group(2))
     stitched = 0
     lengths = []
+    rows = []
     for net, chain in sorted(starts.items(), key=lambda item: item[1]):
-        end, flops, engines = trace_chain(design, net, ends)
+        end, passed = trace_chain(design, net, ends)
         if end is None:
             continue
         stitched += 1
-        lengths.append(flops)
+        flops = [instance for instance, pin in passed if pin == "SI"]
+        engines = [f"{instance} {pin}" for instance, pin in passed if pin != "SI"]
+        lengths.append(len(flops))
         check(ends.get(end) == chain, f"{level}: chain {chain} ends on scan_out[{ends.get(end)}]")
-        notes.append(f"{level}: chain {chain} has {flops} flops" + (f" and runs through {', '.join(engines)}" if engines else ""))
+        spares, wire = spare_segment(design, level, chain, [instance for instance, pin in passed])
+        rows.append(f"{level:6s} {chain:5d} {len(flops):6d} {', '.join(engines) or '-':22s} {spares:6d} {wire:9.1f}")
     if stitched == 0:
         notes.append(f"{level}: scan chains are not stitched yet, so the count of {count} chains is pending")
     else:
         check(stitched == count, f"{level}: {stitched} of {count} scan chains run from scan_in to scan_out")
         notes.append(f"{level}: shortest chain {min(lengths)} flops, longest {max(lengths)} flops of its own")
+        notes.append(f"{'Level':6s} {'Chain':>5s} {'Flops':>6s} {'Through':22s} {'Spares':>6s} {'Wire, um':>9s}")
+        notes.extend(rows)
+
+
+def spare_segment(design, level, chain, elements):
+    """Checks that a chain's spare flops all stand at its end and that a spare closes it; returns their count and
+    their wire, the Manhattan hops from the flop ahead of them to the last, in um."""
+    spare = [SPARE_FLOP.fullmatch(name) is not None for name in elements]
+    count = 0
+    while count < len(elements) and spare[-1 - count]:
+        count += 1
+    check(count > 0, f"{level}: chain {chain} ends on {elements[-1] if elements else 'its scan_in'}, not on a spare flop")
+    early = sum(spare[:len(elements) - count])
+    breaks = [index for index in range(len(elements) - 1) if spare[index] and not spare[index + 1]]
+    if breaks:
+        failures.append(f"{level}: chain {chain} has {early} spare flops ahead of other scan elements, and "
+                        f"{elements[breaks[0]]} is followed by {elements[breaks[0] + 1]}")
+
+    start = len(elements) - count
+    if start > 0 and design["components"][elements[start - 1]]["master"].startswith("SDF"):
+        start -= 1
+    points = [(design["components"][name]["x"], design["components"][name]["y"]) for name in elements[start:]]
+    wire = sum(abs(x - previous_x) + abs(y - previous_y)
+               for (previous_x, previous_y), (x, y) in zip(points, points[1:]))
+    return count, wire
 
 
 def check_top(path, macros, layers, settings):
