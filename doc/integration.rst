@@ -440,8 +440,12 @@ A metal-only change on release 1.2 is made as follows:
   ``pin_order`` and ``outline`` in its [frozen] table.
 - It runs no fill removal and no repair that adds cells, since either would
   change the base layers.
-- A spare flop is used by rewiring its D alone. Its clock and its place in
-  the scan chain stay, so it needs neither a clock nor a chain change.
+- A spare flop is used by rewiring its D, and it keeps its clock. Every
+  used flop is moved in metal to the front of its chain's spare segment,
+  right after the last functional flop, so that every unused spare still
+  feeds only unused spares or the scan output. The change lists its used
+  flops for the spare check (``make check-spares SPARE_CLUSTER_USED="..."``,
+  and ``SPARE_ENGINE_USED`` for the partition).
 - A spare gate is used by moving its inputs from the group's tie net and
   connecting its output.
 - The changed nets are routed incrementally.

@@ -1398,10 +1398,12 @@ FREEZE_LENGTH took.
 - A spare flop is an ordinary timed endpoint with a constant D. No check sees
   it as unconstrained, and no exception names a spare.
 
-A change that uses a spare flop rewires its D alone, so its clock and its
-place in the chain stay. A change that uses a spare gate moves its inputs
-from the tie net and connects its output. The integration notes give the
-rules of such a change (section Metal-only changes).
+A change that uses a spare flop rewires its D, keeps its clock, and moves
+the flop in metal to the front of its chain's spare segment, right after the
+last functional flop, so that every unused spare still feeds only unused
+spares or the scan output (see Spare check). A change that uses a spare gate
+moves its inputs from the tie net and connects its output. The integration
+notes give the rules of such a change (section Metal-only changes).
 
 Count and pitch
 ---------------
@@ -1451,13 +1453,34 @@ Spare check
 
 ``make check-spares`` reads the final DEF of each level and checks the count
 of each spare type, the reach of each type from every standard cell against
-25 um, and that every spare flop has SE on the scan enable and CLK on a clock
-leaf. It writes the spare table (instance, cell, group, x and y, clock) that
-the hand-over carries, from the final database, because legalisation, the
-tree and repair move spares after they are created. ``make
-check-spares-fault`` runs the same check on a copy with one group removed and
-one flop's SE tied, and must fail. The worst reach as built is 18.9 um in
-the partition and 20.2 um at the top.
+25 um, and that every spare flop has SE on the scan enable, SI in a chain and
+CLK on a clock leaf. It writes the spare table (instance, cell, group, x and
+y, clock) that the hand-over carries, from the final database, because
+legalisation, the tree and repair move spares after they are created. The
+worst reach as built is 18.9 um in the partition and 20.2 um at the top.
+
+A spare flop with D on its group's tie net is unused. Its QN must reach only
+the SI pins of unused spare flops or a ``scan_out`` port, through buffers and
+inverters, so that no functional flop and no used spare takes its scan input
+from an unused spare. A spare flop with D elsewhere is used. The base has
+none, and the check fails on one. A metal-only change lists the flops that
+it uses in ``SPARE_ENGINE_USED`` or ``SPARE_CLUSTER_USED``. The check then
+accepts their D and leaves their QN free, still checks their SE, SI and CLK,
+and names them in its report. A listed flop whose D is still on the tie net
+fails.
+
+``make check-spares-fault`` runs the check on the placed partition three
+times, each with one fault made in the DEF as read, and each run must
+fail on its fault: one group removed, one flop's SE tied, and the SI of the
+functional flop nearest an unused spare flop moved onto that spare's QN.
+
+The floorplan check follows every chain of both placed levels. All of a
+chain's spare flops must stand at its end, after its last functional flop
+(at the top after the engine's chain and the functional flop beside
+``scan_out``), and a spare flop must close the chain. It reports each
+chain's length, the count of spare flops at its end and their wire, the sum
+of the Manhattan distances between consecutive placed flops from the last
+functional flop to the last spare.
 
 Budgets
 =======
