@@ -64,3 +64,33 @@ spare-order-trial:
 	  -D engine_lef=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP).lef \
 	  -D engine_lib=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib -D engine_lib_typical=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_TT.lib \
 	  -D engine_lib_fast=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib
+
+# SPARE USE TRIAL
+# A metal-only change that uses spare flops, made as the integration notes describe it on the netlist of a finished
+# top: two bank flops from the middle of a spare segment become a 2-bit register and move to the segment's front
+# (tests/trials/spare_use.tcl). The result goes through sign-off's equivalence check alone, the spare check with the
+# two flops listed as used, and the scan flush. The same change without the move must fail the spare check.
+SPARE_USE := build/trials/spare_use
+.PHONY: spare-use-trial
+spare-use-trial:
+	@rm -rf $(SPARE_USE)
+	@for move in 1 0; do \
+	  mkdir -p $(SPARE_USE)/move$$move; \
+	  IN=$(TRIAL_ODB) OUT=$(SPARE_USE)/move$$move SCAN_CHAINS=$(CLUSTER_SCAN_CHAINS) TRIAL_MOVE=$$move \
+	    $(call run_layout,$(SPARE_USE)/move$$move/trial.log,tests/trials/spare_use.tcl) \
+	    || { tail -20 $(SPARE_USE)/move$$move/trial.log; exit 1; }; \
+	done
+	@grep -h "^Trial" $(SPARE_USE)/move1/trial.log | cut -c1-240
+	@sed 's#^def = .*#def = "$(SPARE_USE)/move1/final.def"#' signoff/ldpc_cluster.toml > $(SPARE_USE)/spare_use.toml
+	@signoff run $(SPARE_USE)/spare_use.toml --only equiv --out $(SPARE_USE)/equiv \
+	  -D engine_lef=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP).lef \
+	  -D engine_lib=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib -D engine_lib_typical=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_TT.lib \
+	  -D engine_lib_fast=$(TRIAL_ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib
+	@python3 scripts/check_spares.py $(SPARE_USE)/move1/final.def $(SPARE_CLUSTER_ARGS) \
+	  --used $$(cat $(SPARE_USE)/move1/used.txt) --report $(SPARE_USE)/move1/spares.txt | grep "^Used\|^Flops\|^Spares\|^FAIL"
+	@echo "Without the move:"
+	@if python3 scripts/check_spares.py $(SPARE_USE)/move0/final.def $(SPARE_CLUSTER_ARGS) \
+	  --used $$(cat $(SPARE_USE)/move0/used.txt) --report $(SPARE_USE)/move0/spares.txt > /dev/null; then \
+	  echo "spare check passed a change whose used flops stay in the middle of their segment"; exit 1; fi
+	@grep "^FAIL\|^Spares" $(SPARE_USE)/move0/spares.txt
+	@$(MAKE) --no-print-directory scan-flush SIM_TOP_NETLIST=$(SPARE_USE)/move1/final.v SIMCHECKS=$(SPARE_USE)/simchecks

@@ -62,6 +62,9 @@ if {$chosen eq {}} {
 }
 puts "Trial: chain $chosen, spare segment [lrange $elements $first end]"
 puts "Trial: [join $used { and }] become a 2-bit register"
+set names [open $::env(OUT)/used.txt w]
+puts $names [join $used]
+close $names
 
 # REGISTER
 # D of each used flop moves off its tie onto the next state of a register-block flop on the same clock.
