@@ -79,5 +79,9 @@ if missing:
     print(f"Stream: no layout for {', '.join(missing)}")
     sys.exit(1)
 
-layout.write(out)
+# The library and structure dates are written as zeros, so that the same DEF always streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"Stream: {out} with {len(filled)} cell layouts, {len(empty_cells)} empty macros")

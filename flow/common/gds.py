@@ -49,5 +49,9 @@ for message in failures:
 if failures:
     sys.exit(1)
 
-merged.write(os.environ["GDS"])
+# The library and structure dates are written as zeros, so that the same DEF always streams to the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(os.environ["GDS"], save_options)
 print(f"GDS: {merged.cells()} cells written to {os.environ['GDS']}")
