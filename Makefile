@@ -16,3 +16,4 @@ include signoff/spares.mk
 include signoff/views.mk
 include ci.mk
 include flow/handoff.mk
+include flow/stage_hashes.mk

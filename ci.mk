@@ -11,7 +11,7 @@ CI_SIGNOFF_CORES := 8
 CI_LANE_BENCH_TOP := cluster_bench
 CI_LANE_BENCHES := model_tests model_cases engine_bench engine_unit_bench freeze_unit_bench long_burst_bench
 CI_LANE_FLOW := engine_place engine_equivalence engine_early engine_views cluster_place cluster_early \
-  floorplan_check spare_check
+  floorplan_check spare_check stage_hash_check
 CI_STEPS := $(CI_LANE_BENCH_TOP) $(CI_LANE_BENCHES) $(CI_LANE_FLOW)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -92,6 +92,9 @@ ci-spare_check:
 	$(MAKE) engine-place THREADS=$(CI_THREADS)
 	$(MAKE) check-spares-fault
 	$(MAKE) check-spares-placed
+
+ci-stage_hash_check:
+	$(MAKE) stage-hashes-fault
 
 # SIGN-OFF
 # Every level from the checkout to GDS and its hand-off views, the sign-off command on the partition and then on the
