@@ -50,7 +50,8 @@ CLUSTER_MACRO_LEFS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lef,$(macro
 CLUSTER_MEMORY_LIBS := $(foreach macro,$(CLUSTER_MACROS),$(call macro_lib,$(macro)))
 CLUSTER_MACRO_LIBS := $(CLUSTER_MEMORY_LIBS) $(CLUSTER_ENGINE_LIB)
 
-# Every stage of the top sees these in its environment.
+# Every stage of the top sees these in its environment. A stage's own variables are private, so that no stage
+# takes those of a later target that make reached it from (as for the partition).
 $(CLUSTER)/%: export THREADS := $(THREADS)
 $(CLUSTER)/%: export DESIGN_TOP := $(CLUSTER_TOP)
 $(CLUSTER)/%: export TECH_LEF := $(TECH_LEF)
@@ -100,10 +101,10 @@ $(CLUSTER)/synth/inputs.sha: $(CLUSTER_ENGINE_BUILT) FORCE
 	@flow/common/stamp.sh $@ "$(SYNTHESIZE) $(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_VTS)" \
 	  tools/synth.tcl $(CLUSTER_SYNTH_RTL) $(CLUSTER_SDC_FUNC) $(CLUSTER_ENGINE_LIB)
 
-$(CLUSTER)/synth/synth.v: export SYNTH_OUT := $(CLUSTER)/synth
-$(CLUSTER)/synth/synth.v: export RTL_FILES := $(CLUSTER_SYNTH_RTL)
-$(CLUSTER)/synth/synth.v: export SYNTH_SDC := $(CLUSTER_SDC_FUNC)
-$(CLUSTER)/synth/synth.v: export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
+$(CLUSTER)/synth/synth.v: private export SYNTH_OUT := $(CLUSTER)/synth
+$(CLUSTER)/synth/synth.v: private export RTL_FILES := $(CLUSTER_SYNTH_RTL)
+$(CLUSTER)/synth/synth.v: private export SYNTH_SDC := $(CLUSTER_SDC_FUNC)
+$(CLUSTER)/synth/synth.v: private export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
 $(CLUSTER)/synth/synth.v: $(CLUSTER)/synth/inputs.sha
 	@rm -rf $(@D)/stages
 	@echo "cluster synthesis"
@@ -118,8 +119,8 @@ cluster-floorplan: $(CLUSTER)/floorplan/floorplan.odb
 $(CLUSTER)/floorplan/inputs.sha: $(CLUSTER)/synth/synth.v FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/floorplan.tcl $(CLUSTER_COMMON) $<
 
-$(CLUSTER)/floorplan/floorplan.odb: export NETLIST := $(CLUSTER)/synth/synth.v
-$(CLUSTER)/floorplan/floorplan.odb: export OUT := $(CLUSTER)/floorplan
+$(CLUSTER)/floorplan/floorplan.odb: private export NETLIST := $(CLUSTER)/synth/synth.v
+$(CLUSTER)/floorplan/floorplan.odb: private export OUT := $(CLUSTER)/floorplan
 $(CLUSTER)/floorplan/floorplan.odb: $(CLUSTER)/floorplan/inputs.sha
 	$(call cluster_stage,floorplan,flow/cluster/floorplan.tcl)
 	@grep -h "^Floorplan:" $(@D)/floorplan.log
@@ -131,9 +132,9 @@ $(CLUSTER)/scan/inputs.sha: $(CLUSTER)/floorplan/floorplan.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(CLUSTER_SCAN_CHAINS)" flow/cluster/scan.tcl \
 	  flow/cluster/engine_chains.tcl flow/common/scan_chains.tcl $(CLUSTER_COMMON) $(CLUSTER)/floorplan/floorplan.def
 
-$(CLUSTER)/scan/scan.odb: export IN := $(CLUSTER)/floorplan/floorplan.odb
-$(CLUSTER)/scan/scan.odb: export OUT := $(CLUSTER)/scan
-$(CLUSTER)/scan/scan.odb: export SCAN_CHAINS := $(CLUSTER_SCAN_CHAINS)
+$(CLUSTER)/scan/scan.odb: private export IN := $(CLUSTER)/floorplan/floorplan.odb
+$(CLUSTER)/scan/scan.odb: private export OUT := $(CLUSTER)/scan
+$(CLUSTER)/scan/scan.odb: private export SCAN_CHAINS := $(CLUSTER_SCAN_CHAINS)
 $(CLUSTER)/scan/scan.odb: $(CLUSTER)/scan/inputs.sha
 	$(call cluster_stage,scan,flow/cluster/scan.tcl)
 	@grep -h "^Scan: [0-9]" $(@D)/scan.log
@@ -145,8 +146,8 @@ $(CLUSTER)/power/inputs.sha: $(CLUSTER)/scan/scan.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/power.tcl $(CLUSTER_COMMON) \
 	  $(CLUSTER)/scan/scan.def
 
-$(CLUSTER)/power/power.odb: export IN := $(CLUSTER)/scan/scan.odb
-$(CLUSTER)/power/power.odb: export OUT := $(CLUSTER)/power
+$(CLUSTER)/power/power.odb: private export IN := $(CLUSTER)/scan/scan.odb
+$(CLUSTER)/power/power.odb: private export OUT := $(CLUSTER)/power
 $(CLUSTER)/power/power.odb: $(CLUSTER)/power/inputs.sha
 	$(call cluster_stage,power,flow/cluster/power.tcl)
 
@@ -155,9 +156,9 @@ $(CLUSTER)/place/inputs.sha: $(CLUSTER)/power/power.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(CLUSTER_SCAN_CHAINS)" flow/cluster/place.tcl \
 	  flow/cluster/engine_chains.tcl flow/common/scan_chains.tcl flow/common/spares.tcl $(CLUSTER_COMMON) $(CLUSTER)/power/power.def
 
-$(CLUSTER)/place/place.odb: export IN := $(CLUSTER)/power/power.odb
-$(CLUSTER)/place/place.odb: export OUT := $(CLUSTER)/place
-$(CLUSTER)/place/place.odb: export SCAN_CHAINS := $(CLUSTER_SCAN_CHAINS)
+$(CLUSTER)/place/place.odb: private export IN := $(CLUSTER)/power/power.odb
+$(CLUSTER)/place/place.odb: private export OUT := $(CLUSTER)/place
+$(CLUSTER)/place/place.odb: private export SCAN_CHAINS := $(CLUSTER_SCAN_CHAINS)
 $(CLUSTER)/place/place.odb: $(CLUSTER)/place/inputs.sha
 	$(call cluster_stage,place,flow/cluster/place.tcl)
 
@@ -167,21 +168,21 @@ $(CLUSTER)/place/report.sha: $(CLUSTER)/place/place.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/report.tcl $(CLUSTER_COMMON) \
 	  $(CLUSTER)/place/place.def
 
-$(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done: export IN := $(CLUSTER)/place/place.odb
+$(CLUSTER)/place/func/report.done $(CLUSTER)/place/shift/report.done: private export IN := $(CLUSTER)/place/place.odb
 $(CLUSTER)/place/%/report.done: $(CLUSTER)/place/report.sha
 	@rm -f $@
 	$(call cluster_stage,report,flow/cluster/report.tcl)
 	@grep -h "^Timing" $(@D)/report.log
 	@touch $@
 
-$(CLUSTER)/place/func/report.done: export MODE := func
-$(CLUSTER)/place/func/report.done: export OUT := $(CLUSTER)/place/func
-$(CLUSTER)/place/func/report.done: export SDC := $(CLUSTER_SDC_FUNC)
-$(CLUSTER)/place/shift/report.done: export MODE := shift
-$(CLUSTER)/place/shift/report.done: export OUT := $(CLUSTER)/place/shift
-$(CLUSTER)/place/shift/report.done: export SDC := $(CLUSTER_SDC_SHIFT)
+$(CLUSTER)/place/func/report.done: private export MODE := func
+$(CLUSTER)/place/func/report.done: private export OUT := $(CLUSTER)/place/func
+$(CLUSTER)/place/func/report.done: private export SDC := $(CLUSTER_SDC_FUNC)
+$(CLUSTER)/place/shift/report.done: private export MODE := shift
+$(CLUSTER)/place/shift/report.done: private export OUT := $(CLUSTER)/place/shift
+$(CLUSTER)/place/shift/report.done: private export SDC := $(CLUSTER_SDC_SHIFT)
 
-$(CLUSTER)/place/check.done: export IN := $(CLUSTER)/place/place.odb
+$(CLUSTER)/place/check.done: private export IN := $(CLUSTER)/place/place.odb
 $(CLUSTER)/place/check.done: $(CLUSTER)/place/report.sha flow/cluster/check.tcl flow/common/layout_checks.tcl
 	@rm -f $@
 	$(call cluster_stage,check,flow/cluster/check.tcl)
@@ -196,8 +197,8 @@ cluster-cts: $(CLUSTER)/cts/cts.odb
 $(CLUSTER)/cts/inputs.sha: $(CLUSTER)/place/check.done FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/cts.tcl $(CLUSTER_LATE) $(CLUSTER)/place/place.def
 
-$(CLUSTER)/cts/cts.odb: export IN := $(CLUSTER)/place/place.odb
-$(CLUSTER)/cts/cts.odb: export OUT := $(CLUSTER)/cts
+$(CLUSTER)/cts/cts.odb: private export IN := $(CLUSTER)/place/place.odb
+$(CLUSTER)/cts/cts.odb: private export OUT := $(CLUSTER)/cts
 $(CLUSTER)/cts/cts.odb: $(CLUSTER)/cts/inputs.sha
 	$(call cluster_stage,cts,flow/cluster/cts.tcl)
 	@grep -h "^Clock tree" $(@D)/cts.log
@@ -206,8 +207,8 @@ $(CLUSTER)/cts/cts.odb: $(CLUSTER)/cts/inputs.sha
 $(CLUSTER)/groute/inputs.sha: $(CLUSTER)/cts/cts.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/groute.tcl $(CLUSTER_LATE) $(CLUSTER)/cts/cts.def
 
-$(CLUSTER)/groute/groute.odb: export IN := $(CLUSTER)/cts/cts.odb
-$(CLUSTER)/groute/groute.odb: export OUT := $(CLUSTER)/groute
+$(CLUSTER)/groute/groute.odb: private export IN := $(CLUSTER)/cts/cts.odb
+$(CLUSTER)/groute/groute.odb: private export OUT := $(CLUSTER)/groute
 $(CLUSTER)/groute/groute.odb: $(CLUSTER)/groute/inputs.sha
 	$(call cluster_stage,groute,flow/cluster/groute.tcl)
 	@grep -h "^Global route" $(@D)/groute.log
@@ -219,9 +220,9 @@ $(CLUSTER)/route/inputs.sha: $(CLUSTER)/groute/groute.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/route.tcl $(CLUSTER_LATE) $(RCX_RULES) \
 	  $(LAYOUT_HOOK_FILES) $(CLUSTER)/groute/groute.odb
 
-$(CLUSTER)/route/route.odb: export IN := $(CLUSTER)/groute/groute.odb
-$(CLUSTER)/route/route.odb: export OUT := $(CLUSTER)/route
-$(CLUSTER)/route/route.odb: export RCX_RULES := $(RCX_RULES)
+$(CLUSTER)/route/route.odb: private export IN := $(CLUSTER)/groute/groute.odb
+$(CLUSTER)/route/route.odb: private export OUT := $(CLUSTER)/route
+$(CLUSTER)/route/route.odb: private export RCX_RULES := $(RCX_RULES)
 $(CLUSTER)/route/route.odb: $(CLUSTER)/route/inputs.sha
 	$(call cluster_stage,route,flow/cluster/route.tcl)
 	@grep -h "^Route:" $(@D)/route.log | tail -2
@@ -235,9 +236,9 @@ $(CLUSTER)/final/inputs.sha: $(CLUSTER)/route/route.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/eco.tcl flow/common/eco.tcl $(CLUSTER_LATE) \
 	  $(RCX_RULES) $(CLUSTER)/route/route.odb
 
-$(CLUSTER)/final/final.odb: export IN := $(CLUSTER)/route/route.odb
-$(CLUSTER)/final/final.odb: export OUT := $(CLUSTER)/final
-$(CLUSTER)/final/final.odb: export RCX_RULES := $(RCX_RULES)
+$(CLUSTER)/final/final.odb: private export IN := $(CLUSTER)/route/route.odb
+$(CLUSTER)/final/final.odb: private export OUT := $(CLUSTER)/final
+$(CLUSTER)/final/final.odb: private export RCX_RULES := $(RCX_RULES)
 $(CLUSTER)/final/final.odb: $(CLUSTER)/final/inputs.sha
 	$(call cluster_stage,eco,flow/cluster/eco.tcl)
 	@grep -h "^ECO" $(@D)/eco.log
@@ -250,14 +251,14 @@ $(CLUSTER)/final/report.sha: $(CLUSTER)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/cluster/signoff_report.tcl $(CLUSTER_LATE) \
 	  $(RCX_RULES) $(CLUSTER)/final/final.def
 
-$(CLUSTER_REPORTS): export IN := $(CLUSTER)/final/final.odb
-$(CLUSTER_REPORTS): export RCX_RULES := $(RCX_RULES)
-$(CLUSTER)/final/%/report.done: export OUT = $(@D)
-$(CLUSTER)/final/%/report.done: export MODE = $(word 1,$(subst _, ,$*))
-$(CLUSTER)/final/%/report.done: export CORNER = $(word 2,$(subst _, ,$*))
-$(CLUSTER)/final/%/report.done: export SDC = constraints/ldpc_cluster_$(MODE).sdc
-$(CLUSTER)/final/%/report.done: export LAYOUT_LIBS = $(call corner_libs,$(CORNER),$(LAYOUT_VTS))
-$(CLUSTER)/final/%/report.done: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) \
+$(CLUSTER_REPORTS): private export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_REPORTS): private export RCX_RULES := $(RCX_RULES)
+$(CLUSTER_REPORTS): private export OUT = $(@D)
+$(CLUSTER_REPORTS): private export MODE = $(word 1,$(subst _, ,$*))
+$(CLUSTER_REPORTS): private export CORNER = $(word 2,$(subst _, ,$*))
+$(CLUSTER_REPORTS): private export SDC = constraints/ldpc_cluster_$(MODE).sdc
+$(CLUSTER_REPORTS): private export LAYOUT_LIBS = $(call corner_libs,$(CORNER),$(LAYOUT_VTS))
+$(CLUSTER_REPORTS): private export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) \
   $(if $(filter FF,$(CORNER)),$(CLUSTER_ENGINE_LIB_FAST),$(CLUSTER_ENGINE_LIB))
 $(CLUSTER)/final/%/report.done: $(CLUSTER)/final/report.sha
 	@rm -f $@
@@ -337,27 +338,29 @@ $(CLUSTER_VIEWS)/inputs.sha: $(CLUSTER)/final/final.odb FORCE
 	  flow/common/sdc_view.tcl $(CLUSTER_COMMON) $(CLUSTER_ENGINE_LIB_TYPICAL) $(CLUSTER_ENGINE_LIB_FAST) \
 	  $(CLUSTER)/final/final.def
 
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export IN := $(CLUSTER)/final/final.odb
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export OUT := $(CLUSTER_VIEWS)
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: export RCX_RULES := $(RCX_RULES)
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: private export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: private export OUT := $(CLUSTER_VIEWS)
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: private export RCX_RULES := $(RCX_RULES)
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef: $(CLUSTER_VIEWS)/inputs.sha
 	$(call cluster_stage,views,flow/common/views.tcl)
 
-$(CLUSTER_VIEWS)/%.lib: export IN := $(CLUSTER)/final/final.odb
-$(CLUSTER_VIEWS)/%.lib: export OUT := $(CLUSTER_VIEWS)
-$(CLUSTER_VIEWS)/%.lib: export SPEF := $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
-$(CLUSTER_VIEWS)/%.lib: export SDC_NO_DRIVERS := 1
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export CORNER = $*
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) $(call cluster_engine_lib,$*)
+CLUSTER_VIEW_LIBS := $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$(corner).lib)
+$(CLUSTER_VIEW_LIBS): private export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_VIEW_LIBS): private export OUT := $(CLUSTER_VIEWS)
+$(CLUSTER_VIEW_LIBS): private export SPEF := $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
+$(CLUSTER_VIEW_LIBS): private export SDC_NO_DRIVERS := 1
+$(CLUSTER_VIEW_LIBS): private export CORNER = $*
+$(CLUSTER_VIEW_LIBS): private export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
+$(CLUSTER_VIEW_LIBS): private export MACRO_LIBS = $(CLUSTER_MEMORY_LIBS) $(call cluster_engine_lib,$*)
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.lib: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
 	$(call cluster_stage,timing_view_$*,flow/common/timing_view.tcl)
 
-$(CLUSTER_VIEWS)/%.sdc: export IN := $(CLUSTER)/final/final.odb
-$(CLUSTER_VIEWS)/%.sdc: export OUT := $(CLUSTER_VIEWS)
-$(CLUSTER_VIEWS)/%.sdc: export SPEF := $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.sdc: export MODE = $*
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.sdc: export SDC = constraints/$(CLUSTER_TOP)_$*.sdc
+CLUSTER_VIEW_SDCS := $(foreach mode,func shift,$(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$(mode).sdc)
+$(CLUSTER_VIEW_SDCS): private export IN := $(CLUSTER)/final/final.odb
+$(CLUSTER_VIEW_SDCS): private export OUT := $(CLUSTER_VIEWS)
+$(CLUSTER_VIEW_SDCS): private export SPEF := $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
+$(CLUSTER_VIEW_SDCS): private export MODE = $*
+$(CLUSTER_VIEW_SDCS): private export SDC = constraints/$(CLUSTER_TOP)_$*.sdc
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_%.sdc: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).spef
 	$(call cluster_stage,sdc_view_$*,flow/common/sdc_view.tcl)
 
@@ -367,9 +370,9 @@ cluster-picture: $(CLUSTER)/final/final.png
 $(CLUSTER)/final/picture.sha: $(CLUSTER)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(PICTURE_TOOL)" flow/common/picture.tcl $(CLUSTER)/final/final.def
 
-$(CLUSTER)/final/final.png: export DEF := $(CLUSTER)/final/final.def
-$(CLUSTER)/final/final.png: export PICTURE := $(CLUSTER)/final/final.png
-$(CLUSTER)/final/final.png: export RESOLUTION := 0.25
+$(CLUSTER)/final/final.png: private export DEF := $(CLUSTER)/final/final.def
+$(CLUSTER)/final/final.png: private export PICTURE := $(CLUSTER)/final/final.png
+$(CLUSTER)/final/final.png: private export RESOLUTION := 0.25
 $(CLUSTER)/final/final.png: $(CLUSTER)/final/picture.sha
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -5 $(@D)/picture.log; exit 1; }

@@ -11,7 +11,9 @@ ENGINE_MACRO_LIBS := $(foreach macro,$(ENGINE_MACROS),$(call macro_lib,$(macro))
 ENGINE_SCAN_CHAINS := 4
 ENGINE_CORNERS := SS TT FF
 
-# Every stage of the partition sees these in its environment.
+# Every stage of the partition sees these in its environment. A stage's own variables are private, because make
+# hands a target's variables down to its prerequisites: a whole build otherwise ran every stage with the timing
+# views' SDC_NO_DRIVERS and the later stages' FAST_CORNER_LIBS, and the placement depended on the goal given to make.
 $(ENGINE)/%: export THREADS := $(THREADS)
 $(ENGINE)/%: export DESIGN_TOP := $(ENGINE_TOP)
 $(ENGINE)/%: export TECH_LEF := $(TECH_LEF)
@@ -50,10 +52,10 @@ $(ENGINE)/synth/inputs.sha: FORCE
 	@flow/common/stamp.sh $@ "$(SYNTHESIZE) $(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_VTS)" \
 	  tools/synth.tcl $(ENGINE_RTL) $(ENGINE_SDC)
 
-$(ENGINE)/synth/synth.v: export SYNTH_OUT := $(ENGINE)/synth
-$(ENGINE)/synth/synth.v: export RTL_FILES := $(ENGINE_RTL)
-$(ENGINE)/synth/synth.v: export SYNTH_SDC := $(ENGINE_SDC_FUNC)
-$(ENGINE)/synth/synth.v: export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
+$(ENGINE)/synth/synth.v: private export SYNTH_OUT := $(ENGINE)/synth
+$(ENGINE)/synth/synth.v: private export RTL_FILES := $(ENGINE_RTL)
+$(ENGINE)/synth/synth.v: private export SYNTH_SDC := $(ENGINE_SDC_FUNC)
+$(ENGINE)/synth/synth.v: private export SYNTH_LIBS := $(call corner_libs,SS,$(SYNTH_VTS))
 $(ENGINE)/synth/synth.v: $(ENGINE)/synth/inputs.sha
 	@rm -rf $(@D)/stages
 	@echo "engine synthesis"
@@ -68,8 +70,8 @@ engine-floorplan: $(ENGINE)/floorplan/floorplan.odb
 $(ENGINE)/floorplan/inputs.sha: $(ENGINE)/synth/synth.v FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/floorplan.tcl $(ENGINE_COMMON) $<
 
-$(ENGINE)/floorplan/floorplan.odb: export NETLIST := $(ENGINE)/synth/synth.v
-$(ENGINE)/floorplan/floorplan.odb: export OUT := $(ENGINE)/floorplan
+$(ENGINE)/floorplan/floorplan.odb: private export NETLIST := $(ENGINE)/synth/synth.v
+$(ENGINE)/floorplan/floorplan.odb: private export OUT := $(ENGINE)/floorplan
 $(ENGINE)/floorplan/floorplan.odb: $(ENGINE)/floorplan/inputs.sha
 	$(call engine_stage,floorplan,flow/engine/floorplan.tcl)
 	@grep -h "^Floorplan:" $(@D)/floorplan.log
@@ -81,9 +83,9 @@ $(ENGINE)/scan/inputs.sha: $(ENGINE)/floorplan/floorplan.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_SCAN_CHAINS)" \
 	  flow/engine/scan.tcl flow/common/scan_chains.tcl $(ENGINE_COMMON) $(ENGINE)/floorplan/floorplan.def
 
-$(ENGINE)/scan/scan.odb: export IN := $(ENGINE)/floorplan/floorplan.odb
-$(ENGINE)/scan/scan.odb: export OUT := $(ENGINE)/scan
-$(ENGINE)/scan/scan.odb: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
+$(ENGINE)/scan/scan.odb: private export IN := $(ENGINE)/floorplan/floorplan.odb
+$(ENGINE)/scan/scan.odb: private export OUT := $(ENGINE)/scan
+$(ENGINE)/scan/scan.odb: private export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
 $(ENGINE)/scan/scan.odb: $(ENGINE)/scan/inputs.sha
 	$(call engine_stage,scan,flow/engine/scan.tcl)
 	@grep -h "^Scan:" $(@D)/scan.log
@@ -94,8 +96,8 @@ engine-power: $(ENGINE)/power/power.odb
 $(ENGINE)/power/inputs.sha: $(ENGINE)/scan/scan.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/power.tcl $(ENGINE_COMMON) $(ENGINE)/scan/scan.def
 
-$(ENGINE)/power/power.odb: export IN := $(ENGINE)/scan/scan.odb
-$(ENGINE)/power/power.odb: export OUT := $(ENGINE)/power
+$(ENGINE)/power/power.odb: private export IN := $(ENGINE)/scan/scan.odb
+$(ENGINE)/power/power.odb: private export OUT := $(ENGINE)/power
 $(ENGINE)/power/power.odb: $(ENGINE)/power/inputs.sha
 	$(call engine_stage,power,flow/engine/power.tcl)
 
@@ -104,9 +106,9 @@ $(ENGINE)/place/inputs.sha: $(ENGINE)/power/power.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_SCAN_CHAINS)" \
 	  flow/engine/place.tcl flow/common/scan_chains.tcl flow/common/spares.tcl $(ENGINE_COMMON) $(ENGINE)/power/power.def
 
-$(ENGINE)/place/place.odb: export IN := $(ENGINE)/power/power.odb
-$(ENGINE)/place/place.odb: export OUT := $(ENGINE)/place
-$(ENGINE)/place/place.odb: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
+$(ENGINE)/place/place.odb: private export IN := $(ENGINE)/power/power.odb
+$(ENGINE)/place/place.odb: private export OUT := $(ENGINE)/place
+$(ENGINE)/place/place.odb: private export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
 $(ENGINE)/place/place.odb: $(ENGINE)/place/inputs.sha
 	$(call engine_stage,place,flow/engine/place.tcl)
 
@@ -116,21 +118,21 @@ $(ENGINE)/place/report.sha: $(ENGINE)/place/place.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/report.tcl flow/engine/check.tcl flow/common/layout_checks.tcl \
 	  $(ENGINE_COMMON) $(ENGINE)/place/place.def
 
-$(ENGINE)/place/func/report.done $(ENGINE)/place/shift/report.done: export IN := $(ENGINE)/place/place.odb
+$(ENGINE)/place/func/report.done $(ENGINE)/place/shift/report.done: private export IN := $(ENGINE)/place/place.odb
 $(ENGINE)/place/%/report.done: $(ENGINE)/place/report.sha
 	@rm -f $@
 	$(call engine_stage,report,flow/engine/report.tcl)
 	@grep -h "^Timing\|^Routing\|^Area" $(@D)/report.log
 	@touch $@
 
-$(ENGINE)/place/func/report.done: export MODE := func
-$(ENGINE)/place/func/report.done: export OUT := $(ENGINE)/place/func
-$(ENGINE)/place/func/report.done: export SDC := $(ENGINE_SDC_FUNC)
-$(ENGINE)/place/shift/report.done: export MODE := shift
-$(ENGINE)/place/shift/report.done: export OUT := $(ENGINE)/place/shift
-$(ENGINE)/place/shift/report.done: export SDC := $(ENGINE_SDC_SHIFT)
+$(ENGINE)/place/func/report.done: private export MODE := func
+$(ENGINE)/place/func/report.done: private export OUT := $(ENGINE)/place/func
+$(ENGINE)/place/func/report.done: private export SDC := $(ENGINE_SDC_FUNC)
+$(ENGINE)/place/shift/report.done: private export MODE := shift
+$(ENGINE)/place/shift/report.done: private export OUT := $(ENGINE)/place/shift
+$(ENGINE)/place/shift/report.done: private export SDC := $(ENGINE_SDC_SHIFT)
 
-$(ENGINE)/place/check.done: export IN := $(ENGINE)/place/place.odb
+$(ENGINE)/place/check.done: private export IN := $(ENGINE)/place/place.odb
 $(ENGINE)/place/check.done: $(ENGINE)/place/report.sha
 	@rm -f $@
 	$(call engine_stage,check,flow/engine/check.tcl)
@@ -147,11 +149,12 @@ $(ENGINE)/abstract/inputs.sha: $(ENGINE)/place/check.done FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(ENGINE_CORNERS)" flow/engine/abstract.tcl \
 	  flow/common/port_slack.tcl $(ENGINE_COMMON) $(ENGINE)/place/place.def
 
-$(ENGINE)/abstract/%.lib: export IN := $(ENGINE)/place/place.odb
-$(ENGINE)/abstract/%.lib: export OUT := $(ENGINE)/abstract
-$(ENGINE)/abstract/%.lib: export SDC_NO_DRIVERS := 1
-$(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: export CORNER = $*
-$(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
+ENGINE_ABSTRACT_LIBS := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/abstract/$(ENGINE_TOP)_$(corner).lib)
+$(ENGINE_ABSTRACT_LIBS): private export IN := $(ENGINE)/place/place.odb
+$(ENGINE_ABSTRACT_LIBS): private export OUT := $(ENGINE)/abstract
+$(ENGINE_ABSTRACT_LIBS): private export SDC_NO_DRIVERS := 1
+$(ENGINE_ABSTRACT_LIBS): private export CORNER = $*
+$(ENGINE_ABSTRACT_LIBS): private export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
 $(ENGINE)/abstract/$(ENGINE_TOP)_%.lib: $(ENGINE)/abstract/inputs.sha
 	$(call engine_stage,abstract_$*,flow/engine/abstract.tcl)
 
@@ -171,9 +174,9 @@ engine-early: $(ENGINE)/place/check.done
 # PICTURE
 engine-place-picture: $(ENGINE)/place/place.png
 
-$(ENGINE)/place/place.png: export DEF := $(ENGINE)/place/place.def
-$(ENGINE)/place/place.png: export PICTURE := $(ENGINE)/place/place.png
-$(ENGINE)/place/place.png: export RESOLUTION := 0.1
+$(ENGINE)/place/place.png: private export DEF := $(ENGINE)/place/place.def
+$(ENGINE)/place/place.png: private export PICTURE := $(ENGINE)/place/place.png
+$(ENGINE)/place/place.png: private export RESOLUTION := 0.1
 $(ENGINE)/place/picture.sha: $(ENGINE)/place/check.done FORCE
 	@flow/common/stamp.sh $@ "$(PICTURE_TOOL)" flow/common/picture.tcl $(ENGINE)/place/place.def
 
@@ -187,9 +190,9 @@ engine-cts: $(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done
 $(ENGINE)/cts/inputs.sha: $(ENGINE)/place/place.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/cts.tcl $(ENGINE_LATE) $(ENGINE)/place/place.def
 
-$(ENGINE)/cts/cts.odb: export IN := $(ENGINE)/place/place.odb
-$(ENGINE)/cts/cts.odb: export OUT := $(ENGINE)/cts
-$(ENGINE)/cts/cts.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/cts/cts.odb: private export IN := $(ENGINE)/place/place.odb
+$(ENGINE)/cts/cts.odb: private export OUT := $(ENGINE)/cts
+$(ENGINE)/cts/cts.odb: private export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
 $(ENGINE)/cts/cts.odb: $(ENGINE)/cts/inputs.sha
 	$(call engine_stage,cts,flow/engine/cts.tcl)
 	@grep -h "^Clock tree" $(@D)/cts.log
@@ -197,21 +200,21 @@ $(ENGINE)/cts/cts.odb: $(ENGINE)/cts/inputs.sha
 $(ENGINE)/cts/report.sha: $(ENGINE)/cts/cts.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/report.tcl $(ENGINE_COMMON) $(ENGINE)/cts/cts.def
 
-$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: export IN := $(ENGINE)/cts/cts.odb
-$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
-$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: export CLOCK_TREE_BUILT := 1
+$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: private export IN := $(ENGINE)/cts/cts.odb
+$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: private export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/cts/func/report.done $(ENGINE)/cts/shift/report.done: private export CLOCK_TREE_BUILT := 1
 $(ENGINE)/cts/%/report.done: $(ENGINE)/cts/report.sha
 	@rm -f $@
 	$(call engine_stage,report,flow/engine/report.tcl)
 	@grep -h "^Timing\|^Area" $(@D)/report.log
 	@touch $@
 
-$(ENGINE)/cts/func/report.done: export MODE := func
-$(ENGINE)/cts/func/report.done: export OUT := $(ENGINE)/cts/func
-$(ENGINE)/cts/func/report.done: export SDC := $(ENGINE_SDC_FUNC)
-$(ENGINE)/cts/shift/report.done: export MODE := shift
-$(ENGINE)/cts/shift/report.done: export OUT := $(ENGINE)/cts/shift
-$(ENGINE)/cts/shift/report.done: export SDC := $(ENGINE_SDC_SHIFT)
+$(ENGINE)/cts/func/report.done: private export MODE := func
+$(ENGINE)/cts/func/report.done: private export OUT := $(ENGINE)/cts/func
+$(ENGINE)/cts/func/report.done: private export SDC := $(ENGINE_SDC_FUNC)
+$(ENGINE)/cts/shift/report.done: private export MODE := shift
+$(ENGINE)/cts/shift/report.done: private export OUT := $(ENGINE)/cts/shift
+$(ENGINE)/cts/shift/report.done: private export SDC := $(ENGINE_SDC_SHIFT)
 
 # GLOBAL ROUTE
 # Overflow stops the stage, ahead of detailed routing.
@@ -220,9 +223,9 @@ engine-global-route: $(ENGINE)/global_route/global_route.odb
 $(ENGINE)/global_route/inputs.sha: $(ENGINE)/cts/cts.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS)" flow/engine/global_route.tcl $(ENGINE_LATE) $(ENGINE)/cts/cts.def
 
-$(ENGINE)/global_route/global_route.odb: export IN := $(ENGINE)/cts/cts.odb
-$(ENGINE)/global_route/global_route.odb: export OUT := $(ENGINE)/global_route
-$(ENGINE)/global_route/global_route.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/global_route/global_route.odb: private export IN := $(ENGINE)/cts/cts.odb
+$(ENGINE)/global_route/global_route.odb: private export OUT := $(ENGINE)/global_route
+$(ENGINE)/global_route/global_route.odb: private export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
 $(ENGINE)/global_route/global_route.odb: $(ENGINE)/global_route/inputs.sha
 	$(call engine_stage,global_route,flow/engine/global_route.tcl)
 	@grep -h "^Global route" $(@D)/global_route.log
@@ -235,10 +238,10 @@ $(ENGINE)/route/inputs.sha: $(ENGINE)/global_route/global_route.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/route.tcl $(ENGINE_LATE) \
 	  $(ENGINE)/global_route/global_route.def
 
-$(ENGINE)/route/route.odb: export IN := $(ENGINE)/global_route/global_route.odb
-$(ENGINE)/route/route.odb: export OUT := $(ENGINE)/route
-$(ENGINE)/route/route.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
-$(ENGINE)/route/route.odb: export RCX_RULES := $(RCX_RULES)
+$(ENGINE)/route/route.odb: private export IN := $(ENGINE)/global_route/global_route.odb
+$(ENGINE)/route/route.odb: private export OUT := $(ENGINE)/route
+$(ENGINE)/route/route.odb: private export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/route/route.odb: private export RCX_RULES := $(RCX_RULES)
 $(ENGINE)/route/route.odb: $(ENGINE)/route/inputs.sha
 	$(call engine_stage,route,flow/engine/route.tcl)
 	@grep -h "^Route" $(@D)/route.log
@@ -253,10 +256,10 @@ $(ENGINE)/final/inputs.sha: $(ENGINE)/route/route.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/eco.tcl flow/common/eco.tcl \
 	  $(ENGINE_LATE) $(ENGINE)/route/route.def
 
-$(ENGINE)/final/final.odb: export IN := $(ENGINE)/route/route.odb
-$(ENGINE)/final/final.odb: export OUT := $(ENGINE)/final
-$(ENGINE)/final/final.odb: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
-$(ENGINE)/final/final.odb: export RCX_RULES := $(RCX_RULES)
+$(ENGINE)/final/final.odb: private export IN := $(ENGINE)/route/route.odb
+$(ENGINE)/final/final.odb: private export OUT := $(ENGINE)/final
+$(ENGINE)/final/final.odb: private export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/final/final.odb: private export RCX_RULES := $(RCX_RULES)
 $(ENGINE)/final/final.odb: $(ENGINE)/final/inputs.sha
 	$(call engine_stage,eco,flow/engine/eco.tcl)
 	@grep -h "^ECO" $(@D)/eco.log
@@ -265,22 +268,22 @@ $(ENGINE)/final/report.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/engine/report.tcl $(ENGINE_COMMON) \
 	  $(ENGINE)/final/final.def
 
-$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export IN := $(ENGINE)/final/final.odb
-$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
-$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export CLOCK_TREE_BUILT := 1
-$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: export RCX_RULES := $(RCX_RULES)
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: private export IN := $(ENGINE)/final/final.odb
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: private export FAST_CORNER_LIBS := $(ENGINE_FAST_LIBS)
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: private export CLOCK_TREE_BUILT := 1
+$(ENGINE)/final/func/report.done $(ENGINE)/final/shift/report.done: private export RCX_RULES := $(RCX_RULES)
 $(ENGINE)/final/%/report.done: $(ENGINE)/final/report.sha
 	@rm -f $@
 	$(call engine_stage,report,flow/engine/report.tcl)
 	@grep -h "^Timing\|^Area" $(@D)/report.log
 	@touch $@
 
-$(ENGINE)/final/func/report.done: export MODE := func
-$(ENGINE)/final/func/report.done: export OUT := $(ENGINE)/final/func
-$(ENGINE)/final/func/report.done: export SDC := $(ENGINE_SDC_FUNC)
-$(ENGINE)/final/shift/report.done: export MODE := shift
-$(ENGINE)/final/shift/report.done: export OUT := $(ENGINE)/final/shift
-$(ENGINE)/final/shift/report.done: export SDC := $(ENGINE_SDC_SHIFT)
+$(ENGINE)/final/func/report.done: private export MODE := func
+$(ENGINE)/final/func/report.done: private export OUT := $(ENGINE)/final/func
+$(ENGINE)/final/func/report.done: private export SDC := $(ENGINE_SDC_FUNC)
+$(ENGINE)/final/shift/report.done: private export MODE := shift
+$(ENGINE)/final/shift/report.done: private export OUT := $(ENGINE)/final/shift
+$(ENGINE)/final/shift/report.done: private export SDC := $(ENGINE_SDC_SHIFT)
 
 # GDS
 # KLayout merges the routed DEF with the kit's cell layouts.
@@ -290,11 +293,11 @@ $(ENGINE)/final/gds.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$$(klayout -v) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY)" \
 	  flow/common/gds.py $(LAYOUT_TECH) $(ENGINE)/final/final.def
 
-$(ENGINE)/final/final.gds: export DEF := $(ENGINE)/final/final.def
-$(ENGINE)/final/final.gds: export GDS := $(ENGINE)/final/final.gds
-$(ENGINE)/final/final.gds: export LAYOUT_TECH := $(LAYOUT_TECH)
-$(ENGINE)/final/final.gds: export CELL_GDS := $(CELL_GDS)
-$(ENGINE)/final/final.gds: export GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)
+$(ENGINE)/final/final.gds: private export DEF := $(ENGINE)/final/final.def
+$(ENGINE)/final/final.gds: private export GDS := $(ENGINE)/final/final.gds
+$(ENGINE)/final/final.gds: private export LAYOUT_TECH := $(LAYOUT_TECH)
+$(ENGINE)/final/final.gds: private export CELL_GDS := $(CELL_GDS)
+$(ENGINE)/final/final.gds: private export GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)
 $(ENGINE)/final/final.gds: $(ENGINE)/final/gds.sha
 	@echo "engine gds"
 	@klayout -zz -r flow/common/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
@@ -312,45 +315,47 @@ $(ENGINE_VIEWS)/inputs.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(LAYOUT) $(TOOL_VERSIONS) $(RCX_RULES)" flow/common/views.tcl flow/common/timing_view.tcl \
 	  flow/common/port_slack.tcl flow/common/sdc_view.tcl $(ENGINE_COMMON) $(ENGINE)/final/final.def
 
-$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export IN := $(ENGINE)/final/final.odb
-$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export OUT := $(ENGINE_VIEWS)
-$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: export RCX_RULES := $(RCX_RULES)
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: private export IN := $(ENGINE)/final/final.odb
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: private export OUT := $(ENGINE_VIEWS)
+$(ENGINE_VIEWS)/$(ENGINE_TOP).spef: private export RCX_RULES := $(RCX_RULES)
 $(ENGINE_VIEWS)/$(ENGINE_TOP).spef: $(ENGINE_VIEWS)/inputs.sha
 	$(call engine_stage,views,flow/common/views.tcl)
 
-$(ENGINE_VIEWS)/%.lib: export IN := $(ENGINE)/final/final.odb
-$(ENGINE_VIEWS)/%.lib: export OUT := $(ENGINE_VIEWS)
-$(ENGINE_VIEWS)/%.lib: export SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
-$(ENGINE_VIEWS)/%.lib: export SDC_NO_DRIVERS := 1
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export CORNER = $*
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
+ENGINE_VIEW_LIBS := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(corner).lib)
+$(ENGINE_VIEW_LIBS): private export IN := $(ENGINE)/final/final.odb
+$(ENGINE_VIEW_LIBS): private export OUT := $(ENGINE_VIEWS)
+$(ENGINE_VIEW_LIBS): private export SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
+$(ENGINE_VIEW_LIBS): private export SDC_NO_DRIVERS := 1
+$(ENGINE_VIEW_LIBS): private export CORNER = $*
+$(ENGINE_VIEW_LIBS): private export LAYOUT_LIBS = $(call corner_libs,$*,$(LAYOUT_VTS))
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.lib: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 	$(call engine_stage,timing_view_$*,flow/common/timing_view.tcl)
 
 # The slow corner's session also writes the setup slack that the partition leaves at each port, and the fast
 # corner's the hold slack.
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib: export PORT_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib: private export PORT_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_SS.lib
 	@test -f $@
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib: export PORT_HOLD_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_hold_slack.csv
+$(ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib: private export PORT_HOLD_SLACK := $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_hold_slack.csv
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_port_hold_slack.csv: $(ENGINE_VIEWS)/$(ENGINE_TOP)_FF.lib
 	@test -f $@
 
 # Each mode's constraints as read on the routed partition, at the slow corner.
-$(ENGINE_VIEWS)/%.sdc: export IN := $(ENGINE)/final/final.odb
-$(ENGINE_VIEWS)/%.sdc: export OUT := $(ENGINE_VIEWS)
-$(ENGINE_VIEWS)/%.sdc: export SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: export MODE = $*
-$(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: export SDC = constraints/$(ENGINE_TOP)_$*.sdc
+ENGINE_VIEW_SDCS := $(foreach mode,func shift,$(ENGINE_VIEWS)/$(ENGINE_TOP)_$(mode).sdc)
+$(ENGINE_VIEW_SDCS): private export IN := $(ENGINE)/final/final.odb
+$(ENGINE_VIEW_SDCS): private export OUT := $(ENGINE_VIEWS)
+$(ENGINE_VIEW_SDCS): private export SPEF := $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
+$(ENGINE_VIEW_SDCS): private export MODE = $*
+$(ENGINE_VIEW_SDCS): private export SDC = constraints/$(ENGINE_TOP)_$*.sdc
 $(ENGINE_VIEWS)/$(ENGINE_TOP)_%.sdc: $(ENGINE_VIEWS)/$(ENGINE_TOP).spef
 	$(call engine_stage,sdc_view_$*,flow/common/sdc_view.tcl)
 
 # ROUTED PICTURE
 engine-picture: $(ENGINE)/final/final.png
 
-$(ENGINE)/final/final.png: export DEF := $(ENGINE)/final/final.def
-$(ENGINE)/final/final.png: export PICTURE := $(ENGINE)/final/final.png
-$(ENGINE)/final/final.png: export RESOLUTION := 0.1
+$(ENGINE)/final/final.png: private export DEF := $(ENGINE)/final/final.def
+$(ENGINE)/final/final.png: private export PICTURE := $(ENGINE)/final/final.png
+$(ENGINE)/final/final.png: private export RESOLUTION := 0.1
 $(ENGINE)/final/picture.sha: $(ENGINE)/final/final.odb FORCE
 	@flow/common/stamp.sh $@ "$(PICTURE_TOOL)" flow/common/picture.tcl $(ENGINE)/final/final.def
 
