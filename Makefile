@@ -1,4 +1,9 @@
-THREADS ?= 8
+# Synthesis and every layout stage run on four threads, the share that the landing checks give the flow. The count
+# is set here alone, so that no command line builds a commit differently.
+ifeq ($(origin THREADS),command line)
+$(warning THREADS=$(THREADS) is not used: the flow runs on 4 threads)
+endif
+override THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := engine-place

@@ -5,7 +5,6 @@
 # step's verdict is printed in the order below, with the last lines of a failed step's log, and the summary
 # line counts them.
 CI_OUT := build/ci
-CI_THREADS := 4
 CI_SIGNOFF_CORES := 8
 
 CI_LANE_BENCH_TOP := cluster_bench
@@ -66,30 +65,30 @@ ci-long_burst_bench:
 	$(MAKE) long-burst-bench
 
 ci-engine_place:
-	$(MAKE) engine-place THREADS=$(CI_THREADS)
+	$(MAKE) engine-place
 
 ci-engine_equivalence:
-	$(MAKE) engine-equivalence THREADS=$(CI_THREADS)
+	$(MAKE) engine-equivalence
 
 ci-engine_early:
-	$(MAKE) engine-early THREADS=$(CI_THREADS)
+	$(MAKE) engine-early
 
 ci-engine_views:
-	$(MAKE) engine-views THREADS=$(CI_THREADS)
+	$(MAKE) engine-views
 	$(MAKE) check-views-fault
 	$(MAKE) check-views-engine
 
 ci-cluster_place:
-	$(MAKE) cluster-place CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
+	$(MAKE) cluster-place CLUSTER_ENGINE_VIEW=routed
 
 ci-cluster_early:
-	$(MAKE) cluster-early CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
+	$(MAKE) cluster-early CLUSTER_ENGINE_VIEW=routed
 
 ci-floorplan_check:
-	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=routed THREADS=$(CI_THREADS)
+	$(MAKE) floorplan-check CLUSTER_ENGINE_VIEW=routed
 
 ci-spare_check:
-	$(MAKE) engine-place THREADS=$(CI_THREADS)
+	$(MAKE) engine-place
 	$(MAKE) check-spares-fault
 	$(MAKE) check-spares-placed
 
