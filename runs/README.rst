@@ -42,6 +42,7 @@ Spare groups, development build          ECO             +61.9      0         +1
 Release 1.2 run (fdc08b4)                sign-off        +69.5      0         +6.9            0         0      7,699 um2, 53.9%        signoff_release_1_2.rst
 DRC seeds 2 to 6, release 1.2 layout     sign-off drc    --         --        --              --        0      --                      signoff_release_1_2.rst
 DRC seeds 2 to 10, release 1.2 layout    sign-off drc    --         --        --              --        0      191 of 264 windows      signoff_release_1_2.rst
+Rebuild, own stage variables (a8338c8)   ECO             +31.6      0         +10.1           0         --     46,235 components       rebuild.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -74,6 +75,7 @@ Spare groups, development build          ECO             +55.7      0         +5
 Release 1.2 run (fdc08b4), OPEN equiv    sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
 Release bars (fdc08b4), FAIL equiv       sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
 DRC seeds 2 to 9, release 1.2 layout     sign-off drc    --         --        --              --        0      1,100 of 1,595 windows  signoff_release_1_2.rst
+Rebuild, own stage variables (a8338c8)   ECO             +46.0      0         +5.2            0         --     31,218 components       rebuild.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
