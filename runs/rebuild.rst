@@ -169,7 +169,10 @@ Top        a8338c8                +46.0               +5.2               0      
 =========  =====================  ==================  =================  ===========  ============
 
 Setup and hold are the ECO stage's function-mode figures, and the cells are
-the placed DEF's components.
+the placed DEF's components. The landing checks' flow lane (its nine steps,
+the stage hash fault run among them) passed on the third clone's build, with
+the early sign-off of both levels, the floorplan and spare checks and the
+partition's equivalence.
 
 Release 1.2
 -----------
@@ -211,3 +214,4 @@ Not run
   layouts of a8338c8 beyond the layout stages' figures above.
 - The thread count was varied on 1fdd84a's place stage and on whole builds
   (4 and 8), not on a8338c8's other stages.
+- The landing checks' bench lanes, which the fixes do not touch.
