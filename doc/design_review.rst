@@ -12,7 +12,9 @@ length), made against the requirements and the released design. F1 to F7 are
 from the review of the release 1.2 change (spare cells in the base layers of
 both levels, with release 1.1's change taken into the RTL), made against the
 requirements, the flow scripts of release 1.1 and the sign-off command's
-notes.
+notes. G1 to G6 are from the review of the release 1.3 plan (the spare base
+signed off at every level and rebuilt exactly), made against release 1.2's
+run records.
 Bench runs are named by their test, model tests are under model/tests,
 timing checks are named by the sign-off check, and runs by their record. Each
 fix states whether the finding is fixed or open.
@@ -475,3 +477,66 @@ fix states whether the finding is fixed or open.
        x and y, clock) from each level's final database.
      - make check-spares on the final DEF of each level, and the table in the
        hand-over package
+   * - G1
+     - By the design's own bench the top catches 26 of 30 mutants at a
+       release only because mutant 13's proof of equivalence ends within its
+       CPU limit. It did in every release 1.2 run, loaded or not, and ran
+       into the limit on release 1.1's larger ECO'd netlist. No other
+       survivor can be caught in the bench's time (4 and 19 show only in
+       gated clocks, the top never reads 17, 21 needs about 2.1 million
+       cycles), so a bar with 13 as a survivor is 25 of 30.
+     - serious
+     - See the run record *Release 1.3: the mutant bar*. The README gives
+       the count both ways and says that the release bar rests on that
+       proof.
+     - repeated ``signoff run --only mutants`` on the top, idle and loaded,
+       each with mutant 13's CPU time against its limit; the top's release
+       bars; the landing checks' top lane time
+   * - G2
+     - With each spare segment ordered by location, a change that uses bank
+       flops in the middle of a segment leaves the unused spare ahead of them
+       feeding a used flop's scan input, the pattern of the undecided flops
+       of release 1.2.
+     - serious
+     - Fixed. A change moves its used spare flops in metal to the front of
+       their segment, right after the last functional flop (integration
+       notes, section Metal-only changes), and the spare check's QN rule
+       applies to unused flops only, with the change's used flops listed.
+     - ``make spare-use-trial``: two mid-segment bank flops wired as a 2-bit
+       register and moved pass sign-off's equivalence, the spare check and
+       the scan flush; left in place they fail the spare check (sign-off's
+       equivalence passed that variant too)
+   * - G3
+     - Two agreeing builds do not show an exact rebuild, since the
+       partition's global placement has differed within one clone from the
+       same inputs.
+     - serious
+     - See the run record *Release 1.3: rebuilt exactly*: each level's place
+       stage run repeatedly from one input in two clones, one set under
+       load, and three whole builds compared by their stage hashes.
+     - ``make stage-hashes`` lists of the builds in that record, and the
+       comparison's fault run in the landing checks
+   * - G4
+     - Ordering the chains could tempt an exception, allowance or inserted
+       entry on a spare or a scan input to pass the equivalence check.
+     - minor
+     - Fixed. No entry names a spare or a scan input. The existing hold of
+       the engines' scan inputs at the top stays, as before.
+     - sign-off's equivalence on both levels of the release 1.3 run, with
+       the configurations of that commit
+   * - G5
+     - A spare segment that ended up the spine would move the top's
+       ``scan_out`` path out of the south strip, and a chain that ended there
+       once missed the 400 ps budget by 168.8 ps.
+     - minor
+     - Fixed. The segment follows the chain's engine part and the functional
+       flop beside ``scan_out`` and closes on the spare nearest the pin.
+     - the floorplan check's chain table, and sign-off's port budgets in
+       both modes on the release 1.3 layout
+   * - G6
+     - SIGNOFF PASS at both levels does not meet the flat IR-drop target of
+       3% per rail.
+     - minor
+     - Open. The flat IR drop stays a listed miss in signoff/pending and in
+       the README.
+     - ``make flat-ir`` in the release 1.3 run

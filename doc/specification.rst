@@ -1308,17 +1308,29 @@ Scan
 ====
 
 Each engine has 4 chains. Top chain k runs from ``scan_in[k]`` through about
-278 of the top's flops and through chain (k mod 4) of engine (k div 4) to
-``scan_out[k]``. Each chain starts on the top flop nearest its ``scan_in``
-pin and ends on the one nearest its ``scan_out`` pin, after the engine, so
-both port paths stay in the south strip. Ending a chain on the engine's
-``scan_out`` missed the 400 ps south-edge budget by up to 168.8 ps (run
-record *Cluster top: placement on the complete RTL*). With 12,133 flops in
-each engine, the 16 chains hold about 3,300 flops each. Chains are stitched
-by location after global placement, and the project shifts a pattern
-through every chain in simulation. All flops are scanned except the
-synchronizer stages and the divider, and the spare flops (see Spare cells)
-are stitched with the rest.
+280 of the top's functional flops and through chain (k mod 4) of engine
+(k div 4) to ``scan_out[k]``. Each chain starts on the functional top flop
+nearest its ``scan_in`` pin, and after the engine it passes the functional
+flop nearest its ``scan_out`` pin, so both port paths stay in the south
+strip. Ending a chain on the engine's ``scan_out`` missed the 400 ps
+south-edge budget by up to 168.8 ps (run record *Cluster top: placement on
+the complete RTL*). With 12,133 flops in each engine, the 16 chains hold
+about 3,300 flops each. Chains are stitched by location after global
+placement, and the project shifts a pattern through every chain in
+simulation. All flops are scanned except the synchronizer stages and the
+divider.
+
+Every chain of both levels ends with its spare flops (see Spare cells). A
+chain keeps the band of flops that the location stitch gives it, takes its
+functional flops first and then its spares, ordered as a path from the last
+functional flop in which each step goes to the nearest spare not yet taken,
+and closes on the spare nearest its ``scan_out`` pin. An unused spare's QN
+then reaches only another spare's SI or the scan output. The spare segments
+add scan wire over each band: the top's 170 spare flops fall 1 to 45 to a
+chain, since the bank's 32 flops stand in the south strip, and the longest
+segment, in the northernmost band, runs about 1.3 mm. Shift paths are timed
+at 100 MHz, and the segment's last spare keeps the function-mode port path
+in the south strip.
 
 Spare cells
 ===========
@@ -1386,7 +1398,7 @@ FREEZE_LENGTH took.
   to a rail, and every gate output is left open. The gates are dont_touch, so
   that no repair sizes or removes them.
 - A spare flop has D on the tie cell, SE on the scan enable, SI and QN in the
-  chain where the location stitch puts it, and CLK on the ungated clock of
+  spare segment at the end of its chain (see Scan), and CLK on the ungated clock of
   the logic around it. In the partition that is clk. At the top a group's
   flops take the clock that most of the 16 nearest registers take, through
   any clock gate, so clk or axi_clk by region, and the bank takes axi_clk
