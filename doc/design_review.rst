@@ -511,7 +511,7 @@ fix states whether the finding is fixed or open.
        partition's global placement has differed within one clone from the
        same inputs.
      - serious
-     - See the run record *Release 1.3: rebuilt exactly*: each level's place
+     - See the run record *Release 1.3: rebuilding a commit exactly*: each level's place
        stage run repeatedly from one input in two clones, one set under
        load, and three whole builds compared by their stage hashes.
      - ``make stage-hashes`` lists of the builds in that record, and the

@@ -259,9 +259,10 @@ The cluster is signed off in two modes.
      - both held released
 
 There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each
-through a share of the top's flops and chain k mod 4 of engine k div 4. The
-spare flops are in the chains like every other flop, and in the release 1.2
-run the chains hold 3,338 to 3,340 flops (``make scan-flush``). In test
+through a share of the top's flops and chain k mod 4 of engine k div 4. Each
+chain of both levels ends with its spare flops, the last one beside the
+chain's ``scan_out`` pin, and in the release 1.3 run the top's chains hold
+3,338 to 3,340 flops (``make scan-flush``). In test
 mode the reset synchronizers are
 bypassed, so the reset pins act directly, and the AXI domain is clocked from
 clk. Clock gates take ``scan_en`` as their test enable.
@@ -430,12 +431,16 @@ block. The specification gives the groups and their connections (section
 Spare cells). The spare table of each level lists every spare with its
 instance, cell, group, position and clock, as the final database has them.
 
-A metal-only change on release 1.2 is made as follows:
+A metal-only change on release 1.3 is made as follows:
 
-- It starts from the released database of each level, as the hand-off set
-  carries it, never from a rebuild, because placement and fill can differ
-  between builds of one commit. The start's SHA-256 must equal the one
-  recorded in runs/ and in MANIFEST.txt.
+- It starts from the base of each level: either the released database as
+  the hand-off set carries it, or a rebuild of the release commit in a clean
+  checkout (``make engine-views engine-gds``, then ``make cluster-views
+  cluster-gds CLUSTER_ENGINE_VIEW=routed``). From release 1.3 on a rebuild
+  gives the same bytes in every stage, whatever the goal, path or load (run
+  record *Release 1.3: rebuilding a commit exactly*). ``make stage-hashes`` lists the
+  SHA-256 of every stage's outputs, and the start's final DEF and GDS must
+  equal those recorded in runs/ and in MANIFEST.txt before any edit.
 - Its sign-off configuration keeps ``base_layers``, ``ports``, ``pins``,
   ``pin_order`` and ``outline`` in its [frozen] table.
 - It runs no fill removal and no repair that adds cells, since either would

@@ -168,6 +168,26 @@ set boundary_setup [sta::time_sta_ui [$worst slack]]
 set worst [lindex [find_timing_paths -through $boundary -path_delay min -sort_by_slack] 0]
 set boundary_hold [sta::time_sta_ui [$worst slack]]
 
+# SPARE SEGMENTS
+# The scan inputs of the spare flops of both levels take the last hops of every chain.
+set file [open $out/spare_inputs.csv w]
+puts $file "pin,setup_slack,hold_slack"
+foreach pin [get_pins -quiet -hierarchical spare_*_flop_*/SI] {
+  set worst {}
+  foreach side {max min} {
+    set least ""
+    foreach edge {rise fall} {
+      set slack [get_property $pin slack_${side}_$edge]
+      if {[string is double -strict $slack] && abs($slack) < 1e20 && ($least eq "" || $slack < $least)} {
+        set least $slack
+      }
+    }
+    lappend worst [expr {$least eq "" ? "" : [format %.2f $least]}]
+  }
+  puts $file [join [list [get_full_name $pin] {*}$worst] ,]
+}
+close $file
+
 # SUMMARY
 set file [open $out/summary.csv w]
 puts $file "mode,corner,setup_wns,setup_tns,hold_wns,hold_tns,boundary_setup_wns,boundary_hold_wns"

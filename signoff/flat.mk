@@ -103,3 +103,10 @@ flat-ir-fault:
 	  --drop-straps $(FLAT_IR_FAULT_STRAPS) > $(FLAT_IR)/fault/run.log; status=$$?; cat $(FLAT_IR)/fault/run.log; \
 	  test $$status -eq 1 && test $$(grep -c "no path to a bump, in $(lastword $(FLAT_IR_FAULT_STRAPS))" \
 	    $(FLAT_IR)/fault/run.log) -eq 2 && echo "flat-ir-fault: the check failed as it must"
+
+# SPARE SEGMENTS
+# The worst flat setup and hold slack at the spare flops' scan inputs in every scene. flat-timing judges them with
+# every other endpoint; this lists them.
+.PHONY: spare-timing
+spare-timing: $(FLAT_SUMMARIES)
+	@python3 scripts/spare_timing.py $(FLAT_FOLDERS)
