@@ -486,12 +486,15 @@ fix states whether the finding is fixed or open.
        gated clocks, the top never reads 17, 21 needs about 2.1 million
        cycles), so a bar with 13 as a survivor is 25 of 30.
      - serious
-     - See the run record *Release 1.3: the mutant bar*. The README gives
-       the count both ways and says that the release bar rests on that
-       proof.
-     - repeated ``signoff run --only mutants`` on the top, idle and loaded,
-       each with mutant 13's CPU time against its limit; the top's release
-       bars; the landing checks' top lane time
+     - Open. Sign-off's ``patience`` does not scale the mutant proofs' CPU
+       limits (20 s and 55 s at patience 1 and 2), so the configuration is
+       unchanged. Mutant 13's deciding proof took 42.7 to 50.4 s of its
+       55 s in five runs (run record *Mutant bar of the top*). The README
+       gives the count both ways and says that the release bar rests on
+       that proof.
+     - five ``signoff run --only mutants`` runs of the top, all on a loaded
+       machine, each with mutant 13's CPU time against its limit; the top's
+       release bars
    * - G2
      - With each spare segment ordered by location, a change that uses bank
        flops in the middle of a segment leaves the unused spare ahead of them
