@@ -11,16 +11,17 @@ from the chip around it. Port meanings, handshakes and registers are in the
 Window-decoder cluster interface document, and the derivations behind the
 figures are in the Window-decoder cluster specification.
 
-Release 1.2 is a new base for both levels. The partition and the top are
-laid out again with spare cells in their base layers (see Metal-only
-changes), and the FREEZE_LENGTH register is part of the RTL (interface
+Release 1.3 is the spare base of release 1.2, signed off at both levels and
+rebuilt byte for byte from the repository. Both levels carry spare cells in
+their base layers (see Metal-only changes), every scan chain ends with its
+spare flops, and the FREEZE_LENGTH register is part of the RTL (interface
 document, sections Registers and Freeze). The outline, the pins, the power
 grid, the bump array and the budgets are those of release 1.0. The hand-off
 set carries both levels' databases, their GDS and the spare table of each
 level.
 
 Figures below name the run that gave them. Those of the layout come from
-the release 1.2 run, and figures that time through the memories or rest on
+the release 1.3 run, and figures that time through the memories or rest on
 their power are estimates (see Typical-only memory views).
 
 Pins
@@ -75,8 +76,8 @@ Clocks
 
 The core clock enters at ``clk``. The cluster's own tree reaches every flop
 of both levels within 600 ps of the pin (550 ps planned), the spare flops
-included. Flat timing of the release 1.2 run reads 563.4 ps of insertion at
-SS and 44.0 ps of skew. The chip's tree only has to deliver clk to the pin.
+included. Flat timing of the release 1.3 run reads 556.7 ps of insertion at
+SS and 46.0 ps of skew. The chip's tree only has to deliver clk to the pin.
 Inputs are
 constrained as driven by a BUFx4_ASAP7_75t_L and outputs as loaded with
 5 fF.
@@ -230,8 +231,8 @@ arrival at the partition's registers.
 
 The flat port table (``make port-table``) judges every port of every
 placement against these budgets, which no port may miss by more than 10 ps.
-In the release 1.2 run the smallest setup margin is +67.8 ps and the
-smallest hold margin -2.4 ps, at the configuration outputs of u_engine3,
+In the release 1.3 run the smallest setup margin is +69.1 ps and the
+smallest hold margin -0.6 ps, at the configuration outputs of u_engine3,
 within the 10 ps that a port may miss by.
 
 Test
@@ -317,7 +318,7 @@ Figures
    * - Check
      - Limit
      - Releases 1.0 and 1.1
-     - Release 1.2
+     - Release 1.3
    * - Partition alone, fed on all its M6 (sign-off ir)
      - 0.75%
      - 0.52% on the worse rail
@@ -325,18 +326,19 @@ Figures
    * - Top alone, each engine drawn at its M6 pins' centre nodes (sign-off ir)
      - 2.25%
      - 1.69% VDD, 1.57% VSS
-     - 1.69% VDD, 1.58% VSS
+     - 1.70% VDD, 1.58% VSS
    * - Both levels flat, from the bumps (``make flat-ir``)
      - 3%
      - 3.94% VDD, 3.86% VSS
-     - 3.94% VDD, 3.86% VSS
+     - 3.95% VDD, 3.87% VSS
 
 The third column is release 1.0's release run (run record *Release 1.0:
 whole sign-off*), which release 1.1 repeated, and the last is the release
-1.2 run's, on the same grid and bump array. Both levels met their shares in
-sign-off's ir check. The flat drop is open and stands in signoff/pending. At
-its worst instances, the posterior memories on the engines' outer edges, the
-top's part alone was 3.01% on VDD and 3.19% on VSS, since they stand 80 to
+1.3 run's, on the same grid and bump array (release 1.2 gave the same figures
+within 0.01 points). Both levels met their shares in sign-off's ir check.
+The flat drop is open and stands in signoff/pending. At its worst instances,
+the posterior memories on the engines' outer edges, the top's part alone was
+3.02% on VDD and 3.21% on VSS in the release 1.3 run, since they stand 80 to
 100 um from the nearest bump of each net (run record *Top IR drop: diagnosis
 and attempts*).
 
@@ -352,9 +354,9 @@ Hold and derate caveats
   clock uncertainty of 30 ps for setup and 8 ps for hold.
 - The memories carry a further 10% cell derate in both directions, because
   their views are typical only (see below).
-- The hold margins are thin. In the release 1.2 run, sign-off's slack check
-  reads +3.4 ps at the top and +6.9 ps in the partition at FF, and flat
-  hold +5.3 ps at FF. Release 1.0 had +4.6, +7.3 and +5.5 ps.
+- The hold margins are thin. In the release 1.3 run, sign-off's slack check
+  reads +4.2 ps at the top and +7.5 ps in the partition at FF, and flat
+  hold +5.2 ps at FF. Release 1.2 had +3.4, +6.9 and +5.3 ps.
 - Hold repair keeps a 5 ps margin at the top and 10 ps in the partition, and
   pads no end that already meets it.
   The packer's registers behind ``llr_*`` and the scan steps keep their hold
@@ -496,9 +498,8 @@ in its router; the closing run peaked at 21 GB of memory in use.
 Status
 ======
 
-The release 1.2 run, ``make signoff`` of commit fdc08b4 in a fresh clone,
-gave SIGNOFF PASS on the partition and SIGNOFF OPEN on the top, whose
-equivalence check leaves 11 spare flops undecided, a fault of the tool that
-signoff/pending lists (see the release notes). The flat IR drop was
-open in releases 1.0 and 1.1 on the same grid and bump array. The release
-notes give the figures of release 1.2 and the items that stay open.
+The release 1.3 run, ``make signoff`` of commit 9825744 in a fresh clone,
+gave SIGNOFF PASS on both levels, and the release bars passed at both
+levels. The flat IR drop stays open, as in every earlier release on the
+same grid and bump array, and signoff/pending lists it. The release notes
+give the figures of release 1.3 and the items that stay open.

@@ -2,6 +2,207 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's spare base signed off at both levels and rebuilt
+byte for byte from the repository. RTL, benches, spare plan, floorplan,
+limits and budgets are release 1.2's. The scan chains are ordered anew and
+the placement no longer follows make's goal, so both levels are laid out
+again and release 1.3 records hashes of its own.
+
+What changed
+------------
+
+- Every scan chain of both levels ends with its spare flops: the functional
+  flops of its band first (at the top also the engine's chain and the
+  functional flop beside ``scan_out``), then the band's spares as a path by
+  location, closed by the spare nearest the chain's ``scan_out`` pin. An
+  unused spare's QN reaches only another spare's scan input or the scan
+  output, and sign-off's equivalence decides every spare flop at both
+  levels (run record *Release 1.3: spare segments at the chain ends*). The
+  pending row of release 1.2's undecided spares is gone.
+- The spare check requires that every unused spare flop's QN reaches only
+  unused spares or a scan output, with a third fault run, and a change lists
+  the spare flops that it uses. The floorplan check fails a chain whose
+  spares are not all at its end, and reports each chain's spare segment.
+  ``make spare-order-trial`` and ``make spare-use-trial`` run the order and
+  a change that uses spares on a finished top's netlist.
+- Each stage's make variables are private to its rule, so the placement no
+  longer depends on the goal that make was given, the GDS is written without
+  dates, and synthesis and layout run on 4 threads set in the Makefile.
+  ``make stage-hashes`` lists every stage output's SHA-256, and
+  scripts/compare_stage_hashes.py names the first stage where two lists
+  differ (run record *Release 1.3: rebuilding a commit exactly*).
+- Flat timing lists the slack at every spare flop's scan input, and ``make
+  spare-timing`` gives each scene's worst.
+- The configurations of both levels are unchanged. Sign-off's ``patience``
+  does not scale the mutant proofs' CPU limits, so the top's release bar
+  still rests on mutant 13's proof (run record *Mutant bar of the top*).
+
+Results
+-------
+
+Every figure comes from the release 1.3 run, ``make signoff`` of commit
+9825744 in a fresh clone (run record *Release 1.3: whole sign-off*), unless
+the row says otherwise. The release bars ran in a clone of 27802ce whose
+every stage output equals that run's. Setup figures, power and IR drop rest
+on the memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit
+     - Partition
+     - Top
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - Sign-off command, release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks, record included
+     - SIGNOFF PASS, 29 checks, record included
+   * - Spare flops decided by sign-off's equivalence
+     - every one
+     - 60 of 60
+     - 170 of 170 (42 on axi_clk)
+   * - Spare flops per chain, at its end
+     -
+     - 13 to 17
+     - 1 to 44
+   * - Spare groups
+     - about 15 to 20 and 50 to 55
+     - 30
+     - 69, and the bank of 4
+   * - Spare cells, of them flops
+     -
+     - 420, 60
+     - 1,062, 170
+   * - Worst reach of any spare type
+     - 25 um
+     - 18.89 um
+     - 20.19 um
+   * - Throughput, workload run
+     - 32 cycles per position
+     - 32
+     - 32
+   * - Setup WNS at SS
+     - >= 0
+     - +42.5 ps
+     - +47.4 ps
+   * - Hold WNS at FF
+     - >= 0
+     - +7.5 ps
+     - +4.2 ps
+   * - Flat setup and hold WNS, SS and FF
+     - >= 0
+     - +31.6 ps, +5.2 ps
+     -
+   * - Spare scan inputs, flat, shift mode
+     - >= 0
+     - hold +7.9 ps at FF, setup +9,265.4 ps at SS (410 inputs)
+     -
+   * - Port budgets after the one rebudget
+     - no miss over 10 ps
+     - 8,416 checks, none over by more than 10 ps; smallest margins +69.1 ps setup, -0.6 ps hold
+     -
+   * - Clock insertion delay and skew, flat, SS
+     - 600 ps, 100 ps
+     - 556.7 ps, 46.0 ps
+     -
+   * - Longest and shortest scan chain
+     -
+     - 3,340 and 3,338 flops (partition alone 3,049 and 3,048)
+     -
+   * - SLVT share of cells
+     - 28% each
+     - 0.7%
+     - 1.9%
+   * - Utilisation, routed
+     - 54% (partition)
+     - 53.9%
+     - 67.1%
+   * - Cells at synthesis
+     - 52,000 and 28,000
+     - 37,324
+     - 13,018
+   * - Coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 98.8% (99.9%, 98.2% by the design's own bench)
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 96.7%, 100%
+     - 90% (27 of 30, 2 proved equivalent), 80%; by the design's own bench 86.7%, and 83.3% with mutant 13 counted as a survivor
+   * - Power, workload, typical corner
+     -
+     - 76.77 mW
+     - 325.20 mW with the four engines
+   * - Static IR drop, sign-off ir
+     - 0.75% and 2.25%
+     - 0.47%
+     - 1.70% VDD, 1.58% VSS
+   * - Static IR drop, flat from the bump array (own check)
+     - 3% per rail
+     - 3.95% VDD, 3.87% VSS (open)
+     -
+   * - DRC windows checked, with further seeds, and judged markers
+     - every window
+     - 191 of 264 (72.3%), none (seeds 2 to 10 and the run's own)
+     - @@TOPDRC@@
+   * - SHA-256 of the final DEF
+     -
+     - 5b200a05...a533
+     - 809c0dfb...bfea
+   * - SHA-256 of the GDS
+     -
+     - 75b79d09...2c92
+     - 437570a3...be18
+
+Open items
+----------
+
+- The flat static IR drop, the project's own check, stays over 3% per rail
+  on the grid and bump array of releases 1.0 to 1.2 (3.95% VDD, 3.87% VSS in the release 1.3 run), and
+  signoff/pending lists it.
+- The top's release mutant bar by its own bench is 26 of 30 with mutant 13
+  proved equivalent and 25 of 30 with it as a survivor, below the 85% bar.
+  The deciding proof took 42.7 to 50.4 s of its 55 s CPU limit in five runs,
+  and the same proof ran into the limit once in a later run of release 1.1.
+- No metal-only change has been routed on this base. The trials change the
+  netlist only.
+
+Release 1.0's weaknesses apply to release 1.3 as well, with the figures of
+the release 1.3 run where they differ.
+
+Rebuilding the release
+----------------------
+
+The release is rebuilt from a clean clone of 9825744 whose ``build`` link
+points to an empty folder under /var/cache.
+
+#. ``make signoff ENGINE_SIGNOFF_ARGS="-j 4 --record"
+   CLUSTER_SIGNOFF_ARGS="-j 4 --record"`` rebuilds both levels from
+   synthesis to GDS and views, runs the sign-off command on the partition and
+   then on the top, and runs the project's own checks.
+#. ``signoff run signoff/ldpc_engine.toml --release -j 4 --out
+   build/signoff/release_engine``, then the same for the top with its
+   ``-D engine_*`` views as ``make cluster-signoff`` passes them, applies the
+   release bars. runs/signoff.csv must hold that build's figures.
+#. ``make stage-hashes`` lists every stage's outputs. Compared with
+   runs/stage_hashes_release_1_3.txt by ``python3
+   scripts/compare_stage_hashes.py``, every file must agree, the final DEF
+   and GDS of both levels among them.
+#. ``make handoff`` gathers the hand-off set, whose MANIFEST.txt gives the
+   same SHA-256 for both levels' final DEF and GDS.
+
+Any goal builds the same layouts from this release on. Release 1.2 and
+earlier were built before the fixes, and rebuild exactly only in ``make
+signoff``'s order (below).
+
 Release 1.2
 ===========
 
@@ -303,10 +504,14 @@ CLUSTER_ENGINE_VIEW=routed``). Both levels built, and synthesis, floorplan,
 scan and power grid came out byte for byte as in the release 1.1 run, but
 the partition's global placement did not, so the top's final DEF had SHA-256
 9e83a6fe... where release 1.0's is 035d0d0c.... Two further placements in
-the same clone agreed with each other and with neither. A rebuild of an
-earlier release therefore gives a layout of the same sources and flow, not
-its released masks, which is why release 1.2 records its hashes and ships
-its databases (integration notes, section Metal-only changes).
+the same clone agreed with each other and with neither. The cause was found
+in release 1.3: the stage rules' make variables reached the stages that a
+goal built first, so the placement followed the goal, and the release runs
+had been made with ``make signoff``. A clone of release 1.2's commit built
+in ``make signoff``'s order gives its recorded final DEFs byte for byte, and
+its GDS differ only in their writing dates (run record *Release 1.3:
+rebuilding a commit exactly*). Releases 1.0 and 1.1 were not rebuilt in that
+order.
 
 Release 1.1
 ===========

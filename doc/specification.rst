@@ -1326,7 +1326,7 @@ functional flops first and then its spares, ordered as a path from the last
 functional flop in which each step goes to the nearest spare not yet taken,
 and closes on the spare nearest its ``scan_out`` pin. An unused spare's QN
 then reaches only another spare's SI or the scan output. The spare segments
-add scan wire over each band: the top's 170 spare flops fall 1 to 45 to a
+add scan wire over each band: the top's 170 spare flops fall 1 to 44 to a
 chain, since the bank's 32 flops stand in the south strip, and the longest
 segment, in the northernmost band, runs about 1.3 mm. Shift paths are timed
 at 100 MHz, and the segment's last spare keeps the function-mode port path

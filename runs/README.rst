@@ -43,6 +43,9 @@ Release 1.2 run (fdc08b4)                sign-off        +69.5      0         +6
 DRC seeds 2 to 6, release 1.2 layout     sign-off drc    --         --        --              --        0      --                      signoff_release_1_2.rst
 DRC seeds 2 to 10, release 1.2 layout    sign-off drc    --         --        --              --        0      191 of 264 windows      signoff_release_1_2.rst
 Rebuild, own stage variables (a8338c8)   ECO             +31.6      0         +10.1           0         --     46,235 components       rebuild.rst
+Release 1.3 run (9825744)                sign-off        +42.5      0         +7.5            0         0      7,697 um2, 53.9%        signoff_release_1_3.rst
+Release bars, 1.3 layouts (27802ce)      sign-off        +42.5      0         +7.5            0         0      7,697 um2, 53.9%        signoff_release_1_3.rst
+DRC seeds 2 to 10, release 1.3 layout    sign-off drc    --         --        --              --        0      191 of 264 windows      signoff_release_1_3.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -76,6 +79,10 @@ Release 1.2 run (fdc08b4), OPEN equiv    sign-off        +65.9      0         +3
 Release bars (fdc08b4), FAIL equiv       sign-off        +65.9      0         +3.4            0         0      21,980 cells, 67.1%     signoff_release_1_2.rst
 DRC seeds 2 to 9, release 1.2 layout     sign-off drc    --         --        --              --        0      1,100 of 1,595 windows  signoff_release_1_2.rst
 Rebuild, own stage variables (a8338c8)   ECO             +46.0      0         +5.2            0         --     31,218 components       rebuild.rst
+Spare order on release 1.2's top         sign-off equiv  --         --        --              --        --     6 of 6 items            spare_order.rst
+Release 1.3 run (9825744)                sign-off        +47.4      0         +4.2            0         0      22,171 cells, 67.1%     signoff_release_1_3.rst
+Release bars, 1.3 layouts (27802ce)      sign-off        +47.4      0         +4.2            0         0      22,171 cells, 67.1%     signoff_release_1_3.rst
+DRC seeds 2 to 5, release 1.3 layout     sign-off drc    --         --        --              --        0      @@TOPDRC@@              signoff_release_1_3.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
@@ -130,6 +137,9 @@ Release 1.1 run, ECO'd top (818e955)     func SS / FF    +28.6      0         +5
 Release 1.2 run (fdc08b4)                func SS / FF    +55.8      0         +5.3 (FF)       0 over by more than 10 ps; one hold    signoff_release_1_2.rst,
                                                                                               port 2.4 ps over; insertion 563.4      flat_port_table.rst
                                                                                               ps, skew 44.0 ps
+Release 1.3 run (9825744)                func SS / FF    +31.6      0         +5.2 (FF)       0 over by more than 10 ps; one hold    signoff_release_1_3.rst,
+                                                                                              port 0.6 ps over; insertion 556.7      flat_port_table.rst
+                                                                                              ps, skew 46.0 ps
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
 Timing views, corner order
@@ -143,6 +153,8 @@ Run                                      Views           Arcs    Out of order  R
 =======================================  ==============  ======  ============  ============================
 Release 1.2 run's views (fdc08b4)        partition       1,108   0             timing_views.rst
 Release 1.2 run's views (fdc08b4)        top             250     0             timing_views.rst
+Release 1.3 run's views (9825744)        partition       1,108   0             signoff_release_1_3.rst
+Release 1.3 run's views (9825744)        top             250     0             signoff_release_1_3.rst
 Slow view as the fast one (fault)        partition       1,108   1,108         timing_views.rst
 Fast view, two corners loaded (fault)    partition       1,108   2 (minimum    timing_views.rst
                                                                  period)
@@ -168,6 +180,8 @@ signoff_engine.txt              ``make signoff`` (its partition step), the resul
                                 every check with the lines of its failures and notes; the
                                 lock check's line, not applicable in a clone, is left out
 signoff_cluster.txt             ``make signoff`` (its top step), likewise
+stage_hashes_*.txt              ``make stage-hashes`` (flow/stage_hashes.mk) in the build that
+                                each names
 ==============================  =======================================================
 
 Files of release 1.1 that stay as its record, with generators that have left
@@ -194,6 +208,7 @@ Wide M7 over the engines (9474a27)       4.03% (fail)    4.12% (fail)    2.85% V
 0.608 um M7, closing run (6cb6f21)       3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_closing.rst
 ECO'd top, release 1.1 run (818e955)     3.94% (fail)    3.86% (fail)    3.01% VDD, 3.19% VSS    1.07% VDD, 1.06% VSS    signoff_release_1_1.rst
 Release 1.2 run (fdc08b4)                3.94% (fail)    3.86% (fail)    3.02% VDD, 3.20% VSS    1.07% VDD, 1.06% VSS    signoff_release_1_2.rst
+Release 1.3 run (9825744)                3.95% (fail)    3.87% (fail)    3.02% VDD, 3.21% VSS    1.07% VDD, 1.06% VSS    signoff_release_1_3.rst
 Wide M7 over the whole die (spliced)     3.87% (fail)    4.07% (fail)    2.70% VDD, 2.99% VSS    1.31% VDD, 1.46% VSS    ir_drop.rst
 =======================================  ==============  ==============  ======================  ======================  ============
 
@@ -207,4 +222,5 @@ Wide M7 over the engines (9474a27)       1.51%           1.64%           ir_drop
 0.608 um M7, release run (fed7611)       1.69%           1.57%           signoff_release.rst
 0.608 um M7, closing run (6cb6f21)       1.69%           1.57%           signoff_closing.rst
 Release 1.2 run (fdc08b4)                1.69%           1.58%           signoff_release_1_2.rst
+Release 1.3 run (9825744)                1.70%           1.58%           signoff_release_1_3.rst
 =======================================  ==============  ==============  ============================

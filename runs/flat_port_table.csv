@@ -1,57 +1,57 @@
 check,instance,group,ports,slack,port,scene,outside,inside,budget,margin,over
-setup,u_engine0,hin_*,450,488.1,hin_data[203],func SS,320.4,161.5,600,279.6,0
-setup,u_engine0,hout_*,514,353.1,hout_data[74],func SS,408.8,182.9,590,181.2,0
-setup,u_engine0,cfg_* in,14,550.2,cfg_freeze,func SS,241.0,178.9,490,249.0,0
-setup,u_engine0,cfg_* out,33,515.7,cfg_ring_valid,func SS,269.3,185.0,640,370.7,0
-setup,u_engine0,rst_n,1,663.0,rst_n,func SS,163.2,143.7,250,86.8,0
-setup,u_engine0,scan in,4,357.2,scan_in[0],func SS,424.6,149.1,620,195.4,0
-setup,u_engine0,scan_out,4,315.9,scan_out[1],func SS,366.1,288.0,540,173.9,0
-setup,u_engine1,hin_*,514,342.2,hin_data[27],func SS,473.6,154.2,600,126.4,0
-setup,u_engine1,hout_*,514,348.4,hout_data[414],func SS,415.1,206.6,590,174.9,0
-setup,u_engine1,cfg_* in,14,518.2,cfg_freeze,func SS,275.2,176.6,490,214.8,0
-setup,u_engine1,cfg_* out,33,298.8,cfg_ring_valid,func SS,489.7,181.5,640,150.3,0
-setup,u_engine1,rst_n,1,640.4,rst_n,func SS,182.2,147.3,250,67.8,0
-setup,u_engine1,scan in,4,314.6,scan_in[2],func SS,506.6,114.8,620,113.4,0
-setup,u_engine1,scan_out,4,229.3,scan_out[2],func SS,432.4,308.3,540,107.6,0
-setup,u_engine2,hin_*,514,423.2,hin_data[414],func SS,375.1,171.6,600,224.9,0
-setup,u_engine2,hout_*,514,314.1,hout_data[464],func SS,484.9,171.0,590,105.1,0
-setup,u_engine2,cfg_* in,14,471.3,cfg_freeze,func SS,337.7,161.0,490,152.3,0
-setup,u_engine2,cfg_* out,33,316.7,cfg_ring_data[24],func SS,469.3,184.0,640,170.7,0
-setup,u_engine2,rst_n,1,660.6,rst_n,func SS,165.6,143.8,250,84.4,0
-setup,u_engine2,scan in,4,403.3,scan_in[0],func SS,393.6,134.8,620,226.4,0
-setup,u_engine2,scan_out,4,290.9,scan_out[2],func SS,371.0,308.1,540,169.0,0
-setup,u_engine3,hin_*,514,348.9,hin_data[20],func SS,443.4,177.7,600,156.6,0
-setup,u_engine3,hout_*,450,421.8,hout_data[2],func SS,372.6,175.6,590,217.4,0
-setup,u_engine3,cfg_* in,14,595.3,cfg_offset[1],func SS,195.7,158.0,490,294.3,0
-setup,u_engine3,cfg_* out,33,639.4,cfg_ring_valid,func SS,156.9,173.7,640,483.1,0
-setup,u_engine3,rst_n,1,657.7,rst_n,func SS,166.8,145.5,250,83.2,0
-setup,u_engine3,scan in,4,341.0,scan_in[3],func SS,449.1,179.8,620,170.9,0
-setup,u_engine3,scan_out,4,381.8,scan_out[1],func SS,301.6,286.5,540,238.4,0
-hold,u_engine0,hin_*,450,42.6,hin_data[100],func FF,12.8,43.7,0,12.8,0
-hold,u_engine0,hout_*,514,45.8,hout_data[507],func SS,-4.3,116.3,-15,10.7,0
-hold,u_engine0,cfg_* in,14,44.0,cfg_ring_address[5],func FF,12.9,39.0,0,12.9,0
-hold,u_engine0,cfg_* out,33,47.6,cfg_ring_data[0],func SS,20.5,70.8,-15,35.5,0
-hold,u_engine0,rst_n,1,48.4,rst_n,func FF,19.4,36.9,0,19.4,0
-hold,u_engine0,scan in,4,153.8,scan_in[3],func FF,111.4,50.4,0,111.4,0
-hold,u_engine0,scan_out,4,187.6,scan_out[2],func FF,122.9,93.3,0,122.9,0
-hold,u_engine1,hin_*,514,47.5,hin_data[83],func FF,8.6,46.9,0,8.6,0
-hold,u_engine1,hout_*,514,37.1,hout_data[25],func SS,-3.0,80.2,-15,12.0,0
-hold,u_engine1,cfg_* in,14,59.6,cfg_ring_read,func FF,22.0,45.6,0,22.0,0
-hold,u_engine1,cfg_* out,33,59.8,cfg_ring_data[0],func FF,40.2,27.6,-15,55.2,0
-hold,u_engine1,rst_n,1,54.5,rst_n,func FF,24.7,37.8,0,24.7,0
-hold,u_engine1,scan in,4,160.2,scan_in[0],func FF,135.1,33.1,0,135.1,0
-hold,u_engine1,scan_out,4,236.6,scan_out[0],func FF,159.4,89.6,0,159.4,0
-hold,u_engine2,hin_*,514,37.7,hin_data[385],func FF,3.6,42.3,0,3.6,0
-hold,u_engine2,hout_*,514,58.5,hout_data[0],func SS,-8.7,108.2,-15,6.3,0
-hold,u_engine2,cfg_* in,14,49.7,cfg_ring_address[6],func FF,18.2,39.5,0,18.2,0
-hold,u_engine2,cfg_* out,33,142.0,cfg_ring_data[9],func FF,124.2,25.8,-15,139.2,0
-hold,u_engine2,rst_n,1,46.7,rst_n,func FF,18.7,36.0,0,18.7,0
-hold,u_engine2,scan in,4,116.2,scan_in[3],func FF,84.4,39.8,0,84.4,0
-hold,u_engine2,scan_out,4,190.8,scan_out[0],func FF,147.6,84.8,0,147.6,0
-hold,u_engine3,hin_*,514,45.7,hin_data[450],func FF,10.0,44.5,0,10.0,0
-hold,u_engine3,hout_*,450,35.5,hout_data[201],func SS,-11.1,66.0,-15,3.9,0
-hold,u_engine3,cfg_* in,14,45.7,cfg_ring_address[5],func FF,14.7,39.0,0,14.7,0
-hold,u_engine3,cfg_* out,33,33.3,cfg_ring_data[6],func SS,-17.4,73.9,-15,-2.4,1
-hold,u_engine3,rst_n,1,48.5,rst_n,func FF,18.3,38.3,0,18.3,0
-hold,u_engine3,scan in,4,128.9,scan_in[1],func FF,78.1,82.1,0,78.1,0
-hold,u_engine3,scan_out,4,160.2,scan_out[0],func FF,106.9,87.5,0,106.9,0
+setup,u_engine0,hin_*,450,474.4,hin_data[193],func SS,321.3,135.4,600,278.7,0
+setup,u_engine0,hout_*,514,302.5,hout_valid,func SS,482.7,184.8,590,107.3,0
+setup,u_engine0,cfg_* in,14,546.4,cfg_freeze,func SS,263.2,160.4,490,226.8,0
+setup,u_engine0,cfg_* out,33,418.5,cfg_ring_valid,func SS,382.7,168.8,640,257.3,0
+setup,u_engine0,rst_n,1,624.0,rst_n,func SS,180.9,165.1,250,69.1,0
+setup,u_engine0,scan in,4,381.5,scan_in[1],func SS,395.0,193.5,620,225.0,0
+setup,u_engine0,scan_out,4,407.1,scan_out[1],func SS,322.6,240.2,540,217.4,0
+setup,u_engine1,hin_*,514,336.9,hin_data[379],func SS,463.6,169.5,600,136.4,0
+setup,u_engine1,hout_*,514,314.1,hout_data[413],func SS,403.9,251.9,590,186.1,0
+setup,u_engine1,cfg_* in,14,462.1,cfg_freeze,func SS,337.8,170.1,490,152.2,0
+setup,u_engine1,cfg_* out,33,340.6,cfg_ring_data[31],func SS,443.6,185.8,640,196.4,0
+setup,u_engine1,rst_n,1,663.3,rst_n,func SS,152.8,153.9,250,97.2,0
+setup,u_engine1,scan in,4,288.4,scan_in[3],func SS,513.6,168.0,620,106.4,0
+setup,u_engine1,scan_out,4,256.5,scan_out[2],func SS,419.1,294.5,540,120.9,0
+setup,u_engine2,hin_*,514,352.1,hin_data[414],func SS,450.9,167.0,600,149.1,0
+setup,u_engine2,hout_*,514,296.3,hout_valid,func SS,489.1,184.6,590,100.9,0
+setup,u_engine2,cfg_* in,14,438.7,cfg_freeze,func SS,338.1,193.1,490,151.9,0
+setup,u_engine2,cfg_* out,33,298.3,cfg_ring_data[15],func SS,487.2,184.4,640,152.8,0
+setup,u_engine2,rst_n,1,633.1,rst_n,func SS,178.7,158.2,250,71.3,0
+setup,u_engine2,scan in,4,356.9,scan_in[0],func SS,457.1,156.0,620,162.9,0
+setup,u_engine2,scan_out,4,333.6,scan_out[2],func SS,359.1,277.3,540,180.9,0
+setup,u_engine3,hin_*,514,353.2,hin_data[5],func SS,441.0,175.8,600,159.0,0
+setup,u_engine3,hout_*,450,366.9,hout_data[272],func SS,415.9,185.0,590,174.1,0
+setup,u_engine3,cfg_* in,14,441.8,cfg_freeze,func SS,368.6,159.6,490,121.4,0
+setup,u_engine3,cfg_* out,33,646.1,cfg_ring_valid,func SS,161.6,162.3,640,478.4,0
+setup,u_engine3,rst_n,1,627.5,rst_n,func SS,178.7,163.9,250,71.3,0
+setup,u_engine3,scan in,4,389.5,scan_in[2],func SS,435.0,145.4,620,185.0,0
+setup,u_engine3,scan_out,4,437.4,scan_out[1],func SS,295.8,236.8,540,244.2,0
+hold,u_engine0,hin_*,450,37.7,hin_data[184],func FF,4.5,44.2,0,4.5,0
+hold,u_engine0,hout_*,514,60.7,hout_data[368],func SS,19.5,108.4,-15,34.5,0
+hold,u_engine0,cfg_* in,14,49.2,cfg_ring_address[1],func FF,15.7,41.5,0,15.7,0
+hold,u_engine0,cfg_* out,33,46.1,cfg_ring_data[0],func SS,1.1,74.2,-15,16.1,0
+hold,u_engine0,rst_n,1,57.1,rst_n,func FF,18.7,46.3,0,18.7,0
+hold,u_engine0,scan in,4,151.5,scan_in[3],func FF,79.7,80.7,0,79.7,0
+hold,u_engine0,scan_out,4,153.1,scan_out[0],func FF,108.1,53.0,0,108.1,0
+hold,u_engine1,hin_*,514,41.4,hin_data[216],func FF,5.6,61.3,0,5.6,0
+hold,u_engine1,hout_*,514,46.9,hout_data[143],func SS,7.0,95.4,-15,22.0,0
+hold,u_engine1,cfg_* in,14,60.6,cfg_ring_read,func FF,26.9,41.7,0,26.9,0
+hold,u_engine1,cfg_* out,33,70.4,cfg_ring_data[0],func FF,49.9,28.5,-15,64.9,0
+hold,u_engine1,rst_n,1,45.4,rst_n,func FF,12.0,41.4,0,12.0,0
+hold,u_engine1,scan in,4,178.0,scan_in[1],func FF,104.3,81.7,0,104.3,0
+hold,u_engine1,scan_out,4,193.7,scan_out[0],func FF,151.8,49.8,0,151.8,0
+hold,u_engine2,hin_*,514,35.9,hin_data[1],func FF,1.4,43.6,0,1.4,0
+hold,u_engine2,hout_*,514,78.1,hout_data[0],func FF,46.4,39.7,-15,61.4,0
+hold,u_engine2,cfg_* in,14,50.3,cfg_ring_address[3],func FF,16.8,41.5,0,16.8,0
+hold,u_engine2,cfg_* out,33,116.7,cfg_ring_data[0],func FF,95.5,29.1,-15,110.5,0
+hold,u_engine2,rst_n,1,68.3,rst_n,func FF,27.8,48.6,0,27.8,0
+hold,u_engine2,scan in,4,112.7,scan_in[2],func FF,85.8,34.9,0,85.8,0
+hold,u_engine2,scan_out,4,184.8,scan_out[0],func FF,140.3,52.4,0,140.3,0
+hold,u_engine3,hin_*,514,51.6,hin_valid,func FF,16.1,95.2,0,16.1,0
+hold,u_engine3,hout_*,450,36.9,hout_data[192],func SS,-8.8,71.3,-15,6.2,0
+hold,u_engine3,cfg_* in,14,49.0,cfg_ring_address[7],func FF,16.6,40.7,0,16.6,0
+hold,u_engine3,cfg_* out,33,35.1,cfg_ring_data[23],func SS,-15.6,68.3,-15,-0.6,1
+hold,u_engine3,rst_n,1,59.9,rst_n,func FF,20.6,47.3,0,20.6,0
+hold,u_engine3,scan in,4,146.8,scan_in[3],func FF,96.8,86.1,0,96.8,0
+hold,u_engine3,scan_out,4,148.4,scan_out[0],func FF,104.1,52.3,0,104.1,0

@@ -207,11 +207,31 @@ and another order places the partition otherwise. The fixed flow places it other
 hashes stay that release's, and those of a8338c8 or a later commit are
 recorded anew when it is signed off.
 
+Release 1.3 builds
+------------------
+
+Release 1.3 was signed off on 9825744, whose layout files are those of
+a8338c8. Three more whole builds, each in a fresh clone at a path of its own
+with an empty build folder, were listed by ``make stage-hashes``:
+
+=====================================  ==========  ===========================  ==========================
+Build                                  Commit      Goals                        Against a8338c8's list
+=====================================  ==========  ===========================  ==========================
+Release run                            9825744     ``make signoff``             66 of 66 equal
+Second clone, other path               27802ce     views, then stage-hashes     66 of 66 equal
+First release clone (stopped run)      27802ce     ``make signoff``             58 of 58 made, equal
+=====================================  ==========  ===========================  ==========================
+
+The first release clone's run stopped in the top's sign-off, before the
+top's views, so its list lacks the top's eight view files. The release
+run's list is runs/stage_hashes_release_1_3.txt, and its final DEF and GDS
+hashes are those of run record *Release 1.3: whole sign-off*. With the three builds of a8338c8 above, six whole builds of these
+layout files, in six clones, in three goal orders and under loads of up to
+22 on the 15 cores, agree in every file that each made.
+
 Not run
 -------
 
-- Sign-off of the new base: none of the targets was measured again on the
-  layouts of a8338c8 beyond the layout stages' figures above.
 - The thread count was varied on 1fdd84a's place stage and on whole builds
   (4 and 8), not on a8338c8's other stages.
-- The landing checks' bench lanes, which the fixes do not touch.
+- Releases 1.0 and 1.1 were not rebuilt in ``make signoff``'s order.
