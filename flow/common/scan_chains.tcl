@@ -190,10 +190,6 @@ proc location_order {flops count {column 2.0}} {
 
 # SPARE SEGMENTS
 # Spare flops are named spare_<group>_flop_<k>.
-proc is_spare_flop {name} {
-  string match spare_*_flop_* $name
-}
-
 proc spare_flops {flops} {
   lsearch -all -inline -glob $flops spare_*_flop_*
 }
@@ -207,17 +203,13 @@ proc flop_location {name} {
   return [list $x $y]
 }
 
-# The placed flop nearest to a port, among those given.
-proc nearest_flop {port flops} {
-  set block [ord::get_db_block]
-  set box [[$block findBTerm $port] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The placed flop nearest to a point, the first in the list's order on a tie.
+proc nearest_to {flops x y} {
   set best {}
   set best_distance {}
   foreach name $flops {
-    lassign [flop_location $name] x y
-    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    lassign [flop_location $name] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$best eq {} || $distance < $best_distance} {
       set best $name
       set best_distance $distance
@@ -226,22 +218,19 @@ proc nearest_flop {port flops} {
   return $best
 }
 
+# The placed flop nearest to a port, among those given.
+proc nearest_flop {port flops} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  nearest_to $flops [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Orders spare flops by location as a path from a point: each step goes to the
 # nearest flop not yet visited, ties going to the first in the list's name order.
 proc spare_path {spares x y} {
   set left [lsort -dictionary $spares]
   set order {}
   while {[llength $left]} {
-    set best {}
-    set best_distance {}
-    foreach name $left {
-      lassign [flop_location $name] spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
+    set best [nearest_to $left $x $y]
     lappend order $best
     lassign [flop_location $best] x y
     set left [lsearch -all -inline -not -exact $left $best]
