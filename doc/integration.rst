@@ -484,6 +484,14 @@ its own. The README lists what the machine needs.
    * - ``make check-spares``
      - the spares' counts, reach and flop connections on each level's final
        DEF, and the spare table
+   * - ``make stage-hashes``
+     - the SHA-256 of every stage's outputs of both levels, which
+       ``python3 scripts/compare_stage_hashes.py`` compares with the release's
+       list in runs/
+   * - ``make spare-use-trial``
+     - a change that uses two bank flops, made on the netlist of the built top
+       and run through sign-off's equivalence, the spare check and the scan
+       flush
    * - ``make bump-sources``
      - the feed points of the bump array, after a change to the top's M9
    * - ``make drc-coverage LEVEL=engine SEEDS="1 2 3"``
@@ -491,7 +499,7 @@ its own. The README lists what the machine needs.
        that they check together
 
 After a change that moves the recorded figures, ``make signoff`` is run with
-``ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 3 --record"``,
+``ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"``,
 and runs/signoff.csv is committed. The top's routing check holds about 14 GB
 in its router; the closing run peaked at 21 GB of memory in use.
 

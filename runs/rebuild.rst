@@ -211,7 +211,7 @@ Release 1.3 builds
 ------------------
 
 Release 1.3 was signed off on 9825744, whose layout files are those of
-a8338c8. Three more whole builds, each in a fresh clone at a path of its own
+a8338c8. Four more whole builds, each in a fresh clone at a path of its own
 with an empty build folder, were listed by ``make stage-hashes``:
 
 =====================================  ==========  ===========================  ==========================
@@ -220,14 +220,18 @@ Build                                  Commit      Goals                        
 Release run                            9825744     ``make signoff``             66 of 66 equal
 Second clone, other path               27802ce     views, then stage-hashes     66 of 66 equal
 First release clone (stopped run)      27802ce     ``make signoff``             58 of 58 made, equal
+Fresh clone after a refactor           5ef1f49     views, then stage-hashes     66 of 66 equal
 =====================================  ==========  ===========================  ==========================
 
 The first release clone's run stopped in the top's sign-off, before the
-top's views, so its list lacks the top's eight view files. The release
-run's list is runs/stage_hashes_release_1_3.txt, and its final DEF and GDS
-hashes are those of run record *Release 1.3: whole sign-off*. With the three builds of a8338c8 above, six whole builds of these
-layout files, in six clones, in three goal orders and under loads of up to
-22 on the 15 cores, agree in every file that each made.
+top's views, so its list lacks the top's eight view files. 5ef1f49 gives the
+scan-chain procedures one nearest-flop search and leaves the order as it
+was; its build agrees in every file. The release run's list is
+runs/stage_hashes_release_1_3.txt, and its final DEF and GDS hashes are
+those of run record *Release 1.3: whole sign-off*. With the three builds of
+a8338c8 above, seven whole builds of these layout files, in seven clones, in
+three goal orders and under loads of up to 22 on the 15 cores, agree in
+every file that each made.
 
 Not run
 -------

@@ -89,7 +89,7 @@ passed or listed". The release bars (`signoff run --release`) passed at both lev
 checks, the record check included), and both levels' equivalence checks decide every spare flop.
 A first run of the same layouts in another clone stopped in the top's sign-off when the disk
 filled, and the release 1.3 run was made again from a fresh clone (runs/signoff_release_1_3.rst).
-Six whole builds of the release layouts, in six clones, in three goal orders and under load, agree
+Seven whole builds of the release layouts, in seven clones, in three goal orders and under load, agree
 in every stage output that each made (runs/rebuild.rst).
 
 Open, in signoff/pending:
