@@ -120,7 +120,20 @@ proof ended within its CPU limit once more.
 DRC coverage
 ------------
 
-@@DRC@@
+``make drc-coverage`` with further seeds, on the release 1.3 layouts (in the
+clone of 27802ce whose build equals this run's, with ``DRC_MORE`` naming the
+whole runs' folders):
+
+=========  ====================================  =============================
+Level      Runs                                  Windows checked, markers
+=========  ====================================  =============================
+Partition  seeds 2 to 10 and the whole run's     191 of 264 (72.3%), none
+Top        seeds 2 to 5 and the whole run's      831 of 1,595 (52.1%), none
+=========  ====================================  =============================
+
+Every run passed with no judged marker. The release bars' run on the top
+drew the whole run's windows again and adds none. The rest of the windows
+were not checked.
 
 Hand-over
 ---------

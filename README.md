@@ -143,7 +143,10 @@ Weaknesses and checks not made:
   of release 1.0's commit in another goal's order gave another placement; it was not rebuilt again.
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
   and are estimates. DRC and LVS take the memories as black boxes.
-- The DRC deck checks a sample of windows. @@DRC@@ the rest were not checked.
+- The DRC deck checks a sample of windows. With further seeds, 191 of 264 (72.3%) of the
+  partition's windows (seeds 2 to 10 and the whole run's sample) and 831 of 1,595 (52.1%) of the
+  top's (seeds 2 to 5 and the whole run's) were checked on the release 1.3 layouts, with no judged
+  marker; the rest were not checked.
 - The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
   random simulation, not proof.
 - Flat timing runs at SS and FF only; the kit has one set of extraction rules.
