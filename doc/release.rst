@@ -36,6 +36,9 @@ What changed
   differ (run record *Release 1.3: rebuilding a commit exactly*).
 - Flat timing lists the slack at every spare flop's scan input, and ``make
   spare-timing`` gives each scene's worst.
+- The landing checks gain the stage-hash comparison's fault run and the
+  spare check's third fault run. Their 16 steps took 13 min 0 s in three
+  lanes on a clone of 6c522f0 on an almost idle machine.
 - The configurations of both levels are unchanged. Sign-off's ``patience``
   does not scale the mutant proofs' CPU limits, so the top's release bar
   still rests on mutant 13's proof (run record *Mutant bar of the top*).

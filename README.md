@@ -116,12 +116,13 @@ Weaknesses and checks not made:
   and 98 make an engine's ring data register load while idle, which the top's station takes only
   with its valid; 17 stops half of engine 3's check-message writes, which the top never reads; 95
   shifts the feeder's window where no column reads it; 107 changes a gated staging register's
-  enable. Mutant 19's sequential proof ends with a counterexample in frame 34 in every run, so a
-  bench might catch it; that was not followed up.
+  enable. Mutant 19's sequential proof ends with a counterexample in frame 34 in every recorded run,
+  which may rest on inputs that sign-off holds at 0; whether a bench could catch it was not
+  followed up.
 - No metal-only change has been routed on the base. `make spare-use-trial` changes the netlist
   only: its DEF keeps the old wires, so no router, timing or DRC check has seen a change that uses
   spares, and the hand-over's databases have not been read back by a change's start check.
-- The top's chains carry 1 to 45 spare flops, not the plan's estimate of about 10 each, since
+- The top's chains carry 1 to 44 spare flops, not the plan's estimate of about 10 each, since
   each spare stays in the band of its region and the bank's 32 flops stand in the south strip; the
   northernmost chain's spare segment runs about 1.3 mm (runs/spare_order.rst). Shift paths are
   timed at 100 MHz and pass.
@@ -133,11 +134,10 @@ Weaknesses and checks not made:
   that bench fails in its simulator (`__Vfork_4__sync` undeclared). It stays a landing check with
   its fault run, and the long-burst bench of the whole cluster stands in its place in sign-off.
 - The long-burst bench runs about 90 s in sign-off's simulator, over the 40 s that the design file
-  gives for the bench's runs together. The landing checks run in three lanes side by side;
-  on a clone of 27802ce, with sign-off runs sharing the machine
-  (load average about 17), they took 19 min 18 s for 16 steps, the top's bench, coverage and
-  mutants (1,156 s) being the longest lane; on an idle machine they took 13 min 24 s for 15 steps
-  on a clone of 89aab32, before the stage-hash step was added.
+  gives for the bench's runs together. The landing checks run in three lanes side by side and
+  took 13 min 0 s for 16 steps on a clone of 6c522f0 on an almost idle machine, the top's bench,
+  coverage and mutants (778 s) being the longest lane, and 19 min 18 s on a clone of 27802ce while
+  sign-off runs shared the machine (load average about 17).
 - Release 1.2's layouts were built before the rebuild's fixes and rebuild exactly only in `make
   signoff`'s order (runs/rebuild.rst). Releases 1.0 and 1.1 were built the same way, and a rebuild
   of release 1.0's commit in another goal's order gave another placement; it was not rebuilt again.
@@ -164,7 +164,7 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 19 min 18 s on a clone of 27802ce while sign-off runs shared the machine; 15 steps took 13 min 24 s on a clone of 89aab32 on an otherwise idle machine). |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 13 min 0 s on a clone of 6c522f0 on an almost idle machine, and 19 min 18 s on a clone of 27802ce while sign-off runs shared the machine). |
 | `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
