@@ -514,17 +514,23 @@ fix states whether the finding is fixed or open.
        partition's global placement has differed within one clone from the
        same inputs.
      - serious
-     - See the run record *Release 1.3: rebuilding a commit exactly*: each level's place
-       stage run repeatedly from one input in two clones, one set under
-       load, and three whole builds compared by their stage hashes.
-     - ``make stage-hashes`` lists of the builds in that record, and the
-       comparison's fault run in the landing checks
+     - Fixed. The placement followed make's goal, because the view rules'
+       and the later stages' variables reached the stages that a goal built
+       first, and the GDS held its writing date (run record *Release 1.3:
+       rebuilding a commit exactly*). Both are fixed where they arose, and
+       the thread count is set in the Makefile. Twenty place-stage runs in
+       two clones, one set under load, and seven whole builds in three goal
+       orders agree in every stage output.
+     - ``make stage-hashes`` lists of the builds in that record, the
+       release run's list in runs/, and the comparison's fault run in the
+       landing checks
    * - G4
-     - Ordering the chains could tempt an exception, allowance or inserted
-       entry on a spare or a scan input to pass the equivalence check.
+     - A rule against any entry on a spare or a scan input would also
+       remove the top's existing hold of the engines' scan inputs, which its
+       equivalence check has always had.
      - minor
-     - Fixed. No entry names a spare or a scan input. The existing hold of
-       the engines' scan inputs at the top stays, as before.
+     - Fixed. The rule forbids only new entries: none names a spare or a
+       scan input, and the existing hold of the engines' scan inputs stays.
      - sign-off's equivalence on both levels of the release 1.3 run, with
        the configurations of that commit
    * - G5
