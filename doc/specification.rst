@@ -1070,7 +1070,7 @@ one placement in three left 1 or 2 tracks over at such a corner.
    :width: 220
    :alt: Routed partition with the posterior column, the check-message and record macros, the link strip and the pins
 
-   The routed partition of the release 1.2 run (fdc08b4), drawn by ``make engine-layout-picture``
+   The routed partition of the release 1.3 run (9825744), drawn by ``make engine-layout-picture``
    with only the wires of its ports. The posterior column is on the west edge, the
    check-message and record macros stand beside the link strip (the darker band on
    the east side), and the pins line the east edge, with ``clk`` at its middle.
@@ -1125,7 +1125,7 @@ It is bound by tracks in the spine, not by area.
    :width: 220
    :alt: Routed top with the four engine placements around the spine
 
-   The routed top of the release 1.2 run (fdc08b4), drawn by ``make readme-picture``, with the
+   The routed top of the release 1.3 run (9825744), drawn by ``make readme-picture``, with the
    four engine placements, the spine and the south strip.
 
 Pins
@@ -1292,11 +1292,11 @@ M9 strap of its net beneath it, and sign-off feeds those straps at 5 um steps
 under the pad (``make bump-sources`` writes the points). The partition is fed
 at its M6 pins.
 
-In the release 1.2 run (run record *Release 1.2: whole sign-off*), sign-off
+In the release 1.3 run (run record *Release 1.3: whole sign-off*), sign-off
 gives the partition 0.47%, within its 0.75% share, and the top, fed from the
-bump array, 1.69% on VDD and 1.58% on VSS, within its 2.25% share. Sign-off
+bump array, 1.70% on VDD and 1.58% on VSS, within its 2.25% share. Sign-off
 draws each engine's power at its placement, so the project's own flat check
-solves both levels in one network from the same bumps: 3.94% on VDD and 3.86%
+solves both levels in one network from the same bumps: 3.95% on VDD and 3.87%
 on VSS, over the 3% limit, worst at the posterior memories on the engines'
 outer edges (run record *Top IR drop: diagnosis and attempts*). This is open.
 An earlier grid gave the top 2.95% on VSS and 2.38% on VDD (run record *Both
@@ -1454,7 +1454,7 @@ top from a 35 um grid over the logic alone. The counts above are higher
 because of the 20 um siting and because every row is covered.
 
 A group adds 1.84 um2, so the partition's 30 groups add 55 um2, 0.23 points
-of its 23,957 um2 core (utilisation 53.9% in the release 1.2 run, against the specified
+of its 23,957 um2 core (utilisation 53.9% in the release 1.3 run, against the specified
 54%). The top's spares add 140 um2, under 0.1 point of its utilisation. The
 outline and the die area stay as they are. The partition's 60 spare flops
 and the top's 170 join clock leaves, so insertion and skew are measured
