@@ -155,7 +155,7 @@ on the memories' typical-only views and are estimates.
    * - DRC windows checked, with further seeds, and judged markers
      - every window
      - 191 of 264 (72.3%), none (seeds 2 to 10 and the run's own)
-     - 831 of 1,595 (52.1%), none (seeds 2 to 5 and the run's own)
+     - 1,104 of 1,595 (69.2%), none (seeds 2 to 9 and the run's own)
    * - SHA-256 of the final DEF
      -
      - 5b200a05...a533

@@ -82,7 +82,7 @@ Rebuild, own stage variables (a8338c8)   ECO             +46.0      0         +5
 Spare order on release 1.2's top         sign-off equiv  --         --        --              --        --     6 of 6 items            spare_order.rst
 Release 1.3 run (9825744)                sign-off        +47.4      0         +4.2            0         0      22,171 cells, 67.1%     signoff_release_1_3.rst
 Release bars, 1.3 layouts (27802ce)      sign-off        +47.4      0         +4.2            0         0      22,171 cells, 67.1%     signoff_release_1_3.rst
-DRC seeds 2 to 5, release 1.3 layout     sign-off drc    --         --        --              --        0      831 of 1,595 windows    signoff_release_1_3.rst
+DRC seeds 2 to 9, release 1.3 layout     sign-off drc    --         --        --              --        0      1,104 of 1,595 windows  signoff_release_1_3.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 

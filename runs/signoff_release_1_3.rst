@@ -128,7 +128,7 @@ whole runs' folders):
 Level      Runs                                  Windows checked, markers
 =========  ====================================  =============================
 Partition  seeds 2 to 10 and the whole run's     191 of 264 (72.3%), none
-Top        seeds 2 to 5 and the whole run's      831 of 1,595 (52.1%), none
+Top        seeds 2 to 9 and the whole run's      1,104 of 1,595 (69.2%), none
 =========  ====================================  =============================
 
 Every run passed with no judged marker. The release bars' run on the top

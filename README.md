@@ -144,8 +144,8 @@ Weaknesses and checks not made:
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
   and are estimates. DRC and LVS take the memories as black boxes.
 - The DRC deck checks a sample of windows. With further seeds, 191 of 264 (72.3%) of the
-  partition's windows (seeds 2 to 10 and the whole run's sample) and 831 of 1,595 (52.1%) of the
-  top's (seeds 2 to 5 and the whole run's) were checked on the release 1.3 layouts, with no judged
+  partition's windows (seeds 2 to 10 and the whole run's sample) and 1,104 of 1,595 (69.2%) of the
+  top's (seeds 2 to 9 and the whole run's) were checked on the release 1.3 layouts, with no judged
   marker; the rest were not checked.
 - The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
   random simulation, not proof.
