@@ -211,6 +211,10 @@ class Cluster:
             elif open_burst is not None:
                 open_burst.open = False
                 open_burst = None
+            # A stream's last position ends any burst that is still open, failed or not.
+            if header.last and open_burst is not None:
+                open_burst.open = False
+                open_burst = None
 
         rings = [ring_contents(engine.ring_writes, frozen_step) for engine in self.engines]
         return Result(links, decisions, counters, [burst.entry() for burst in bursts], rings, positions,

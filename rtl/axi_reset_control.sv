@@ -67,13 +67,15 @@ module axi_reset_control (
   // While both resets are asserted the divider is held and the AXI registers
   // see no edge, so the slave's ready and valid outputs are held low from here.
   // The hold changes on edges where axi_clk rises, so the master has a whole
-  // axi_clk period to see it, or while the divider is held for a second cycle,
-  // when no axi_clk edge follows.
+  // axi_clk period to see it, or in the second cycle of a divider clear while
+  // the core reset is still asserted: request_seen then stays low at that
+  // edge, so the divider is cleared again in the next cycle and axi_clk does
+  // not rise at the edge after the change.
   logic clear_last;
 
   always_ff @(posedge clk) begin
     clear_last <= divider_clear;
-    if (rise_next | (divider_clear & clear_last)) begin
+    if (rise_next | (divider_clear & clear_last & core_reset)) begin
       output_hold <= axi_domain_reset;
     end
   end

@@ -7,6 +7,7 @@ module burst_record (
   // FINISHED POSITIONS
   input  logic        finish_valid,
   input  logic        finish_failed,
+  input  logic        finish_last,
   input  logic [9:0]  finish_errors,
   input  logic [15:0] finish_index,
 
@@ -55,7 +56,9 @@ module burst_record (
   assign saturates = ((length != 16'hFFFF) & (length_next == 16'hFFFF))
                    | ((errors != 24'hFF_FFFF) & (errors_next == 24'hFF_FFFF));
 
-  // Every real or known-zero position that did not fail ends an open burst.
+  // Every real or known-zero position that did not fail ends an open burst, and
+  // so does a stream's last position, failed or not: a burst that a stream's
+  // last position begins or continues is written closed at once.
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= 1'b0;
@@ -64,12 +67,13 @@ module burst_record (
       errors <= 24'd0;
       entry_index <= 8'd0;
     end else if (begins) begin
-      open <= 1'b1;
+      open <= ~finish_last;
       first_position <= finish_index;
       length <= 16'd1;
       errors <= 24'(finish_errors);
       entry_index <= write_pointer;
     end else if (continues) begin
+      open <= ~finish_last;
       length <= length_next;
       errors <= errors_next;
     end else if (ends) begin
@@ -118,7 +122,7 @@ module burst_record (
       ram_reading <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      write_pending <= begins | ends | (continues & saturates);
+      write_pending <= begins | ends | (continues & (saturates | finish_last));
       read_pending <= read_request | (read_pending & ~read_now);
       ram_enable <= write_now | read_now;
       ram_write <= write_now;

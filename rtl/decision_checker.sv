@@ -8,11 +8,13 @@ module decision_checker (
   input  logic [63:0] dec_data,
   input  logic        end_valid,
   input  logic        end_real,
+  input  logic        end_last,
   input  logic [15:0] end_index,
 
   // FINISHED POSITIONS
   output logic        finish_valid,
   output logic        finish_failed,
+  output logic        finish_last,
   output logic [9:0]  finish_errors,
   output logic [15:0] finish_index,
 
@@ -51,6 +53,7 @@ module decision_checker (
   logic        count_valid;
   logic        count_end;
   logic        count_real;
+  logic        count_last;
   logic [15:0] count_index;
 
   always_ff @(posedge clk) begin
@@ -64,6 +67,7 @@ module decision_checker (
   logic        sum_valid;
   logic        sum_end;
   logic        sum_real;
+  logic        sum_last;
   logic [15:0] sum_index;
 
   always_ff @(posedge clk) begin
@@ -87,24 +91,30 @@ module decision_checker (
       count_valid <= 1'b0;
       count_end <= 1'b0;
       count_real <= 1'b0;
+      count_last <= 1'b0;
       sum_valid <= 1'b0;
       sum_end <= 1'b0;
       sum_real <= 1'b0;
+      sum_last <= 1'b0;
       position_errors <= 10'd0;
       finish_valid <= 1'b0;
       finish_real <= 1'b0;
       finish_failed <= 1'b0;
+      finish_last <= 1'b0;
     end else begin
       count_valid <= dec_valid;
       count_end <= end_valid;
       count_real <= end_real;
+      count_last <= end_last;
       sum_valid <= count_valid;
       sum_end <= count_end;
       sum_real <= count_real;
+      sum_last <= count_last;
       position_errors <= sum_end ? 10'd0 : errors_with_beat;
       finish_valid <= sum_end;
       finish_real <= sum_end & sum_real;
       finish_failed <= sum_end & sum_real & (errors_with_beat != 10'd0);
+      finish_last <= sum_end & sum_last;
     end
   end
 

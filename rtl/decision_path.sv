@@ -20,6 +20,7 @@ module decision_path
   // POSITION END, ALIGNED WITH THE DECISION REGISTERS
   output logic        end_valid,
   output logic        end_real,
+  output logic        end_last,
   output logic [15:0] end_index
 );
 
@@ -83,11 +84,13 @@ module decision_path
       dec_last <= 1'b0;
       end_valid <= 1'b0;
       end_real <= 1'b0;
+      end_last <= 1'b0;
     end else begin
       dec_valid <= beat_real;
       dec_last <= beat_real & final_beat & owner.last;
       end_valid <= final_beat;
       end_real <= final_beat & ~owner.flagged;
+      end_last <= final_beat & ~owner.flagged & owner.last;
     end
   end
 
@@ -97,7 +100,8 @@ module decision_path
     end
   end
 
-  // dec_data is zero between beats.
+  // dec_data is zero between beats and in a core reset, where engine 3's
+  // hand-off can still carry a beat at the first reset edge.
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (beat_real | dec_valid | reset),
@@ -106,7 +110,7 @@ module decision_path
   );
 
   always_ff @(posedge data_clk) begin
-    dec_data <= beat_real ? link_bits : 64'd0;
+    dec_data <= (beat_real & ~reset) ? link_bits : 64'd0;
   end
 
 endmodule

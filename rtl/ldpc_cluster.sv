@@ -111,10 +111,11 @@ module ldpc_cluster
 
   assign axi_clk_out = axi_clk;
 
-  // The multicycle on the AXI output hold in the top's constraints rests on this rule: the hold
-  // changes only at an edge where axi_clk rises, or while the divider stays cleared.
+  // The multicycle on the AXI output hold in the top's constraints rests on this rule: a change of
+  // the hold that comes at an edge where axi_clk does not rise is not followed by a rise of axi_clk
+  // at the next clk edge, so the master sees every change a whole axi_clk period before it samples.
   output_hold_edge: assert property (@(posedge clk) disable iff (test_mode !== 1'b0)
-    $changed(axi_output_hold) |-> $rose(divided_clk) || ($past(divider_clear) && $past(divider_clear, 2)));
+    $changed(axi_output_hold) && !$rose(divided_clk) |=> !$rose(divided_clk));
 
   // INPUT BUFFER AND FEEDER
   logic         position_ready;
@@ -442,6 +443,7 @@ module ldpc_cluster
   // DECISIONS
   logic        end_valid;
   logic        end_real;
+  logic        end_last;
   logic [15:0] end_index;
 
   decision_path u_decision_path (
@@ -457,11 +459,13 @@ module ldpc_cluster
     .dec_last    (dec_last),
     .end_valid   (end_valid),
     .end_real    (end_real),
+    .end_last    (end_last),
     .end_index   (end_index)
   );
 
   logic        finish_valid;
   logic        finish_failed;
+  logic        finish_last;
   logic [9:0]  finish_errors;
   logic [15:0] finish_index;
   logic        command_freeze;
@@ -482,9 +486,11 @@ module ldpc_cluster
     .dec_data          (dec_data),
     .end_valid         (end_valid),
     .end_real          (end_real),
+    .end_last          (end_last),
     .end_index         (end_index),
     .finish_valid      (finish_valid),
     .finish_failed     (finish_failed),
+    .finish_last       (finish_last),
     .finish_errors     (finish_errors),
     .finish_index      (finish_index),
     .freeze_on_failure (freeze_on_failure),
@@ -512,6 +518,7 @@ module ldpc_cluster
     .scan_en       (scan_en),
     .finish_valid  (finish_valid),
     .finish_failed (finish_failed),
+    .finish_last   (finish_last),
     .finish_errors (finish_errors),
     .finish_index  (finish_index),
     .command_clear (command_clear),

@@ -1497,14 +1497,13 @@ module ldpc_cluster_tb;
     check_bursts();
 
     // A new threshold once the last stream's decisions have ended. The
-    // first stream ends in a burst, which stays open with its first entry
-    // until the next stream pushes known-zero positions out of the chain.
+    // stream ends in a burst, which its last position closes with its whole
+    // length and bit errors, with no further input.
     next_case("length_change");
     configure_length();
     run_stream();
     check_counters();
-    axi.expect_read(burst_address(0), open_entry(0)[31:0], '1, OKAY);
-    axi.expect_read(burst_address(0) + 16'd4, open_entry(0)[63:32], '1, OKAY);
+    check_bursts();
     next_case("length_two");
     configure_length();
     run_stream();

@@ -39,6 +39,7 @@ module freeze_decision_tb;
   logic [31:0] failed_positions;
   logic [31:0] bit_errors;
   logic [31:0] bursts;
+  logic        finish_last;                 // no position here ends a stream
   logic        read_valid;
   logic [56:0] read_data;
 
@@ -51,9 +52,11 @@ module freeze_decision_tb;
     .dec_data          (dec_data),
     .end_valid         (end_valid),
     .end_real          (end_real),
+    .end_last          (1'b0),
     .end_index         (end_index),
     .finish_valid      (finish_valid),
     .finish_failed     (finish_failed),
+    .finish_last       (finish_last),
     .finish_errors     (finish_errors),
     .finish_index      (finish_index),
     .freeze_on_failure (freeze_on_failure),
@@ -76,6 +79,7 @@ module freeze_decision_tb;
     .scan_en       (1'b0),
     .finish_valid  (finish_valid),
     .finish_failed (finish_failed),
+    .finish_last   (finish_last),
     .finish_errors (finish_errors),
     .finish_index  (finish_index),
     .command_clear (command_clear),
