@@ -97,21 +97,29 @@ ci-stage_hash_check:
 
 # SIGN-OFF
 # Every level from the checkout to GDS and its hand-off views, the sign-off command on the partition and then on the
-# top, and the project's own checks. Each own check runs even if an earlier one failed. A failed own check that
-# signoff/pending lists by its name leaves the run open, as sign-off does with its own rows; any other fails it.
+# top, and the project's own checks. Each own check runs even if an earlier one failed. A failed own check leaves the
+# run open only if signoff/pending lists it with its figures, it ran to its end (its figures file in
+# OWN_CHECK_FIGURES is written last) and each figure is at or below the row's; any other failure fails the run.
 SIGNOFF_CHECKS := flat-timing port-table check-clock-tree check-vt-share flat-ir scan-flush four-state floorplan-check \
   check-spares check-views
+OWN_CHECK_FIGURES := build/own_checks
 
-.PHONY: signoff
+.PHONY: signoff own-checks
 signoff:
 	$(MAKE) engine-signoff engine-views engine-gds
 	$(MAKE) cluster-signoff cluster-views CLUSTER_ENGINE_VIEW=routed
+	$(MAKE) own-checks
+
+own-checks:
+	@mkdir -p $(OWN_CHECK_FIGURES)
 	@failed=""; open=""; for check in $(SIGNOFF_CHECKS); do \
-	  if ! $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed; then \
-	    if grep -q "^$$check " signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
-	  fi; \
+	  rm -f $(OWN_CHECK_FIGURES)/$$check.txt; \
+	  $(MAKE) --no-print-directory $$check CLUSTER_ENGINE_VIEW=routed; status=$$?; \
+	  python3 scripts/own_check_verdict.py --check $$check --status $$status \
+	    --figures $(OWN_CHECK_FIGURES)/$$check.txt; verdict=$$?; \
+	  if [ $$verdict -eq 10 ]; then open="$$open $$check"; elif [ $$verdict -ne 0 ]; then failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$$open" ]; then echo "own checks failed and listed in signoff/pending:$$open"; fi; \
+	if [ -n "$$open" ]; then echo "own checks open and listed in signoff/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed or listed"
 
 # README PICTURE

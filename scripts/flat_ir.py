@@ -913,7 +913,7 @@ def rail(arguments, inputs, net, points):
         places = sorted({owner for owner, name in cut_off})
         lines = [f"{net}: FAIL, {len(cut_off)} instances ({group_current[stranded].sum() * 1000:.2f} mA) have no "
                  f"path to a bump, in {', '.join(places)}"]
-        return False, lines, []
+        return False, lines, [], None
 
     # Each cell's drop is split at the join of its placement that lies nearest to it in the plane.
     joined = join_figures(network, label, drop, branches, joins)
@@ -976,7 +976,7 @@ def rail(arguments, inputs, net, points):
         rows.append((net, owners[owner], name, f"{node_x[node] / 1000:.3f}", f"{node_y[node] / 1000:.3f}",
                      f"{tap_drop[index] * 1000:.3f}", f"{100 * tap_drop[index] / volts:.4f}",
                      f"{top_part[index] * 1000:.3f}", f"{partition_part[index] * 1000:.3f}"))
-    return passed, lines, rows
+    return passed, lines, rows, round(100 * tap_drop[worst] / volts, 2)
 
 
 # CHECK
@@ -1000,6 +1000,7 @@ def main():
     parser.add_argument("--via-grid", type=float, default=0.5, help="um, largest side of a piece of a wide via array")
     parser.add_argument("--worst", type=int, default=200, help="rows of the worst-node table per rail")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--figures", help="file for each rail's worst drop in percent, written at the end of a run")
     parser.add_argument("--drop-bump", nargs=2, type=float, metavar=("X", "Y"),
                         help="fault: leave out the feed points of the bump centred here (um)")
     parser.add_argument("--bump-half", type=float, default=10.0, help="um, half the side of a bump's pad")
@@ -1016,8 +1017,9 @@ def main():
         passed = True
         lines = []
         rows = []
+        worst = {}
         for net in arguments.nets:
-            net_passed, net_lines, net_rows = rail(arguments, inputs, net, points[net])
+            net_passed, net_lines, net_rows, worst[net] = rail(arguments, inputs, net, points[net])
             for line in net_lines:
                 print(line)
             passed &= net_passed
@@ -1044,6 +1046,12 @@ def main():
         writer.writerow(["net", "placement", "instance", "x_um", "y_um", "drop_mv", "drop_pct", "top_mv",
                          "partition_mv"])
         writer.writerows(rows)
+    # Written last, so that only a run that reached its end leaves figures. A rail with no path to a bump has none.
+    if arguments.figures:
+        figures = Path(arguments.figures)
+        figures.parent.mkdir(parents=True, exist_ok=True)
+        figures.write_text("".join(f"{net}_drop_pct {'none' if pct is None else f'{pct:.2f}'}\n"
+                                   for net, pct in worst.items()))
     print(f"flat-ir: {verdict} in {time.time() - started:.0f} s ({out / 'report.txt'})")
     return 0 if passed else 1
 

@@ -93,7 +93,8 @@ FLAT_IR_ARGS = --top-def $(CHECK_TOP)/final.def --block-def $(ENGINE)/final/fina
 
 .PHONY: flat-ir flat-ir-fault
 flat-ir:
-	@python3 scripts/flat_ir.py $(FLAT_IR_ARGS) --limit-pct $(FLAT_IR_LIMIT) --out $(FLAT_IR)
+	@python3 scripts/flat_ir.py $(FLAT_IR_ARGS) --limit-pct $(FLAT_IR_LIMIT) --out $(FLAT_IR) \
+	  --figures $(OWN_CHECK_FIGURES)/flat-ir.txt
 
 # The fault cuts the top's M7 straps over one placement, which are its only joins to the partition's M6. The rule
 # passes only if both rails then fail because that placement has no path to a bump.
