@@ -70,8 +70,10 @@ set_output_delay -clock axi_clk_out -max 1000 $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # The slave's ready and valid outputs are gated by a core-clock register that changes only at a clk edge where
-# axi_clk rises, or while the divider is held cleared and no axi_clk edge follows. Its change therefore has a whole
-# axi_clk period before the master samples it, and setup counts from the launching edge one clk period earlier.
+# axi_clk rises, or in the second cycle of a divider clear while the core reset is asserted, after which the divider
+# is cleared once more and axi_clk does not rise at the next clk edge (assertion output_hold_edge in the RTL). Its
+# change therefore has a whole axi_clk period before the master samples it, and setup counts from the launching edge
+# one clk period earlier.
 set output_hold [get_cells u_axi_reset_control.output_hold*]
 set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 set_multicycle_path -setup -start 2 -from $output_hold -to $gated_outputs

@@ -122,9 +122,11 @@ stays low while both resets are asserted, and that the start of an AXI reset
 may stretch one of its low phases to two clk periods.
 
 The slave's outputs change only at rising edges of ``axi_clk_out``. Its ready
-and valid outputs come through a clk register that changes on the clk edge at
-which ``axi_clk_out`` rises, and the cluster's constraints time those five
-outputs with a multicycle of 2 from that register. The master must therefore
+and valid outputs come through a clk register that changes on a clk edge at
+which ``axi_clk_out`` rises, or while both resets keep ``axi_clk_out``
+stopped and then never in the clk cycle before its next rise. The cluster's
+constraints time those five outputs with a multicycle of 2 from that
+register. The master must therefore
 sample them only on rising edges of ``axi_clk_out``, never on clk.
 
 Resets

@@ -178,7 +178,7 @@ A beat is taken at a rising edge of clk where ``llr_valid`` and
 same cycle. Idle cycles may fall anywhere and have no effect.
 
 Let b be the number that the next beat of the stream would have within its
-position (0 to 15). Beat b completes a 256-bit word of the input buffer when
+position (0 to 15). Between streams b is 0. Beat b completes a 256-bit word of the input buffer when
 (5b mod 8) >= 3, so beats with b mod 8 equal to 0, 2 or 5 complete none.
 After each clk edge ``llr_ready`` is high exactly when the core is out of
 reset and at least one of these holds:
@@ -270,13 +270,14 @@ of ``axi_clk_out``.
   ready to start in the same axi_clk cycle, the read starts first. A read
   never returns part of a write.
 - A write takes effect on the bytes whose strobe is set. A write with no
-  strobe set answers OKAY and changes nothing.
+  strobe set to a writable address answers OKAY and changes nothing.
 - A write to a read-only or unmapped address answers SLVERR and changes
-  nothing. A read of an unmapped address answers SLVERR with data 0.
-- Requests are served one at a time. A local register, and every SLVERR,
-  answers within 4 axi_clk cycles of the start of service, and a core
-  address within 16. Every request is therefore answered within 20 axi_clk
-  cycles of being taken.
+  nothing, whatever its strobes. A read answered SLVERR returns data 0.
+- Requests are served one at a time. A local register answers within 4
+  axi_clk cycles of the start of service, and so does every SLVERR except
+  that of a core request which a core reset ends during its service. A core
+  address answers within 16. Every request, the wait for one in service
+  included, is answered within 20 axi_clk cycles of being taken.
 
 Every output of the slave changes only at a rising edge of ``axi_clk_out``
 and meets the 1.0 ns output delay counted from that edge. The ready and valid
@@ -321,7 +322,7 @@ addresses are served by the clk domain through one request at a time.
      - WO, core
      -
      - [0] freeze, [1] re-arm, [2] clear counters. A read returns 0 with
-       OKAY and acts on nothing.
+       OKAY, or SLVERR during a core reset, and acts on nothing.
    * - 0x0010
      - STATUS
      - RO, core
@@ -434,9 +435,12 @@ A burst is a run of consecutive failed positions of one stream. Its entry:
 - Each further failed position adds to the length and the bit errors. The
   entry is rewritten, still open, when the length or the bit errors first
   reach their limit.
-- The burst ends at the next position that does not fail, or at the first
-  known-zero position after it, whichever comes first. The entry is then
-  rewritten with open = 0.
+- The burst ends at the next position that does not fail, at its stream's
+  last position, or at the first known-zero position after it, whichever
+  comes first. The entry is then rewritten with open = 0. A burst that a
+  stream's last position begins or continues is written once, closed, with
+  that position counted, so the last burst of a stream reads closed within
+  16 clk cycles of its last decision beat with no further input.
 - The pointer is 8 bits and wraps. It equals BURSTS[7:0] until BURSTS
   saturates, and it keeps counting after that.
 - A core reset leaves an open burst's entry as it was, with open = 1.
@@ -493,12 +497,14 @@ The rings freeze on a failure or on a freeze command.
 The burst length is the one that the burst ring counts, under its rules (see
 Burst ring). A burst begins at a failed position whose predecessor in the
 stream did not fail, or at the first position of a stream. It ends at a
-position that does not fail or at a known-zero position. A clear command
+position that does not fail, at its stream's last position, or at a
+known-zero position. A clear command
 does not end an open burst, so its length runs on. With freeze_length at 0
 or 1 every failed position freezes the rings.
 
 A freeze command while frozen does nothing. The re-arm command clears the
-freeze, and writing resumes with the next step's entry. FROZEN_POSITION keeps
+freeze, and each engine writes the entry of every step that ends after the
+re-arm has reached it, which can be the step under way. FROZEN_POSITION keeps
 its value until the next freeze. A re-arm inside a burst that is already at or
 over the threshold lets the next failed position of that burst freeze the
 rings again.
@@ -550,7 +556,7 @@ Requests that meet
    * - Core request outstanding when the core reset starts
      - SLVERR. Whether it acted is order free, and the reset clears its
        effect.
-   * - Access to a core address during a core reset, COMMAND writes included
+   * - Access to a core address during a core reset, COMMAND reads and writes included
      - SLVERR at once, no effect, and it never acts later
    * - Core request outstanding when the AXI reset starts
      - no response, but a write that had reached the core acts
@@ -612,7 +618,8 @@ asserted together.
 Beats taken in the cycles between ``rst_n`` falling and ``llr_ready`` going
 low are discarded with the rest of the stream. A request taken in the cycles
 between ``axi_rst_n`` falling and the slave's outputs going low gets no
-response.
+response. A local register write among them may take effect until the reset
+restores the register.
 
 ``axi_clk_out`` keeps toggling through both resets, except that the start of
 an AXI reset may stretch one low phase to two clk periods, and it stays low

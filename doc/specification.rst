@@ -658,8 +658,12 @@ Burst record
 A run of consecutive failed real positions is a burst. Its 64-bit entry is
 written at the burst's first position with the open flag set, rewritten when
 the burst ends, and rewritten when a field first saturates, so that a burst
-that never ends is still seen. The first flagged position after a real one
-ends any open burst, so a burst never spans two streams. The ring has 256
+that never ends is still seen. A stream's last position ends any open
+burst, failed or not, and so does the first flagged position after a real
+one, so a burst never spans two streams. The last-of-stream bit of the
+position header travels with the position's end event from the decision
+path through the checker to the burst record, so a burst that the last
+position begins or continues is written once, already closed. The ring has 256
 entries in a single-port 256x64 macro, and its 8-bit write pointer counts
 bursts begun, as the low byte of the bursts counter does until that counter
 saturates. At most one write falls in any position time, and a
@@ -866,9 +870,14 @@ restarts.
 
 The slave's ready and valid outputs are gated by a clk register (the output
 hold) that follows the AXI domain's reset. It changes only at a clk edge
-where axi_clk rises, or while the divider is held cleared and no axi_clk edge
-follows, so every change of those outputs has a whole axi_clk period before
-the master samples it. The function-mode constraints give these five paths a
+where axi_clk rises, or at the end of the second cycle of a divider clear
+while the core reset is still asserted. In the second case the
+previous-value flop stays clear at that edge, so the divider is cleared
+again in the next cycle and axi_clk does not rise at the next clk edge.
+Every change of those outputs therefore has a whole axi_clk period before
+the master samples it, and the assertion ``output_hold_edge`` in the top's
+RTL checks that no change away from a rise of axi_clk is followed by a rise
+at the next clk edge. The function-mode constraints give these five paths a
 multicycle of 2 for setup, counted on the launching clock, with hold kept on
 the axi_clk edge that launches the change.
 
