@@ -272,7 +272,8 @@ of ``axi_clk_out``.
 - A write takes effect on the bytes whose strobe is set. A write with no
   strobe set to a writable address answers OKAY and changes nothing.
 - A write to a read-only or unmapped address answers SLVERR and changes
-  nothing, whatever its strobes. A read answered SLVERR returns data 0.
+  nothing, whatever its strobes. A read of an unmapped address answers
+  SLVERR. A read answered SLVERR returns data 0.
 - Requests are served one at a time. A local register answers within 4
   axi_clk cycles of the start of service, and so does every SLVERR except
   that of a core request which a core reset ends during its service. A core
