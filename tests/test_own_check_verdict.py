@@ -45,29 +45,17 @@ def test_check_that_did_not_run_to_its_end_fails(files):
     assert code == judge.FAILED and "did not run to its end" in line
 
 
-def test_figure_over_its_row_fails(files):
+@pytest.mark.parametrize("written, reason", [
+    ("VDD_drop_pct 3.96\nVSS_drop_pct 3.87\n", "over the 3.95"),
+    ("VDD_drop_pct none\nVSS_drop_pct 3.87\n", "not a number"),
+    ("VDD_drop_pct 3.00\n", "wrote no figure VSS_drop_pct"),
+    ("VDD_drop_pct 3.00\nVSS_drop_pct\n", "is not 'FIGURE VALUE'"),
+])
+def test_bad_figures_fail(files, written, reason):
     pending, figures = files
-    figures.write_text("VDD_drop_pct 3.96\nVSS_drop_pct 3.87\n")
+    figures.write_text(written)
     code, line = judge.verdict("flat-ir", 1, pending, figures)
-    assert code == judge.FAILED and "over the 3.95" in line
-
-
-def test_rail_without_path_to_a_bump_fails(files):
-    pending, figures = files
-    figures.write_text("VDD_drop_pct none\nVSS_drop_pct 3.87\n")
-    assert judge.verdict("flat-ir", 1, pending, figures)[0] == judge.FAILED
-
-
-def test_missing_figure_fails(files):
-    pending, figures = files
-    figures.write_text("VDD_drop_pct 3.00\n")
-    assert judge.verdict("flat-ir", 1, pending, figures)[0] == judge.FAILED
-
-
-def test_unparsed_figures_line_fails(files):
-    pending, figures = files
-    figures.write_text("VDD_drop_pct 3.00\nVSS_drop_pct\n")
-    assert judge.verdict("flat-ir", 1, pending, figures)[0] == judge.FAILED
+    assert code == judge.FAILED and reason in line, line
 
 
 @pytest.mark.parametrize("row", ["flat-ir  3.94% on VDD and 3.86% on VSS\n", "flat-ir  VDD_drop_pct<=high  x\n",
