@@ -210,8 +210,47 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
   }
 }
+
+# AXI CLOCK
+# Every AXI register and its spares stand in the south strip, some 250 um below the mux at the root. A buffered run
+# takes the divided clock down the spine to the strip's height and east to the middle of those registers, and a
+# row of leaf buffers there drives them in groups by place, one level below the run. Left to the builder, the depth
+# followed the sinks' spread: two more spare flops on axi_clk took it from 4 to 6 levels and 46 ps more latency,
+# and the divider branch then set the balancing aim for every other branch.
 set axi_clock_net [[[$block findInst u_clock_mux.u_select] findITerm Y] getNet]
-lappend tree_nets $axi_clock_net
+set axi_sinks {}
+foreach iterm [$axi_clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axi_sinks [list [lindex [center [[$iterm getInst] getBBox]] 0] $iterm]
+  }
+}
+set axi_sinks [lsort -real -index 0 $axi_sinks]
+foreach sink $axi_sinks {
+  [lindex $sink 1] disconnect
+}
+set axi_x [lindex $axi_sinks [expr {[llength $axi_sinks] / 2}] 0]
+lassign [center [[$block findInst u_clock_mux.u_select] getBBox]] mux_x mux_y
+set axi_entry [add_clock_buffer clock_axi_0 $trunk_buffer [list $mux_x $mux_y] $axi_clock_net]
+set axi_tap [buffer_run clock_axi $axi_entry [list [list $mux_x $mux_y] [list $mux_x $strip_y] [list $axi_x $strip_y]]]
+set axi_groups [expr {int(ceil([llength $axi_sinks] / double($axi_leaf_sinks)))}]
+for {set group 0} {$group < $axi_groups} {incr group} {
+  set members [lrange $axi_sinks [expr {$group * [llength $axi_sinks] / $axi_groups}] \
+    [expr {($group + 1) * [llength $axi_sinks] / $axi_groups - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $members {
+    lassign [center [[[lindex $sink 1] getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set leaf [add_clock_buffer clock_axi_leaf_$group $axi_leaf_buffer \
+    [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] $axi_tap]
+  foreach sink $members {
+    [lindex $sink 1] connect $leaf
+  }
+}
+global_connect
+detailed_placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $clock_buffers -root_buf $clock_root \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 

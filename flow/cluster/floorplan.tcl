@@ -107,8 +107,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # PIN-EDGE BANDS
 # The spine keeps a band at low density in front of each engine's pin edge, where the wires of its 1,090 pins turn
-# along the edge. Without it about one placement in five left a gcell edge there one track over after repair. A
-# blockage may cover no tap or row-end cap, so the band is laid row by row in the gaps between them.
+# along the edge. Without it about one placement in five left a gcell edge there one track over after repair. At
+# 3.24 um the tightest gcells stood just outside the band before u_engine3's pins, and a placement left one M3 edge
+# there a track over, so the band is two gcells wide. A blockage may cover no tap or row-end cap, so the band is
+# laid row by row in the gaps between them.
 set bands {}
 foreach inst $engines {
   set box [$inst getBBox]

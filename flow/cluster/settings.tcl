@@ -10,7 +10,7 @@ set channel_width 10.8               ;# plain, between stacked engines
 set strip_height 54.0                ;# south strip above the pins
 set core_margin 1.08
 set macro_halo 2.16
-set pin_band 3.24                     ;# um of the spine at low density in front of each engine's pins
+set pin_band 6.48                     ;# um of the spine at low density in front of each engine's pins
 set pin_band_density 50
 set pin_layer M5
 set clock_pin_window 12.0            ;# clk and rst_n from the northwest corner
@@ -43,6 +43,8 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set engine_tap_buffer BUFx24_ASAP7_75t_L
 set trunk_step 150.0                 ;# um between trunk buffers, the fastest spacing on M5 at SS
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set axi_leaf_buffer BUFx12f_ASAP7_75t_L
+set axi_leaf_sinks 32                ;# AXI registers on one leaf buffer
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 50                ;# ps, under the 60 ps limit at typical, which routing eats into
