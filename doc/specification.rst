@@ -1111,10 +1111,13 @@ engines (about 58 each, 116 in all), and the clock trunk.
      - 80 um
 
 M3 is left to the stations' own wiring. In front of each engine's pin edge,
-beyond the 2.16 um halo, the spine keeps a band 3.24 um wide at half
-placement density, where the pins' wires turn along the edge; without it two
-of eight top builds left a gcell edge there one track over after repair (run
-record *Release 1.0: whole sign-off*).
+beyond the 2.16 um halo, the spine keeps a band 6.48 um wide (two gcells) at
+half placement density, where the pins' wires turn along the edge. Without a
+band two of eight top builds left a gcell edge there one track over after
+repair (run record *Release 1.0: whole sign-off*), and with a band of 3.24 um
+the tightest gcells stood just outside it before u_engine3's pins, where a
+release 1.4 placement left one edge a track over (run record *Release 1.4:
+whole sign-off*).
 
 Top
 ---
@@ -1223,6 +1226,11 @@ clock-tree stage (each engine branch less the partition's own tree).
   engine pin drive it. Branches are padded to the latest one, the engines
   counted with their own 196 ps. clk registers of the top arrive at 525 to
   566 ps and axi_clk registers at 536 to 537 ps at SS.
+- axi_clk leaves the mux at the root through a buffer and a run of trunk
+  buffers down the spine to the south strip, where the AXI registers and
+  their spares stand, and a BUFx12f leaf buffer drives each group of up to 32
+  of them by place. Built by the tree builder, that way took 4 or 6 levels
+  as the sinks changed, and at 6 it set the balancing aim for every branch.
 - In shift mode the clock mux feeds the 136 AXI-domain registers from the
   divider's early tap. Six delay buffers at the mux's test input give them
   their function-mode arrival, so shift-mode skew equals the function mode's

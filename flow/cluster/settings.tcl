@@ -36,7 +36,8 @@ set spare_reach 20.0
 set spare_bank_groups 4
 
 # CLOCK TREE
-# The flow places the trunk and the H, and the tree builder adds the trees below their taps. Clock wires are
+# The flow places the trunk, the H and the way to the AXI registers, and the tree builder adds the trees below
+# the taps. Clock wires are
 # estimated on M5, which has 19 ohm/um against the platform's 51.
 set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
