@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=restart",
-      "+test=leftover",
+      "+test=leftover+last_burst",
       "+test=burst_end",
       "+test=freeze",
       "+test=core_reset",

@@ -68,14 +68,23 @@ module decision_monitor (
   endfunction
 
   task automatic load(input string directory, input int count);
+    clear(count);
+    $readmemh({directory, "/decisions.hex"}, expected);
+  endtask
+
+  // Beats that the bench writes one by one after a clear, instead of a case file
+  function automatic void clear(input int count);
     for (int i = 0; i < MAX_DECISIONS; i++)
       expected[i] = '0;
-    $readmemh({directory, "/decisions.hex"}, expected);
     expected_count = count;
     pass_count = count > 0 ? count : 1;
     received = 0;
     clear_accounts();
-  endtask
+  endfunction
+
+  function automatic void put(input int index, input logic [63:0] data, input bit last);
+    expected[index] = {3'd0, last, data};
+  endfunction
 
   // Adds the beats of another case to one pass.
   task automatic append(input string directory, input int count);

@@ -1623,13 +1623,52 @@ module ldpc_cluster_tb;
     end
   endtask
 
-  // SEQUENCE
-  initial begin
-    string test;
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
-    $display("NOTE test %s, clk period %0.3f ns", test, period_ns);
-    power_on();
+  // STREAMS WRITTEN BY THE BENCH
+  localparam logic [4:0] LLR_ZERO = 5'b01111;   // +15 decides a zero
+  localparam logic [4:0] LLR_ONE = 5'b10001;    // -15 decides a one
+
+  // One stream of whole positions, beats back to back, every LLR at +15 before
+  // position first_failing and at -15 from there on, so that every position
+  // decides 512 zeros or 512 ones. A closed stream ends with llr_last.
+  task automatic load_uniform(input string name, input int positions, input int first_failing, input bit closed);
+    logic [159:0] data;
+    case_name = name;
+    beat_count = 16 * positions;
+    decision_count = 8 * positions;
+    llr.clear(beat_count);
+    for (int i = 0; i < beat_count; i++) begin
+      data = i / 16 < first_failing ? {32{LLR_ZERO}} : {32{LLR_ONE}};
+      llr.put(i, data, i == 0, closed && i == beat_count - 1);
+    end
+    monitor.clear(decision_count);
+    for (int i = 0; i < decision_count; i++)
+      monitor.put(i, i / 8 < first_failing ? 64'd0 : '1, closed && i == decision_count - 1);
+  endtask
+
+  // STREAM END AND RESET EDGES
+  // A stream that ends in a burst of three failed positions. Its last position
+  // closes the burst, so the entry holds the whole burst with no further input.
+  task automatic test_last_burst();
+    logic [63:0] wanted;
+    logic [63:0] entry;
+    load_uniform("last_burst", 5, 2, 1'b1);
+    wanted = {7'd0, 1'b0, 24'(3 * 512), 16'd3, 16'd2};
+    fork
+      llr.play(0, beat_count);
+    join_none
+    while (monitor.received < decision_count)
+      wait_cycles(1);
+    wait_cycles(ENTRY_WRITE_CYCLES);
+    read_burst(0, entry);
+    if (entry !== wanted)
+      fail($sformatf("burst 0 reads %016h after the stream's last position, expected %016h", entry, wanted));
+    wait_cycles(1000);
+    read_burst(0, entry);
+    if (entry !== wanted)
+      fail($sformatf("burst 0 reads %016h 1000 cycles later with no input, expected %016h", entry, wanted));
+  endtask
+
+  task automatic run_test(input string test);
     case (test)
       "workload": test_workload();
       "gaps": test_gaps();
@@ -1643,8 +1682,43 @@ module ldpc_cluster_tb;
       "clean": test_clean();
       "registers": test_registers();
       "freeze_length": test_freeze_length();
+      default: run_short_test(test);
+    endcase
+  endtask
+
+  task automatic run_short_test(input string test);
+    case (test)
+      "last_burst": test_last_burst();
       default: fail($sformatf("no test named %s", test));
     endcase
+  endtask
+
+  // SEQUENCE
+  // A run may add one short test after "+", from power-up again, because the
+  // design file allows twelve runs. There is no loop over the names: a loop
+  // around all the tests more than doubles the bench's build time.
+  initial begin
+    string tests;
+    string first;
+    string second;
+    tests = "workload";
+    void'($value$plusargs("test=%s", tests));
+    first = tests;
+    second = "";
+    for (int i = 0; i < tests.len(); i++) begin
+      if (tests[i] == "+" && second.len() == 0) begin
+        first = tests.substr(0, i - 1);
+        second = tests.substr(i + 1, tests.len() - 1);
+      end
+    end
+    $display("NOTE test %s, clk period %0.3f ns", first, period_ns);
+    power_on();
+    run_test(first);
+    if (second.len() > 0) begin
+      $display("NOTE test %s, clk period %0.3f ns", second, period_ns);
+      power_on();
+      run_short_test(second);
+    end
     finish();
   end
 

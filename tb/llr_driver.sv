@@ -42,6 +42,18 @@ module llr_driver (
     beat_count += count;
   endtask
 
+  // Beats that the bench writes one by one instead of a case file
+  task automatic clear(input int count);
+    for (int i = 0; i < MAX_BEATS; i++)
+      stimulus[i] = '0;
+    beat_count = count;
+    sent = 0;
+  endtask
+
+  function automatic void put(input int index, input logic [159:0] data, input bit first, input bit last);
+    stimulus[index] = {8'd0, 3'd0, first, 3'd0, last, data};
+  endfunction
+
   function automatic int gap_of(input int index);
     return int'(stimulus[index][175:168]);
   endfunction
