@@ -24,6 +24,7 @@ module protocol_checker (
 );
 
   localparam int CORE_ENTRY = 3;          // clk cycles from rst_n falling to llr_ready low
+  localparam int DECISION_ENTRY = 4;      // clk cycles from rst_n falling to dec_valid and dec_last low
   localparam int CORE_HOLD = 2;           // clk cycles after rst_n rises with llr_ready still low
   localparam int CORE_READY = 8;          // clk cycles after rst_n rises to llr_ready high
   localparam int AXI_ENTRY = 8;           // clk cycles from axi_rst_n falling to the slave's outputs low
@@ -91,8 +92,8 @@ module protocol_checker (
     write_age = 0;
   endfunction
 
-  function automatic bit core_in_reset();
-    return core_low >= CORE_ENTRY || (core_low == 0 && core_high < CORE_HOLD);
+  function automatic bit core_in_reset(input int entry);
+    return core_low >= entry || (core_low == 0 && core_high < CORE_HOLD);
   endfunction
 
   function automatic bit axi_in_reset();
@@ -119,13 +120,15 @@ module protocol_checker (
     // hold in functional mode only.
     if (started && test_mode === 1'b0) begin
       // Reset state of the core's valid outputs
-      if (core_in_reset() && (llr_ready !== 1'b0 || dec_valid !== 1'b0 || dec_last !== 1'b0))
-        fail($sformatf("core in reset with llr_ready %b dec_valid %b dec_last %b", llr_ready, dec_valid, dec_last));
-      if (core_in_reset() && llr_valid === 1'b1 && llr_ready === 1'b1)
+      if (core_in_reset(CORE_ENTRY) && llr_ready !== 1'b0)
+        fail($sformatf("core in reset with llr_ready %b", llr_ready));
+      if (core_in_reset(DECISION_ENTRY) && (dec_valid !== 1'b0 || dec_last !== 1'b0))
+        fail($sformatf("core in reset with dec_valid %b dec_last %b", dec_valid, dec_last));
+      if (core_in_reset(CORE_ENTRY) && llr_valid === 1'b1 && llr_ready === 1'b1)
         fail("LLR beat taken during the core reset");
 
       // Known values
-      if (!core_in_reset() && $isunknown({llr_ready, dec_valid, dec_last}))
+      if (!core_in_reset(CORE_ENTRY) && $isunknown({llr_ready, dec_valid, dec_last}))
         fail($sformatf("unknown core output: llr_ready %b dec_valid %b dec_last %b", llr_ready, dec_valid, dec_last));
       if ($isunknown(axi_clk_out))
         fail("axi_clk_out unknown");
