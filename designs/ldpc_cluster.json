@@ -74,7 +74,7 @@
       "+test=leftover+last_burst",
       "+test=burst_end",
       "+test=freeze",
-      "+test=core_reset",
+      "+test=core_reset+reset_decisions",
       "+test=axi_reset",
       "+test=both_resets",
       "+test=clean",

@@ -10,6 +10,7 @@ module decision_monitor (
   localparam int MAX_POSITIONS = MAX_DECISIONS / 8;
   localparam int STEP = 32;                 // cycles per position at full rate
   localparam int PAUSED_STEP = 46;          // shortest spacing after a pause
+  localparam int RESET_ENTRY = 4;           // clk cycles from rst_n falling to dec_valid low
 
   // EXPECTED BEATS
   logic [67:0] expected [0:MAX_DECISIONS-1];   // {3'b0, last, data}
@@ -26,6 +27,8 @@ module decision_monitor (
   longint starts [0:MAX_POSITIONS-1];       // cycle of beat 0 of each position
   int position_bits;
   longint last_start;                       // beat 0 of the previous position, -1 after a reset
+  int reset_low;                            // clk edges with rst_n low
+  bit reset_seen;                           // a core reset has reached the outputs
 
   // Accounting by the specification's rules, from the beats alone
   int positions;
@@ -47,6 +50,8 @@ module decision_monitor (
     position_start = 0;
     offsets = '{0, 7, 10, 11, 17, 19, 24, 25};
     last_start = -1;
+    reset_low = 0;
+    reset_seen = 1'b0;
     clear_accounts();
   end
 
@@ -115,14 +120,20 @@ module decision_monitor (
   // BEAT CHECKS
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    reset_low <= rst_n !== 1'b1 ? reset_low + 1 : 0;
+    if (reset_low >= RESET_ENTRY)
+      reset_seen <= 1'b1;
+
+    // Between beats, in a core reset too
+    if (reset_seen && dec_valid === 1'b0 && (dec_last !== 1'b0 || dec_data !== '0))
+      fail($sformatf("dec_last %b dec_data %016h while dec_valid is low%s", dec_last, dec_data,
+                     rst_n !== 1'b1 ? ", rst_n low" : ""));
 
     if (rst_n !== 1'b1) begin
       beat_in_position <= 0;
       position_bits <= 0;
       last_start <= -1;
     end else begin
-      if (dec_valid === 1'b0 && (dec_last !== 1'b0 || dec_data !== '0))
-        fail($sformatf("dec_last %b dec_data %016h while dec_valid is low", dec_last, dec_data));
       if ($isunknown(dec_valid))
         fail("dec_valid unknown");
 

@@ -1668,6 +1668,39 @@ module ldpc_cluster_tb;
       fail($sformatf("burst 0 reads %016h 1000 cycles later with no input, expected %016h", entry, wanted));
   endtask
 
+  // Core resets that start in each cycle of a position's step while every
+  // decision is a one. The monitor checks dec_data and dec_last whenever
+  // dec_valid is low, in the reset too.
+  task automatic test_reset_decisions();
+    int errors_before;
+    int hits;
+    hits = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      load_uniform("reset_decisions", 24, 0, 1'b0);
+      fork
+        llr.play(0, beat_count);
+      join_none
+
+      // First beat of the second position in this cycle
+      while (!(dec_valid === 1'b1 && monitor.positions == 1 && monitor.beat_in_position == 0))
+        wait_cycles(1);
+      if (offset > 0)
+        wait_cycles(offset);
+      errors_before = monitor.errors;
+      fork
+        core_reset_for(RESET_CYCLES);
+        stop_traffic();
+      join
+      wait_cycles(SETTLE_CYCLES);
+      if (monitor.errors != errors_before) begin
+        hits++;
+        fail($sformatf("decision outputs not 0 with dec_valid low, core reset at offset %0d from a first beat",
+                       offset));
+      end
+    end
+    $display("NOTE 32 core resets over a position's step, %0d with decision outputs not 0", hits);
+  endtask
+
   task automatic run_test(input string test);
     case (test)
       "workload": test_workload();
@@ -1689,6 +1722,7 @@ module ldpc_cluster_tb;
   task automatic run_short_test(input string test);
     case (test)
       "last_burst": test_last_burst();
+      "reset_decisions": test_reset_decisions();
       default: fail($sformatf("no test named %s", test));
     endcase
   endtask
