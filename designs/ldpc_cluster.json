@@ -76,7 +76,7 @@
       "+test=freeze",
       "+test=core_reset+reset_decisions",
       "+test=axi_reset",
-      "+test=both_resets",
+      "+test=both_resets+output_hold",
       "+test=clean",
       "+test=registers",
       "+test=freeze_length"

@@ -1701,6 +1701,36 @@ module ldpc_cluster_tb;
     $display("NOTE 32 core resets over a position's step, %0d with decision outputs not 0", hits);
   endtask
 
+  // AXI resets that start up to 4 cycles before a core reset ends, with the
+  // slave idle, on either phase of axi_clk. The protocol checker holds every
+  // change of the ready and valid outputs to the edges that the interface
+  // allows.
+  task automatic test_output_hold();
+    int errors_before;
+    for (int lead = 0; lead <= 4; lead++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        while (axi_clk_out !== 1'(phase))
+          wait_cycles(1);
+        errors_before = protocol.errors;
+        rst_n = 1'b0;
+        wait_cycles(RESET_CYCLES);
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+          fail("AXI slave not idle before the AXI reset");
+        axi_rst_n = 1'b0;
+        if (lead > 0)
+          wait_cycles(lead);
+        rst_n = 1'b1;
+        wait_cycles(RESET_CYCLES - lead);
+        axi_rst_n = 1'b1;
+        wait_cycles(SETTLE_CYCLES);
+        axi.expect_read(ID_ADDRESS, ID_VALUE, '1, OKAY);
+        if (protocol.errors != errors_before)
+          fail($sformatf("AXI ready or valid off the axi_clk_out rule, axi_rst_n falling %0d clk before rst_n rose, %s",
+                         lead, $sformatf("axi_clk_out %0d at the core reset's start", phase)));
+      end
+    end
+  endtask
+
   task automatic run_test(input string test);
     case (test)
       "workload": test_workload();
@@ -1723,6 +1753,7 @@ module ldpc_cluster_tb;
     case (test)
       "last_burst": test_last_burst();
       "reset_decisions": test_reset_decisions();
+      "output_hold": test_output_hold();
       default: fail($sformatf("no test named %s", test));
     endcase
   endtask

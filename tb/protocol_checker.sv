@@ -43,6 +43,10 @@ module protocol_checker (
   int pins_steady;                // clk edges since either reset pin moved
   logic rst_n_before;
   logic axi_rst_n_before;
+  logic test_mode_before;
+  logic [4:0] handshake_before;   // awready, wready, arready, bvalid, rvalid in the cycle before
+  bit handshake_late;             // they changed at an edge where axi_clk_out did not rise
+  logic [4:0] handshake_from;     // their value before that change
   bit ready_seen;
   int read_age;
   int write_age;
@@ -69,6 +73,10 @@ module protocol_checker (
     pins_steady = 0;
     rst_n_before = 1'b0;
     axi_rst_n_before = 1'b0;
+    test_mode_before = 1'b0;
+    handshake_before = '0;
+    handshake_late = 1'b0;
+    handshake_from = '0;
     ready_seen = 1'b0;
     clear_axi();
   end
@@ -98,6 +106,14 @@ module protocol_checker (
 
   function automatic bit axi_in_reset();
     return axi_low > AXI_ENTRY || (axi_rst_n === 1'b1 && axi_edges_high < AXI_HOLD);
+  endfunction
+
+  function automatic logic [4:0] handshake();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+  endfunction
+
+  function automatic bit axi_clk_rose();
+    return axi_clk_before === 1'b0 && axi_clk_out === 1'b1;
   endfunction
 
   // CLK DOMAIN
@@ -149,13 +165,24 @@ module protocol_checker (
           fail($sformatf("axi_clk_out held for %0d clk cycles", clock_run + 1));
         end
       end
+
+      // Ready and valid change where axi_clk_out rises, or two clk periods or
+      // more before it rises, so the master sees each change a whole period.
+      if (handshake_late && axi_clk_rose())
+        fail($sformatf("AXI ready and valid outputs went from %05b to %05b one clk period before axi_clk_out rose",
+                       handshake_from, handshake_before));
     end
+    handshake_late <= started && test_mode === 1'b0 && test_mode_before === 1'b0 && handshake() !== handshake_before
+                      && !axi_clk_rose();
     if (core_low > 0 || rst_n !== 1'b1)
       ready_seen <= 1'b0;
     clock_run <= axi_clk_out === axi_clk_before ? clock_run + 1 : 0;
     pins_steady <= rst_n !== rst_n_before || axi_rst_n !== axi_rst_n_before || test_mode !== 1'b0 ? 0 : pins_steady + 1;
     rst_n_before <= rst_n;
     axi_rst_n_before <= axi_rst_n;
+    test_mode_before <= test_mode;
+    handshake_before <= handshake();
+    handshake_from <= handshake_before;
     axi_clk_before <= axi_clk_out;
   end
 
