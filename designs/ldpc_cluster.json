@@ -71,12 +71,12 @@
       "+test=workload",
       "+test=gaps",
       "+test=restart",
-      "+test=leftover",
+      "+test=leftover+last_burst",
       "+test=burst_end",
       "+test=freeze",
-      "+test=core_reset",
+      "+test=core_reset+reset_decisions",
       "+test=axi_reset",
-      "+test=both_resets",
+      "+test=both_resets+output_hold",
       "+test=clean",
       "+test=registers",
       "+test=freeze_length"

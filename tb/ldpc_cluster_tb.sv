@@ -1623,13 +1623,115 @@ module ldpc_cluster_tb;
     end
   endtask
 
-  // SEQUENCE
-  initial begin
-    string test;
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
-    $display("NOTE test %s, clk period %0.3f ns", test, period_ns);
-    power_on();
+  // STREAMS WRITTEN BY THE BENCH
+  localparam logic [4:0] LLR_ZERO = 5'b01111;   // +15 decides a zero
+  localparam logic [4:0] LLR_ONE = 5'b10001;    // -15 decides a one
+
+  // One stream of whole positions, beats back to back, every LLR at +15 before
+  // position first_failing and at -15 from there on, so that every position
+  // decides 512 zeros or 512 ones. A closed stream ends with llr_last.
+  task automatic load_uniform(input string name, input int positions, input int first_failing, input bit closed);
+    logic [159:0] data;
+    case_name = name;
+    beat_count = 16 * positions;
+    decision_count = 8 * positions;
+    llr.clear(beat_count);
+    for (int i = 0; i < beat_count; i++) begin
+      data = i / 16 < first_failing ? {32{LLR_ZERO}} : {32{LLR_ONE}};
+      llr.put(i, data, i == 0, closed && i == beat_count - 1);
+    end
+    monitor.clear(decision_count);
+    for (int i = 0; i < decision_count; i++)
+      monitor.put(i, i / 8 < first_failing ? 64'd0 : '1, closed && i == decision_count - 1);
+  endtask
+
+  // STREAM END AND RESET EDGES
+  // A stream that ends in a burst of three failed positions. Its last position
+  // closes the burst, so the entry holds the whole burst with no further input.
+  task automatic test_last_burst();
+    logic [63:0] wanted;
+    logic [63:0] entry;
+    load_uniform("last_burst", 5, 2, 1'b1);
+    wanted = {7'd0, 1'b0, 24'(3 * 512), 16'd3, 16'd2};
+    fork
+      llr.play(0, beat_count);
+    join_none
+    while (monitor.received < decision_count)
+      wait_cycles(1);
+    wait_cycles(ENTRY_WRITE_CYCLES);
+    read_burst(0, entry);
+    if (entry !== wanted)
+      fail($sformatf("burst 0 reads %016h after the stream's last position, expected %016h", entry, wanted));
+    wait_cycles(1000);
+    read_burst(0, entry);
+    if (entry !== wanted)
+      fail($sformatf("burst 0 reads %016h 1000 cycles later with no input, expected %016h", entry, wanted));
+  endtask
+
+  // Core resets that start in each cycle of a position's step while every
+  // decision is a one. The monitor checks dec_data and dec_last whenever
+  // dec_valid is low, in the reset too.
+  task automatic test_reset_decisions();
+    int errors_before;
+    int hits;
+    hits = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      load_uniform("reset_decisions", 24, 0, 1'b0);
+      fork
+        llr.play(0, beat_count);
+      join_none
+
+      // First beat of the second position in this cycle
+      while (!(dec_valid === 1'b1 && monitor.positions == 1 && monitor.beat_in_position == 0))
+        wait_cycles(1);
+      if (offset > 0)
+        wait_cycles(offset);
+      errors_before = monitor.errors;
+      fork
+        core_reset_for(RESET_CYCLES);
+        stop_traffic();
+      join
+      wait_cycles(SETTLE_CYCLES);
+      if (monitor.errors != errors_before) begin
+        hits++;
+        fail($sformatf("decision outputs not 0 with dec_valid low, core reset at offset %0d from a first beat",
+                       offset));
+      end
+    end
+    $display("NOTE 32 core resets over a position's step, %0d with decision outputs not 0", hits);
+  endtask
+
+  // AXI resets that start up to 4 cycles before a core reset ends, with the
+  // slave idle, on either phase of axi_clk. The protocol checker holds every
+  // change of the ready and valid outputs to the edges that the interface
+  // allows.
+  task automatic test_output_hold();
+    int errors_before;
+    for (int lead = 0; lead <= 4; lead++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        while (axi_clk_out !== 1'(phase))
+          wait_cycles(1);
+        errors_before = protocol.errors;
+        rst_n = 1'b0;
+        wait_cycles(RESET_CYCLES);
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+          fail("AXI slave not idle before the AXI reset");
+        axi_rst_n = 1'b0;
+        if (lead > 0)
+          wait_cycles(lead);
+        rst_n = 1'b1;
+        wait_cycles(RESET_CYCLES - lead);
+        axi_rst_n = 1'b1;
+        wait_cycles(SETTLE_CYCLES);
+        axi.expect_read(ID_ADDRESS, ID_VALUE, '1, OKAY);
+        if (protocol.errors != errors_before)
+          fail($sformatf("AXI ready or valid off the axi_clk_out rule, axi_rst_n falling %0d clk before rst_n rose, %s",
+                         lead, $sformatf("axi_clk_out %0d at the core reset's start", phase)));
+      end
+    end
+  endtask
+
+  task automatic run_test(input string test);
     case (test)
       "workload": test_workload();
       "gaps": test_gaps();
@@ -1643,8 +1745,45 @@ module ldpc_cluster_tb;
       "clean": test_clean();
       "registers": test_registers();
       "freeze_length": test_freeze_length();
+      default: run_short_test(test);
+    endcase
+  endtask
+
+  task automatic run_short_test(input string test);
+    case (test)
+      "last_burst": test_last_burst();
+      "reset_decisions": test_reset_decisions();
+      "output_hold": test_output_hold();
       default: fail($sformatf("no test named %s", test));
     endcase
+  endtask
+
+  // SEQUENCE
+  // A run may add one short test after "+", from power-up again, because the
+  // design file allows twelve runs. There is no loop over the names: a loop
+  // around all the tests more than doubles the bench's build time.
+  initial begin
+    string tests;
+    string first;
+    string second;
+    tests = "workload";
+    void'($value$plusargs("test=%s", tests));
+    first = tests;
+    second = "";
+    for (int i = 0; i < tests.len(); i++) begin
+      if (tests[i] == "+" && second.len() == 0) begin
+        first = tests.substr(0, i - 1);
+        second = tests.substr(i + 1, tests.len() - 1);
+      end
+    end
+    $display("NOTE test %s, clk period %0.3f ns", first, period_ns);
+    power_on();
+    run_test(first);
+    if (second.len() > 0) begin
+      $display("NOTE test %s, clk period %0.3f ns", second, period_ns);
+      power_on();
+      run_short_test(second);
+    end
     finish();
   end
 
