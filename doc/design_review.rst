@@ -179,8 +179,11 @@ fix states whether the finding is fixed or open.
      - The checker skips flagged positions, so a burst open at a stream's end
        ran on into the next stream's first failure.
      - minor
-     - Fixed. The first flagged position after a real one ends any open burst.
-     - burst_end
+     - Fixed. A stream's last position ends any open burst, failed or not,
+       and so does the first flagged position after a real one. A burst open
+       at its stream's end reads closed within 16 clk cycles of its last
+       decision beat, with no further input.
+     - burst_end, last_burst, length_change read with no further input
    * - S6
      - A reset asserted asynchronously into a running domain reached its
        synchronous-reset flops in different cycles, so a handshake could be
