@@ -11,8 +11,10 @@ from the chip around it. Port meanings, handshakes and registers are in the
 Window-decoder cluster interface document, and the derivations behind the
 figures are in the Window-decoder cluster specification.
 
-Release 1.3 is the spare base of release 1.2, signed off at both levels and
-rebuilt byte for byte from the repository. Both levels carry spare cells in
+Release 1.4 is signed off at both levels and rebuilt byte for byte from the
+repository. Its partition is release 1.3's, and its top carries release
+1.4's RTL (burst end at a stream's last position, ``dec_data`` cleared in a
+core reset, the output hold's timing). Both levels carry spare cells in
 their base layers (see Metal-only changes), every scan chain ends with its
 spare flops, and the FREEZE_LENGTH register is part of the RTL (interface
 document, sections Registers and Freeze). The outline, the pins, the power
@@ -21,7 +23,7 @@ set carries both levels' databases, their GDS and the spare table of each
 level.
 
 Figures below name the run that gave them. Those of the layout come from
-the release 1.3 run, and figures that time through the memories or rest on
+the release 1.4 run, and figures that time through the memories or rest on
 their power are estimates (see Typical-only memory views).
 
 Pins
@@ -76,8 +78,8 @@ Clocks
 
 The core clock enters at ``clk``. The cluster's own tree reaches every flop
 of both levels within 600 ps of the pin (550 ps planned), the spare flops
-included. Flat timing of the release 1.3 run reads 556.7 ps of insertion at
-SS and 46.0 ps of skew. The chip's tree only has to deliver clk to the pin.
+included. Flat timing of the release 1.4 run reads 580.8 ps of insertion at
+SS and 43.7 ps of skew. The chip's tree only has to deliver clk to the pin.
 Inputs are
 constrained as driven by a BUFx4_ASAP7_75t_L and outputs as loaded with
 5 fF.
@@ -233,9 +235,9 @@ arrival at the partition's registers.
 
 The flat port table (``make port-table``) judges every port of every
 placement against these budgets, which no port may miss by more than 10 ps.
-In the release 1.3 run the smallest setup margin is +69.1 ps and the
-smallest hold margin -0.6 ps, at the configuration outputs of u_engine3,
-within the 10 ps that a port may miss by.
+In the release 1.4 run the smallest setup margin is +61.2 ps, at
+``cfg_ring_valid`` of u_engine2, and the smallest hold margin -1.8 ps, at
+``hout_data`` of u_engine1, within the 10 ps that a port may miss by.
 
 Test
 ====
@@ -264,8 +266,8 @@ The cluster is signed off in two modes.
 There are 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each
 through a share of the top's flops and chain k mod 4 of engine k div 4. Each
 chain of both levels ends with its spare flops, the last one beside the
-chain's ``scan_out`` pin, and in the release 1.3 run the top's chains hold
-3,338 to 3,340 flops (``make scan-flush``). In test
+chain's ``scan_out`` pin, and in the release 1.4 run the top's chains hold
+3,339 to 3,341 flops (``make scan-flush``). In test
 mode the reset synchronizers are
 bypassed, so the reset pins act directly, and the AXI domain is clocked from
 clk. Clock gates take ``scan_en`` as their test enable.
@@ -320,7 +322,7 @@ Figures
    * - Check
      - Limit
      - Releases 1.0 and 1.1
-     - Release 1.3
+     - Release 1.4
    * - Partition alone, fed on all its M6 (sign-off ir)
      - 0.75%
      - 0.52% on the worse rail
@@ -332,15 +334,15 @@ Figures
    * - Both levels flat, from the bumps (``make flat-ir``)
      - 3%
      - 3.94% VDD, 3.86% VSS
-     - 3.95% VDD, 3.87% VSS
+     - 3.95% VDD, 3.86% VSS
 
 The third column is release 1.0's release run (run record *Release 1.0:
 whole sign-off*), which release 1.1 repeated, and the last is the release
-1.3 run's, on the same grid and bump array (release 1.2 gave the same figures
-within 0.01 points). Both levels met their shares in sign-off's ir check.
+1.4 run's, on the same grid and bump array (releases 1.2 and 1.3 gave the
+same figures within 0.01 points). Both levels met their shares in sign-off's ir check.
 The flat drop is open and stands in signoff/pending. At its worst instances,
 the posterior memories on the engines' outer edges, the top's part alone was
-3.02% on VDD and 3.21% on VSS in the release 1.3 run, since they stand 80 to
+3.02% on VDD and 3.21% on VSS in the release 1.4 run, since they stand 80 to
 100 um from the nearest bump of each net (run record *Top IR drop: diagnosis
 and attempts*).
 
@@ -356,9 +358,9 @@ Hold and derate caveats
   clock uncertainty of 30 ps for setup and 8 ps for hold.
 - The memories carry a further 10% cell derate in both directions, because
   their views are typical only (see below).
-- The hold margins are thin. In the release 1.3 run, sign-off's slack check
-  reads +4.2 ps at the top and +7.5 ps in the partition at FF, and flat
-  hold +5.2 ps at FF. Release 1.2 had +3.4, +6.9 and +5.3 ps.
+- The hold margins are thin. In the release 1.4 run, sign-off's slack check
+  reads +5.0 ps at the top and +7.5 ps in the partition at FF, and flat
+  hold +5.4 ps at FF. Release 1.3 had +4.2, +7.5 and +5.2 ps.
 - Hold repair keeps a 5 ps margin at the top and 10 ps in the partition, and
   pads no end that already meets it.
   The packer's registers behind ``llr_*`` and the scan steps keep their hold
@@ -435,7 +437,7 @@ block. The specification gives the groups and their connections (section
 Spare cells). The spare table of each level lists every spare with its
 instance, cell, group, position and clock, as the final database has them.
 
-A metal-only change on release 1.3 is made as follows:
+A metal-only change on release 1.4 is made as follows:
 
 - It starts from the base of each level: either the released database as
   the hand-off set carries it, or a rebuild of the release commit in a clean
@@ -508,8 +510,10 @@ in its router; the closing run peaked at 21 GB of memory in use.
 Status
 ======
 
-The release 1.3 run, ``make signoff`` of commit 9825744 in a fresh clone,
-gave SIGNOFF PASS on both levels, and the release bars passed at both
-levels. The flat IR drop stays open, as in every earlier release on the
-same grid and bump array, and signoff/pending lists it. The release notes
-give the figures of release 1.3 and the items that stay open.
+The release 1.4 run, ``make signoff`` of commit 420711e in a fresh clone,
+gave SIGNOFF PASS on both levels. The partition's release bars passed; the
+top's were not run, since its mutant bar by the design's own bench (85%) is
+not met (83.3%). The flat IR drop stays open, as in every earlier release on
+the same grid and bump array, and signoff/pending lists it with its figures.
+The release notes give the figures of release 1.4 and the items that stay
+open.

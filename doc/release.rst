@@ -2,6 +2,205 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 mends three defects of release 1.3's top RTL that showed at its
+ports, and makes ``make signoff`` judge a listed own check by its figures.
+The partition's RTL is unchanged and its layout is release 1.3's byte for
+byte. The top is laid out again from synthesis, with the AXI clock's way
+built by the flow and wider pin-edge bands, so release 1.4 is a new base of
+the top with hashes of its own.
+
+What changed
+------------
+
+- A stream's last position ends any open burst, failed or not. The position
+  header's last-of-stream bit travels from the decision path through the
+  checker to the burst record, and a burst that the last position begins or
+  continues is written once, closed. Before, the entry kept open = 1 with
+  the length and bit errors of the burst's first position until the next
+  stream pushed a known-zero position out of engine 3, so the last burst of
+  every measurement read wrongly. The reference model gives the same rule.
+- ``dec_data`` loads 0 in a core reset. Engine 3 could still hand off a beat
+  at the top's first reset edge, and ``dec_data`` showed it for one cycle
+  with ``dec_valid`` low.
+- The AXI output hold changes in the held-divider branch only while the core
+  reset is asserted. With the AXI reset reaching the divider in the core
+  reset's last cycle, the ready outputs fell one clk period before
+  ``axi_clk_out`` rose. The assertion ``output_hold_edge`` now checks what the
+  output multicycle rests on, and the constraints and integration notes give
+  the true reason.
+- The top's bench gains the tests ``last_burst``, ``reset_decisions`` and
+  ``output_hold``, each of which fails on release 1.3's RTL, and two
+  standing checks: ``dec_data`` and ``dec_last`` are 0 whenever ``dec_valid``
+  is low, in a core reset too, and no change of the five AXI ready and valid
+  outputs away from a rise of ``axi_clk_out`` is followed by a rise at the
+  next clk edge (run record *Bench tests of the release 1.4 fixes*).
+- ``make signoff`` counts a failed own check as open only if signoff/pending
+  lists it with its figures, the check ran to its end and each figure is at
+  or below the row's. A check that cannot start, a rail with no path to a
+  bump, or a drop over the listed one fails the run.
+- The top's clock tree: axi_clk runs from the mux at the root through a
+  buffer and a run of trunk buffers down the spine to the middle of the AXI
+  registers in the south strip, where a BUFx12f leaf buffer drives each group
+  of up to 32. The tree builder had taken that way to 6 levels on the mended
+  netlist, and the divider branch then set every branch's aim, so flat
+  insertion was 608.6 ps against 600. The low-density band in front of each
+  engine's pin edge is 6.48 um wide instead of 3.24, since the tightest
+  gcells stood just outside the narrower band and one placement left an M3
+  edge there a track over (run record *Release 1.4: whole sign-off*).
+- The interface states eight behaviours of the ports where a reader looks
+  for them: SLVERR for any write to a read-only or unmapped address, data 0
+  with every SLVERR read, the answer times, COMMAND reads in a core reset,
+  b between streams, the first ring entry after a re-arm, and a local write
+  taken as an AXI reset starts.
+
+Results
+-------
+
+Every figure comes from the release 1.4 run, ``make signoff`` of commit
+420711e in a fresh clone (run record *Release 1.4: whole sign-off*), unless
+the row says otherwise. The partition's release bars ran on a development
+build whose every stage output equals that run's. Setup figures, power and
+IR drop rest on the memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit
+     - Partition
+     - Top
+   * - Sign-off command
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - Sign-off command, release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks, lock and record included
+     - not run; the mutant bar by the design's own bench is not met
+   * - Spare flops decided by sign-off's equivalence
+     - every one
+     - 60 of 60
+     - 170 of 170 (40 on axi_clk)
+   * - Spare flops per chain, at its end
+     -
+     - 13 to 17
+     - 1 to 45
+   * - Worst reach of any spare type
+     - 25 um
+     - 18.89 um
+     - 21.08 um
+   * - Throughput, workload run
+     - 32 cycles per position
+     - 32
+     - 32
+   * - Setup WNS at SS
+     - >= 0
+     - +42.5 ps
+     - +73.7 ps
+   * - Hold WNS at FF
+     - >= 0
+     - +7.5 ps
+     - +5.0 ps
+   * - Flat setup and hold WNS, SS and FF
+     - >= 0
+     - +31.6 ps, +5.4 ps
+     -
+   * - Spare scan inputs, flat, shift mode
+     - >= 0
+     - hold +10.5 ps at FF, setup +9,248.4 ps at SS (410 inputs)
+     -
+   * - Port budgets after the one rebudget
+     - no miss over 10 ps
+     - 8,416 checks, none over by more than 10 ps (31 hold ports of u_engine1's hout_* over by at most 1.8 ps); smallest margins +61.2 ps setup, -1.8 ps hold
+     -
+   * - Clock insertion delay and skew, flat, SS
+     - 600 ps, 100 ps
+     - 580.8 ps, 43.7 ps
+     -
+   * - Longest and shortest scan chain
+     -
+     - 3,341 and 3,339 flops (partition alone 3,049 and 3,048)
+     -
+   * - SLVT share of cells
+     - 28% each
+     - 0.7%
+     - 4.3%
+   * - Utilisation, routed
+     - 54% (partition)
+     - 53.9%
+     - 67.1%
+   * - Cells at synthesis
+     - 52,000 and 28,000
+     - 37,324
+     - 13,081
+   * - Coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 98.8% (99.9%, 98.2% by the design's own bench)
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 96.7%, 100%
+     - 86.7% (26 of 30, 1 proved equivalent), 80%; by the design's own bench 83.3%
+   * - Power, workload, typical corner
+     -
+     - 76.77 mW
+     - 325.38 mW with the four engines
+   * - Static IR drop, sign-off ir
+     - 0.75% and 2.25%
+     - 0.47%
+     - 1.70% VDD, 1.58% VSS
+   * - Static IR drop, flat from the bump array (own check)
+     - 3% per rail
+     - 3.95% VDD, 3.86% VSS (open, listed with these figures)
+     -
+   * - SHA-256 of the final DEF
+     -
+     - 5b200a05...a533 (release 1.3's)
+     - e05b0ccb...2681
+   * - SHA-256 of the GDS
+     -
+     - 75b79d09...2c92 (release 1.3's)
+     - d16e1fb4...561b
+
+Open items
+----------
+
+- The flat static IR drop, the project's own check, stays over 3% per rail
+  on the grid and bump array of releases 1.0 to 1.3 (3.95% VDD, 3.86% VSS),
+  and signoff/pending lists it with those figures.
+- The top's release mutant bar is not met. By the design's own bench the top
+  catches 25 of 30 (83.3%) against 85%. Mutant 13, which release 1.3's run
+  proved equivalent within the sequential proof's 55 s CPU limit, ran into
+  that limit on release 1.4's RTL in both whole runs, and the new tests
+  catch no further survivor. The top's release bars were therefore not run.
+- No metal-only change has been routed on this base. The spare-use trial
+  changes the netlist only; it passed on release 1.4's top.
+
+Release 1.0's weaknesses apply to release 1.4 as well, with the figures of
+the release 1.4 run where they differ.
+
+Rebuilding the release
+----------------------
+
+The release is rebuilt from a clean clone of 420711e whose ``build`` link
+points to an empty folder under /var/cache.
+
+#. ``make signoff ENGINE_SIGNOFF_ARGS="-j 4 --record"
+   CLUSTER_SIGNOFF_ARGS="-j 4 --record"`` rebuilds both levels from
+   synthesis to GDS and views, runs the sign-off command on the partition and
+   then on the top, and runs the project's own checks.
+#. ``make stage-hashes`` lists every stage's outputs. Compared with
+   runs/stage_hashes_release_1_4.txt by ``python3
+   scripts/compare_stage_hashes.py``, every file must agree, the final DEF
+   and GDS of both levels among them.
+#. ``make handoff`` gathers the hand-off set, whose MANIFEST.txt gives the
+   same SHA-256 for both levels' final DEF and GDS.
+
+
 Release 1.3
 ===========
 

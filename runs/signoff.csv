@@ -2,20 +2,20 @@ name,figure,value
 ldpc_cluster,bench_cycles_per_position,32
 ldpc_cluster,bench_workload_end_ns,2938.5
 ldpc_cluster,bench_workload_start_ns,762.5
-ldpc_cluster,cell_area_um2,3144.98
+ldpc_cluster,cell_area_um2,3118.66
 ldpc_cluster,core_area_um2,155636
 ldpc_cluster,die_area_um2,157431
 ldpc_cluster,excepted_endpoints,20
 ldpc_cluster,exceptions,10
-ldpc_cluster,hold_slack_ns,0.004202
+ldpc_cluster,hold_slack_ns,0.004996
 ldpc_cluster,max_delays_ns,1
 ldpc_cluster,multicycles,3
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,325.199
-ldpc_cluster,setup_slack_ns,0.047395
-ldpc_cluster,synth_cells,13018
-ldpc_cluster,timed_endpoints,23364
-ldpc_cluster,wire_length_um,584727
+ldpc_cluster,power_mw,325.385
+ldpc_cluster,setup_slack_ns,0.073711
+ldpc_cluster,synth_cells,13081
+ldpc_cluster,timed_endpoints,23380
+ldpc_cluster,wire_length_um,583417
 ldpc_engine,bench_cycles_per_position,32
 ldpc_engine,bench_workload_end_ns,2938.5
 ldpc_engine,bench_workload_start_ns,762.5
