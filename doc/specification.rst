@@ -1137,7 +1137,7 @@ It is bound by tracks in the spine, not by area.
    :width: 220
    :alt: Routed top with the four engine placements around the spine
 
-   The routed top of the release 1.3 run (9825744), drawn by ``make readme-picture``, with the
+   The routed top of the release 1.4 run (420711e), drawn by ``make readme-picture``, with the
    four engine placements, the spine and the south strip.
 
 Pins
@@ -1309,11 +1309,11 @@ M9 strap of its net beneath it, and sign-off feeds those straps at 5 um steps
 under the pad (``make bump-sources`` writes the points). The partition is fed
 at its M6 pins.
 
-In the release 1.3 run (run record *Release 1.3: whole sign-off*), sign-off
+In the release 1.4 run (run record *Release 1.4: whole sign-off*), sign-off
 gives the partition 0.47%, within its 0.75% share, and the top, fed from the
 bump array, 1.70% on VDD and 1.58% on VSS, within its 2.25% share. Sign-off
 draws each engine's power at its placement, so the project's own flat check
-solves both levels in one network from the same bumps: 3.95% on VDD and 3.87%
+solves both levels in one network from the same bumps: 3.95% on VDD and 3.86%
 on VSS, over the 3% limit, worst at the posterior memories on the engines'
 outer edges (run record *Top IR drop: diagnosis and attempts*). This is open.
 An earlier grid gave the top 2.95% on VSS and 2.38% on VDD (run record *Both
@@ -1343,7 +1343,7 @@ functional flops first and then its spares, ordered as a path from the last
 functional flop in which each step goes to the nearest spare not yet taken,
 and closes on the spare nearest its ``scan_out`` pin. An unused spare's QN
 then reaches only another spare's SI or the scan output. The spare segments
-add scan wire over each band: the top's 170 spare flops fall 1 to 44 to a
+add scan wire over each band: the top's 170 spare flops fall 1 to 45 to a
 chain, since the bank's 32 flops stand in the south strip, and the longest
 segment, in the northernmost band, runs about 1.3 mm. Shift paths are timed
 at 100 MHz, and the segment's last spare keeps the function-mode port path
