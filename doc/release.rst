@@ -157,6 +157,10 @@ IR drop rest on the memories' typical-only views and are estimates.
      - 3% per rail
      - 3.95% VDD, 3.86% VSS (open, listed with these figures)
      -
+   * - DRC windows checked, with further seeds, and judged markers
+     - every window
+     - 191 of 264 (72.3%), none (release 1.3's layout, seeds 2 to 10 and the run's own)
+     - 627 of 1,595 (39.3%), none (seeds 2 and 3 and the run's own)
    * - SHA-256 of the final DEF
      -
      - 5b200a05...a533 (release 1.3's)

@@ -46,6 +46,8 @@ Rebuild, own stage variables (a8338c8)   ECO             +31.6      0         +1
 Release 1.3 run (9825744)                sign-off        +42.5      0         +7.5            0         0      7,697 um2, 53.9%        signoff_release_1_3.rst
 Release bars, 1.3 layouts (27802ce)      sign-off        +42.5      0         +7.5            0         0      7,697 um2, 53.9%        signoff_release_1_3.rst
 DRC seeds 2 to 10, release 1.3 layout    sign-off drc    --         --        --              --        0      191 of 264 windows      signoff_release_1_3.rst
+Release 1.4 run (420711e)                sign-off        +42.5      0         +7.5            0         0      7,697 um2, 53.9%        signoff_release_1_4.rst
+Release bars, 1.4 layout                 sign-off        +42.5      0         +7.5            0         0      7,697 um2, 53.9%        signoff_release_1_4.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
 Top (ldpc_cluster)
@@ -83,6 +85,9 @@ Spare order on release 1.2's top         sign-off equiv  --         --        --
 Release 1.3 run (9825744)                sign-off        +47.4      0         +4.2            0         0      22,171 cells, 67.1%     signoff_release_1_3.rst
 Release bars, 1.3 layouts (27802ce)      sign-off        +47.4      0         +4.2            0         0      22,171 cells, 67.1%     signoff_release_1_3.rst
 DRC seeds 2 to 9, release 1.3 layout     sign-off drc    --         --        --              --        0      1,104 of 1,595 windows  signoff_release_1_3.rst
+First 1.4 layout, builder's AXI tree     sign-off        +36.2      0         +4.9            0         0      22,285 cells, 67.1%     signoff_release_1_4.rst
+Release 1.4 run (420711e)                sign-off        +73.7      0         +5.0            0         0      21,541 cells, 67.1%     signoff_release_1_4.rst
+DRC seeds 2 and 3, release 1.4 layout    sign-off drc    --         --        --              --        0      627 of 1,595 windows    signoff_release_1_4.rst
 Release bars, closing layout (bfac8c4)   sign-off        +42.1      0         +4.6            0         0      20,621 cells, 67.0%     signoff_closing.rst
 =======================================  ==============  =========  ========  ==============  ========  =====  ======================  ============================
 
@@ -140,6 +145,11 @@ Release 1.2 run (fdc08b4)                func SS / FF    +55.8      0         +5
 Release 1.3 run (9825744)                func SS / FF    +31.6      0         +5.2 (FF)       0 over by more than 10 ps; one hold    signoff_release_1_3.rst,
                                                                                               port 0.6 ps over; insertion 556.7      flat_port_table.rst
                                                                                               ps, skew 46.0 ps
+First 1.4 layout, builder's AXI tree     func SS / FF    +26.0      0         +4.8 (FF)       0 over by more than 10 ps; insertion   signoff_release_1_4.rst
+                                                                                              608.6 ps over 600, skew 50.5 ps
+Release 1.4 run (420711e)                func SS / FF    +31.6      0         +5.4 (FF)       0 over by more than 10 ps; 31 hold     signoff_release_1_4.rst,
+                                                                                              ports 1.8 ps over at most; insertion   flat_port_table.rst
+                                                                                              580.8 ps, skew 43.7 ps
 =======================================  ==============  =========  ========  ==============  =====================================  ============================
 
 Timing views, corner order
@@ -155,6 +165,8 @@ Release 1.2 run's views (fdc08b4)        partition       1,108   0             t
 Release 1.2 run's views (fdc08b4)        top             250     0             timing_views.rst
 Release 1.3 run's views (9825744)        partition       1,108   0             signoff_release_1_3.rst
 Release 1.3 run's views (9825744)        top             250     0             signoff_release_1_3.rst
+Release 1.4 run's views (420711e)        partition       1,108   0             signoff_release_1_4.rst
+Release 1.4 run's views (420711e)        top             250     0             signoff_release_1_4.rst
 Slow view as the fast one (fault)        partition       1,108   1,108         timing_views.rst
 Fast view, two corners loaded (fault)    partition       1,108   2 (minimum    timing_views.rst
                                                                  period)

@@ -7,124 +7,126 @@ iteration each, 64 check-node lanes, one position every 32 cycles) and leave as 
 while a checker counts bit errors, failed positions and bursts of failures for software. It is
 built in ASAP7 at 1.0 GHz as two levels: the engine partition `ldpc_engine`, hardened once and
 placed four times around a central spine, and the top `ldpc_cluster`. RTL freeze is declared in
-the specification (section RTL freeze). Release 1.3 is the spare base of release 1.2, signed off
-at both levels and rebuilt byte for byte from the repository.
+the specification (section RTL freeze). Release 1.4 mends three defects of release 1.3's top RTL,
+makes `make signoff` judge a listed own check by its figures, and is signed off at both levels.
 
 <img src="runs/cluster_layout.png" alt="Routed top with the four engine placements" width="220">
 
-The picture is the routed top of the release 1.3 run (runs/cluster_layout.png, drawn by
+The picture is the routed top of the release 1.4 run (runs/cluster_layout.png, drawn by
 `make readme-picture` with flow/common/picture.tcl). runs/cluster_spares.png and
 runs/engine_spares.png show where the spare cells stand at each level.
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3 of the window-decoder cluster. RTL, benches, spare plan, floorplan, limits and
-budgets are release 1.2's; the layouts of both levels are new, so release 1.3 is a new base with
-hashes of its own.
+This is release 1.4 of the window-decoder cluster. The partition's RTL, layout and views are
+release 1.3's byte for byte. The top is laid out again from synthesis, so release 1.4 is a new base
+of the top with hashes of its own.
 
-- Every scan chain of both levels ends with its spare flops. A chain keeps its band of the location
-  stitch, takes its functional flops first (at the top also the engine's chain and the functional
-  flop beside `scan_out`), then its spares as a path by location, and closes on the spare nearest
-  its `scan_out` pin. An unused spare's QN then reaches only another spare or the scan output, and
-  sign-off's equivalence decides every spare flop at both levels, where release 1.2 left 11 of the
-  top's axi_clk spares undecided (runs/spare_order.rst).
-- The spare check requires that every unused spare flop's QN reaches only unused spares' scan
-  inputs or a scan output, and a change that uses spare flops lists them. The floorplan check
-  fails a chain whose spares are not all at its end and reports each chain's spare segment.
-  `make spare-use-trial` makes the kind of change the spares exist for (two bank flops become a
-  2-bit register and move to the front of their segment) on a scratch copy of the top and runs
-  it through sign-off's equivalence, the spare check and the scan flush.
-- A clean build rebuilds every stage byte for byte. Two causes were found and fixed: each stage's
-  make variables reached the stages that it built first, so the placement followed the goal that
-  make was given, and the GDS held its writing date. The layout's thread count is fixed in the
-  Makefile. `make stage-hashes` lists the SHA-256 of every stage's outputs, and
-  scripts/compare_stage_hashes.py names the first stage where two lists differ
-  (runs/rebuild.rst).
-- The top's release mutant bar rests on one proof: sign-off's `patience` does not scale the
-  mutant proofs' CPU limits, so mutant 13's proof of equivalence decides whether the top's own
-  bench reaches 85% (runs/mutant_bar.rst).
+- A stream's last position now ends any open burst, failed or not, so the last burst of a stream
+  reads closed, with its whole length and bit errors, within 16 clk cycles of its last decision
+  beat and with no further input. Before, it stayed open with its first position's figures until
+  the next stream's input pushed the chain.
+- `dec_data` is 0 in a core reset. Engine 3 could still hand off a beat at the top's first reset
+  edge, and `dec_data` showed it for one cycle with `dec_valid` low.
+- The AXI output hold changes only at a rise of `axi_clk_out`, or while both resets keep it
+  stopped and never in the clk cycle before its next rise. An AXI reset that reached the divider in
+  the core reset's last cycle had moved the ready outputs one clk period before the rise, inside
+  the multicycle that the constraints give them. The RTL assertion `output_hold_edge` now checks
+  that rule.
+- The top's bench gains the tests `last_burst`, `reset_decisions` and `output_hold`, each of
+  which fails on release 1.3's RTL and passes on release 1.4's, and two standing checks in every
+  test (runs/bench_tests_1_4.rst).
+- `make signoff` counts a failed own check as open only if signoff/pending lists it with its
+  figures, the check ran to its end, and each figure is at or below the row's. A check that cannot
+  start, a supply with no path to a bump, or a drop over the listed one now fails the run.
+- The top's flow builds axi_clk's way from the clock mux to the AXI registers itself, and the
+  low-density band before each engine's pin edge is two gcells wide. The first layout of the mended
+  RTL, with release 1.3's flow, had 608.6 ps of flat insertion delay against 600 ps
+  (runs/signoff_release_1_4.rst).
+- The interface states eight behaviours of the ports where a reader looks for them (AXI4-Lite
+  answers and times, COMMAND reads in a core reset, b between streams, the first ring entry after a
+  re-arm, and a local write taken as an AXI reset starts).
 
-Every figure below comes from the release 1.3 run, `make signoff` of 9825744 in a fresh clone with
-an empty build folder (runs/signoff_release_1_3.rst), unless a row names another source. The
-release bars ran in a clone of 27802ce whose every stage output equals that run's. doc/release.rst
-gives the contents of every release and how to rebuild each. "Estimate" marks figures that rest on
-the memories' typical-only views.
+Every figure below comes from the release 1.4 run, `make signoff` of 420711e in a fresh clone with
+an empty build folder (runs/signoff_release_1_4.rst), unless a row names another source.
+doc/release.rst gives the contents of every release and how to rebuild each. "Estimate" marks
+figures that rest on the memories' typical-only views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (27 checks) | SIGNOFF PASS (28 checks) | runs/signoff_engine.txt, runs/signoff_cluster.txt |
-| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | `signoff run --release`, runs/signoff_release_1_3.rst |
-| Spare flops decided by sign-off's equivalence | every one | 60 of 60 | 170 of 170 | sign-off equiv |
+| Sign-off command, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record included), on a development build whose every stage output equals the run's | not run; the top's mutant bar by its own bench is not met (83.3% against 85%) | `signoff run --release`, runs/signoff_release_1_4.rst |
+| Spare flops decided by sign-off's equivalence | every one | 60 of 60 | 170 of 170 (40 on axi_clk) | sign-off equiv |
 | Throughput | 32 cycles per position | 32 | 32 | sign-off bench (workload run) |
-| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +42.5 ps (estimate) | +47.4 ps (estimate) | sign-off slack |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +7.5 ps at FF | +4.2 ps at FF | sign-off slack |
-| Flat setup / hold, both levels | >= 0 | +31.6 ps at SS / +5.2 ps at FF | | make flat-timing |
-| Spare scan inputs, flat, shift | >= 0 | hold +7.9 ps at FF, setup +9,265.4 ps at SS (410 inputs) | | make spare-timing |
-| Insertion delay, flat | <= 600 ps | 556.7 ps at SS (563.4 ps in release 1.2) | | make check-clock-tree |
-| Skew, flat | <= 100 ps | 46.0 ps, function and shift, at SS (44.0 ps in release 1.2) | | make check-clock-tree |
-| SLVT share | <= 28% per level | 0.7% | 1.9% | make check-vt-share |
+| Setup, SS, 5% OCV, 30 ps uncertainty | >= 0 | +42.5 ps (estimate) | +73.7 ps (estimate) | sign-off slack |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +7.5 ps at FF | +5.0 ps at FF | sign-off slack |
+| Flat setup / hold, both levels | >= 0 | +31.6 ps at SS / +5.4 ps at FF | | make flat-timing |
+| Spare scan inputs, flat, shift | >= 0 | hold +10.5 ps at FF, setup +9,248.4 ps at SS (410 inputs) | | make spare-timing |
+| Insertion delay, flat | <= 600 ps | 580.8 ps at SS (556.7 ps in release 1.3) | | make check-clock-tree |
+| Skew, flat | <= 100 ps | 43.7 ps, function and shift, at SS (46.0 ps in release 1.3) | | make check-clock-tree |
+| SLVT share | <= 28% per level | 0.7% | 4.3% | make check-vt-share |
 | Plain channels | <= 12 um | 10.88 um | | make floorplan-check |
 | Static IR drop, bump array at the top | 0.75% + 2.25% of 3% | 0.47% | 1.70% VDD, 1.58% VSS | sign-off ir |
-| Static IR drop, flat from the bump array, both levels in one network | 3% per rail | part below M6 up to 1.07% VDD, 1.06% VSS | 3.02% VDD, 3.21% VSS | make flat-ir: whole 3.95% VDD, 3.87% VSS (open, runs/ir_drop.rst) |
-| Partition port budgets after the one rebudget | misses <= 10 ps | every port within 10 ps of its budget (8,416 checks); smallest margins +69.1 ps setup, -0.6 ps hold | | make port-table |
-| Spare groups, cells, flops | plan: about 15 to 20 and 50 to 55 groups | 30 groups, 420 cells, 60 flops | 69 groups and 4 bank groups, 1,062 cells, 170 flops (42 on axi_clk) | make check-spares |
-| Spare reach, worst type | <= 25 um | 18.9 um | 20.2 um | make check-spares |
-| Spare flops at each chain's end | | 13 to 17 a chain | 1 to 44 a chain | make floorplan-check |
+| Static IR drop, flat from the bump array, both levels in one network | 3% per rail | part below M6 up to 1.07% VDD, 1.06% VSS | 3.02% VDD, 3.21% VSS | make flat-ir: whole 3.95% VDD, 3.86% VSS (open, listed with these figures, runs/ir_drop.rst) |
+| Partition port budgets after the one rebudget | misses <= 10 ps | every port within 10 ps of its budget (8,416 checks); 31 hold ports of u_engine1's hout_* over by at most 1.8 ps; smallest margins +61.2 ps setup, -1.8 ps hold | | make port-table |
+| Spare groups, cells, flops | plan: about 15 to 20 and 50 to 55 groups | 30 groups, 420 cells, 60 flops | 69 groups and 4 bank groups, 1,062 cells, 170 flops (40 on axi_clk) | make check-spares |
+| Spare reach, worst type | <= 25 um | 18.9 um | 21.1 um | make check-spares |
+| Spare flops at each chain's end | | 13 to 17 a chain | 1 to 45 a chain | make floorplan-check |
 | Die area at RTL freeze | 24,700 / 157,500 um2 | 24,690 um2 | 157,431 um2 | sign-off goals |
 | Partition utilisation, routed | 54% | 53.9% | | sign-off placement |
-| Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 13,018 | sign-off size |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 90% (27 of 30, 2 proved equivalent), 80% (16 of 20); by the design's own bench 86.7%, and 83.3% with mutant 13 counted as a survivor | sign-off mutants |
-| Power, workload | | 76.77 mW | 325.20 mW with the four engines | sign-off power |
-| Final DEF and GDS, SHA-256 | recorded, rebuilt exactly | 5b200a05...a533, 75b79d09...2c92 | 809c0dfb...bfea, 437570a3...be18 | runs/signoff_release_1_3.rst, runs/stage_hashes_release_1_3.txt |
+| Cells at synthesis | 52,000 / 28,000 locked | 37,324 | 13,081 | sign-off size |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 86.7% (26 of 30, 1 proved equivalent), 80% (16 of 20); by the design's own bench 83.3% | sign-off mutants |
+| Power, workload | | 76.77 mW | 325.38 mW with the four engines | sign-off power |
+| Final DEF and GDS, SHA-256 | recorded, rebuilt exactly | 5b200a05...a533, 75b79d09...2c92 (release 1.3's) | e05b0ccb...2681, d16e1fb4...561b | runs/signoff_release_1_4.rst, runs/stage_hashes_release_1_4.txt |
 | Hand-off hop, posterior loop, min update | 4, 8, 1 cycles | 2, 7, 1 | | specification; model/check_schedule |
 
 The partition is 103.68 x 238.14 um and the top's die 289.656 x 543.510 um, as in release 1.0.
 
 ## Status
 
-Release 1.3 is signed off at both levels. The release 1.3 run gave `SIGNOFF PASS` on the partition
-(27 checks, runs/signoff_engine.txt) and on the top (28 checks, runs/signoff_cluster.txt), and
-every own check passed except the flat IR drop, which stays listed; the run ended "own checks
-passed or listed". The release bars (`signoff run --release`) passed at both levels (28 and 29
-checks, the record check included), and both levels' equivalence checks decide every spare flop.
-A first run of the same layouts in another clone stopped in the top's sign-off when the disk
-filled, and the release 1.3 run was made again from a fresh clone (runs/signoff_release_1_3.rst).
-Seven whole builds of the release layouts, in seven clones, in three goal orders and under load, agree
-in every stage output that each made (runs/rebuild.rst).
+Release 1.4 is signed off at both levels. The release 1.4 run, `make signoff` of 420711e in a fresh
+clone, gave `SIGNOFF PASS` on the partition (27 checks, runs/signoff_engine.txt) and on the top
+(28 checks, runs/signoff_cluster.txt), and every own check passed except the flat IR drop, which
+ran to its end within the figures that its pending row lists; the run ended "own checks passed or
+listed" with exit 0 after 1 h 44 min 48 s. Both levels' equivalence checks decide every spare flop.
+The partition's release bars passed on a development build whose every stage output equals the
+run's (29 checks, lock and record included). The top's release bars were not run: by the run's
+own mutant figures the top's bench alone catches 25 of 30 mutants (83.3%), below the 85% that a
+release asks, so they would not pass (see below). The partition's 34 stage outputs equal release
+1.3's, and the run's 66 stage outputs equal those of the development build in another folder
+(runs/stage_hashes_release_1_4.txt).
 
 Open, in signoff/pending:
 
 - The flat static IR drop of both levels in one network, fed from the same bump array and powers as
-  sign-off (`make flat-ir`, the project's own check), is 3.95% VDD, 3.87% VSS against 3% per rail. At its
-  worst instances, the posterior memories on the engines' outer edges, the top's part alone is
-  3.02% VDD, 3.21% VSS; those memories stand 80 to 100 um from the nearest bump of each net, M8 and M9
-  take the kit's widest straps at their closest spacing, and M7 over the engines is as wide as the
-  deck allows. Three attempts are recorded in runs/ir_drop.rst, and release 1.3 keeps the grid and
-  bumps. Sign-off's own ir check passes at both levels.
+  sign-off (`make flat-ir`, the project's own check), is 3.95% VDD, 3.86% VSS against 3% per rail,
+  and its row lists those figures. At its worst instances, the posterior memories on the engines'
+  outer edges, the top's part alone is 3.02% VDD, 3.21% VSS; those memories stand 80 to 100 um from
+  the nearest bump of each net, M8 and M9 take the kit's widest straps at their closest spacing,
+  and M7 over the engines is as wide as the deck allows. Three attempts are recorded in
+  runs/ir_drop.rst, and release 1.4 keeps the grid and bumps. Sign-off's own ir check passes at
+  both levels.
 
 Weaknesses and checks not made:
 
-- The top's release mutant bar has no margin. By the design's own bench, which is what binds at a
-  release, the top catches 26 of 30 (86.7%) with mutant 13 proved equivalent, and 25 of 30 (83.3%),
-  below the 85% bar, with mutant 13 counted as a survivor; control is 16 of 20 either way. The
-  release bar therefore rests on that proof. Its deciding step took 42.7 to 50.4 s of its 55 s CPU
-  limit in five runs on the loaded machine, and sign-off's `patience` does not lengthen the limit
-  (runs/mutant_bar.rst). The same proof ran into the limit once, in a later whole run of release
-  1.1 on the same proof model. With the long-burst bench counted the top catches 27 of 30. The
-  other survivors are release 1.1's, with their reasons in runs/mutant_survivors.rst: 4 and 19
-  (top) and 9 (partition) change only when a gated register loads and nothing reads it then; 91
-  and 98 make an engine's ring data register load while idle, which the top's station takes only
-  with its valid; 17 stops half of engine 3's check-message writes, which the top never reads; 95
-  shifts the feeder's window where no column reads it; 107 changes a gated staging register's
-  enable. Mutant 19's sequential proof ends with a counterexample in frame 34 in every recorded run,
-  which may rest on inputs that sign-off holds at 0; whether a bench could catch it was not
-  followed up.
+- The top's release mutant bar is not met. By the design's own bench, which is what binds at a
+  release, the top catches 25 of 30 (83.3%) and 16 of 20 in control logic; with the long-burst
+  bench 26 of 30 (86.7%), with mutant 12 proved equivalent. Mutant 13 (`message_store.sv:149`,
+  `u_engine3.reset_n` stuck at 1 in `record_beat <= 1'b0`) was proved equivalent in release 1.3's
+  run within its 55 s CPU limit, at 42.7 to 50.4 s in five runs; on release 1.4's RTL the same
+  sequential proof ran into that limit in both whole runs of this release, and sign-off's
+  `patience` does not lengthen it (runs/mutant_bar.rst). The new tests catch no further survivor:
+  4, 17 and 19 remain for the reasons in runs/mutant_survivors.rst.
 - No metal-only change has been routed on the base. `make spare-use-trial` changes the netlist
   only: its DEF keeps the old wires, so no router, timing or DRC check has seen a change that uses
-  spares, and the hand-over's databases have not been read back by a change's start check.
-- The top's chains carry 1 to 44 spare flops, not the plan's estimate of about 10 each, since
+  spares, and the hand-over's databases have not been read back by a change's start check. The
+  trial ran on release 1.4's top (a development build whose stage outputs equal the release run's) and passed
+  its equivalence check, its spare check with two flops used and its scan flush, and the spare check
+  failed the change without the move. `make spare-order-trial` was last run at 1fdd84a, on release
+  1.2's top, and not on release 1.4's. Neither is part of the build or the landing checks.
+- The top's chains carry 1 to 45 spare flops, not the plan's estimate of about 10 each, since
   each spare stays in the band of its region and the bank's 32 flops stand in the south strip; the
-  northernmost chain's spare segment runs about 1.3 mm (runs/spare_order.rst). Shift paths are
+  northernmost chain's spare segment runs about 1.27 mm (runs/spare_order.rst). Shift paths are
   timed at 100 MHz and pass.
 - The spare groups were sited for a 20 um reach over the row area, which gives 30 groups in the
   partition and 69 at the top where the plan had estimated 15 to 20 and 50 to 55. A first siting on
@@ -135,21 +137,25 @@ Weaknesses and checks not made:
   its fault run, and the long-burst bench of the whole cluster stands in its place in sign-off.
 - The long-burst bench runs about 90 s in sign-off's simulator, over the 40 s that the design file
   gives for the bench's runs together. The landing checks run in three lanes side by side and
-  took 13 min 0 s for 16 steps on a clone of 6c522f0 on an almost idle machine, the top's bench,
-  coverage and mutants (778 s) being the longest lane, and 19 min 18 s on a clone of 27802ce while
-  sign-off runs shared the machine (load average about 17).
+  took 19 min 34 s for 16 steps on a clone of 420711e while the release run shared the machine
+  (13 min 0 s for release 1.3 on an almost idle machine).
 - Release 1.2's layouts were built before the rebuild's fixes and rebuild exactly only in `make
   signoff`'s order (runs/rebuild.rst). Releases 1.0 and 1.1 were built the same way, and a rebuild
   of release 1.0's commit in another goal's order gave another placement; it was not rebuilt again.
 - Figures that time through the memories, and the power and IR drop, rest on typical-only views
   and are estimates. DRC and LVS take the memories as black boxes.
-- The DRC deck checks a sample of windows. With further seeds, 191 of 264 (72.3%) of the
-  partition's windows (seeds 2 to 10 and the whole run's sample) and 1,104 of 1,595 (69.2%) of the
-  top's (seeds 2 to 9 and the whole run's) were checked on the release 1.3 layouts, with no judged
-  marker; the rest were not checked.
+- The DRC deck checks a sample of windows. The partition's layout is release 1.3's, where seeds 2
+  to 10 and the whole run's sample checked 191 of 264 windows (72.3%). On release 1.4's top the
+  whole run's sample and seeds 2 and 3 checked 627 of 1,595 windows (39.3%), with no judged marker;
+  the rest were not checked.
 - The partition's equivalence check rests 7 of 38,527 compare points (ring counter bits) on
   random simulation, not proof.
 - Flat timing runs at SS and FF only; the kit has one set of extraction rules.
+- The output multicycle of the AXI ready and valid outputs rests on the RTL assertion
+  `output_hold_edge` and the bench's standing check, in simulation; no formal proof covers it.
+  The assertion was seen to fail with release 1.3's output-hold logic (runs/bench_tests_1_4.rst).
+- The top's SLVT share rose from 1.9% to 4.3% with the new clock way and placement; where the
+  extra SLVT cells stand was not read.
 - The partition routes at 53.9% against the specified 54%: the outline was sized with the
   hold repair's padding in it, which the flow no longer adds (runs/engine_congestion.rst).
 - The partition's hold budgets are given to the top's repair from its fast-corner view alone.
@@ -164,11 +170,11 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 13 min 0 s on a clone of 6c522f0 on an almost idle machine, and 19 min 18 s on a clone of 27802ce while sign-off runs shared the machine). |
-| `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). An own check that fails and that signoff/pending lists by name leaves the run open rather than failed. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 19 min 34 s on a clone of 420711e while the release run shared the machine). |
+| `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). The own checks run as `make own-checks`: a check that fails leaves the run open rather than failed only if signoff/pending lists it with its figures (`FIGURE<=VALUE` after the name), it ran to its end and wrote its figures file under build/own_checks/, and each figure is at or below the row's (scripts/own_check_verdict.py, with tests/test_own_check_verdict.py); any other failure fails the run. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
-| `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `flat-ir`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. `flat-ir` needs both levels' sign-off power reports under build/signoff/ and writes build/flat_ir/report.txt and worst_nodes.csv. |
+| `make flat-timing`, `port-table`, `check-clock-tree`, `check-vt-share`, `flat-ir`, `floorplan-check`, `scan-flush`, `four-state` | The project's own checks, each on its own. `flat-ir` needs both levels' sign-off power reports under build/signoff/ and writes build/flat_ir/report.txt and worst_nodes.csv, and each rail's worst drop to build/own_checks/flat-ir.txt as the run's last step. |
 | `make unit-bench`, `unit-bench-fault` | The partition's unit-bench cases that its sign-off configuration lists, on the RTL in the project's simulator; a case fails on any assertion failure. The fault run inverts the expected ring entries and passes only if every case then fails. |
 | `make freeze-unit-bench`, `long-burst-bench` and their `-fault` runs | The freeze decision's unit bench (decision checker and burst record, past the 65535 stop) and the long-burst bench of the whole cluster (one burst of 65,567 failed positions, also an extra bench of the top's sign-off), in the project's simulator. Each fault run expects a wrong value and passes only if the bench then fails. |
 | `make check-spares`, `check-spares-placed`, `check-spares-fault` | The spare check on each level's final DEF (count of each type in each group, reach of each type from every logic cell against 25 um, tie connections, and each spare flop's D, SE, SI, QN and clock leaf, an unused flop's QN reaching only unused spares or a scan output), which writes the spare tables to build/spares/; the same on the placed partition; and its fault runs (one group removed, one flop's SE on its tie, a functional flop's SI on an unused spare's QN). A change lists the spare flops that it uses in `SPARE_ENGINE_USED` or `SPARE_CLUSTER_USED`. |
@@ -205,7 +211,7 @@ make.
 | Path | Content |
 |---|---|
 | doc/ | specification.rst (the plan as specification, with floorplan and clocking), interface.rst (ports, beats, registers, resets), design_review.rst (review findings and the tests that cover them), integration.rst |
-| doc/release.rst | releases 1.3, 1.2, 1.1 and 1.0: contents, results with the run behind each, open items, weaknesses, the commit of each release and how to rebuild it |
+| doc/release.rst | releases 1.4, 1.3, 1.2, 1.1 and 1.0: contents, results with the run behind each, open items, weaknesses, the commit of each release and how to rebuild it |
 | model/ | bit-exact reference model, schedule search and checks, case generator |
 | rtl/ | RTL of both levels, one module per file; rtl/models/ holds the memories' behavioural models |
 | tb/ | top-level self-checking testbench and the long-burst bench; tb/unit/ the partition's beat-level bench and the freeze decision's unit bench; tb/scan/ and tb/xprop/ the scan flush and four-state runs |
