@@ -24,25 +24,20 @@ of the top with hashes of its own.
 
 - A stream's last position now ends any open burst, failed or not, so the last burst of a stream
   reads closed, with its whole length and bit errors, within 16 clk cycles of its last decision
-  beat and with no further input. Before, it stayed open with its first position's figures until
-  the next stream's input pushed the chain.
-- `dec_data` is 0 in a core reset. Engine 3 could still hand off a beat at the top's first reset
-  edge, and `dec_data` showed it for one cycle with `dec_valid` low.
+  beat and with no further input.
+- `dec_data` is 0 in a core reset, as in every other cycle with `dec_valid` low.
 - The AXI output hold changes only at a rise of `axi_clk_out`, or while both resets keep it
-  stopped and never in the clk cycle before its next rise. An AXI reset that reached the divider in
-  the core reset's last cycle had moved the ready outputs one clk period before the rise, inside
-  the multicycle that the constraints give them. The RTL assertion `output_hold_edge` now checks
-  that rule.
+  stopped and never in the clk cycle before its next rise, as the multicycle that the constraints
+  give the ready and valid outputs assumes. The RTL assertion `output_hold_edge` checks that rule.
 - The top's bench gains the tests `last_burst`, `reset_decisions` and `output_hold`, each of
   which fails on release 1.3's RTL and passes on release 1.4's, and two standing checks in every
   test (runs/bench_tests_1_4.rst).
 - `make signoff` counts a failed own check as open only if signoff/pending lists it with its
   figures, the check ran to its end, and each figure is at or below the row's. A check that cannot
-  start, a supply with no path to a bump, or a drop over the listed one now fails the run.
+  start, a supply with no path to a bump, or a drop over the listed one fails the run.
 - The top's flow builds axi_clk's way from the clock mux to the AXI registers itself, and the
-  low-density band before each engine's pin edge is two gcells wide. The first layout of the mended
-  RTL, with release 1.3's flow, had 608.6 ps of flat insertion delay against 600 ps
-  (runs/signoff_release_1_4.rst).
+  low-density band before each engine's pin edge is two gcells wide (runs/signoff_release_1_4.rst
+  gives the causes).
 - The interface states eight behaviours of the ports where a reader looks for them (AXI4-Lite
   answers and times, COMMAND reads in a core reset, b between streams, the first ring entry after a
   re-arm, and a local write taken as an AXI reset starts).
