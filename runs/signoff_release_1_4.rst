@@ -218,7 +218,9 @@ Not run
 -------
 
 - The top's release bars, and DRC windows beyond those above.
-- ``make spare-order-trial`` on release 1.4's top. ``make spare-use-trial``
+- ``make spare-order-trial`` on release 1.4's top stops in its stitch call
+  (``dbITerm_connect: the object was destroyed``); it runs at 1fdd84a on
+  release 1.2's top, and the cause was not followed up. ``make spare-use-trial``
   ran on the development build and passed (equivalence, spare check with two
   flops used, scan flush), and its spare check failed the change without the
   move.

@@ -117,8 +117,10 @@ Weaknesses and checks not made:
   spares, and the hand-over's databases have not been read back by a change's start check. The
   trial ran on release 1.4's top (a development build whose stage outputs equal the release run's) and passed
   its equivalence check, its spare check with two flops used and its scan flush, and the spare check
-  failed the change without the move. `make spare-order-trial` was last run at 1fdd84a, on release
-  1.2's top, and not on release 1.4's. Neither is part of the build or the landing checks.
+  failed the change without the move. `make spare-order-trial`, which served the change of chain
+  order, runs at 1fdd84a on release 1.2's top; on release 1.4's top, whose chains already end with
+  their spares, it stops in its stitch call (`dbITerm_connect: the object was destroyed`), and the
+  cause was not followed up. Neither trial is part of the build or the landing checks.
 - The top's chains carry 1 to 45 spare flops, not the plan's estimate of about 10 each, since
   each spare stays in the band of its region and the bank's 32 flops stand in the south strip; the
   northernmost chain's spare segment runs about 1.27 mm (runs/spare_order.rst). Shift paths are
