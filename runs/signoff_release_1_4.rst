@@ -168,7 +168,9 @@ Landing checks
 --------------
 
 ``.ci/run`` on a clone of 420711e, while this run and the development
-sign-off shared the machine: 16 passed, 0 failed, 1,174 s.
+sign-off shared the machine: 16 passed, 0 failed, 1,174 s. On a clone of
+07b6599, whose changes from 420711e are records and documents, on an almost
+idle machine: 16 passed, 0 failed, 959 s.
 
 DRC coverage
 ------------

@@ -134,8 +134,8 @@ Weaknesses and checks not made:
   its fault run, and the long-burst bench of the whole cluster stands in its place in sign-off.
 - The long-burst bench runs about 90 s in sign-off's simulator, over the 40 s that the design file
   gives for the bench's runs together. The landing checks run in three lanes side by side and
-  took 19 min 34 s for 16 steps on a clone of 420711e while the release run shared the machine
-  (13 min 0 s for release 1.3 on an almost idle machine).
+  took 15 min 59 s for 16 steps on a clone of 07b6599 on an almost idle machine, and 19 min 34 s
+  on a clone of 420711e while the release run shared the machine.
 - Release 1.2's layouts were built before the rebuild's fixes and rebuild exactly only in `make
   signoff`'s order (runs/rebuild.rst). Releases 1.0 and 1.1 were built the same way, and a rebuild
   of release 1.0's commit in another goal's order gave another placement; it was not rebuilt again.
@@ -167,7 +167,7 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 19 min 34 s on a clone of 420711e while the release run shared the machine). |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 15 min 59 s on a clone of 07b6599 on an almost idle machine, and 19 min 34 s on a clone of 420711e while the release run shared the machine). |
 | `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). The own checks run as `make own-checks`: a check that fails leaves the run open rather than failed only if signoff/pending lists it with its figures (`FIGURE<=VALUE` after the name), it ran to its end and wrote its figures file under build/own_checks/, and each figure is at or below the row's (scripts/own_check_verdict.py, with tests/test_own_check_verdict.py); any other failure fails the run. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
