@@ -75,7 +75,7 @@
       "+test=burst_end",
       "+test=freeze",
       "+test=core_reset+reset_decisions",
-      "+test=axi_reset",
+      "+test=axi_reset+reset_counters",
       "+test=both_resets+output_hold",
       "+test=clean",
       "+test=registers",

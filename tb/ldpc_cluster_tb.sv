@@ -1668,6 +1668,20 @@ module ldpc_cluster_tb;
       fail($sformatf("burst 0 reads %016h 1000 cycles later with no input, expected %016h", entry, wanted));
   endtask
 
+  // Plays a stream of 24 failing positions, every decision a one, in the
+  // background, and returns the given number of cycles after the first
+  // decision beat of its second position.
+  task automatic play_to_offset(input string name, input int offset);
+    load_uniform(name, 24, 0, 1'b0);
+    fork
+      llr.play(0, beat_count);
+    join_none
+    while (!(dec_valid === 1'b1 && monitor.positions == 1 && monitor.beat_in_position == 0))
+      wait_cycles(1);
+    if (offset > 0)
+      wait_cycles(offset);
+  endtask
+
   // Core resets that start in each cycle of a position's step while every
   // decision is a one. The monitor checks dec_data and dec_last whenever
   // dec_valid is low, in the reset too.
@@ -1676,16 +1690,7 @@ module ldpc_cluster_tb;
     int hits;
     hits = 0;
     for (int offset = 0; offset < 32; offset++) begin
-      load_uniform("reset_decisions", 24, 0, 1'b0);
-      fork
-        llr.play(0, beat_count);
-      join_none
-
-      // First beat of the second position in this cycle
-      while (!(dec_valid === 1'b1 && monitor.positions == 1 && monitor.beat_in_position == 0))
-        wait_cycles(1);
-      if (offset > 0)
-        wait_cycles(offset);
+      play_to_offset("reset_decisions", offset);
       errors_before = monitor.errors;
       fork
         core_reset_for(RESET_CYCLES);
@@ -1699,6 +1704,62 @@ module ldpc_cluster_tb;
       end
     end
     $display("NOTE 32 core resets over a position's step, %0d with decision outputs not 0", hits);
+  endtask
+
+  // Core resets that start in each cycle of a position's step, one offset per
+  // stream, while every position fails with 512 bit errors. Positions finish
+  // in the checker once every 32 cycles, so one of the 32 resets starts in the
+  // cycle in which a position finishes. The input stops only once the core is
+  // in reset. A core reset clears the counters and the last decided position,
+  // so after each one the counters and STATUS read 0, and a freeze command
+  // freezes at position 0.
+  task automatic test_reset_counters();
+    logic [31:0] value;
+    string names [0:3];
+    int hits;
+    bit hit;
+    names[0] = "POSITIONS";
+    names[1] = "FAILED_POSITIONS";
+    names[2] = "BIT_ERRORS";
+    names[3] = "BURSTS";
+    hits = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      play_to_offset("reset_counters", offset);
+      fork
+        core_reset_for(RESET_CYCLES);
+        begin
+          wait_cycles(CORE_ENTRY + 1);
+          stop_traffic();
+        end
+      join
+      wait_cycles(SETTLE_CYCLES);
+
+      hit = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        read_register(POSITIONS_ADDRESS + 16'(4 * i), value);
+        if (value !== 32'd0) begin
+          hit = 1'b1;
+          fail($sformatf("%s is %0d after a core reset at offset %0d from a first beat", names[i], value, offset));
+        end
+      end
+      read_register(STATUS_ADDRESS, value);
+      if (value !== 32'd0) begin
+        hit = 1'b1;
+        fail($sformatf("STATUS is %08h after a core reset at offset %0d from a first beat", value, offset));
+      end
+      write_register(COMMAND_ADDRESS, FREEZE);
+      read_register(FROZEN_POSITION_ADDRESS, value);
+      if (value !== 32'd0) begin
+        hit = 1'b1;
+        fail($sformatf("FROZEN_POSITION is %0d after a freeze command, with no position decided since a core %s",
+                       value, $sformatf("reset at offset %0d from a first beat", offset)));
+      end
+      write_register(COMMAND_ADDRESS, REARM);
+      expect_frozen(1'b0, "after a re-arm");
+      if (hit)
+        hits++;
+    end
+    $display("NOTE 32 core resets over a position's step, %0d with a register not at its reset value", hits);
   endtask
 
   // AXI resets that start up to 4 cycles before a core reset ends, with the
@@ -1754,6 +1815,7 @@ module ldpc_cluster_tb;
       "last_burst": test_last_burst();
       "reset_decisions": test_reset_decisions();
       "output_hold": test_output_hold();
+      "reset_counters": test_reset_counters();
       default: fail($sformatf("no test named %s", test));
     endcase
   endtask
