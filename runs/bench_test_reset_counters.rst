@@ -84,3 +84,7 @@ start was moved into a task that ``reset_decisions`` shares, which leaves
 that test's stimulus as it was) gave the same coverage and mutant figures as
 the release 1.4 run: lines 99.9% and branches 98.2%, mutants 83.3% and 80.0%
 in control logic by the design's own bench, survivors 4, 13, 17 and 19.
+
+The landing checks (``.ci/run``) on a clone of c93f684 passed 16 of 16
+steps in 1,260 s while a whole sign-off run shared the machine; the top's
+bench step gave the same coverage and mutant figures.

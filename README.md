@@ -42,6 +42,15 @@ of the top with hashes of its own.
   answers and times, COMMAND reads in a core reset, b between streams, the first ring entry after a
   re-arm, and a local write taken as an AXI reset starts).
 
+Since release 1.4 the top's bench has one more test, `reset_counters` (c93f684): a core reset
+started in each of the 32 cycles of a position's step, after which the counters and STATUS must
+read 0 and a freeze command must freeze at position 0. It fails with the decision checker's clear
+of its finish flag removed from the core reset, which release 1.4's bench did not see, and passes
+on the RTL as it stands (runs/bench_test_reset_counters.rst). The RTL, the layouts and the figures
+below are release 1.4's; the release 1.4 run's sign-off ran the bench before this test, and the
+landing checks run it: on a clone of c93f684 they passed 16 of 16 steps in 21 min 0 s while a
+whole sign-off run shared the machine, with the top's coverage and mutant figures unchanged.
+
 Every figure below comes from the release 1.4 run, `make signoff` of 420711e in a fresh clone with
 an empty build folder (runs/signoff_release_1_4.rst), unless a row names another source.
 doc/release.rst gives the contents of every release and how to rebuild each. "Estimate" marks
@@ -167,7 +176,7 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 15 min 59 s on a clone of 07b6599 on an almost idle machine, and 19 min 34 s on a clone of 420711e while the release run shared the machine). |
+| `make ci` | The landing checks (CI runs `.ci/run`, which installs what they need and calls this): model tests and case check, bench, coverage and mutants at both levels, the partition's unit bench, the freeze-decision unit bench and the long-burst bench in the project's simulator, each with its fault run, the partition's flow through global placement with its spares and its equivalence proof, early sign-off of both levels, the floorplan and scan check, the spare check on the placed partition with its fault runs, and the stage-hash comparison's fault run. The steps run in three lanes side by side (the top's bench, coverage and mutants on 8 cores; the other benches; the flow steps), and once all have ended each step's verdict and time is printed in a fixed order, with the last lines of a failed step's log; the last line counts passed and failed steps (16 steps, 15 min 59 s on a clone of 07b6599 on an almost idle machine, 19 min 34 s on a clone of 420711e while the release run shared the machine, and 21 min 0 s on a clone of c93f684 while a whole sign-off run shared it). |
 | `make signoff` | Rebuilds both levels from a clean checkout to GDS and hand-off views, spares included, runs the sign-off command on the partition and then on the top, and runs the project's own checks (flat timing and the port table, clock tree, SLVT share, flat IR drop, scan flush, four-state run, floorplan, spares, the timing views' corner order). The own checks run as `make own-checks`: a check that fails leaves the run open rather than failed only if signoff/pending lists it with its figures (`FIGURE<=VALUE` after the name), it ran to its end and wrote its figures file under build/own_checks/, and each figure is at or below the row's (scripts/own_check_verdict.py, with tests/test_own_check_verdict.py); any other failure fails the run. After a change that moves the recorded figures, add `ENGINE_SIGNOFF_ARGS="-j 4 --record" CLUSTER_SIGNOFF_ARGS="-j 4 --record"` and commit runs/signoff.csv. The top's routing check holds about 14 GB in its router; a run that shared the machine with other sign-off runs was once stopped for memory. |
 | `make engine-place`, `engine-route`, `engine-eco`, `engine-gds`, `engine-views` | Partition stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode); each stage is redone only when the content of its inputs changes. |
 | `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-eco`, `cluster-gds`, `cluster-views` | Top stages and hand-off views, on the partition's routed views (`CLUSTER_ENGINE_VIEW=routed`). |
