@@ -9,7 +9,9 @@ The top's bench has the test ``reset_counters`` (commit c93f684), which
 starts a core reset in each cycle of a position's step and then expects the
 counters and STATUS at 0 and a freeze command to freeze at position 0. The
 RTL, the layouts and the hand-off views are release 1.4's; release 1.4's
-sign-off ran the bench before this test (runs/bench_test_reset_counters.rst).
+sign-off ran the bench before this test. ``make signoff`` of c93f684 in a
+fresh clone ran it and signed off both levels with every stage output equal
+to release 1.4's (runs/bench_test_reset_counters.rst).
 
 Release 1.4
 ===========

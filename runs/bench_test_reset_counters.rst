@@ -88,3 +88,35 @@ in control logic by the design's own bench, survivors 4, 13, 17 and 19.
 The landing checks (``.ci/run``) on a clone of c93f684 passed 16 of 16
 steps in 1,260 s while a whole sign-off run shared the machine; the top's
 bench step gave the same coverage and mutant figures.
+
+Whole sign-off with the new bench
+---------------------------------
+
+``make signoff`` of c93f684 in a fresh clone with an empty build folder,
+without ``--record``, ended "own checks passed or listed" with exit 0 after
+10,902 s (it shared the machine with the landing checks for its first 21
+minutes). Its last lines at each level:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1596 s
+   PASS  gatesim      24 of 24 items passed, 2602 s
+   PASS  mutants      2 of 2 items passed, 5972 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ldpc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   own checks open and listed in signoff/pending: flat-ir
+   own checks passed or listed
+
+The record check compares the run's figures with runs/signoff.csv and
+passed at both levels, so the slack, power and size figures are within its
+bounds of release 1.4's. The top's gate-level runs, which run every bench
+run on the synthesized and the final netlist, include ``reset_counters``.
+The mutant figures are release 1.4's (86.7% and 80.0%, 83.3% by the
+design's own bench, survivors 4, 13, 17 and 19). ``make stage-hashes`` in
+that clone gave 66 files in 22 stages, and ``python3
+scripts/compare_stage_hashes.py runs/stage_hashes_release_1_4.txt
+build/stage_hashes.txt`` printed "Stage hashes agree: 66 files in 22
+stages": the layouts and views are release 1.4's byte for byte.

@@ -47,9 +47,12 @@ started in each of the 32 cycles of a position's step, after which the counters 
 read 0 and a freeze command must freeze at position 0. It fails with the decision checker's clear
 of its finish flag removed from the core reset, which release 1.4's bench did not see, and passes
 on the RTL as it stands (runs/bench_test_reset_counters.rst). The RTL, the layouts and the figures
-below are release 1.4's; the release 1.4 run's sign-off ran the bench before this test, and the
-landing checks run it: on a clone of c93f684 they passed 16 of 16 steps in 21 min 0 s while a
-whole sign-off run shared the machine, with the top's coverage and mutant figures unchanged.
+below are release 1.4's. The release 1.4 run's sign-off ran the bench before this test; `make
+signoff` of c93f684 in a fresh clone ran it, at RTL and gate level, and gave `SIGNOFF PASS` at both
+levels (28 and 29 checks, record included), flat-ir open and listed as before, exit 0, with all 66
+stage outputs equal to release 1.4's. The landing checks on a clone of c93f684 passed 16 of 16
+steps in 21 min 0 s while that run shared the machine, with the top's coverage and mutant figures
+unchanged.
 
 Every figure below comes from the release 1.4 run, `make signoff` of 420711e in a fresh clone with
 an empty build folder (runs/signoff_release_1_4.rst), unless a row names another source.
